@@ -312,7 +312,9 @@ line and returned when the window ends. A window with no released word (the
 tone silent, the channel stopped or filling at the release) gives nothing.
 ``LOOP_DELAY`` must only be changed while ``LMS_ENABLE`` is 0 and no capture
 is active. Windows that end during the next 18 frames after a change are
-matched to unspecified words.
+matched to unspecified words. Likewise the NCO is phase-continuous, so the
+phase rule above holds only while ``FREQUENCY_t`` is unchanged since the
+channel started.
 
 LMS update and residual
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +347,8 @@ the same table between the LMS read and its write, the LMS write is cancelled,
 so the host's value stands. The residual is still sent.
 
 While a channel fills its tables, windows that end give neither residual nor
-update.
+update. A fill that starts after a window has ended still lets its residual
+through but cancels its table write.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -355,8 +358,9 @@ one residual and one table update every 32 core cycles. From a word valid at
 the channel's ``env_*`` input to its corrected word on ``dds_*`` takes 8
 cycles, every time, against the specification's 9. One shared complex
 multiply-add unit (``cmac``) per channel does the predistortion at the
-release slots, which always win it, and the three LMS operations of each
-window in the remaining cycles.
+release slots, which always win it, and the two LMS operations of each
+window (rotation, then amplitude error) in the remaining cycles. The gain
+clamp and the correction wrap of the update use a small adder of their own.
 
 Clock controller and channel start and stop
 -------------------------------------------
