@@ -227,8 +227,9 @@ Frame and release slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame is 32 core cycles, counted by a frame counter at the top. The counter
-is 0 in the first cycle after the core reset synchronizer releases and counts
-modulo 32 from there. Tone ``t`` owns release slot ``t·(32 div TONES)``, so
+is 0 in the first cycle after the core reset synchronizer releases, which is
+the cycle that starts at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises, and counts modulo 32 from there. Tone ``t`` owns release slot ``t·(32 div TONES)``, so
 slots 0, 8, 16 and 24 at four tones.
 
 Sequencer words and the dispatcher
@@ -397,12 +398,17 @@ one core cycle, by a four-phase request and acknowledge handshake:
 - ``COMMIT`` written while the core is in reset ends with ERROR, and nothing
   is applied.
 - Otherwise the write ends OKAY and the commit is pending until the
-  acknowledge returns. Every later transfer waits (``hreadyout`` low) until
-  then, so the applied set is exactly the one present at the commit write.
+  acknowledge returns. Every later transfer except a read of ``ID`` or
+  ``COMMIT_STATUS`` waits (``hreadyout`` low) until then, so the applied set
+  is exactly the one present at the commit write. A second ``COMMIT`` waits
+  until the first handshake has returned to idle.
 - The copy happens only on a request seen rising while neither domain is in
   reset. If the core enters reset while a commit is pending, the commit is
   withdrawn and later transfers go on. ``hresetn`` alone never changes the
-  active set.
+  active set: the core side also gates the copy with a synchronized copy of
+  ``hresetn``. An ``hresetn`` that falls within about one core cycle of the
+  copy edge can still let that one copy through, with the shadows already
+  reset. Software does not reset the bus while a commit is pending.
 
 Host access to core state
 -------------------------
@@ -535,7 +541,9 @@ handshake. Reset values are 0 unless listed.
      - RO core
      - residual word ``i`` of capture ``c``
 
-Unused bits of a register read as zero and ignore writes.
+Unused bits of a register read as zero and ignore writes. Write-only
+registers read as zero. ``STATUS`` shows a capture as active from its arming
+until it is done.
 
 Ordering where requests meet
 ----------------------------

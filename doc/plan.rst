@@ -1,0 +1,192 @@
+Aegirine-CAL implementation plan
+================================
+
+Aegirine-CAL is the amplitude and phase calibration engine of a four-channel
+AOM controller, built in IHP SG13G2 with a 155 MHz core clock. The photodiode
+pickoff of each AOM beats the diffracted beam against an unshifted reference,
+so each tone of a channel shows up at its own offset frequency. Each channel
+demodulates those beats, predistorts the envelope words that the sequencer
+sends for its tones, and keeps one correction table per tone up to date by
+LMS. The ports, registers and arithmetic are given in the interface
+specification, and the main sizes and margins are derived here.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+   * - ``aegirine_cal`` (top)
+     - AHB-Lite slave, commit and host-access handshakes, five configuration
+       banks, envelope FIFO and dispatcher, clock controller with five
+       regional gates, ADC and DDS registers, four residual-capture SRAMs
+   * - ``cal_channel`` (hardened, four instances ``u_ch0`` to ``u_ch3``)
+     - NCOs, sine tables, mixers, integrate-and-dump, reference delay lines,
+       shared ``cmac``, LMS, table port and fill, ``TONES`` table SRAMs
+
+The channel is hardened once and placed four times, which keeps the top's
+run short and gives four copies of one timing-closed layout.
+
+Schedule
+--------
+
+Frame and slots
+~~~~~~~~~~~~~~~
+
+All channels share one 32-cycle frame. The rate follows from the
+integrate-and-dump: 32 samples give one window, so each tone gets one
+corrected word and one table update every 32 cycles. Tone ``t`` is released at
+cycle ``t·(32 div TONES)`` of the frame. The slots are spread evenly, so the
+LMS work of one tone never has to queue behind two predistortions.
+
+The shared ``cmac`` takes one operation per cycle. Per frame it does ``TONES``
+predistortions and ``2·TONES`` LMS operations (a rotation and an amplitude
+error per window), 12 of 32 cycles at four tones and 15 at five, so the LMS
+always finds free cycles between the release slots and no word waits inside
+a channel. The update itself (gain clamp, correction wrap) has its own adder.
+
+The table SRAM port is used by one predistortion read, one LMS read and one
+LMS write per tone and frame, 12 cycles of 32 at four tones. Host accesses
+take one cycle each and arrive at most once per handshake round trip, so the
+LMS is delayed by at most a few cycles.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Latency is counted from the cycle in which a word is valid at the channel's
+``env_*`` input to the first cycle in which its corrected word is valid on
+``dds_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - word registered at the channel input
+   * - 2
+     - table SRAM latches the bin address
+   * - 3
+     - SRAM output registered next to the macro
+   * - 4 to 6
+     - ``cmac`` stages and the shift by 15
+   * - 7
+     - channel output register
+   * - 8
+     - top output register drives ``dds_*``
+
+That is 8 cycles against the 9 allowed, leaving one spare stage for a later
+timing fix. Predistortion always wins the ``cmac`` and the table port, so the
+latency never varies.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The slow-corner Liberty of ``RM_IHPSG13_1P_256x32_c2_bm_bist`` gives 5.13 ns
+from ``A_CLK`` to ``A_DOUT`` at a light load and 5.26 ns at 64 fF. With the
+5% late derate that is 5.39 to 5.52 ns, so of the 6.45 ns period, after
+0.2 ns of uncertainty and about 0.08 ns of flop setup, 0.65 to 0.78 ns remain
+for the wire to the capture flop and the clock skew between macro and flop.
+The wrapper therefore registers ``A_DOUT`` in flops placed at the pins with
+no logic between, and every use of the read data starts from those flops.
+The address, write data and enables have about 5 ns to spare.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``core``
+     - 6.4516 ns
+     - ``core_clk``, southwest corner
+     - top core logic, four regional channel gates, capture gate
+   * - ``seq``
+     - 10 ns
+     - ``seq_clk``
+     - FIFO write side
+   * - ``hclk``
+     - 20 ns
+     - ``hclk``
+     - AHB slave, shadows
+   * - ``scan``
+     - 40 ns
+     - ``scan_clk``, southwest corner
+     - every flop in ``shift``
+
+``func`` and ``shift`` are the modes, in every SDC and sign-off
+configuration. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with
+5% OCV derates, early and late. Every crossing between the asynchronous
+clocks is bounded by a maximum delay of one core period and has no hold
+check.
+
+Clock trunk
+~~~~~~~~~~~
+
+A mux at the root of each functional tree selects ``scan_clk`` in test mode.
+The core trunk runs from the southwest corner east along the south edge to
+the foot of the south stretch, then north to the centre of the cross, about
+2.3 mm in all. At the centre sit five regional gates (``sg13g2_slgcp_1``
+behind a wrapper, test override on ``scan_en``): one for each channel's
+``clk`` port and one for the capture SRAMs. Each gate's enable comes from a
+register beside it, with no logic between, so the enable path is one short
+hop. The targets are an insertion delay of at most 5.1 ns and a skew of at
+most 0.7 ns across the block, and the four channel clock ports must see
+arrivals within 0.3 ns of each other. The gates sit together at the centre
+and the channels are mirror images around it, so the four branches are equal
+by construction.
+
+The enable registers launch at the full insertion delay of the ungated tree
+at the centre, while the gate captures on the same trunk point, so the path
+is short in both time and distance and is timed with no exception.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. ADC samples enter on the west edge and
+corrected words leave on the east edge, the sequencer and AHB ports are on
+the north edge, and the clocks enter at the southwest corner. The channels
+sit 2x2 around a cross-shaped top region: ``u_ch0`` southwest in R0,
+``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180 and ``u_ch3``
+southeast in MY. The horizontal arm (the spine) holds the capture SRAMs, two
+in the west stretch and two in the east, with the ADC registers at its west
+end and the DDS registers at its east end. The north stretch holds the AHB
+slave, the FIFO and the banks of ``u_ch1`` and ``u_ch2``. The south stretch
+holds the clock root, the reset and test logic and the banks of ``u_ch0`` and
+``u_ch3``. The centre holds the regional gates, their enable registers, the
+frame counter and the dispatcher.
+
+In a channel the table SRAMs form a column along the side that faces the die
+edge, unturned, in R0 or MX so that each pin edge faces a channel of at least
+30 um that opens toward the logic. The SRAM strips block Metal1 to Metal4, so
+the interface pins go on the two sides that face the arms, near the inner
+corner, and the clock port sits at the inner corner itself. No SRAM is turned
+by 90 degrees, because its Metal4 supply bars would then run parallel to the
+horizontal Metal5 straps and could not be joined.
+
+Power
+-----
+
+Channels route signals on Metal1 to Metal5 and put their grid on Metal5 and
+TopMetal1, with Metal5 straps crossing each SRAM's Metal4 supply bars. Their
+supply pins are on TopMetal1. The top routes up to TopMetal2 and joins each
+channel from TopMetal2. The static drop of 3% per rail is split into 2% in a
+channel and 1% at the top, because the drops of the two levels add.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first global placement. A channel has eight chains. At the top, chain
+``k`` runs through the top's own segment ``k`` and then chain ``k`` of each
+channel in turn, with a lockup latch (``sg13g2_dllrq_1``) wherever a chain
+moves to another clock tree. No chain ends on a synchronizer's first stage.
+In test mode the reset synchronizers and the per-channel reset registers are
+bypassed, so that every reset pin follows ``core_rst_n`` and no scan flop
+drives a reset during shift.

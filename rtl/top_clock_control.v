@@ -1,0 +1,230 @@
+// Clock roots, reset synchronizers, frame counter and channel start and stop control.
+module top_clock_control (
+    input  wire       core_clk,
+    input  wire       seq_clk,
+    input  wire       hclk,
+    input  wire       scan_clk,
+    input  wire       test_mode,
+    input  wire       scan_en,
+    input  wire       core_rst_n,
+    input  wire       seq_rst_n,
+    input  wire       hresetn,
+
+    output wire       core_root_clk,
+    output wire       seq_root_clk,
+    output wire       hclk_root,
+    output wire       core_rst_sync_n,
+    output wire       fifo_read_rst_n,
+    output wire       fifo_write_rst_n,
+    output wire       hclk_rst_sync_n,
+    output wire       core_ready_hclk,      // core out of reset, as seen in hclk
+    output wire       hclk_ready_core,      // hclk side out of reset, as seen in core
+
+    input  wire [3:0] channel_enable,       // active CHANNEL_ENABLE
+    input  wire [3:0] channel_idle,
+    input  wire [3:0] channel_filling,
+    input  wire [3:0] channel_access_busy,
+    input  wire       capture_clock_request,
+
+    output reg  [4:0] frame_count,
+    output wire [3:0] running,
+    output wire [3:0] stop_begin,           // running falls at the next edge
+    output wire [3:0] channel_rst_n,
+    output wire [3:0] channel_clk,
+    output wire       capture_clk
+);
+
+    localparam [2:0] STOPPED  = 3'd0;
+    localparam [2:0] OPENING  = 3'd1;
+    localparam [2:0] WAITING  = 3'd2;
+    localparam [2:0] RUNNING  = 3'd3;
+    localparam [2:0] DRAINING = 3'd4;
+    localparam [2:0] STOPPING = 3'd5;
+    localparam [2:0] CLOSING  = 3'd6;
+
+    // ROOT CLOCK MUXES
+    cal_clock_mux u_core_root_mux (
+        .functional_clk (core_clk),
+        .test_clk       (scan_clk),
+        .select_test    (test_mode),
+        .clk            (core_root_clk)
+    );
+
+    cal_clock_mux u_seq_root_mux (
+        .functional_clk (seq_clk),
+        .test_clk       (scan_clk),
+        .select_test    (test_mode),
+        .clk            (seq_root_clk)
+    );
+
+    cal_clock_mux u_hclk_root_mux (
+        .functional_clk (hclk),
+        .test_clk       (scan_clk),
+        .select_test    (test_mode),
+        .clk            (hclk_root)
+    );
+
+    // RESET SYNCHRONIZERS
+    wire seq_rst_sync_n;
+    wire seq_rst_core_n;
+    wire core_rst_seq_n;
+
+    cal_reset_sync u_core_rst_sync (
+        .clk        (core_root_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_rst_sync_n)
+    );
+
+    cal_reset_sync u_seq_rst_sync (
+        .clk        (seq_root_clk),
+        .rst_n      (seq_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (seq_rst_sync_n)
+    );
+
+    cal_reset_sync u_hclk_rst_sync (
+        .clk        (hclk_root),
+        .rst_n      (hresetn),
+        .test_mode  (test_mode),
+        .rst_sync_n (hclk_rst_sync_n)
+    );
+
+    cal_reset_sync u_seq_rst_core_sync (
+        .clk        (core_root_clk),
+        .rst_n      (seq_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (seq_rst_core_n)
+    );
+
+    cal_reset_sync u_core_rst_seq_sync (
+        .clk        (seq_root_clk),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_rst_seq_n)
+    );
+
+    cal_reset_sync u_core_rst_hclk_sync (
+        .clk        (hclk_root),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (core_ready_hclk)
+    );
+
+    cal_reset_sync u_hclk_rst_core_sync (
+        .clk        (core_root_clk),
+        .rst_n      (hresetn),
+        .test_mode  (test_mode),
+        .rst_sync_n (hclk_ready_core)
+    );
+
+    assign fifo_read_rst_n  = core_rst_sync_n & seq_rst_core_n;
+    assign fifo_write_rst_n = seq_rst_sync_n & core_rst_seq_n;
+
+    // FRAME COUNTER
+    always @(posedge core_root_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            frame_count <= 5'd0;
+        end else begin
+            frame_count <= frame_count + 5'd1;
+        end
+    end
+
+    wire frame_last = (frame_count == 5'd31);
+
+    // CHANNEL START AND STOP
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_channel
+            reg [2:0] state;
+            reg       gate_enable;              // beside the channel gate
+            reg       reset_release;
+            reg       channel_running;
+
+            wire stop_ready = channel_idle[c] & ~channel_filling[c] & ~channel_access_busy[c];
+
+            assign stop_begin[c] = (state == RUNNING) & ~channel_enable[c];
+
+            always @(posedge core_root_clk or negedge core_rst_sync_n) begin
+                if (!core_rst_sync_n) begin
+                    state           <= STOPPED;
+                    gate_enable     <= 1'b0;
+                    reset_release   <= 1'b0;
+                    channel_running <= 1'b0;
+                end else begin
+                    case (state)
+                        STOPPED: begin
+                            if (channel_enable[c]) begin
+                                gate_enable <= 1'b1;
+                                state       <= OPENING;
+                            end
+                        end
+                        OPENING: begin
+                            state <= WAITING;
+                        end
+                        WAITING: begin
+                            if (frame_last) begin
+                                reset_release   <= 1'b1;
+                                channel_running <= 1'b1;
+                                state           <= RUNNING;
+                            end
+                        end
+                        RUNNING: begin
+                            if (!channel_enable[c]) begin
+                                channel_running <= 1'b0;
+                                state           <= DRAINING;
+                            end
+                        end
+                        // The idle flag follows the last released word one cycle late
+                        DRAINING: begin
+                            state <= STOPPING;
+                        end
+                        STOPPING: begin
+                            if (stop_ready) begin
+                                reset_release <= 1'b0;
+                                state         <= CLOSING;
+                            end
+                        end
+                        CLOSING: begin
+                            gate_enable <= 1'b0;
+                            state       <= STOPPED;
+                        end
+                        default: begin
+                            state <= STOPPED;
+                        end
+                    endcase
+                end
+            end
+
+            // Scan flops must not drive a channel reset during shift
+            assign channel_rst_n[c] = test_mode ? core_rst_n : reset_release;
+            assign running[c]       = channel_running;
+
+            cal_clock_gate u_channel_gate (
+                .clk         (core_root_clk),
+                .enable      (gate_enable),
+                .test_enable (scan_en),
+                .gated_clk   (channel_clk[c])
+            );
+        end
+    endgenerate
+
+    // CAPTURE GATE
+    reg capture_gate_enable;
+
+    always @(posedge core_root_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            capture_gate_enable <= 1'b0;
+        end else begin
+            capture_gate_enable <= capture_clock_request;
+        end
+    end
+
+    cal_clock_gate u_capture_gate (
+        .clk         (core_root_clk),
+        .enable      (capture_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+endmodule

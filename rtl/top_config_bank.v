@@ -1,0 +1,141 @@
+// Configuration bank: shadow registers in hclk and their active copies in core.
+module top_config_bank #(
+    parameter TONES   = 4,
+    parameter CHANNEL = 0,                  // 4 for the global bank
+    parameter BITS    = (CHANNEL == 4) ? 4 : 9 + 57 * TONES
+) (
+    input  wire            hclk,
+    input  wire            hclk_rst_n,
+    input  wire            write_enable,
+    input  wire [11:2]     write_address,
+    input  wire [31:0]     write_data,
+    input  wire [11:2]     read_address,
+    output reg  [31:0]     read_data,       // zero unless this bank is addressed
+
+    input  wire            core_clk,
+    input  wire            core_rst_n,
+    input  wire            apply,
+    output reg  [BITS-1:0] active
+);
+
+    // Field offsets of a channel bank
+    localparam FREQUENCY  = 9 + TONES;
+    localparam SCALE      = FREQUENCY + 32 * TONES;
+    localparam GAIN_STEP  = SCALE + 16 * TONES;
+    localparam PHASE_STEP = GAIN_STEP + 4 * TONES;
+
+    reg [BITS-1:0] shadow;
+
+    wire [11:0] write_byte = {write_address, 2'b00};
+    wire [11:0] read_byte  = {read_address, 2'b00};
+
+    generate
+        if (CHANNEL == 4) begin : g_global
+
+            // SHADOW WRITE
+            always @(posedge hclk or negedge hclk_rst_n) begin
+                if (!hclk_rst_n) begin
+                    shadow <= {BITS{1'b0}};
+                end else if (write_enable && write_byte == 12'h004) begin
+                    shadow <= write_data[3:0];
+                end
+            end
+
+            // READ BACK
+            always @(*) begin
+                read_data = 32'd0;
+                if (read_byte == 12'h004) begin
+                    read_data[3:0] = shadow;
+                end
+            end
+
+        end else begin : g_channel
+            localparam [3:0] BASE = CHANNEL + 1;
+
+            wire             write_hit = write_enable && (write_byte[11:8] == BASE);
+            wire             read_hit  = (read_byte[11:8] == BASE);
+            wire [TONES-1:0] write_frequency;
+            wire [TONES-1:0] write_scale;
+            wire [TONES-1:0] write_step;
+            wire [TONES-1:0] read_frequency;
+            wire [TONES-1:0] read_scale;
+            wire [TONES-1:0] read_step;
+            integer          t;
+
+            genvar g;
+            for (g = 0; g < TONES; g = g + 1) begin : g_tone
+                localparam [7:0] FIELD = 8'h10 + 8'h10 * g;
+
+                assign write_frequency[g] = (write_byte[7:0] == FIELD);
+                assign write_scale[g]     = (write_byte[7:0] == FIELD + 8'h04);
+                assign write_step[g]      = (write_byte[7:0] == FIELD + 8'h08);
+                assign read_frequency[g]  = (read_byte[7:0] == FIELD);
+                assign read_scale[g]      = (read_byte[7:0] == FIELD + 8'h04);
+                assign read_step[g]       = (read_byte[7:0] == FIELD + 8'h08);
+            end
+
+            // SHADOW WRITE
+            always @(posedge hclk or negedge hclk_rst_n) begin
+                if (!hclk_rst_n) begin
+                    shadow <= {BITS{1'b0}};
+                end else if (write_hit) begin
+                    if (write_byte[7:0] == 8'h00) begin
+                        shadow[8:0] <= write_data[8:0];
+                    end
+                    if (write_byte[7:0] == 8'h04) begin
+                        shadow[9 +: TONES] <= write_data[TONES-1:0];
+                    end
+                    for (t = 0; t < TONES; t = t + 1) begin
+                        if (write_frequency[t]) begin
+                            shadow[FREQUENCY + 32 * t +: 32] <= write_data;
+                        end
+                        if (write_scale[t]) begin
+                            shadow[SCALE + 16 * t +: 16] <= write_data[15:0];
+                        end
+                        if (write_step[t]) begin
+                            shadow[GAIN_STEP + 4 * t +: 4]  <= write_data[3:0];
+                            shadow[PHASE_STEP + 4 * t +: 4] <= write_data[7:4];
+                        end
+                    end
+                end
+            end
+
+            // READ BACK
+            always @(*) begin
+                read_data = 32'd0;
+                if (read_hit) begin
+                    if (read_byte[7:0] == 8'h00) begin
+                        read_data[8:0] = shadow[8:0];
+                    end
+                    if (read_byte[7:0] == 8'h04) begin
+                        read_data[TONES-1:0] = shadow[9 +: TONES];
+                    end
+                    for (t = 0; t < TONES; t = t + 1) begin
+                        if (read_frequency[t]) begin
+                            read_data = shadow[FREQUENCY + 32 * t +: 32];
+                        end
+                        if (read_scale[t]) begin
+                            read_data[15:0] = shadow[SCALE + 16 * t +: 16];
+                        end
+                        if (read_step[t]) begin
+                            read_data[3:0] = shadow[GAIN_STEP + 4 * t +: 4];
+                            read_data[7:4] = shadow[PHASE_STEP + 4 * t +: 4];
+                        end
+                    end
+                end
+            end
+
+        end
+    endgenerate
+
+    // ACTIVE COPY
+    // Shadows are held still from the commit write until the acknowledge, so one edge copies them
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            active <= {BITS{1'b0}};
+        end else if (apply) begin
+            active <= shadow;
+        end
+    end
+
+endmodule

@@ -1,0 +1,110 @@
+// Sixteen-word asynchronous envelope FIFO with Gray pointers and a registered head.
+module top_seq_fifo (
+    input  wire        seq_clk,
+    input  wire        write_rst_n,
+    input  wire        seq_valid,
+    input  wire [35:0] seq_word,
+    output wire        seq_ready,
+
+    input  wire        core_clk,
+    input  wire        read_rst_n,
+    input  wire        head_pop,            // head word taken in this cycle
+    output reg         head_valid,
+    output reg  [35:0] head_word
+);
+
+    reg [35:0] storage [0:15];
+    reg  [4:0] read_bin;
+    reg  [4:0] read_gray_core;
+
+    // WRITE SIDE
+    reg  [4:0] write_bin;
+    reg  [4:0] write_gray;
+    wire [4:0] read_gray_seq;
+    wire       read_side_ready;
+
+    genvar i;
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_read_pointer_sync
+            cal_sync u_sync (
+                .clk   (seq_clk),
+                .rst_n (write_rst_n),
+                .d     (read_gray_core[i]),
+                .q     (read_gray_seq[i])
+            );
+        end
+    endgenerate
+
+    // Words are refused until the read side has left reset too
+    cal_sync u_read_reset_sync (
+        .clk   (seq_clk),
+        .rst_n (write_rst_n),
+        .d     (read_rst_n),
+        .q     (read_side_ready)
+    );
+
+    wire full = (write_gray == {~read_gray_seq[4:3], read_gray_seq[2:0]});
+    assign seq_ready = read_side_ready & ~full;
+
+    wire       write_take = seq_valid & seq_ready;
+    wire [4:0] write_bin_next = write_bin + 5'd1;
+
+    always @(posedge seq_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_bin  <= 5'd0;
+            write_gray <= 5'd0;
+        end else if (write_take) begin
+            write_bin  <= write_bin_next;
+            write_gray <= write_bin_next ^ (write_bin_next >> 1);
+        end
+    end
+
+    always @(posedge seq_clk) begin
+        if (write_take) begin
+            storage[write_bin[3:0]] <= seq_word;
+        end
+    end
+
+    // READ SIDE
+    wire [4:0] write_gray_core;
+
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_write_pointer_sync
+            cal_sync u_sync (
+                .clk   (core_clk),
+                .rst_n (read_rst_n),
+                .d     (write_gray[i]),
+                .q     (write_gray_core[i])
+            );
+        end
+    endgenerate
+
+    wire       empty = (read_gray_core == write_gray_core);
+    wire       head_load = (~head_valid | head_pop) & ~empty;
+    wire [4:0] read_bin_next = read_bin + 5'd1;
+
+    always @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_bin       <= 5'd0;
+            read_gray_core <= 5'd0;
+            head_valid     <= 1'b0;
+        end else begin
+            if (head_load) begin
+                read_bin       <= read_bin_next;
+                read_gray_core <= read_bin_next ^ (read_bin_next >> 1);
+            end
+            if (head_load) begin
+                head_valid <= 1'b1;
+            end else if (head_pop) begin
+                head_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (head_load) begin
+            head_word <= storage[read_bin[3:0]];
+        end
+    end
+
+endmodule
