@@ -1,0 +1,105 @@
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+
+.DEFAULT_GOAL := synth
+.SECONDEXPANSION:
+.PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal clean FORCE
+
+LEVELS := cal_channel aegirine_cal
+
+# SOURCES
+WRAPPER_RTL := $(filter-out rtl/cal_channel.v rtl/cal_ch_%.v,$(wildcard rtl/cal_*.v))
+CHANNEL_RTL := rtl/cal_channel.v $(wildcard rtl/cal_ch_*.v) $(WRAPPER_RTL)
+TOP_RTL := rtl/aegirine_cal.v $(wildcard rtl/top_*.v) $(WRAPPER_RTL)
+CHANNEL_SDC := constraints/cal_channel.func.sdc constraints/cal_channel.common.tcl constraints/cal_channel.drive.tcl
+TOP_SDC := constraints/aegirine_cal.func.sdc constraints/aegirine_cal.common.tcl
+
+# CONTENT STAMPS
+# A stage depends on a digest of its inputs, which is rewritten only when their
+# contents change, so that a touched but unchanged file redoes nothing.
+%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(sort $(STAMP_INPUTS)); echo "$(STAMP_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+CHANNEL_NETLIST := build/cal_channel/synth/cal_channel.v
+TOP_NETLIST := build/aegirine_cal/synth/aegirine_cal.v
+
+synth: synth-channel synth-top
+synth-channel: $(CHANNEL_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+build/cal_channel/synth/inputs.sum: STAMP_INPUTS = $(CHANNEL_RTL) $(CHANNEL_SDC) tools/synth.tcl
+build/cal_channel/synth/inputs.sum: STAMP_SETTINGS = $(SYNTHESIS_VERSION)
+
+$(CHANNEL_NETLIST): build/cal_channel/synth/inputs.sum
+	$(call synthesize,cal_channel,$(@D),constraints/cal_channel.func.sdc,$(CHANNEL_RTL),,)
+
+# The channel is hardened on its own, so the top sees only its ports
+build/aegirine_cal/synth/inputs.sum: STAMP_INPUTS = $(TOP_RTL) rtl/cal_channel.v $(TOP_SDC) tools/synth.tcl
+build/aegirine_cal/synth/inputs.sum: STAMP_SETTINGS = $(SYNTHESIS_VERSION)
+
+$(TOP_NETLIST): build/aegirine_cal/synth/inputs.sum
+	$(call synthesize,aegirine_cal,$(@D),constraints/aegirine_cal.func.sdc,$(TOP_RTL) rtl/cal_channel.v,cal_channel,)
+
+# SIZING STUDY
+# make synth-size TONES=N builds both levels with N tones per channel
+TONES ?= 4
+SIZE_DIR := build/size/$(TONES)
+
+synth-size: $(SIZE_DIR)/cal_channel/cal_channel.v $(SIZE_DIR)/aegirine_cal/aegirine_cal.v
+
+$(SIZE_DIR)/cal_channel/inputs.sum: STAMP_INPUTS = $(CHANNEL_RTL) $(CHANNEL_SDC) tools/synth.tcl
+$(SIZE_DIR)/cal_channel/inputs.sum: STAMP_SETTINGS = $(SYNTHESIS_VERSION) TONES=$(TONES)
+
+$(SIZE_DIR)/cal_channel/cal_channel.v: $(SIZE_DIR)/cal_channel/inputs.sum
+	$(call synthesize,cal_channel,$(@D),constraints/cal_channel.func.sdc,$(CHANNEL_RTL),,$(TONES))
+
+$(SIZE_DIR)/aegirine_cal/inputs.sum: STAMP_INPUTS = $(TOP_RTL) rtl/cal_channel.v $(TOP_SDC) tools/synth.tcl
+$(SIZE_DIR)/aegirine_cal/inputs.sum: STAMP_SETTINGS = $(SYNTHESIS_VERSION) TONES=$(TONES)
+
+$(SIZE_DIR)/aegirine_cal/aegirine_cal.v: $(SIZE_DIR)/aegirine_cal/inputs.sum
+	$(call synthesize,aegirine_cal,$(@D),constraints/aegirine_cal.func.sdc,$(TOP_RTL) rtl/cal_channel.v,cal_channel,$(TONES))
+
+# LINT
+lint:
+	$(call lint,cal_channel,$(CHANNEL_RTL))
+	$(call lint,aegirine_cal,$(sort $(TOP_RTL) $(CHANNEL_RTL)))
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+
+# Each run empties its folder, so every level gets its own
+signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
+
+signoff-quick-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-quick/$*
+
+# Constraints against the limits, before routing; the flow may point these at a placed DEF
+EARLY_cal_channel ?= $(CHANNEL_NETLIST)
+EARLY_aegirine_cal ?= $(TOP_NETLIST)
+
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $$(EARLY_$$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $<
+
+signoff: signoff-cal_channel signoff-aegirine_cal
+
+signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
+	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS)
+
+# The top's run needs the channel's to have passed on the same layout
+signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/final.def build/aegirine_cal/final.gds \
+		build/cal_channel/views/cal_channel.lef \
+		build/cal_channel/views/cal_channel_slow.lib \
+		build/cal_channel/views/cal_channel_typ.lib \
+		build/cal_channel/views/cal_channel_fast.lib
+	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
+
+clean:
+	rm -rf build/*

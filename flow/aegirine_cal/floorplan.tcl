@@ -1,0 +1,160 @@
+source flow/lib/common.tcl
+source flow/aegirine_cal/setup.tcl
+source flow/lib/pdn.tcl
+
+read_platform slow
+read_verilog $netlist
+link_design $level
+read_constraints $sdc
+
+# OUTLINE
+# Four channels 2x2 around a cross of two arms as wide as the top's cells and capture SRAMs need
+# at the target utilization, over a strip along the south edge for the clock trunk.
+set channels [instances_of $block_master]
+set channel_width [expr {[[[lindex $channels 0] getMaster] getWidth] / 1e3}]
+set channel_height [expr {[[[lindex $channels 0] getMaster] getHeight] / 1e3}]
+lassign [design_areas] cell_area sram_area
+set cross_area [expr {($cell_area + $sram_area) / $utilization}]
+set half_sum [expr {$channel_width + $channel_height}]
+set arm [expr {sqrt($half_sum * $half_sum + $cross_area) - $half_sum}]
+set arm_width [snap $arm 0.48]
+set arm_height [snap $arm 3.78]
+set die_width [expr {2 * $channel_width + $arm_width}]
+set die_height [expr {$south_strip + 2 * $channel_height + $arm_height}]
+set spine_bottom [expr {$south_strip + $channel_height}]
+set spine_top [expr {$spine_bottom + $arm_height}]
+set arm_left $channel_width
+set arm_right [expr {$channel_width + $arm_width}]
+puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, channel %.2f x %.2f um, arms %.2f and %.2f um, die %.2f x %.2f um" \
+    $cell_area $sram_area $channel_width $channel_height $arm_width $arm_height $die_width $die_height]
+lassign $core_margin margin_y margin_x
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_level_tracks
+set_level_layers
+
+# CHANNELS
+# Each channel is drawn as the southwest one; mirrored copies bring pins and clock to the centre.
+# They stand on the die's corners, past the core margin, where place_macro refuses them.
+foreach inst $channels {
+    if {![regexp {u_ch([0-3])$} [$inst getName] -> index]} {
+        error "channel instance [$inst getName] is not one of u_ch0 to u_ch3"
+    }
+    switch $index {
+        0 {set place [list 0 $south_strip R0]}
+        1 {set place [list 0 $spine_top MX]}
+        2 {set place [list $arm_right $spine_top R180]}
+        3 {set place [list $arm_right $south_strip MY]}
+    }
+    lassign $place x y orientation
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# CAPTURE SRAMS
+# Two in each stretch of the spine, in name order from west to east, on its south side with the
+# pins up, clear of the channel pins at the inner corners.
+set srams [instances_of $sram_master]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / 1e3}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / 1e3}]
+if {$arm_height - $sram_height < $sram_channel} {
+    error "spine of $arm_height um leaves less than $sram_channel um at the capture SRAM pins"
+}
+set west_edge [expr {$arm_left - $channel_pin_clearance}]
+set east_edge [expr {$arm_right + $channel_pin_clearance}]
+set sites {}
+lappend sites [snap [expr {$west_edge - 2 * $sram_width}] 0.48]
+lappend sites [snap [expr {$west_edge - $sram_width}] 0.48]
+lappend sites [snap $east_edge 0.48]
+lappend sites [snap [expr {$east_edge + $sram_width}] 0.48]
+if {[lindex $sites 0] < 0 || [lindex $sites 3] + $sram_width > $die_width} {
+    error "capture SRAMs do not fit in the spine beside the channel pins"
+}
+foreach inst $srams x $sites {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_bottom] -orientation MX -exact
+    $inst setPlacementStatus FIRM
+}
+cut_rows
+
+# CLOCK STRIP
+# Logic stays out of the south strip in global placement; the trunk's buffers take it later.
+create_blockage -region [list 0 0 $die_width $south_strip] -soft
+
+# CENTRE
+# The regional clock gates, the registers that drive their enables and the frame counter stay in
+# the centre of the cross.
+set block [ord::get_db_block]
+set centre [odb::dbRegion_create $block centre]
+odb::dbBox_create $centre [ord::microns_to_dbu $arm_left] [ord::microns_to_dbu $spine_bottom] \
+    [ord::microns_to_dbu $arm_right] [ord::microns_to_dbu $spine_top]
+set centre_group [odb::dbGroup_create $centre centre]
+foreach master $centre_masters {
+    foreach gate [instances_of $master] {
+        $centre_group addInst $gate
+        set enable [[$gate findITerm GATE] getNet]
+        foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                $centre_group addInst [$iterm getInst]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach pattern $centre_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            $centre_group addInst $inst
+        }
+    }
+}
+puts "FLOW floorplan: [llength [$centre_group getInsts]] instances kept in the centre"
+
+# PINS
+# ADC and DDS pins enter the spine above the capture SRAMs, which may reach the ends.
+set pin_band_bottom [expr {$spine_bottom + $sram_height}]
+set edges [list \
+    {adc_*} left:$pin_band_bottom-$spine_top \
+    {dds_*} right:$pin_band_bottom-$spine_top \
+    {seq_* h*} top:$arm_left-$arm_right \
+    {core_clk scan_clk core_rst_n} bottom:0-[expr {2 * $south_strip}] \
+    {test_mode scan_*} bottom:$arm_left-$arm_right]
+set placed {}
+foreach {patterns region} $edges {
+    set names {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $placed} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                lappend placed $name
+                break
+            }
+        }
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+}
+set loose [lmap port [get_ports *] {
+    if {[get_full_name $port] in $placed} continue
+    get_full_name $port
+}]
+if {[llength $loose]} {
+    error "ports without an edge: $loose"
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0
+
+# POWER GRID
+# TopMetal2 straps cross the channels' TopMetal1 supply pins, which a macro grid joins with
+# vias alone.
+connect_supplies
+core_grid $supply_pin_layer
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+sram_grid
+define_pdn_grid -macro -name channel -cells $block_master -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid channel -layers {TopMetal1 TopMetal2}
+pdngen
+
+save_stage floorplan

@@ -1,0 +1,83 @@
+source flow/lib/common.tcl
+source flow/cal_channel/setup.tcl
+source flow/lib/pdn.tcl
+
+read_platform slow
+read_verilog $netlist
+link_design $level
+read_constraints $sdc
+
+# OUTLINE
+lassign [design_areas] cell_area sram_area
+set core_side [expr {sqrt(($cell_area + $sram_area) / $utilization)}]
+set core_width [snap $core_side 0.48]
+set core_height [snap $core_side 3.78]
+lassign $core_margin margin_y margin_x
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_right [expr {$die_width - $margin_x}]
+set core_top [expr {$die_height - $margin_y}]
+puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $sram_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y $core_right $core_top]
+make_level_tracks
+set_level_layers
+
+# SRAM COLUMN
+# Drawn as the southwest channel: the tables stand along the west edge in pairs, the lower one
+# mirrored so that both pin edges face one channel that opens east to the logic. A soft blockage
+# keeps other logic out of that channel while the read data flops are put there by hand.
+set srams [instances_of $sram_master]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / 1e3}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / 1e3}]
+set y $margin_y
+set index 0
+foreach inst $srams {
+    if {$index % 2 == 0} {
+        place_macro -macro_name [$inst getName] -location [list $margin_x $y] -orientation MX -exact
+        set channel_bottom [expr {$y + $sram_height}]
+        set y [expr {$margin_y + [snap [expr {$channel_bottom + $sram_channel - $margin_y}] 3.78]}]
+        create_blockage -region [list $margin_x $channel_bottom [expr {$margin_x + $sram_width}] $y] -soft
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $margin_x $y] -orientation R0 -exact
+        set y [expr {$margin_y + [snap [expr {$y + $sram_height - $margin_y}] 3.78]}]
+    }
+    $inst setPlacementStatus FIRM
+    incr index
+}
+cut_rows
+
+# PINS
+# Interface pins on the two sides that face the arms, near the northeast corner, and the clock
+# at the corner itself; mirrored copies at the top bring them to their own inner corners.
+# Samples, words and residuals face the spine, configuration and table access the arm.
+set north_ports {}
+set east_ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} {
+        continue
+    }
+    if {[regexp {^(adc_sample|env_|dds_|res_)} $name]} {
+        lappend north_ports $name
+    } else {
+        lappend east_ports $name
+    }
+}
+set_io_pin_constraint -pin_names clk \
+    -region top:[expr {$die_width - $clock_pin_reach}]-$die_width
+set_io_pin_constraint -pin_names $north_ports \
+    -region top:[expr {$die_width - $north_pin_reach}]-[expr {$die_width - $clock_pin_reach}]
+set_io_pin_constraint -pin_names $east_ports \
+    -region right:[expr {$die_height - $east_pin_reach}]-[expr {$die_height - $clock_pin_reach}]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
+    -min_distance 3 -min_distance_in_tracks
+
+# POWER GRID
+connect_supplies
+core_grid $supply_pin_layer
+sram_grid
+pdngen
+
+save_stage floorplan
