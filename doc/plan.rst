@@ -29,6 +29,82 @@ Levels
 The channel is hardened once and placed four times, which keeps the top's
 run short and gives four copies of one timing-closed layout.
 
+Size and outline
+----------------
+
+``TONES`` was chosen at the first synthesis of both levels (slow corner,
+6.4516 ns, commit 3cbbbb8 RTL with the top of a2ab2ea) as the value with the
+smallest sum of relative errors against the planned 136,000 cells and 20
+SRAMs. Each count includes buffers and ties. The top's counts at other tone
+counts were made with the channel's ports at four tones, so they are
+approximate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TONES``
+     - Channel cells
+     - Top cells
+     - Total cells
+     - SRAMs
+     - Sum of relative errors
+   * - 2
+     - 18,637
+     - 11,184
+     - 85,732
+     - 12
+     - 77%
+   * - 3
+     - 24,156
+     - 13,619
+     - 110,243
+     - 16
+     - 39%
+   * - 4
+     - 28,970
+     - 16,069
+     - 131,949
+     - 20
+     - 3.0%
+   * - 5
+     - 34,059
+     - 17,651
+     - 153,887
+     - 24
+     - 33%
+
+``TONES`` is 4. The design comes in 3% under the estimate of 136,000
+cells, mostly because the top has 16,000 cells against the 20,000 planned.
+The top holds 4,298 flops against the estimated 2,400, since the five banks
+keep a shadow and an active copy of 237 bits each per channel and the FIFO
+array has 576. Nothing was added or removed to move the count.
+
+The outline follows from 62% utilization of cells and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (um2)
+     - Macro area (um2)
+     - Core at 62% (um2)
+     - Core and die
+   * - ``cal_channel``
+     - 441,395
+     - 197,954 (4 SRAMs)
+     - 1,031,200
+     - core 1015.68 x 1016.82 um, die 1031.04 x 1031.94 um
+   * - ``aegirine_cal``
+     - 311,765
+     - 197,954 (4 SRAMs)
+     - 822,100 over the cross
+     - arms 190.56 um (vertical) and 192.78 um (spine), die 2252.64 x 2279.34 um
+
+The channel margin is two rows and sixteen sites. The top die is the four
+channels, the two arms, 22.68 um for the trunk's strip along the south edge
+and the core margins, 5.13 mm2 against the 5.5 mm2 estimate. Each SRAM is
+416.64 x 118.78 um (0.0495 mm2).
+
 Schedule
 --------
 
@@ -92,6 +168,19 @@ for the wire to the capture flop and the clock skew between macro and flop.
 The wrapper therefore registers ``A_DOUT`` in flops placed at the pins with
 no logic between, and every use of the read data starts from those flops.
 The address, write data and enables have about 5 ns to spare.
+
+Channel port budgets
+~~~~~~~~~~~~~~~~~~~~
+
+The channel's inputs come from top registers placed in the arm beside its
+pins, and its outputs go to top registers there too. We give the top 2.0 ns
+from the mean clock arrival to a channel input pin (clock to output of about
+0.4 ns at the slow corner, the wire across the arm and its buffers), and
+2.5 ns from a channel output pin to the top's capture edge (wire, buffers,
+setup and the 0.2 ns uncertainty). That leaves the channel 4.25 ns from an
+input pin and 3.75 ns to an output pin, within which every channel port
+path has one register and at most a mux or a mask. Minimum delays are 0.
+In shift mode every channel port gets 8.0 ns, as at the top.
 
 Clocks and modes
 ----------------

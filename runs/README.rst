@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, from the
+flow's own timer unless the row says sign-off. Overflow is the global
+router's count of overflowing tracks. Area is the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Utilization
+   * - `01 <01-first-placement.rst>`_
+     - d1f36d3
+     - cal_channel
+     - placement, no scan
+     - 0 (worst +0.522)
+     - 0
+     - not timed
+     - 4
+     - not routed
+     - 1,032,764
+     - 63.3%
+   * - `01 <01-first-placement.rst>`_
+     - d1f36d3
+     - aegirine_cal
+     - placement, no scan
+     - 0 (worst +0.146)
+     - 0
+     - not timed
+     - 2,940
+     - not routed
+     - 822,100 (cross)
+     - 64.6%
