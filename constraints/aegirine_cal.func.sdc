@@ -60,3 +60,10 @@ set_input_delay {*}$hclk_at -max 10.0 [get_ports {hsel haddr* htrans* hwrite hsi
 set_input_delay {*}$hclk_at -min 0.0 [get_ports {hsel haddr* htrans* hwrite hsize* hready hwdata*}]
 set_output_delay {*}$hclk_at -max 10.0 [get_ports {hreadyout hresp hrdata*}]
 set_output_delay {*}$hclk_at -min 0.0 [get_ports {hreadyout hresp hrdata*}]
+
+# Scan chain ends, south edge: idle in this mode, held to the core clock with
+# the ADC and DDS budgets so that no port is left unconstrained
+set_input_delay {*}$core_at -max 3.2 [get_ports scan_in*]
+set_input_delay {*}$core_at -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_at -max 2.6 [get_ports scan_out*]
+set_output_delay {*}$core_at -min 0.0 [get_ports scan_out*]

@@ -42,3 +42,9 @@ set_input_delay {*}$clock_at -max $input_late [get_ports tbl_* -filter "directio
 set_input_delay {*}$clock_at -min 0.0 [get_ports tbl_* -filter "direction == input"]
 set_output_delay {*}$clock_at -max $output_late [get_ports {tbl_* stat_*} -filter "direction == output"]
 set_output_delay {*}$clock_at -min 0.0 [get_ports {tbl_* stat_*} -filter "direction == output"]
+
+# Scan chain ends: idle in this mode, held to the same budgets as the data ports
+set_input_delay {*}$clock_at -max $input_late [get_ports scan_in*]
+set_input_delay {*}$clock_at -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$clock_at -max $output_late [get_ports scan_out*]
+set_output_delay {*}$clock_at -min 0.0 [get_ports scan_out*]
