@@ -39,7 +39,7 @@ read_rtl {*}$options {*}$files
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out/stages
 
 # RESULTS
 write_netlist $out/$top.v
