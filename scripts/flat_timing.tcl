@@ -1,0 +1,178 @@
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists corner_name($corner)]} {
+    puts "FAIL corner: $corner is neither slow nor fast"
+    exit 1
+}
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+
+# Environment value or default, and the file must exist
+proc input_file {name default} {
+    set path $default
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set path $::env($name)
+    }
+    if {![file isfile $path]} {
+        puts "FAIL input: $name, $path is missing"
+        exit 1
+    }
+    return $path
+}
+
+# Stop at the first command that fails
+proc must {what args} {
+    if {[catch {uplevel #0 $args} message]} {
+        puts "FAIL $what: $message"
+        exit 1
+    }
+    return $message
+}
+
+# INPUTS
+set signoff_dir build/signoff
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib [input_file CELL_LIB $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib]
+set sram_lib [input_file SRAM_LIB $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner($corner).lib]
+set top_netlist [input_file TOP_NETLIST $signoff_dir/aegirine_cal/layout/final.v]
+set channel_netlist [input_file CHANNEL_NETLIST $signoff_dir/cal_channel/layout/final.v]
+set sdc [input_file SDC constraints/aegirine_cal.func.sdc]
+
+# Without parasitics only while no extracted layout exists; the result is then a wire-free estimate.
+set parasitics [expr {![info exists ::env(PARASITICS)] || $::env(PARASITICS) ne "none"}]
+if {$parasitics} {
+    set top_spef [input_file TOP_SPEF $signoff_dir/aegirine_cal/parasitics/$corner_name($corner).spef]
+    set channel_spef [input_file CHANNEL_SPEF $signoff_dir/cal_channel/parasitics/$corner_name($corner).spef]
+}
+
+# LIBRARIES AND NETLISTS
+# The channel links as its netlist, so its Liberty view is never read.
+must liberty read_liberty $cell_lib
+must liberty read_liberty $sram_lib
+must netlist read_verilog $channel_netlist
+must netlist read_verilog $top_netlist
+must link link_design aegirine_cal
+
+set channels [get_cells -quiet -filter "ref_name == cal_channel" *]
+set wrong {}
+foreach channel $channels {
+    if {![get_property $channel is_hierarchical]} {
+        lappend wrong [get_full_name $channel]
+    }
+}
+if {[llength $channels] != 4 || [llength $wrong]} {
+    puts "FAIL link: [llength $channels] channel instances, not linked as the cal_channel netlist: $wrong"
+    exit 1
+}
+
+# PARASITICS
+# SPEF names carry no hierarchy of their own, so every channel reads the same file under its instance.
+proc read_parasitics {} {
+    global top_spef channel_spef channels
+    must parasitics read_spef $top_spef
+    foreach channel $channels {
+        must parasitics read_spef -path [get_full_name $channel] $channel_spef
+    }
+}
+if {$parasitics} {
+    read_parasitics
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+must constraints read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The SDC's loads on ports reach delay calculation only through parasitics read after them.
+if {$parasitics} {
+    read_parasitics
+
+    # The timer writes the list of unannotated drivers to a file, never to a variable
+    close [file tempfile listing_file]
+    must parasitics report_parasitic_annotation -report_unannotated > $listing_file
+    set listing_channel [open $listing_file]
+    set annotation [read $listing_channel]
+    close $listing_channel
+    file delete $listing_file
+
+    # A port or pin that drives nothing has no net in the layout, so it is passed over
+    set missing {}
+    set listing 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set listing 1
+        } elseif {[regexp {^Found} $line]} {
+            set listing 0
+        } elseif {$listing && [string trim $line] ne ""} {
+            set name [string trim $line]
+            set pin [get_pins -quiet $name]
+            set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+                lappend missing $name
+            }
+        }
+    }
+    if {[llength $missing]} {
+        puts "FAIL parasitics: [llength $missing] loaded nets without parasitics, [lrange $missing 0 4]"
+        exit 1
+    }
+    puts "parasitics: every loaded net annotated"
+} else {
+    puts "NOTE parasitics: none read, wires are not timed"
+}
+
+# A measuring script sources this one for the loaded design and stops here
+if {[info exists load_only]} {
+    return
+}
+
+# BOUNDARY PATHS
+set into {}
+set out_of {}
+foreach channel $channels {
+    foreach pin [get_pins -of_objects $channel] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend into $pin
+        } else {
+            lappend out_of $pin
+        }
+    }
+}
+set check_name [expr {$check eq "max" ? "setup" : "hold"}]
+set failed 0
+proc worst {label judged args} {
+    global check check_name failed
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -group_path_count 1 {*}$args] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set found $path
+        }
+    }
+    if {$worst eq ""} {
+        puts [format "%-4s %-5s %-20s no constrained path" NONE $check_name $label]
+        return
+    }
+    set verdict info
+    if {$judged} {
+        set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+        incr failed [expr {$worst < 0}]
+    }
+    puts [format "%-4s %-5s %-20s %8.3f ns  %s -> %s" $verdict $check_name $label $worst \
+        [get_full_name [get_property $found startpoint]] [get_full_name [get_property $found endpoint]]]
+}
+
+# Paths that stay inside one level are sign-off's; only those across the boundary are judged here
+puts "Flat timing, $corner corner, $check_name"
+worst "all paths" 0
+worst "into the channels" 1 -through $into
+worst "out of the channels" 1 -through $out_of
+
+foreach pins [list $into $out_of] {
+    report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 3
+}
+exit [expr {$failed > 0}]
