@@ -80,8 +80,8 @@ signoff-quick-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-quick/$*
 
 # Constraints against the limits, before routing; the flow may point these at a placed DEF
-EARLY_cal_channel ?= $(CHANNEL_NETLIST)
-EARLY_aegirine_cal ?= $(TOP_NETLIST)
+EARLY_cal_channel ?= build/cal_channel/place.def
+EARLY_aegirine_cal ?= build/aegirine_cal/place.def
 
 early: $(addprefix early-,$(LEVELS))
 
@@ -100,6 +100,18 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 		build/cal_channel/views/cal_channel_typ.lib \
 		build/cal_channel/views/cal_channel_fast.lib
 	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow at full size through detailed routing and GDS,
+# the floorplan check, the early constraint check on each placed layout and
+# equivalence of each level's last netlist with the RTL
+.PHONY: ci ci-flow
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+ci-flow: synth route gds views pictures
+
+include tools/equiv.mk
 
 clean:
 	rm -rf build/*

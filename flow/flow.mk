@@ -1,7 +1,8 @@
 # PLACE AND ROUTE
 # Stages of both levels, each restarted only when its inputs change (content stamps of the main
-# Makefile). PNR comes from tools/tools.mk; pictures and checks use OpenROAD itself.
+# Makefile). PNR comes from tools/tools.mk; pictures, checks and the GDS use OpenROAD and KLayout.
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 FLOW_NETLIST_cal_channel ?= build/cal_channel/synth/cal_channel.v
 FLOW_NETLIST_aegirine_cal ?= build/aegirine_cal/synth/aegirine_cal.v
@@ -10,22 +11,26 @@ FLOW_SDC_aegirine_cal ?= constraints/aegirine_cal.func.sdc
 
 CHANNEL_VIEWS := build/cal_channel/views/cal_channel.lef \
 	$(foreach corner,slow typ fast,build/cal_channel/views/cal_channel_$(corner).lib)
-TOP_BLOCK_VIEWS := build/cal_channel/views/cal_channel.lef build/cal_channel/views/cal_channel_slow.lib
+TOP_BLOCK_VIEWS := $(CHANNEL_VIEWS)
 
-.PHONY: floorplan place views pictures floorplan-check \
-	cal_channel-floorplan cal_channel-place cal_channel-views \
-	aegirine_cal-floorplan aegirine_cal-place
+FLOW_STAGES := floorplan place cts shift grt route final
+
+.PHONY: floorplan place cts shift grt route final gds views pictures floorplan-check \
+	$(foreach level,cal_channel aegirine_cal,$(foreach stage,$(FLOW_STAGES) gds,$(level)-$(stage))) \
+	cal_channel-views
 
 floorplan: cal_channel-floorplan aegirine_cal-floorplan
 place: cal_channel-place aegirine_cal-place
+cts: cal_channel-cts aegirine_cal-cts
+shift: cal_channel-shift aegirine_cal-shift
+grt: cal_channel-grt aegirine_cal-grt
+route: cal_channel-route aegirine_cal-route
+final: cal_channel-final aegirine_cal-final
+gds: cal_channel-gds aegirine_cal-gds
 views: cal_channel-views
-pictures: build/cal_channel/place.png build/aegirine_cal/place.png
+pictures: $(foreach level,cal_channel aegirine_cal,build/$(level)/place.png build/$(level)/final.png)
 
-cal_channel-floorplan: build/cal_channel/floorplan.odb
-cal_channel-place: build/cal_channel/place.odb
 cal_channel-views: $(CHANNEL_VIEWS)
-aegirine_cal-floorplan: build/aegirine_cal/floorplan.odb
-aegirine_cal-place: build/aegirine_cal/place.odb
 
 # $(call flow_run,LEVEL,STEP,SCRIPT,SETTINGS): one session, its log, its FLOW lines and its time
 define flow_run
@@ -40,35 +45,58 @@ endef
 
 flow_constraints = $(filter-out %.shift.sdc,$(wildcard constraints/$(1).*))
 
-# $(call flow_level,LEVEL,BLOCK_VIEWS)
-define flow_level
-build/$(1)/floorplan.sum: STAMP_INPUTS = flow/lib/common.tcl flow/lib/pdn.tcl flow/$(1)/setup.tcl \
-	flow/$(1)/floorplan.tcl $(FLOW_NETLIST_$(1)) $(2) $(call flow_constraints,$(1))
-build/$(1)/floorplan.sum: $(FLOW_NETLIST_$(1)) $(2)
+# $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS): a stage that reads the databases and files in INPUTS
+define flow_stage
+$(1)-$(2): build/$(1)/$(2).odb
 
-build/$(1)/floorplan.odb build/$(1)/floorplan.def &: build/$(1)/floorplan.sum
-	$$(call flow_run,$(1),floorplan,flow/$(1)/floorplan.tcl)
+build/$(1)/$(2).sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl $(3) $(4) $(call flow_constraints,$(1))
+build/$(1)/$(2).sum: $(4)
 
-build/$(1)/place.sum: STAMP_INPUTS = flow/lib/common.tcl flow/lib/place.tcl flow/$(1)/setup.tcl \
-	build/$(1)/floorplan.odb $(2) $(call flow_constraints,$(1))
-build/$(1)/place.sum: build/$(1)/floorplan.odb
-
-build/$(1)/place.odb build/$(1)/place.def &: build/$(1)/place.sum
-	$$(call flow_run,$(1),place,flow/lib/place.tcl)
-
-build/$(1)/place.png: build/$(1)/place.def scripts/layout_picture.tcl
-	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(2))" QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/$(1)/logs/picture.log 2>&1
+build/$(1)/$(2).odb build/$(1)/$(2).def &: build/$(1)/$(2).sum
+	$$(call flow_run,$(1),$(2),$(3))
 endef
 
-$(eval $(call flow_level,cal_channel,))
-$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS)))
+# $(call flow_level,LEVEL,BLOCK_VIEWS,PLACE_INPUTS,GDS_INPUTS)
+define flow_level
+$(call flow_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,flow/lib/pdn.tcl flow/lib/scan.tcl $(FLOW_NETLIST_$(1)) $(2))
+$(call flow_stage,$(1),place,flow/lib/place.tcl,flow/lib/scan.tcl build/$(1)/floorplan.odb $(2) $(3))
+$(call flow_stage,$(1),cts,flow/$(1)/clock.tcl,build/$(1)/place.odb $(2))
+$(call flow_stage,$(1),shift,flow/lib/shift.tcl,build/$(1)/cts.odb constraints/$(1).shift.sdc $(2))
+$(call flow_stage,$(1),grt,flow/lib/global_route.tcl,build/$(1)/shift.odb $(2))
+$(call flow_stage,$(1),route,flow/lib/detail_route.tcl,build/$(1)/grt.odb $(2))
+$(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/route.odb $(2))
+
+$(1)-gds: build/$(1)/final.gds
+
+build/$(1)/gds.sum: STAMP_INPUTS = flow/lib/gds.py build/$(1)/final.def $(filter %.lef,$(2)) $(4)
+build/$(1)/gds.sum: build/$(1)/final.def $(4)
+
+build/$(1)/final.gds: build/$(1)/gds.sum
+	@start=$$$$(date +%s); \
+	$(KLAYOUT) -b -r flow/lib/gds.py -rd design=$(1) -rd def_file=build/$(1)/final.def -rd gds=$$@ \
+		-rd lefs="$(filter %.lef,$(2))" -rd blocks="$(4)" > build/$(1)/logs/gds.log 2>&1 \
+		|| { tail -20 build/$(1)/logs/gds.log; exit 1; }; \
+	grep "^FLOW" build/$(1)/logs/gds.log || true; \
+	echo "FLOW $(1) gds: $$$$(($$$$(date +%s) - start)) s"
+
+build/$(1)/%.png: build/$(1)/%.def scripts/layout_picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(2))" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/$(1)/logs/picture_$$*.log 2>&1
+endef
+
+$(eval $(call flow_level,cal_channel,,,))
+$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS),build/cal_channel/scan_chains.txt,build/cal_channel/final.gds))
+
+# By-products of stages: the channel's chain lengths, which the top's chains count with, and the
+# extracted wires of the final stage
+build/cal_channel/scan_chains.txt: build/cal_channel/place.odb
+build/cal_channel/final.spef: build/cal_channel/final.odb
 
 # CHANNEL VIEWS
-# One corner a session; the abstract comes with the slow corner.
-build/cal_channel/views.sum: STAMP_INPUTS = flow/lib/common.tcl flow/lib/views.tcl build/cal_channel/place.odb \
-	$(call flow_constraints,cal_channel)
-build/cal_channel/views.sum: build/cal_channel/place.odb
+# From the routed channel, one corner a session; the abstract comes with the slow corner.
+build/cal_channel/views.sum: STAMP_INPUTS = flow/lib/common.tcl flow/cal_channel/setup.tcl flow/lib/views.tcl \
+	build/cal_channel/final.odb build/cal_channel/final.spef $(call flow_constraints,cal_channel)
+build/cal_channel/views.sum: build/cal_channel/final.odb
 
 build/cal_channel/views/cal_channel.lef build/cal_channel/views/cal_channel_slow.lib &: build/cal_channel/views.sum
 	$(call flow_run,cal_channel,views_slow,flow/lib/views.tcl,CORNER=slow)
@@ -85,7 +113,8 @@ build/cal_channel/views/cal_channel_%.lib: build/cal_channel/views.sum
 floorplan-check: build/cal_channel/floorplan.def build/cal_channel/place.def \
 		build/aegirine_cal/floorplan.def build/aegirine_cal/place.def
 	@for level in cal_channel aegirine_cal; do \
-		for stage in floorplan final; do \
+		latest=$$(for stage in $(FLOW_STAGES); do [ -f build/$$level/$$stage.def ] && echo $$stage; done | tail -1); \
+		for stage in floorplan $$latest; do \
 			log=build/$$level/logs/check_$$stage.log; \
 			echo "== $$level $$stage"; \
 			LEVEL=$$level CHECK_DEF=build/$$level/$$stage.def $(OPENROAD) -no_splash -exit \

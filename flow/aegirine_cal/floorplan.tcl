@@ -1,10 +1,14 @@
 source flow/lib/common.tcl
 source flow/aegirine_cal/setup.tcl
 source flow/lib/pdn.tcl
+source flow/lib/scan.tcl
 
 read_platform slow
 read_verilog $netlist
 link_design $level
+
+# SCAN FLOPS
+scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
@@ -82,12 +86,20 @@ cut_rows
 create_blockage -region [list 0 0 $die_width $south_strip] -soft
 
 # CENTRE
-# The regional clock gates, the registers that drive their enables and the frame counter stay in
-# the centre of the cross.
+# The regional clock gates, the registers that drive their enables and the registers whose loads
+# spread over the whole cross (frame count, core reset release, commit apply) stay in a small box at
+# the centre of the cross. Left at the southwest corner, the reset release and apply registers drew
+# the configuration banks of the north arm down into the south one. A region is closed to other cells: drawn over the whole
+# centre, it left the dispatcher, which feeds the envelope pins at the four inner corners, spread
+# along the spine, where its wires overflowed.
 set block [ord::get_db_block]
+set centre_x [expr {($arm_left + $arm_right) / 2}]
+set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 set centre [odb::dbRegion_create $block centre]
-odb::dbBox_create $centre [ord::microns_to_dbu $arm_left] [ord::microns_to_dbu $spine_bottom] \
-    [ord::microns_to_dbu $arm_right] [ord::microns_to_dbu $spine_top]
+odb::dbBox_create $centre [ord::microns_to_dbu [expr {$centre_x - $centre_size / 2}]] \
+    [ord::microns_to_dbu [expr {$centre_y - $centre_size / 2}]] \
+    [ord::microns_to_dbu [expr {$centre_x + $centre_size / 2}]] \
+    [ord::microns_to_dbu [expr {$centre_y + $centre_size / 2}]]
 set centre_group [odb::dbGroup_create $centre centre]
 foreach master $centre_masters {
     foreach gate [instances_of $master] {

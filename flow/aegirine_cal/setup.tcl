@@ -2,6 +2,7 @@ set level aegirine_cal
 set build_dir build/$level
 set netlist [setting NETLIST build/$level/synth/$level.v]
 set sdc [setting SDC constraints/$level.func.sdc]
+set shift_sdc constraints/$level.shift.sdc
 set block_views {build/cal_channel/views/cal_channel.lef build/cal_channel/views/cal_channel_CORNER.lib}
 set block_master cal_channel
 
@@ -12,7 +13,8 @@ set south_strip 22.68                        ;# room for the clock trunk's first
 set sram_channel 30.24                       ;# capture SRAM pin edge to the spine's far side, at least
 set channel_pin_clearance 160.0              ;# spine length beside each channel's inner corner kept free of SRAMs
 set centre_masters {sg13g2_slgcp_1}          ;# regional clock gates; their enable registers follow them
-set centre_patterns {u_clock_control.frame_count*}
+set centre_patterns {u_clock_control.frame_count* u_clock_control.u_core_rst_sync.* u_clock_control.u_hclk_rst_core_sync.* u_commit.apply_pulse*}
+set centre_size 45.36                        ;# side of the box that holds them, twelve rows
 
 # LAYERS
 # The top is wires more than cells: the channel's heavier layer adjustments left it 23,000
@@ -23,4 +25,38 @@ set supply_pin_layer TopMetal2
 set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.62
+
+# TIMING CORNERS
+# Hold is repaired at both ends of the range
+set timing_corners {slow fast}
+
+# CLOCK TREE
+# The core trunk: root mux at the southwest corner, buffers along the south strip and up the south
+# arm to the centre, where the regional gates stand
+set tree_clock core
+set gate_master sg13g2_slgcp_1
+set block_clock_pin clk
+set root_reach 40.0                          ;# root mux from the core's southwest corner, beside the clock ports
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 300.0                      ;# between trunk buffers
+set gate_offset 10.0                         ;# of each channel gate from the centre, toward its channel
+set branch_buffer sg13g2_buf_8
+set branch_inset 6.0                         ;# of each branch buffer from its channel's clock pin
+set cts_cluster_size 8                       ;# Liberty's fanout limit binds the tree's leaves too
+set cts_max_skew 0.3
+set delay_buffer sg13g2_buf_2                ;# of the chains that hold the top's trees back to the channels' registers
+
+# REPAIR
+set hold_margin 0.1
+
+# SCAN
+# Chain k of the top runs on through chain k of each channel, whose lengths its own stitch wrote
+set scan_chains 8
+set scan_synchronizer {*stage1*}
+set scan_block_summary build/cal_channel/scan_chains.txt
+
+# ROUTING
+set antenna_margin 10
+set routed_setup_margin 0.1
+set routed_hold_margin 0.05

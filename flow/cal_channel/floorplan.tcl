@@ -1,10 +1,14 @@
 source flow/lib/common.tcl
 source flow/cal_channel/setup.tcl
 source flow/lib/pdn.tcl
+source flow/lib/scan.tcl
 
 read_platform slow
 read_verilog $netlist
 link_design $level
+
+# SCAN FLOPS
+scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
@@ -69,8 +73,37 @@ set_io_pin_constraint -pin_names clk \
     -region top:[expr {$die_width - $clock_pin_reach}]-$die_width
 set_io_pin_constraint -pin_names $north_ports \
     -region top:[expr {$die_width - $north_pin_reach}]-[expr {$die_width - $clock_pin_reach}]
-set_io_pin_constraint -pin_names $east_ports \
-    -region right:[expr {$die_height - $east_pin_reach}]-[expr {$die_height - $clock_pin_reach}]
+
+# The arm side is shared out in stretches, from the corner down, one for each pattern of
+# east_pin_order in turn, each as long as its share of the pins; a bus keeps its bits in order
+# within its stretch. The top's registers of one configuration word, which share their write and
+# read wiring, can then stand together beside their pins.
+set top [expr {$die_height - $clock_pin_reach}]
+set pitch [expr {($east_pin_reach - $clock_pin_reach) / [llength $east_ports]}]
+set left $east_ports
+foreach pattern $east_pin_order {
+    set names [lsearch -all -inline -glob $left $pattern]
+    set left [lsearch -all -inline -not -glob $left $pattern]
+    if {$names eq {}} {
+        continue
+    }
+    set bottom [expr {$top - $pitch * [llength $names]}]
+    set_io_pin_constraint -pin_names $names -region right:$bottom-$top
+    set buses [dict create]
+    foreach name $names {
+        if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+            dict lappend buses $bus [list $bit $name]
+        }
+    }
+    dict for {bus bits} $buses {
+        set_io_pin_constraint -group -order -pin_names [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+    }
+    set top $bottom
+}
+if {$left ne {}} {
+    error "east ports in no stretch: $left"
+}
+
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
     -min_distance 3 -min_distance_in_tracks
 

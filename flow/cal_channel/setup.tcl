@@ -2,6 +2,7 @@ set level cal_channel
 set build_dir build/$level
 set netlist [setting NETLIST build/$level/synth/$level.v]
 set sdc [setting SDC constraints/$level.func.sdc]
+set shift_sdc constraints/$level.shift.sdc
 set block_views {}
 
 # FLOORPLAN
@@ -11,6 +12,7 @@ set sram_channel 60.48                       ;# between facing pin edges, 16 row
 set north_pin_reach 150.0                    ;# clear of the top's capture SRAMs beside the spine
 set east_pin_reach 600.0                     ;# 340 pins at three tracks; packed closer, the top's arm overflowed
 set clock_pin_reach 12.0
+set east_pin_order {tbl_* stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
 
 # LAYERS
 set signal_layers Metal2-Metal5
@@ -20,3 +22,25 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.70
+
+# SCAN
+set scan_chains 8
+set scan_synchronizer {*stage1*}
+
+# TIMING CORNERS
+# Hold is repaired at both ends of the range
+set timing_corners {slow fast}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# REPAIR
+# Hold into the SRAMs needs this margin to stand after routing
+set hold_margin 0.1
+
+# ROUTING
+set antenna_margin 10
+set routed_hold_margin 0.05
+set routed_setup_margin 0.1

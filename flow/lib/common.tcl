@@ -8,6 +8,8 @@ array set corner_name {
     fast fast_1p32V_m40C
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} ;# decap cells break rule M1.b
 
 set threads 8
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -23,7 +25,8 @@ proc setting {name default} {
     return $default
 }
 
-proc read_platform {corner} {
+# One corner, or several named corners for the steps that repair hold
+proc read_platform {corners} {
     global platform_dir sram_dir sram_master corner_name block_views
     read_lef $platform_dir/lef/sg13g2_tech.lef
     read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -31,20 +34,37 @@ proc read_platform {corner} {
     foreach {lef lib} $block_views {
         read_lef $lef
     }
-    set suffix $corner_name($corner)
-    read_liberty $platform_dir/lib/sg13g2_stdcell_$suffix.lib
-    regsub {_m40C$} $suffix {_m55C} sram_suffix
-    read_liberty $sram_dir/lib/${sram_master}_$sram_suffix.lib
-    foreach {lef lib} $block_views {
-        read_liberty [string map [list CORNER $corner] $lib]
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [list -corner $corner]
+        }
+        set suffix $corner_name($corner)
+        read_liberty {*}$scene $platform_dir/lib/sg13g2_stdcell_$suffix.lib
+        regsub {_m40C$} $suffix {_m55C} sram_suffix
+        read_liberty {*}$scene $sram_dir/lib/${sram_master}_$sram_suffix.lib
+        foreach {lef lib} $block_views {
+            read_liberty {*}$scene [string map [list CORNER $corner] $lib]
+        }
     }
 }
 
-proc read_constraints {sdc} {
+# Behind a built tree the port budgets count from the registers' mean clock arrival. Vias keep the
+# technology LEF's resistance, which setRC.tcl lowers.
+proc read_constraints {sdc {tree_built 0}} {
     global platform_dir
-    set ::clock_tree_built 0
+    set ::clock_tree_built $tree_built
     read_sdc $sdc
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform_dir/setRC.tcl
+    foreach {layer ohms} [lef_cut_resistances] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 # TRACKS AND LAYERS
@@ -94,6 +114,18 @@ proc instances_of {master_name} {
     lsort -command compare_names $found
 }
 
+# Hardened blocks: macros other than the SRAMs
+proc block_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$master getName] ne $::sram_master} {
+            lappend found $inst
+        }
+    }
+    lsort -command compare_names $found
+}
+
 proc compare_names {a b} {
     string compare [$a getName] [$b getName]
 }
@@ -106,13 +138,12 @@ proc snap {value step} {
 proc save_stage {stage} {
     global build_dir
     file mkdir $build_dir
+    file delete -force $build_dir/$stage.def
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
-    file delete -force $build_dir/final.def
-    file link -symbolic $build_dir/final.def $stage.def
 }
 
-# Cells and SRAMs over the core less the partitions and the clock strip
+# Cells and SRAMs, fill left out, over the core less the partitions and the clock strip
 proc utilization {} {
     global south_strip
     set block [ord::get_db_block]
@@ -123,7 +154,7 @@ proc utilization {} {
         set master [$inst getMaster]
         if {[$master isBlock] && [$master getName] ne $::sram_master} {
             set free [expr {$free - [core_overlap [$inst getBBox]]}]
-        } else {
+        } elseif {[$master getType] ne "CORE_SPACER"} {
             set used [expr {$used + [instance_area $inst]}]
         }
     }
@@ -143,12 +174,253 @@ proc core_overlap {box} {
 
 proc report_stage {stage} {
     global build_dir
-    set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+    set slow [lindex [sta::scenes] 0]
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq "slow"} {
+            set slow $scene
+        }
+    }
+    set worst [expr {[sta::worst_slack_scene $slow max] * 1e9}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}]
     lassign [utilization] share free
     puts [format "FLOW %s: worst setup slack %.3f ns, WNS %.3f ns, TNS %.3f ns (slow corner)" \
         $stage $worst [expr {min($worst, 0.0)}] $tns]
+    foreach scene [sta::scenes] {
+        puts [format "FLOW %s: worst hold slack %.3f ns, TNS %.3f ns (%s corner)" $stage \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}] [$scene name]]
+    }
     puts [format "FLOW %s: utilization %.1f%% of %.0f um2" $stage [expr {100 * $share}] $free]
     file mkdir $build_dir/reports
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/$stage.hold.rpt
+}
+
+proc report_clock_tree_figures {stage} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set scene [expr {"slow" in [lmap scene [sta::scenes] {$scene name}] ? "slow" : [[lindex [sta::scenes] 0] name]}]
+    with_output_to_variable latency {report_clock_latency -scenes $scene -include_internal_latency -digits 3}
+    with_output_to_variable skew {report_clock_skew -scenes $scene -include_internal_latency -digits 3}
+    set report [open $build_dir/reports/$stage.clock.rpt w]
+    puts $report $latency
+    puts $report $skew
+    close $report
+    puts $latency
+    puts $skew
+}
+
+proc count_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# EXTRACTION
+# Each corner scales the extracted wire capacitance as sign-off's corners do.
+array set corner_capacitance {
+    slow 1.12
+    typ  1.0
+    fast 0.88
+}
+
+proc lef_cut_resistances {} {
+    global platform_dir
+    set channel [open $platform_dir/lef/sg13g2_tech.lef]
+    set found {}
+    set layer {}
+    set cut 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            lappend found $layer $ohms
+        }
+    }
+    close $channel
+    return $found
+}
+
+proc extract_wires {spef} {
+    global platform_dir
+    foreach {layer ohms} [lef_cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+
+proc read_corner_wires {spef corners} {
+    global corner_capacitance
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach corner $corners {
+        set scaled [file rootname $spef]_$corner.spef
+        set channel [open $scaled w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $corner_capacitance($corner) PF"]
+        close $channel
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+    }
+}
+
+# CLOCK EDITS
+# A buffer put on a net takes over the given loads, or all of them, on a net of its own.
+proc insert_clock_buffer {net master name x y {loads {}}} {
+    set block [ord::get_db_block]
+    if {$loads eq {}} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer getFirstInput] connect $net
+    [$buffer getFirstOutput] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A clock net is held back at the given loads a buffer at a time, until the mean late arrival of the
+# registers behind them is within half a buffer of the target.
+proc hold_back {net loads target name x y} {
+    global delay_buffer
+    set sinks {}
+    foreach load $loads {
+        lappend sinks {*}[tree_sinks [[[$load getInst] getFirstOutput] getNet]]
+    }
+    set count 0
+    set gap [expr {$target - [mean_of [lmap sink $sinks {late_arrival $sink}]]}]
+    set step $gap
+    while {$gap > $step / 2 && $count < 40} {
+        incr count
+        set output [insert_clock_buffer $net $delay_buffer ${name}_$count $x $y $loads]
+        set loads [list [[[$output getFirstOutput] getInst] getFirstInput]]
+        estimate_parasitics -placement
+        set left [expr {$target - [mean_of [lmap sink $sinks {late_arrival $sink}]]}]
+        set step [expr {$gap - $left}]
+        set gap $left
+    }
+    puts [format "FLOW %s: %d buffers, %.3f ns short of %.3f ns" $name $count $gap $target]
+}
+
+# CLOCK PLAN
+proc late_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc pin_slew {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise
+}
+
+proc mean_of {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Clock pins at the leaves of a clock net, through the buffers and inverters of its tree
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[tree_sinks [$output getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Latency of a block's own tree as its slow view gives it, midway between the shortest and the
+# longest, at the slew on its clock pin
+proc view_latency {slew} {
+    global block_views
+    set channel [open [string map {CORNER slow} [lindex $block_views 1]]]
+    set text [read $channel]
+    close $channel
+    regexp {variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $text -> index
+    set slews [split $index ,]
+    set ends {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> values
+        set values [split $values ,]
+        set at [lindex $values end]
+        for {set i 1} {$i < [llength $slews]} {incr i} {
+            if {$slew <= [lindex $slews $i]} {
+                set low [lindex $slews [expr {$i - 1}]]
+                set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
+                set at [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+                break
+            }
+        }
+        lappend ends $at
+    }
+    mean_of $ends
+}
+
+# Late arrivals at the slow corner: the trunk's end, each block's clock pin and its registers, the
+# top's own registers of the gated clock's tree, and each regional gate's enable slacks
+proc report_clock_plan {stage} {
+    global gate_master block_clock_pin tree_clock
+    set blocks [block_instances]
+    if {$blocks eq {} || ![info exists gate_master]} {
+        return
+    }
+    set gates [instances_of $gate_master]
+    set centre_net [[[lindex $gates 0] findITerm CLK] getNet]
+    puts [format "FLOW %s: trunk end %.3f ns" $stage [late_arrival [$centre_net getFirstOutput]]]
+    set inside {}
+    foreach block $blocks {
+        set pin [$block findITerm $block_clock_pin]
+        set at [late_arrival $pin]
+        set within [view_latency [pin_slew $pin]]
+        lappend inside [expr {$at + $within}]
+        puts [format "FLOW %s: %s clock pin %.3f ns, its registers %.3f ns" $stage [$block getName] $at [expr {$at + $within}]]
+    }
+    set own {}
+    foreach pin [all_registers -clock $tree_clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            lappend own [get_property $pin arrival_max_rise]
+        }
+    }
+    set own [lsort -real $own]
+    puts [format "FLOW %s: top registers %.3f to %.3f ns, mean %.3f ns; block registers mean %.3f ns" $stage \
+        [lindex $own 0] [lindex $own end] [mean_of $own] [mean_of $inside]]
+    foreach gate $gates {
+        set enable [get_pins "[$gate getName]/GATE"]
+        puts [format "FLOW %s: %s enable slack setup %.3f ns, hold %.3f ns" $stage [$gate getName] \
+            [get_property $enable slack_max] [get_property $enable slack_min]]
+    }
 }

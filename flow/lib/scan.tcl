@@ -416,9 +416,29 @@ proc scan_stitch {args} {
         dict lappend members [dict get $trees $flop] $flop
     }
     set tree_names [lsort [dict keys $members]]
-    set sequence {}
+    set serpentines [dict create]
     foreach tree $tree_names {
-        lappend sequence {*}[scan_untangle [scan_serpentine [dict get $members $tree]] 40]
+        dict set serpentines $tree [scan_untangle [scan_serpentine [dict get $members $tree]] 40]
+    }
+
+    # Each chain takes its share of every tree, the largest tree first: every chain then enters at
+    # its scan input on the largest tree, whose clock the input port is timed against.
+    set by_size [lsort -integer -decreasing -index 1 [lmap tree $tree_names {list $tree [llength [dict get $members $tree]]}]]
+    set shares {}
+    set before 0
+    foreach size $sizes {
+        set after [expr {$before + $size}]
+        set pieces {}
+        foreach entry $by_size {
+            lassign $entry tree count
+            set first [expr {round(double($before) * $count / $flop_count)}]
+            set last [expr {round(double($after) * $count / $flop_count) - 1}]
+            if {$last >= $first} {
+                lappend pieces [lrange [dict get $serpentines $tree] $first $last]
+            }
+        }
+        lappend shares $pieces
+        set before $after
     }
 
     # Chains
@@ -427,28 +447,24 @@ proc scan_stitch {args} {
     set lines {}
     set start 0
     for {set k 0} {$k < $chains} {incr k} {
-        set size [lindex $sizes $k]
-        set segment [lrange $sequence $start [expr {$start + $size - 1}]]
-        incr start $size
         set in_bterm [$block findBTerm "$in_port\[$k\]"]
         set out_bterm [scan_free_output $block "$out_port\[$k\]"]
         if {[scan_is_null $in_bterm]} {
             error "scan: no port $in_port\[$k\]"
         }
 
-        # Direction with the shorter wires to the ports or the first block
+        # Each piece runs from its end nearer to where the chain stands
         set entry [scan_center $in_bterm]
-        if {$macro_insts ne {}} {
-            set exit [scan_center [scan_iterm [lindex $macro_insts 0] "$in_port\[$k\]"]]
-        } else {
-            set exit [scan_center $out_bterm]
-        }
-        set first [scan_center [lindex $segment 0]]
-        set final [scan_center [lindex $segment end]]
-        set forward [expr {[scan_distance $entry $first] + [scan_distance $final $exit]}]
-        set backward [expr {[scan_distance $entry $final] + [scan_distance $first $exit]}]
-        if {$backward < $forward} {
-            set segment [lreverse $segment]
+        set segment {}
+        set position $entry
+        foreach piece [lindex $shares $k] {
+            set first [scan_center [lindex $piece 0]]
+            set final [scan_center [lindex $piece end]]
+            if {[scan_distance $position $final] < [scan_distance $position $first]} {
+                set piece [lreverse $piece]
+            }
+            lappend segment {*}$piece
+            set position [scan_center [lindex $segment end]]
         }
         set segment [scan_keep_first_stages_inside $segment $trees $synchronizer]
 
