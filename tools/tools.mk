@@ -37,3 +37,7 @@ LINT_BLACKBOXES := sg13g2_slgcp_1 sg13g2_mux2_2 RM_IHPSG13_1P_256x32_c2_bm_bist
 define lint
 	$(GATESYN) lint --top $(1) --rules chip $(addprefix --ours ,$(LINT_MODELS)) $(addprefix --blackbox ,$(LINT_BLACKBOXES)) $(2)
 endef
+
+# SCAN SHIFT SIMULATION
+# Four-state gate-level simulation of a stitched netlist with the kit's cell models
+SCAN_SIMULATOR = $(POPPY) sim --threads $(THREADS)
