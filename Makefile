@@ -113,5 +113,14 @@ ci-flow: synth route gds views pictures
 
 include tools/equiv.mk
 
+# SCAN SHIFT
+# Every chain of the routed netlists, the channel alone and the top with its channels
+.PHONY: scan-shift
+scan-shift: build/cal_channel/final.v build/aegirine_cal/final.v
+	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh cal_channel build/cal_channel/scan_chains.txt \
+		build/scan-shift/cal_channel build/cal_channel/final.v
+	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh aegirine_cal build/aegirine_cal/scan_chains.txt \
+		build/scan-shift/aegirine_cal build/aegirine_cal/final.v build/cal_channel/final.v
+
 clean:
 	rm -rf build/*

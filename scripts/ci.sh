@@ -34,6 +34,7 @@ done
 # FLOW AT FULL SIZE
 step flow make ci-flow THREADS=$threads
 step route-check scripts/check_route.sh cal_channel aegirine_cal
+step scan-shift make scan-shift THREADS=$threads
 step floorplan-check make floorplan-check THREADS=$threads
 for level in cal_channel aegirine_cal; do
     step "early-$level" make early-$level THREADS=$threads
