@@ -79,30 +79,32 @@ The top holds 4,298 flops against the estimated 2,400, since the five banks
 keep a shadow and an active copy of 237 bits each per channel and the FIFO
 array has 576. Nothing was added or removed to move the count.
 
-The outline follows from 62% utilization of cells and macros:
+The outline follows from 62% utilization of cells and macros, with the
+cell area taken after the scan swap, since scan flops are larger (the
+first outline, sized before the swap, came out 9% small):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cell area (um2)
+     - Cell area after scan swap (um2)
      - Macro area (um2)
      - Core at 62% (um2)
      - Core and die
    * - ``cal_channel``
-     - 441,395
+     - 502,112
      - 197,954 (4 SRAMs)
-     - 1,031,200
-     - core 1015.68 x 1016.82 um, die 1031.04 x 1031.94 um
+     - 1,128,800
+     - core 1062.72 x 1065.96 um, die 1078.08 x 1081.08 um
    * - ``aegirine_cal``
-     - 311,765
+     - 374,151
      - 197,954 (4 SRAMs)
-     - 822,100 over the cross
-     - arms 190.56 um (vertical) and 192.78 um (spine), die 2252.64 x 2279.34 um
+     - 922,700 over the cross
+     - arms 204.48 um (vertical) and 204.12 um (spine), die 2360.64 x 2388.96 um
 
 The channel margin is two rows and sixteen sites. The top die is the four
 channels, the two arms, 22.68 um for the trunk's strip along the south edge
-and the core margins, 5.13 mm2 against the 5.5 mm2 estimate. Each SRAM is
+and the core margins, 5.64 mm2 against the 5.5 mm2 estimate. Each SRAM is
 416.64 x 118.78 um (0.0495 mm2).
 
 Schedule
@@ -235,6 +237,14 @@ The enable registers launch at the full insertion delay of the ungated tree
 at the centre, while the gate captures on the same trunk point, so the path
 is short in both time and distance and is timed with no exception.
 
+The trunk is built by script: the root mux at the southwest corner, then
+eight ``sg13g2_buf_16`` about 292 um apart along the 22.68 um strip at the
+south edge and up the south arm, 2,339 um in all, on a double-width rule. It
+reaches the centre at 1.385 ns at the slow corner. The tree builder then
+grows each gated branch and the ungated tree below it. The channels' own
+trees add about 0.8 ns behind their clock ports, so the top's ungated tree
+is held back by five buffers and the capture branch by two to meet them.
+
 Floorplan
 ---------
 
@@ -248,8 +258,16 @@ in the west stretch and two in the east, with the ADC registers at its west
 end and the DDS registers at its east end. The north stretch holds the AHB
 slave, the FIFO and the banks of ``u_ch1`` and ``u_ch2``. The south stretch
 holds the clock root, the reset and test logic and the banks of ``u_ch0`` and
-``u_ch3``. The centre holds the regional gates, their enable registers, the
-frame counter and the dispatcher.
+``u_ch3``. A 45 um box at the centre holds the regional gates, their enable
+registers, the frame counter, the core reset synchronizer and the commit's
+apply register. The dispatcher's 690 flops do not fit there and are placed
+freely, which puts them at the foot of the north arm beside the FIFO.
+
+The channels' east pins (toward the vertical arm) are laid in ordered
+stretches by bus over 600 um of the side, and their north pins stay within
+150 um of the inner corner, clear of the capture SRAMs in the spine. The
+tightest cut of the top is the foot of the north arm, where about 760 nets
+cross about 750 tracks.
 
 In a channel the table SRAMs form a column along the side that faces the die
 edge, unturned, in R0 or MX so that each pin edge faces a channel of at least

@@ -42,3 +42,25 @@ router's count of overflowing tracks. Area is the core area.
      - not routed
      - 822,100 (cross)
      - 64.6%
+   * - `02 <02-first-route.rst>`_
+     - 1311785
+     - cal_channel
+     - detailed route, fill, GDS
+     - 0 (worst +0.110)
+     - 0
+     - +0.095 (fast)
+     - 3
+     - 0
+     - 1,132,817
+     - 64.9%
+   * - `02 <02-first-route.rst>`_
+     - 1311785
+     - aegirine_cal
+     - detailed route, fill, GDS
+     - 0 (worst 0.000, lockup latches)
+     - 0
+     - +0.105 (fast)
+     - 1,479
+     - 0
+     - 921,632 (cross)
+     - 68.5%

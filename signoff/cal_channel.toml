@@ -41,7 +41,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-[[allow]]
-what = "constant_output"
-names = ["res_tone[2]"]
-reason = "tone indexes stop at 3 with four tones, so the top bit of a residual's tone is always 0"

@@ -9,7 +9,7 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level after placement (run 01)](runs/pictures/01-aegirine_cal-place.png)
+![Top level after routing (run 02)](runs/pictures/02-aegirine_cal-final.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size. Routing, the clock trees and a whole sign-off run are still open, and
