@@ -1,0 +1,2382 @@
+`timescale 1ns/1ps
+
+module aegirine_cal_tb;
+
+  import cal_model_pkg::*;
+  import aom_model_pkg::*;
+
+  localparam int CHANNELS = 4;
+  localparam int AHB_PATIENCE = 600;           // hclk cycles before a transfer counts as hung
+  localparam real RESET_NS = 100.0;
+  localparam real WATCHDOG_NS = 2_500_000.0;
+  localparam int STATED_LATENCY = 8;
+  localparam int CLOSED_LOOP_SCALE = 16'h2D00;
+
+  localparam bit [17:0] A_ID = 18'h00000;
+  localparam bit [17:0] A_ENABLE = 18'h00004;
+  localparam bit [17:0] A_COMMIT = 18'h00008;
+  localparam bit [17:0] A_COMMIT_STATUS = 18'h0000C;
+  localparam bit [17:0] A_STATUS = 18'h00010;
+  localparam bit [17:0] A_FILL = 18'h00014;
+  localparam bit [17:0] A_ARM = 18'h00018;
+  localparam bit [17:0] A_DROP = 18'h0001C;
+
+  // PORTS
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+  logic [47:0]  adc_sample;
+  wire  [3:0]   dds_valid;
+  wire  [11:0]  dds_tone;
+  wire  [127:0] dds_word;
+  logic         seq_clk;
+  logic         seq_rst_n;
+  logic         seq_valid;
+  wire          seq_ready;
+  logic [35:0]  seq_word;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  wire          hready;
+  logic [17:0]  haddr;
+  logic [31:0]  hwdata;
+  wire          hreadyout;
+  wire          hresp;
+  wire  [31:0]  hrdata;
+
+  logic         random_pins;                    // before the first reset every input is random
+  logic         random_hready;
+
+  assign hready = random_pins ? random_hready : hreadyout;
+
+  aegirine_cal dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .adc_sample (adc_sample),
+    .dds_valid  (dds_valid),
+    .dds_tone   (dds_tone),
+    .dds_word   (dds_word),
+    .seq_clk    (seq_clk),
+    .seq_rst_n  (seq_rst_n),
+    .seq_valid  (seq_valid),
+    .seq_ready  (seq_ready),
+    .seq_word   (seq_word),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hready     (hready),
+    .haddr      (haddr),
+    .hwdata     (hwdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata)
+  );
+
+  // BENCH STATE
+
+  string  test_name;
+  int     errors;
+  int     notes;
+  longint cyc;                                  // rising core edges so far
+  real    core_period;
+  bit     scan_running;
+
+  bit     judged;                               // outputs are judged once the first reset has acted
+  longint frame_origin;                         // cycle with frame count 0 after the last core reset
+  bit     core_up;
+  longint core_reset_cycle;
+  int     latency_seen;
+
+  channel_model models[CHANNELS][$];
+  aom_channel   aom[CHANNELS];
+  bit     chan_active[CHANNELS];
+  bit     chan_failed[CHANNELS];
+  int     adc_mode[CHANNELS];                   // 0 quiet, 1 AOM
+  int     dds_count[CHANNELS];
+
+  // configuration: shadow as written, active as committed
+  bit [3:0]  shadow_enable;
+  bit [8:0]  shadow_delay[CHANNELS];
+  bit [3:0]  shadow_lms[CHANNELS];
+  bit [31:0] shadow_frequency[CHANNELS][TONES];
+  bit [15:0] shadow_scale[CHANNELS][TONES];
+  bit [7:0]  shadow_step[CHANNELS][TONES];
+  bit [3:0]  active_enable;
+  bit [8:0]  active_delay[CHANNELS];
+  bit [3:0]  active_lms[CHANNELS];
+  bit [31:0] active_frequency[CHANNELS][TONES];
+  bit [15:0] active_scale[CHANNELS][TONES];
+  bit [7:0]  active_step[CHANNELS][TONES];
+  longint    lms_settle_cycle[CHANNELS];
+  bit [3:0]  committed_enable;                 // shadows as they stood at the last commit write
+  bit [8:0]  committed_delay[CHANNELS];
+  bit [3:0]  committed_lms[CHANNELS];
+  bit [31:0] committed_frequency[CHANNELS][TONES];
+  bit [15:0] committed_scale[CHANNELS][TONES];
+  bit [7:0]  committed_step[CHANNELS][TONES];
+  bit        commit_in_flight;
+  word_t     early_words[CHANNELS][$];          // taken while the channel was stopped
+  word_t     sent_log[CHANNELS][$];             // recent words of each channel, to name a stale word
+  int        commits;
+
+  // sequencer side
+  bit [35:0] seq_queue[$];
+  bit        seq_driver_on;
+  int        last_phase[CHANNELS][TONES];
+  int        words_accepted;
+
+  // streams of words, one per tone per frame
+  bit        streaming;
+  int        stream_depth;
+  int        stream_pattern[CHANNELS][TONES];   // 0 none, 1 random, 2 ramp, 3 pulse, 4 constant
+  int        stream_index[CHANNELS][TONES];
+  int        stream_phase[CHANNELS][TONES];
+  int        stream_amplitude[CHANNELS][TONES];
+  int        stream_low;
+  int        stream_high;
+
+  // throughput figures
+  bit        measuring;
+  longint    last_word_cycle[CHANNELS][TONES];
+  longint    last_new_cycle[CHANNELS][TONES];
+  longint    word_gap_max;
+  longint    new_word_gap_max;
+  int        new_words;
+  longint    update_gap_max;
+  bit [31:0] last_word_value[CHANNELS][TONES];
+  longint    hcyc;
+  longint    last_accept_cycle;
+
+  // AHB monitor
+  bit        monitor_data_phase;
+  bit        monitor_read;
+  bit        monitor_error_first;
+  bit        ahb_busy;
+
+  typedef struct {
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    longint    start;
+    longint    finish;
+    int        waits;
+    int        address_waits;
+  } ahb_result_t;
+
+  // One process drives the bus; tasks hand it their transfer, which keeps the bench small once compiled.
+  bit          ahb_request;
+  bit          ahb_done;
+  bit          request_write;
+  bit [17:0]   request_address;
+  bit [31:0]   request_data;
+  bit [2:0]    request_size;
+  bit [1:0]    request_trans;
+  ahb_result_t ahb_answer;
+
+  bit        give_up;
+  longint    arm_low[CHANNELS];
+  longint    arm_high[CHANNELS];
+
+  // settings kept across an hresetn
+  bit [3:0]  saved_enable;
+  bit [8:0]  saved_delay[CHANNELS];
+  bit [3:0]  saved_lms[CHANNELS];
+  bit [31:0] saved_frequency[CHANNELS][TONES];
+  bit [15:0] saved_scale[CHANNELS][TONES];
+  bit [7:0]  saved_step[CHANNELS][TONES];
+
+  // PROCEDURES
+
+  // Tasks sit in a class so that the simulator compiles each once, not at every call
+  class bench;
+
+    // REPORTING
+
+    function void fail(string text);
+      errors++;
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cyc, text);
+      if (errors >= 25) give_up = 1;
+    endfunction
+
+    function void note(string text);
+      notes++;
+      $display("NOTE %0.1f ns cycle %0d: %s", $realtime, cyc, text);
+    endfunction
+
+    task finish_bench();
+      for (int c = 0; c < CHANNELS; c++) begin
+        int checked = 0;
+        int reads = 0;
+        int unknown = 0;
+        foreach (models[c][i]) begin
+          checked = models[c][i].words_checked;
+          reads = models[c][i].reads_checked;
+          unknown = models[c][i].unknown_bins;
+        end
+        $display("channel %0d: %0d dds words seen, %0d checked against the model, %0d host reads checked, %0d entries left unknown",
+                 c, dds_count[c], checked, reads, unknown);
+      end
+      $display("%0d words accepted at the sequencer port, %0d notes, %0d errors", words_accepted, notes, errors);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endtask
+
+    // UTILITIES
+
+    function int frame_count(longint m);
+      return int'((m - frame_origin) & (FRAME - 1));
+    endfunction
+
+    task cycles(int n);
+      repeat (n) @(negedge core_clk);
+    endtask
+
+    task hcycles(int n);
+      repeat (n) @(negedge hclk);
+    endtask
+
+    task wait_cycle(longint m);
+      while (cyc < m) @(negedge core_clk);
+    endtask
+
+    // next cycle at or after m with frame count count
+    function longint next_count(longint m, int count);
+      longint k = m + ((count - frame_count(m)) & (FRAME - 1));
+      return k;
+    endfunction
+
+    function bit [17:0] table_address(int c, int t, int b);
+      return 18'h10000 + 18'(c) * 18'h4000 + 18'(t) * 18'h400 + 18'(b) * 4;
+    endfunction
+
+    function bit [17:0] capture_address(int c, int i);
+      return 18'h20000 + 18'(c) * 18'h400 + 18'(i) * 4;
+    endfunction
+
+    function bit [17:0] delay_address(int c);
+      return 18'h00100 + 18'(c) * 18'h100;
+    endfunction
+
+    function bit [17:0] lms_address(int c);
+      return 18'h00104 + 18'(c) * 18'h100;
+    endfunction
+
+    function bit [17:0] frequency_address(int c, int t);
+      return 18'h00110 + 18'(c) * 18'h100 + 18'(t) * 18'h10;
+    endfunction
+
+    function bit [17:0] scale_address(int c, int t);
+      return 18'h00114 + 18'(c) * 18'h100 + 18'(t) * 18'h10;
+    endfunction
+
+    function bit [17:0] step_address(int c, int t);
+      return 18'h00118 + 18'(c) * 18'h100 + 18'(t) * 18'h10;
+    endfunction
+
+    function int fresh_phase(int c, int t);
+      int p;
+      do p = int'($urandom_range(65535, 0)); while (p == last_phase[c][t]);
+      last_phase[c][t] = p;
+      return p;
+    endfunction
+
+    // AHB-LITE MASTER
+
+    task ahb_access(input bit write, input bit [17:0] address, input bit [31:0] data,
+                              input bit [2:0] size, input bit [1:0] trans, output ahb_result_t result);
+      while (ahb_busy) @(negedge hclk);
+      ahb_busy = 1;
+      request_write = write;
+      request_address = address;
+      request_data = data;
+      request_size = size;
+      request_trans = trans;
+      ahb_request = 1;
+      wait (ahb_done);
+      ahb_done = 0;
+      result = ahb_answer;
+      ahb_busy = 0;
+    endtask
+
+    task ahb_write(bit [17:0] address, bit [31:0] data, output ahb_result_t result);
+      ahb_access(1, address, data, 3'd2, 2'b10, result);
+    endtask
+
+    task ahb_read(bit [17:0] address, output ahb_result_t result);
+      ahb_access(0, address, 32'h0, 3'd2, 2'b10, result);
+    endtask
+
+    task write_ok(bit [17:0] address, bit [31:0] data);
+      ahb_result_t result;
+      ahb_write(address, data, result);
+      if (result.error || result.aborted) fail($sformatf("AHB write of %08h to %05h ended ERROR", data, address));
+    endtask
+
+    task read_ok(bit [17:0] address, output bit [31:0] data);
+      ahb_result_t result;
+      ahb_read(address, result);
+      if (result.error || result.aborted) fail($sformatf("AHB read of %05h ended ERROR", address));
+      data = result.data;
+    endtask
+
+    task read_expect(bit [17:0] address, bit [31:0] expected, string what);
+      bit [31:0] data;
+      read_ok(address, data);
+      if (data !== expected) fail($sformatf("%s at %05h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    // SEQUENCER PORT
+
+    function bit [35:0] envelope(int c, int t, int a, int p);
+      return {2'(c), 3'(t), 15'(a), 16'(p)};
+    endfunction
+
+    function void push_word(int c, int t, int a, int p);
+      seq_queue.push_back(envelope(c, t, a, p));
+    endfunction
+
+    function void word_taken(bit [35:0] word, longint when);
+      int c = int'(word[35:34]);
+      int t = int'(word[33:31]);
+      words_accepted++;
+      last_accept_cycle = when;
+      if (t < TONES) begin
+        word_t logged;
+        logged.tone = t;
+        logged.amplitude = int'(word[30:16]);
+        logged.phase = int'(word[15:0]);
+        logged.accepted = when;
+        logged.maybe_lost = 0;
+        sent_log[c].push_back(logged);
+        if (sent_log[c].size() > 256) void'(sent_log[c].pop_front());
+      end
+      if (t < TONES && !chan_active[c]) begin
+        word_t entry;
+        entry.tone = t;
+        entry.amplitude = int'(word[30:16]);
+        entry.phase = int'(word[15:0]);
+        entry.accepted = when;
+        entry.maybe_lost = 1;
+        early_words[c].push_back(entry);
+        return;
+      end
+      if (t >= TONES || !chan_active[c]) return;
+      foreach (models[c][i]) models[c][i].word_sent(t, int'(word[30:16]), int'(word[15:0]), when);
+    endfunction
+
+    function int stream_word_amplitude(int c, int t);
+      int k = stream_index[c][t];
+      case (stream_pattern[c][t])
+        2: return 4096 + 1024 * (k % 28);
+        3: return (k % 8) < 6 ? stream_amplitude[c][t] : 0;
+        4: return stream_amplitude[c][t];
+        5: return (((k + 64 * t + 16 * c) % 256) << 7) | int'($urandom_range(127, 0));
+        default: return int'($urandom_range(stream_high, stream_low));
+      endcase
+    endfunction
+
+    function void push_stream_frame();
+      for (int t = 0; t < TONES; t++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          int a;
+          int p;
+          if (stream_pattern[c][t] == 0 || !chan_active[c]) continue;
+          a = stream_word_amplitude(c, t);
+          p = (stream_pattern[c][t] == 1 || stream_pattern[c][t] == 5) ? fresh_phase(c, t) : stream_phase[c][t];
+          stream_index[c][t]++;
+          push_word(c, t, a, p);
+        end
+    endfunction
+
+    // DDS WORDS AND THE MODEL
+
+    function void prune(int c);
+      int living = 0;
+      foreach (models[c][i]) if (models[c][i].alive) living++;
+      if (living == 0 && models[c].size() > 0 && !chan_failed[c]) begin
+        chan_failed[c] = 1;
+        foreach (models[c][i])
+          $display("ERROR cycle %0d: channel %0d, start frame %0d: %s", cyc, c, models[c][i].frame_zero, models[c][i].failure);
+        errors++;
+        return;
+      end
+      if (living > 0)
+        for (int i = models[c].size() - 1; i >= 0; i--)
+          if (!models[c][i].alive) models[c].delete(i);
+    endfunction
+
+    function void name_stale_word(channel_model model, int c, int t, bit [31:0] word, longint m);
+      for (int k = sent_log[c].size() - 1; k >= 0; k--) begin
+        bit unknown;
+        if (sent_log[c][k].tone == t &&
+            model.fits(t, sent_log[c][k].amplitude, sent_log[c][k].phase, word, m - model.latency + 1, unknown) && !unknown) begin
+          $display("NOTE cycle %0d: channel %0d tone %0d word %08h is the word a=%04h p=%04h taken in cycle %0d", m, c, t, word,
+                   sent_log[c][k].amplitude, sent_log[c][k].phase, sent_log[c][k].accepted);
+          return;
+        end
+      end
+    endfunction
+
+    function void handle_dds(int c, int t, bit [31:0] word, longint m);
+      int latency;
+      int taken = 0;
+      dds_count[c]++;
+      if (!core_up) begin
+        $display("ERROR cycle %0d: dds word on channel %0d during core reset", m, c);
+        errors++;
+        return;
+      end
+      if (t >= TONES) begin
+        $display("ERROR cycle %0d: dds tone %0d on channel %0d", m, t, c);
+        errors++;
+        return;
+      end
+      latency = int'((m - frame_origin - SLOT * t) & (FRAME - 1));
+      if (latency_seen < 0) begin
+        latency_seen = latency;
+        foreach (models[c][i]) models[c][i].latency = latency;
+      end else if (latency != latency_seen) begin
+        $display("ERROR cycle %0d: channel %0d tone %0d word at frame count %0d, latency %0d where it was %0d",
+                 m, c, t, frame_count(m), latency, latency_seen);
+        errors++;
+      end
+      if (!chan_active[c]) begin
+        $display("ERROR cycle %0d: dds word %08h on channel %0d, which is not running", m, word, c);
+        errors++;
+        return;
+      end
+      aom[c].observe(t, word, m);
+      if (!chan_failed[c]) begin
+        bit first = 1;
+        foreach (models[c][i]) begin
+          models[c][i].latency = latency_seen;
+          models[c][i].dds_word(t, word, m);
+          if (!models[c][i].alive && i == 0) name_stale_word(models[c][i], c, t, word, m);
+          if (first && models[c][i].alive) begin
+            taken = models[c][i].last_taken;
+            first = 0;
+          end
+        end
+        prune(c);
+      end
+      if (measuring) begin
+        if (last_word_cycle[c][t] >= 0 && m - last_word_cycle[c][t] > word_gap_max) word_gap_max = m - last_word_cycle[c][t];
+        if (taken) begin
+          new_words++;
+          if (last_new_cycle[c][t] >= 0 && m - last_new_cycle[c][t] > new_word_gap_max) new_word_gap_max = m - last_new_cycle[c][t];
+        end
+      end
+      if (taken) last_new_cycle[c][t] = m;
+      last_word_cycle[c][t] = m;
+      last_word_value[c][t] = word;
+    endfunction
+
+    // RESETS
+
+    function void core_down();
+      core_up = 0;
+      commit_in_flight = 0;
+      core_reset_cycle = cyc;
+      for (int c = 0; c < CHANNELS; c++) begin
+        foreach (models[c][i]) models[c][i].interrupt(cyc);
+        chan_active[c] = 0;
+        early_words[c].delete();
+        aom[c].clear();
+        lms_settle_cycle[c] = -1;
+        active_delay[c] = 0;
+        active_lms[c] = 0;
+        for (int t = 0; t < TONES; t++) begin
+          active_frequency[c][t] = 0;
+          active_scale[c][t] = 0;
+          active_step[c][t] = 0;
+          last_word_cycle[c][t] = -1;
+          last_new_cycle[c][t] = -1;
+        end
+      end
+      active_enable = 0;
+      endfunction
+
+    function void seq_down();
+      for (int c = 0; c < CHANNELS; c++)
+        foreach (models[c][i]) models[c][i].words_may_be_lost();
+    endfunction
+
+    function void host_down();
+      shadow_enable = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        shadow_delay[c] = 0;
+        shadow_lms[c] = 0;
+        for (int t = 0; t < TONES; t++) begin
+          shadow_frequency[c][t] = 0;
+          shadow_scale[c][t] = 0;
+          shadow_step[c][t] = 0;
+        end
+      end
+    endfunction
+
+    // Reset pulse from now; a core release must not fall on a core edge, so callers start off an edge.
+    task reset_pulse(bit core, bit seq, bit host, real length);
+      if (core) begin
+        core_rst_n = 0;
+        core_down();
+      end
+      if (seq) begin
+        seq_rst_n = 0;
+        seq_down();
+      end
+      if (host) begin
+        hresetn = 0;
+        host_down();
+      end
+      #(length);
+      if (core) begin
+        core_rst_n = 1;
+        frame_origin = cyc + 2;
+        core_up = 1;
+      end
+      if (seq) seq_rst_n = 1;
+      if (host) hresetn = 1;
+    endtask
+
+    task idle_pins();
+      test_mode = 0;
+      scan_en = 0;
+      scan_in = 0;
+      seq_valid = 0;
+      seq_word = 0;
+      hsel = 0;
+      htrans = 0;
+      hwrite = 0;
+      hsize = 3'd2;
+      haddr = 0;
+      hwdata = 0;
+      random_hready = 1;
+      adc_sample = 0;
+    endtask
+
+    task power_up(bit with_scan);
+      random_pins = 1;
+      seq_driver_on = 0;
+      repeat (12) begin
+        @(negedge core_clk);
+        core_rst_n = 1'($urandom);
+        seq_rst_n = 1'($urandom);
+        hresetn = 1'($urandom);
+        test_mode = 1'($urandom);
+        scan_en = 1'($urandom);
+        scan_in = 8'($urandom);
+        seq_valid = 1'($urandom);
+        seq_word = {4'($urandom), $urandom};
+        hsel = 1'($urandom);
+        htrans = 2'($urandom);
+        hwrite = 1'($urandom);
+        hsize = 3'($urandom);
+        haddr = 18'($urandom);
+        hwdata = $urandom;
+        random_hready = 1'($urandom);
+      end
+      if (with_scan) begin
+        test_mode = 1;
+        scan_en = 1;
+        core_rst_n = 1;
+        seq_rst_n = 1;
+        hresetn = 1;
+        scan_running = 1;
+        repeat (40) begin
+          @(negedge scan_clk);
+          scan_in = 8'($urandom);
+        end
+        scan_running = 0;
+        #30;
+      end
+      @(negedge core_clk);
+      #0.7;
+      idle_pins();
+      random_pins = 0;
+      fork
+        reset_pulse(1, 1, 1, RESET_NS);
+        begin
+          #(2.0 * core_period);
+          judged = 1;
+        end
+      join
+      seq_driver_on = 1;
+      hcycles(4);
+    endtask
+
+    // CONFIGURATION
+
+    task write_shadows(bit [3:0] mask);
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c]) begin
+          write_ok(delay_address(c), 32'(shadow_delay[c]));
+          write_ok(lms_address(c), 32'(shadow_lms[c]));
+          for (int t = 0; t < TONES; t++) begin
+            write_ok(frequency_address(c, t), shadow_frequency[c][t]);
+            write_ok(scale_address(c, t), 32'(shadow_scale[c][t]));
+            write_ok(step_address(c, t), 32'(shadow_step[c][t]));
+          end
+        end
+      write_ok(A_ENABLE, 32'(shadow_enable));
+    endtask
+
+    function void configure_model(channel_model model, int c);
+      model.loop_delay = int'(active_delay[c]);
+      for (int t = 0; t < TONES; t++) begin
+        model.frequency[t] = active_frequency[c][t];
+        model.scale[t] = int'(active_scale[c][t]);
+        model.gain_step[t] = int'(active_step[c][t][3:0]);
+        model.phase_step[t] = int'(active_step[c][t][7:4]);
+        model.lms_enable[t] = active_lms[c][t];
+        model.lms_uncertain[t] = 0;
+      end
+    endfunction
+
+    function void take_snapshot();
+      committed_enable = shadow_enable;
+      committed_delay = shadow_delay;
+      committed_lms = shadow_lms;
+      committed_frequency = shadow_frequency;
+      committed_scale = shadow_scale;
+      committed_step = shadow_step;
+      commit_in_flight = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (chan_active[c] && active_enable[c] && committed_enable[c])
+          for (int t = 0; t < TONES; t++)
+            if (active_lms[c][t] != committed_lms[c][t]) foreach (models[c][i]) models[c][i].lms_uncertain[t] = 1;
+    endfunction
+
+    function void apply_commit(longint low, longint high);
+      bit [3:0] stopping = active_enable & ~committed_enable;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (stopping[c]) begin
+          foreach (models[c][i]) models[c][i].stop_end(high);
+          chan_active[c] = 0;
+          aom[c].clear();
+        end else if (chan_active[c]) begin
+          bit same = active_delay[c] == committed_delay[c];
+          for (int t = 0; t < TONES; t++)
+            same &= active_frequency[c][t] == committed_frequency[c][t] && active_scale[c][t] == committed_scale[c][t] &&
+                    active_step[c][t] == committed_step[c][t];
+          if (!same) begin
+            $display("ERROR cycle %0d: bench fault, a commit changes the setting of running channel %0d", cyc, c);
+            errors++;
+          end
+          if (active_lms[c] != committed_lms[c]) lms_settle_cycle[c] = high + 2 * FRAME;
+        end
+      end
+      commit_in_flight = 0;
+      active_enable = committed_enable;
+      for (int c = 0; c < CHANNELS; c++) begin
+        active_delay[c] = committed_delay[c];
+        active_lms[c] = committed_lms[c];
+        for (int t = 0; t < TONES; t++) begin
+          active_frequency[c][t] = committed_frequency[c][t];
+          active_scale[c][t] = committed_scale[c][t];
+          active_step[c][t] = committed_step[c][t];
+        end
+      end
+    endfunction
+
+    task commit(output bit accepted, output longint low, output longint high);
+      bit [3:0] stopping = active_enable & ~shadow_enable;
+      longint prior = cyc;
+      ahb_result_t result;
+      ahb_result_t status;
+      take_snapshot();
+      for (int c = 0; c < CHANNELS; c++)
+        if (stopping[c] && chan_active[c]) foreach (models[c][i]) models[c][i].stop_begin(prior);
+      ahb_write(A_COMMIT, $urandom, result);
+      accepted = !result.error && !result.aborted;
+      low = result.start;
+      high = result.finish;
+      // COMMIT_STATUS may answer while the commit is pending, so it is polled until clear
+      status.data = 1;
+      status.aborted = 0;
+      for (int poll = 0; poll < 40 && accepted && status.data != 0 && !status.aborted; poll++) begin
+        ahb_read(A_COMMIT_STATUS, status);
+        high = status.finish;
+        if (status.error) fail("COMMIT_STATUS read ended ERROR");
+        else if (status.data[31:1] != 0) fail($sformatf("COMMIT_STATUS reads %08h", status.data));
+      end
+      if (status.aborted) accepted = 0;
+      else if (accepted && status.data != 0) fail("the commit stayed pending");
+      if (accepted && core_reset_cycle < prior) begin
+        commits++;
+        apply_commit(low, high);
+      end else begin
+        commit_in_flight = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (stopping[c]) foreach (models[c][i]) models[c][i].stop_low = -1;
+      end
+    endtask
+
+    task commit_ok();
+      bit accepted;
+      longint low, high;
+      commit(accepted, low, high);
+      if (!accepted) fail("COMMIT ended ERROR");
+    endtask
+
+    function void start_models(int c, longint low, longint high);
+      channel_model base = null;
+      foreach (models[c][i]) if (base == null && models[c][i].alive) base = models[c][i];
+      if (base == null) base = new(c);
+      models[c].delete();
+      for (longint m = next_count(low, 0); m <= high; m += FRAME) begin
+        channel_model copy = base.clone();
+        copy.alive = 1;
+        copy.failure = "";
+        copy.start(m);
+        configure_model(copy, c);
+        if (latency_seen >= 0) copy.latency = latency_seen;
+        models[c].push_back(copy);
+      end
+      if (models[c].size() == 0) begin
+        $display("ERROR cycle %0d: channel %0d: no start frame from %0d to %0d", cyc, c, low, high);
+        errors++;
+        return;
+      end
+      // a word waiting behind the FIFO head may reach a channel that started after it was taken
+      while (early_words[c].size() > 0 && early_words[c][0].accepted < cyc - 40 * FRAME) void'(early_words[c].pop_front());
+      foreach (early_words[c][k])
+        foreach (models[c][i])
+          models[c][i].word_sent(early_words[c][k].tone, early_words[c][k].amplitude, early_words[c][k].phase,
+                                 early_words[c][k].accepted, 1);
+      early_words[c].delete();
+      chan_active[c] = 1;
+      chan_failed[c] = 0;
+      aom[c].clear();
+      aom[c].frame_zero = models[c][0].frame_zero;
+      for (int t = 0; t < TONES; t++) begin
+        aom[c].frequency[t] = active_frequency[c][t];
+        last_word_cycle[c][t] = -1;
+        last_new_cycle[c][t] = -1;
+      end
+    endfunction
+
+    // Poll STATUS until every channel of mask runs; the start frame lies between the last poll that did not see it
+    // and the first that did.
+    task wait_running(bit [3:0] mask, longint low);
+      // No break or continue here: the simulator drops assignments in loops that hold both a jump and a wait
+      bit [3:0] started = 0;
+      longint zero[CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) zero[c] = low;
+      for (int poll = 0; poll < 80 && started != mask; poll++) begin
+        ahb_result_t result;
+        ahb_read(A_STATUS, result);
+        if (result.error || result.aborted) fail("STATUS read ended ERROR");
+        else
+          for (int c = 0; c < CHANNELS; c++)
+            if (mask[c] && !started[c]) begin
+              if (result.data[c]) begin
+                start_models(c, zero[c] - 2, result.finish + 2);
+                started[c] = 1;
+              end else begin
+                zero[c] = result.start;
+              end
+            end
+      end
+      if (started != mask) fail($sformatf("channels %04b did not start", mask & ~started));
+    endtask
+
+    task start_channels(bit [3:0] mask);
+      bit accepted;
+      longint low, high;
+      shadow_enable |= mask;
+      write_ok(A_ENABLE, 32'(shadow_enable));
+      commit(accepted, low, high);
+      if (!accepted) fail("COMMIT ended ERROR");
+      else wait_running(mask, low);
+    endtask
+
+    task stop_channels(bit [3:0] mask);
+      bit accepted;
+      longint low, high;
+      shadow_enable &= ~mask;
+      write_ok(A_ENABLE, 32'(shadow_enable));
+      commit(accepted, low, high);
+      if (!accepted) fail("COMMIT ended ERROR");
+    endtask
+
+    task read_status(output bit [31:0] status);
+      read_ok(A_STATUS, status);
+    endtask
+
+    // FILL AND TABLES
+
+    task fill(bit [3:0] mask, output bit accepted);
+      longint prior = cyc;
+      ahb_result_t result;
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c]) foreach (models[c][i]) models[c][i].fill_begin(prior);
+      ahb_write(A_FILL, 32'(mask), result);
+      accepted = !result.error && !result.aborted;
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c])
+          foreach (models[c][i])
+            if (accepted) models[c][i].fill_accepted(result.start, result.finish);
+            else models[c][i].fill_refused();
+    endtask
+
+    task wait_fill(bit [3:0] mask);
+      bit [31:0] status = 32'hFFFF_FFFF;
+      for (int poll = 0; poll < 200 && (status[7:4] & mask) != 0; poll++) read_status(status);
+      if ((status[7:4] & mask) != 0) fail("the fill did not end");
+    endtask
+
+    task bring_up(bit [3:0] mask);
+      bit accepted;
+      write_shadows(mask);
+      start_channels(mask);
+      fill(mask, accepted);
+      if (!accepted) fail("FILL ended ERROR");
+      wait_fill(mask);
+    endtask
+
+    task table_write(int c, int t, int b, bit [31:0] entry, output ahb_result_t result);
+      // the entry may change before the answer returns
+      if (!chan_failed[c] && t < TONES)
+        foreach (models[c][i]) models[c][i].host_write(t, b, entry, cyc, cyc + 64'd1000000, 1);
+      ahb_write(table_address(c, t, b), entry, result);
+      if (chan_failed[c] || t >= TONES) ;
+      else if (result.aborted)
+        foreach (models[c][i]) models[c][i].host_write(t, b, entry, result.start, result.finish + 4 * FRAME, 1);
+      else if (!result.error)
+        foreach (models[c][i]) models[c][i].host_write(t, b, entry, result.start, result.finish);
+    endtask
+
+    function void check_read(int c, int t, int b, ahb_result_t result);
+      foreach (models[c][i]) begin
+        string text;
+        if (!models[c][i].host_read(t, b, result.data, result.start, result.finish, text)) models[c][i].fail(text);
+      end
+      prune(c);
+    endfunction
+
+    task table_read(int c, int t, int b, output ahb_result_t result);
+      ahb_read(table_address(c, t, b), result);
+      if (!(chan_failed[c] || t >= TONES || result.error || result.aborted)) check_read(c, t, b, result);
+    endtask
+
+    task table_write_ok(int c, int t, int b, bit [31:0] entry);
+      ahb_result_t result;
+      table_write(c, t, b, entry, result);
+      if (result.error || result.aborted) fail($sformatf("table write of channel %0d tone %0d bin %0d ended ERROR", c, t, b));
+    endtask
+
+    task table_read_ok(int c, int t, int b, output bit [31:0] entry);
+      ahb_result_t result;
+      table_read(c, t, b, result);
+      if (result.error || result.aborted) fail($sformatf("table read of channel %0d tone %0d bin %0d ended ERROR", c, t, b));
+      entry = result.data;
+    endtask
+
+    // CAPTURE
+
+    task arm(bit [3:0] mask);
+      ahb_result_t result;
+      ahb_write(A_ARM, 32'(mask), result);
+      if (result.error || result.aborted) fail("CAPTURE_ARM ended ERROR");
+      for (int c = 0; c < CHANNELS; c++)
+        if (mask[c]) begin
+          arm_low[c] = result.start;
+          arm_high[c] = result.finish;
+        end
+    endtask
+
+    task wait_capture(bit [3:0] mask, int max_polls);
+      bit [31:0] status = 0;
+      bit done = 0;
+      for (int poll = 0; poll < max_polls && !done; poll++) begin
+        read_status(status);
+        done = (status[15:12] & mask) == mask;
+        if (!done) hcycles(20);
+      end
+      if (!done) fail($sformatf("captures %04b did not finish", mask));
+      else if ((status[11:8] & mask) != 0) fail($sformatf("STATUS %08h: capture both active and done", status));
+    endtask
+
+    task read_capture(int c, ref bit [31:0] words[$]);
+      words.delete();
+      for (int i = 0; i < 256; i++) begin
+        bit [31:0] data;
+        read_ok(capture_address(c, i), data);
+        words.push_back(data);
+      end
+    endtask
+
+    // The capture began at the first tone 0 residual after the arm reached the core.
+    function void check_capture(int c, ref bit [31:0] words[$], input int length);
+      if (chan_failed[c]) return;
+      foreach (models[c][i]) begin
+        channel_model model = models[c][i];
+        string text = "no tone 0 residual after the arm";
+        bit found = 0;
+        int matched[$];
+        for (int r = 0; r < model.residuals.size() && !found; r++) begin
+          if (model.residuals[r].tone != 0 || model.residuals[r].last < arm_low[c] - 2 * FRAME) continue;
+          if (model.capture_matches(r, words, length, text, matched)) found = 1;
+          if (model.residuals[r].last > arm_high[c] + 8) break;
+        end
+        if (!found) model.fail({"capture: ", text});
+        else if (i == 0 || !models[c][0].alive) begin
+          longint last[TONES];
+          $display("capture %0d: %0d words match the model's residuals from the window ending in cycle %0d",
+                   c, length, model.residuals[matched[0]].last);
+          for (int t = 0; t < TONES; t++) last[t] = -1;
+          foreach (matched[k]) begin
+            residual_t entry = model.residuals[matched[k]];
+            if (last[entry.tone] >= 0 && entry.last - last[entry.tone] > update_gap_max)
+              update_gap_max = entry.last - last[entry.tone];
+            last[entry.tone] = entry.last;
+          end
+        end
+      end
+      prune(c);
+    endfunction
+
+    task capture_and_check(int c);
+      bit [31:0] words[$];
+      read_capture(c, words);
+      check_capture(c, words, 256);
+    endtask
+
+    // SETTINGS
+
+    function void set_channel(int c, int delay, bit [3:0] lms, int scale, int gain_step, int phase_step);
+      shadow_delay[c] = 9'(delay);
+      shadow_lms[c] = lms;
+      for (int t = 0; t < TONES; t++) begin
+        shadow_frequency[c][t] = $urandom;
+        shadow_scale[c][t] = 16'(scale);
+        shadow_step[c][t] = {4'(phase_step), 4'(gain_step)};
+      end
+    endfunction
+
+    function void set_open_loop(int c, real amplitude, int noise);
+      adc_mode[c] = 1;
+      aom[c].closed_loop = 0;
+      aom[c].noise = noise;
+      for (int t = 0; t < TONES; t++) begin
+        aom[c].open_amplitude[t] = amplitude;
+        aom[c].open_phase[t] = 2.0 * PI * real'($urandom_range(1023, 0)) / 1024.0;
+      end
+    endfunction
+
+    function void set_closed_loop(int c, int transit, real full_scale, real knee, int noise);
+      adc_mode[c] = 1;
+      aom[c].closed_loop = 1;
+      aom[c].transit = transit;
+      aom[c].full_scale = full_scale;
+      aom[c].knee = knee;
+      aom[c].noise = noise;
+      for (int t = 0; t < TONES; t++) aom[c].phase_shift[t] = 2.0 * PI * real'($urandom_range(1023, 0)) / 1024.0;
+    endfunction
+
+    function void stream_all(int pattern, bit [3:0] channels);
+      for (int c = 0; c < CHANNELS; c++)
+        for (int t = 0; t < TONES; t++) begin
+          stream_pattern[c][t] = channels[c] ? pattern : 0;
+          stream_index[c][t] = 0;
+          stream_phase[c][t] = int'($urandom_range(65535, 0));
+          stream_amplitude[c][t] = int'($urandom_range(32767, 8192));
+        end
+    endfunction
+
+    task drain_words();
+      streaming = 0;
+      for (int i = 0; i < 400 && seq_queue.size() > 0; i++) cycles(FRAME);
+      cycles(20 * FRAME);
+    endtask
+
+    function void print_latency();
+      if (latency_seen < 0) begin
+        fail("no dds word was seen");
+      end else begin
+        $display("FIGURE latency_cycles %0d", latency_seen);
+        if (latency_seen > 9) fail($sformatf("latency %0d cycles is over 9", latency_seen));
+        if (latency_seen != STATED_LATENCY) note($sformatf("latency is %0d cycles, not the stated %0d", latency_seen, STATED_LATENCY));
+      end
+    endfunction
+
+    // TEST: SUSTAINED WORKLOAD
+
+    task test_workload();
+      int delays[CHANNELS] = '{5, 60, 170, 300};
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, delays[c], 4'hF, 16'h1400, 1, 2);
+        set_closed_loop(c, delays[c], 420.0, 45000.0, 3);
+      end
+      bring_up(4'hF);
+      arm(4'hF);
+      stream_all(1, 4'hF);
+      stream_low = 4096;
+      stream_high = 32767;
+      stream_depth = 40;
+      measuring = 1;
+      streaming = 1;
+      wait_capture(4'hF, 400);
+      for (int c = 0; c < CHANNELS; c++) capture_and_check(c);
+      measuring = 0;
+      drain_words();
+      if (new_words == 0) fail("no new word was released");
+      $display("FIGURE word_interval_cycles %0d", new_word_gap_max);
+      $display("FIGURE update_interval_cycles %0d", update_gap_max);
+      $display("longest gap between two corrected words of a tone, counting repeats: %0d cycles", word_gap_max);
+    endtask
+
+    // TEST: LATENCY
+
+    task test_latency();
+      int delays[CHANNELS] = '{0, 9, 100, 511};
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, delays[c], 4'hF, 16'h2000, 2, 2);
+        set_open_loop(c, 300.0, 4);
+      end
+      bring_up(4'hF);
+
+      // one word at a time, taken well before its slot
+      for (int trial = 0; trial < 16; trial++) begin
+        int c = trial % CHANNELS;
+        int t = (trial / CHANNELS + trial) % TONES;
+        longint slot = next_count(cyc + 48, SLOT * t);
+        int prior;
+        longint taken_cycle;
+        wait_cycle(slot - 30);
+        prior = words_accepted;
+        push_word(c, t, int'($urandom_range(32767, 1024)), fresh_phase(c, t));
+        while (words_accepted == prior) @(negedge core_clk);
+        taken_cycle = last_accept_cycle;
+        wait_cycle(slot + 48);
+        if (last_new_cycle[c][t] < slot) begin
+          fail($sformatf("latency trial %0d: the word never came out", trial));
+        end else begin
+          longint absolute = last_new_cycle[c][t] - slot;
+          if (absolute == latency_seen + FRAME)
+            note($sformatf("latency trial %0d: a word taken %0d cycles before its slot waited a frame", trial, slot - taken_cycle));
+          else if (absolute != latency_seen)
+            fail($sformatf("latency trial %0d: out %0d cycles after its slot, others %0d", trial, absolute, latency_seen));
+        end
+      end
+
+      // every tone busy, with host accesses and LMS in every frame
+      stream_all(1, 4'hF);
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      for (int i = 0; i < 60; i++) begin
+        ahb_result_t result;
+        int c = int'($urandom_range(3, 0));
+        int t = int'($urandom_range(3, 0));
+        int b = int'($urandom_range(255, 0));
+        if (i % 3 == 0) table_write(c, t, b, {16'($urandom_range(40000, 20000)), 16'($urandom)}, result);
+        else table_read(c, t, b, result);
+        if (result.error) fail("table access ended ERROR");
+      end
+      drain_words();
+
+      // words at random times
+      for (int i = 0; i < 60; i++) begin
+        push_word(int'($urandom_range(3, 0)), int'($urandom_range(3, 0)), int'($urandom_range(32767, 0)),
+                  int'($urandom_range(65535, 0)));
+        cycles(int'($urandom_range(40, 1)));
+      end
+      drain_words();
+      print_latency();
+    endtask
+
+    // TEST: GAIN LIMITS
+
+    task test_gain();
+      bit [15:0] gains[6] = '{16'h7FFF, 16'h8000, 16'hFFFF, 16'h0000, 16'h0001, 16'hC000};
+      int amplitudes[5] = '{32'h7FFF, 32'h0001, 32'h4000, 32'h7F80, 32'h0080};
+      bit [15:0] corrections[5] = '{16'h0000, 16'h7FFF, 16'h8000, 16'hFFFF, 16'h1234};
+      int phases[4] = '{32'hFFFF, 32'h0001, 32'h8000, 32'h0000};
+      bit [31:0] entry;
+      int clamp_high_phase;
+      int clamp_low_phase;
+
+      if (predistort(32'h7FFF, 32'hFFFF_0000, 0) != 32'hFFFD_0000 || predistort(32'h7FFF, 32'h8000_0000, 0) != 32'h7FFF_0000 ||
+          predistort(1, 32'h8000_0000, 0) != 32'h0001_0000 || predistort(1, 32'h7FFF_0000, 0) != 32'h0000_0000)
+        fail("reference model: predistortion of the unity cases");
+
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, 0, 4'h0, 16'h8000, 0, 0);
+        adc_mode[c] = 0;
+      end
+      shadow_lms[0] = 4'h1;
+      shadow_scale[0][0] = 16'hFFFF;
+      shadow_step[0][0] = 8'hF0;
+      shadow_lms[1] = 4'h1;
+      shadow_scale[1][0] = 16'h0000;
+      shadow_step[1][0] = 8'hF0;
+      shadow_frequency[1][0] = 32'h1800_0000;
+      bring_up(4'hF);
+
+      // directed predistortion on every tone but the two LMS ones
+      for (int round = 0; round < 8; round++) begin
+        int expected_a[CHANNELS][TONES];
+        bit [31:0] expected[CHANNELS][TONES];
+        for (int c = 0; c < CHANNELS; c++)
+          for (int t = 0; t < TONES; t++) begin
+            int k = round * 16 + c * 4 + t;
+            bit [15:0] g = gains[k % 6];
+            int a = amplitudes[(k / 6 + round) % 5];
+            bit [15:0] q = corrections[(round + t) % 5];
+            int p = phases[(round + c) % 4];
+            if (c >= 2 || t != 0) begin
+              table_write_ok(c, t, a >> 7, {g, q});
+              push_word(c, t, a, p);
+              expected[c][t] = {16'((longint'(a) * g) >> 15), 16'(p + int'(q))};
+            end
+          end
+        cycles(4 * FRAME);
+        for (int c = 0; c < CHANNELS; c++)
+          for (int t = 0; t < TONES; t++) begin
+            if ((c >= 2 || t != 0) && last_word_value[c][t] !== expected[c][t])
+              fail($sformatf("channel %0d tone %0d: corrected word %08h, expected %08h", c, t, last_word_value[c][t], expected[c][t]));
+          end
+      end
+
+      // LMS gain saturates at 0xFFFF with no signal, and at 0 against a strong one
+      clamp_high_phase = int'($urandom_range(65535, 0));
+      clamp_low_phase = int'($urandom_range(65535, 0));
+      adc_mode[1] = 1;
+      aom[1].closed_loop = 0;
+      for (int t = 0; t < TONES; t++) aom[1].open_amplitude[t] = 0.0;
+      aom[1].open_amplitude[0] = 1500.0;
+      aom[1].open_phase[0] = 2.0 * PI * real'(clamp_low_phase) / 65536.0;
+      table_write_ok(0, 0, 8'h80, 32'hF000_0000);
+      table_write_ok(1, 0, 8'h02, 32'h0100_0000);
+      push_word(0, 0, 32'h4000, clamp_high_phase);
+      push_word(1, 0, 32'h0100, clamp_low_phase);
+      cycles(5 * FRAME);
+      table_read_ok(0, 0, 8'h80, entry);
+      if (entry[31:16] !== 16'hFFFF) fail($sformatf("gain with no signal reads %04h, expected the ceiling FFFF", entry[31:16]));
+      table_read_ok(1, 0, 8'h02, entry);
+      if (entry[31:16] !== 16'h0000) fail($sformatf("gain against a strong signal reads %04h, expected the floor 0000", entry[31:16]));
+      drain_words();
+    endtask
+
+    // TEST: CLOSED LOOP
+
+    task test_closed_loop();
+      // Tone 0 is judged on every channel. A second tone, where there is one, holds one word: a tone whose word
+      // changes in the middle of another tone's window leaks into it, which no LMS step removes.
+      int transit[CHANNELS] = '{0, 23, 211, 511};
+      int pattern[CHANNELS] = '{2, 3, 2, 3};
+      int step[CHANNELS] = '{0, 1, 0, 4};           // a pulse meets its own updates in flight, so long loops take small steps
+      int beat[TONES] = '{3, 5, 7, 11};
+      int periods = 18;
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, transit[c], 4'hF, CLOSED_LOOP_SCALE, step[c], step[c]);
+        for (int t = 0; t < TONES; t++) shadow_frequency[c][t] = 32'(beat[t]) << 27;
+        set_closed_loop(c, transit[c], 1000.0, 20000.0, 2);
+      end
+      shadow_step[2][2] = 8'h44;
+      shadow_step[3][3] = 8'h44;
+      bring_up(4'hF);
+      stream_all(0, 4'hF);
+      for (int c = 0; c < CHANNELS; c++) begin
+        stream_pattern[c][0] = pattern[c];
+        stream_amplitude[c][0] = 24000;
+      end
+      stream_pattern[2][2] = 4;
+      stream_amplitude[2][2] = 20000;
+      stream_pattern[3][3] = 4;
+      stream_amplitude[3][3] = 12000;
+      stream_depth = 24;
+      streaming = 1;
+      cycles((periods - 6) * 28 * FRAME);
+      arm(4'hF);
+      wait_capture(4'hF, 400);
+      for (int c = 0; c < CHANNELS; c++) capture_and_check(c);
+      drain_words();
+      for (int c = 0; c < CHANNELS; c++) check_convergence(c, pattern[c] == 3);
+      check_entry(0, 0, 24576);
+      check_entry(1, 0, 24000);
+      check_entry(2, 2, 20000);
+      check_entry(3, 0, 24000);
+      check_entry(3, 3, 12000);
+    endtask
+
+    function real magnitude(longint value);
+      return value < 0 ? -real'(value) : real'(value);
+    endfunction
+
+    // Tone 0 windows of the last two ramps, or of the last 56 frames of pulses, are within 3%, and much better than at first.
+    task check_convergence(int c, bit pulse);
+      channel_model model;
+      real first_sum = 0.0;
+      real last_sum = 0.0;
+      int first_n = 0;
+      int last_n = 0;
+      int bad = 0;
+      longint end_cycle;
+      if (!chan_failed[c] && models[c].size() > 0) begin
+        model = models[c][0];
+        end_cycle = model.residuals[model.residuals.size() - 1].last;
+        foreach (model.residuals[i]) begin
+          residual_t entry = model.residuals[i];
+          real target = real'((longint'(entry.amplitude) * CLOSED_LOOP_SCALE) >> 15);
+          if (entry.tone == 0 && entry.amplitude >= 8192) begin
+            if (first_n < 28) begin
+              first_sum += magnitude(entry.error);
+              first_n++;
+            end
+            if (entry.last > end_cycle - 2 * 28 * FRAME) begin
+              last_sum += magnitude(entry.error);
+              last_n++;
+              if (entry.amplitude >= 16384 &&
+                  (magnitude(entry.error) > 0.03 * target + 40.0 || magnitude(entry.imaginary) > 0.03 * target + 40.0)) begin
+                if (bad < 3) $display("channel %0d window ending in cycle %0d: amplitude %0d, error %0d, imaginary %0d",
+                                      c, entry.last, entry.amplitude, entry.error, entry.imaginary);
+                bad++;
+              end
+            end
+          end
+        end
+        $display("channel %0d %s: mean amplitude error %0.1f over the first 28 windows, %0.1f over the last %0d",
+                 c, pulse ? "pulses" : "ramp", first_n ? first_sum / first_n : 0.0, last_n ? last_sum / last_n : 0.0, last_n);
+        if (last_n == 0 || first_n == 0) fail($sformatf("channel %0d: no window to judge", c));
+        else if (last_sum / last_n > 0.2 * first_sum / first_n + 10.0) fail($sformatf("channel %0d: the table did not converge", c));
+        if (bad > 0) fail($sformatf("channel %0d: %0d windows at the end still off by over 3%%", c, bad));
+      end
+    endtask
+
+    // A converged entry against the inverse of the AOM
+    task check_entry(int c, int t, int amplitude);
+      bit [31:0] entry;
+      real target = real'((longint'(amplitude) * CLOSED_LOOP_SCALE) >> 15);
+      real wanted = aom[c].knee * 0.5 * $ln((1.0 + target / (15.984 * aom[c].full_scale)) /
+                                            (1.0 - target / (15.984 * aom[c].full_scale)));
+      real gain = wanted * 32768.0 / real'(amplitude);
+      real shift = -aom[c].phase_shift[t] * 65536.0 / (2.0 * PI);
+      int phase_error;
+      table_read_ok(c, t, amplitude >> 7, entry);
+      phase_error = int'($floor(shift + 0.5)) - int'(entry[15:0]);
+      phase_error = ((phase_error + 32768) & 16'hFFFF) - 32768;
+      $display("channel %0d tone %0d amplitude %0d: gain %04h against %0.0f, correction %04h, %0d off the AOM's phase",
+               c, t, amplitude, entry[31:16], gain, entry[15:0], phase_error);
+      if (magnitude(longint'(entry[31:16]) - longint'(gain)) > 0.02 * gain)
+        fail($sformatf("channel %0d tone %0d: converged gain %04h is not within 2%% of %0.0f", c, t, entry[31:16], gain));
+      if (phase_error > 300 || phase_error < -300)
+        fail($sformatf("channel %0d tone %0d: converged correction %04h is %0d off the AOM's phase", c, t, entry[15:0], phase_error));
+    endtask
+
+    // TEST: HOST TABLE ACCESS
+
+    task test_table();
+      int busy_bins[TONES];
+      bit [31:0] offsets = 0;
+      longint anchor;
+      int delays[CHANNELS] = '{7, 20, 64, 3};
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, delays[c], 4'hF, 16'h3000, 3, 3);
+        set_open_loop(c, 500.0, 5);
+      end
+      bring_up(4'hF);
+
+      // write and read back where nothing else writes
+      for (int i = 0; i < 16; i++) begin
+        int c = int'($urandom_range(3, 0));
+        int t = int'($urandom_range(3, 0));
+        int b = int'($urandom_range(255, 0));
+        bit [31:0] entry = $urandom;
+        bit [31:0] data;
+        table_write_ok(c, t, b, entry);
+        table_read_ok(c, t, b, data);
+        if (data !== entry) fail($sformatf("table entry %0d/%0d/%0d reads %08h after writing %08h", c, t, b, data, entry));
+      end
+
+      // host writes to the bin that LMS updates in every frame, at every frame offset
+      for (int t = 0; t < TONES; t++) begin
+        busy_bins[t] = 40 + 50 * t;
+        push_word(0, t, (busy_bins[t] << 7) | int'($urandom_range(127, 0)), fresh_phase(0, t));
+      end
+      cycles(6 * FRAME);
+      anchor = hcyc;
+      for (int k = 0; k < 64; k++) begin
+        ahb_result_t result;
+        int t = k % TONES;
+        while (hcyc < anchor + 30 * k) @(negedge hclk);
+        table_write(0, t, busy_bins[t], {16'($urandom_range(45000, 20000)), 16'($urandom)}, result);
+        if (result.error) fail("table write ended ERROR");
+        offsets[frame_count(result.start)] = 1;
+        table_read(0, t, busy_bins[t], result);
+        if (result.error) fail("table read ended ERROR");
+      end
+      if (offsets != 32'hFFFF_FFFF) fail($sformatf("host writes began at only %0d of the 32 frame offsets", $countones(offsets)));
+
+      // fill over garbage with LMS running, refill one channel, then read every entry through predistortion
+      for (int i = 0; i < 24; i++) table_write_ok(1, i % TONES, int'($urandom_range(255, 0)), $urandom);
+      stream_all(1, 4'hF);
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      cycles(12 * FRAME);
+      begin
+        bit accepted;
+        fill(4'hF, accepted);
+        if (!accepted) fail("FILL ended ERROR");
+        cycles(100);
+        fill(4'h2, accepted);
+        if (!accepted) fail("FILL ended ERROR");
+        wait_fill(4'hF);
+      end
+      stream_all(5, 4'hF);
+      cycles(256 * FRAME + 4 * FRAME);
+      drain_words();
+
+      // tones beyond TONES and stopped channels end with ERROR
+      for (int t = TONES; t < 16; t += 3) begin
+        ahb_result_t result;
+        ahb_read(table_address(2, t, 5), result);
+        if (!result.error) fail($sformatf("table read of tone %0d ended OKAY", t));
+        ahb_write(table_address(2, t, 5), 32'h1234_5678, result);
+        if (!result.error) fail($sformatf("table write of tone %0d ended OKAY", t));
+      end
+      stop_channels(4'h8);
+      hcycles(100);
+      begin
+        ahb_result_t result;
+        ahb_read(table_address(3, 1, 9), result);
+        if (!result.error) fail("table read of a stopped channel ended OKAY");
+        ahb_write(table_address(3, 1, 9), 32'h1234_5678, result);
+        if (!result.error) fail("table write of a stopped channel ended OKAY");
+      end
+
+      // a fill that names a stopped channel starts nothing
+      for (int k = 0; k < 2; k++) begin
+        bit accepted;
+        bit [31:0] status;
+        fill(k == 0 ? 4'h8 : 4'h9, accepted);
+        if (accepted) fail("FILL naming a stopped channel ended OKAY");
+        read_status(status);
+        if (status[7:4] !== 4'h0) fail($sformatf("STATUS %08h: a refused fill started", status));
+      end
+      cycles(8 * FRAME);
+    endtask
+
+    // TEST: CAPTURE
+
+    task test_capture();
+      int delays[CHANNELS] = '{12, 40, 3, 90};
+      bit [31:0] progressive[256];
+      bit [31:0] words[$];
+      bit [31:0] status;
+      bit [31:0] count;
+      int have = 0;
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, delays[c], 4'hF, 16'h3000, 2, 2);
+        set_open_loop(c, 350.0, 6);
+      end
+      bring_up(4'hF);
+      stream_all(1, 4'hF);
+      stream_pattern[2][1] = 0;
+      stream_pattern[2][3] = 0;
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      cycles(16 * FRAME);
+
+      // words read while the capture fills
+      arm(4'h1);
+      while (have < 256) begin
+        read_ok(18'h00020, count);
+        if (count > 256 || count < have) fail($sformatf("CAPTURE_COUNT_0 reads %0d after %0d", count, have));
+        read_status(status);
+        if (count < 256 && status[8] !== 1'b1 && status[12] !== 1'b1) fail($sformatf("STATUS %08h: capture 0 neither active nor done", status));
+        for (; have < int'(count) && have < 256; have++) read_ok(capture_address(0, have), progressive[have]);
+      end
+      read_status(status);
+      if (status[12] !== 1'b1 || status[8] !== 1'b0) fail($sformatf("STATUS %08h after 256 words: capture 0 not done", status));
+      read_capture(0, words);
+      for (int i = 0; i < 256; i++)
+        if (words[i] !== progressive[i]) fail($sformatf("capture 0 word %0d read %08h while filling and %08h after", i, progressive[i], words[i]));
+      check_capture(0, words, 256);
+
+      // arming again clears the count and starts over
+      arm(4'h2);
+      do begin
+        hcycles(10);
+        read_ok(18'h00024, count);
+      end while (count < 100);
+      arm(4'h2);
+      read_ok(18'h00024, count);
+      if (count >= 100) fail($sformatf("CAPTURE_COUNT_1 reads %0d just after arming again", count));
+      read_status(status);
+      if (status[13] !== 1'b0) fail($sformatf("STATUS %08h: capture 1 done just after arming again", status));
+      wait_capture(4'h2, 400);
+      read_ok(18'h00024, count);
+      if (count !== 256) fail($sformatf("CAPTURE_COUNT_1 reads %0d when done", count));
+      capture_and_check(1);
+
+      // two at once, one with two silent tones
+      arm(4'hC);
+      wait_capture(4'hC, 400);
+      capture_and_check(2);
+      capture_and_check(3);
+
+      // capture memory is read-only; it keeps its words once the channel stops
+      begin
+        ahb_result_t result;
+        ahb_write(capture_address(0, 3), 32'h5555_AAAA, result);
+        if (!result.error) fail("write to capture memory ended OKAY");
+        ahb_write(18'h00020, 32'h0, result);
+        if (!result.error) fail("write to CAPTURE_COUNT_0 ended OKAY");
+      end
+      drain_words();
+      stop_channels(4'h1);
+      hcycles(60);
+      for (int i = 0; i < 256; i += 17) begin
+        bit [31:0] data;
+        read_ok(capture_address(0, i), data);
+        if (data !== progressive[i]) fail($sformatf("capture 0 word %0d reads %08h after the stop, %08h before", i, data, progressive[i]));
+      end
+    endtask
+
+    // TEST: REGISTERS, DROPS AND COMMIT
+
+    task unselected_write(bit [17:0] address, bit [31:0] data);
+      while (ahb_busy) @(negedge hclk);
+      ahb_busy = 1;
+      @(negedge hclk);
+      hsel = 0;
+      htrans = 2'b10;
+      hwrite = 1;
+      haddr = address;
+      @(negedge hclk);
+      htrans = 2'b00;
+      hwdata = data;
+      @(negedge hclk);
+      ahb_busy = 0;
+    endtask
+
+    task expect_error(bit write, bit [17:0] address, bit [2:0] size, string what);
+      ahb_result_t result;
+      ahb_access(write, address, 32'hFFFF_FFFF, size, 2'b10, result);
+      if (!result.error) fail($sformatf("%s (%s of %05h, size %0d) ended OKAY", what, write ? "write" : "read", address, size));
+    endtask
+
+    task test_commit();
+      ahb_result_t result;
+      bit [31:0] data;
+      power_up(0);
+
+      // register map
+      read_expect(A_ID, 32'h4143_0104, "ID");
+      read_expect(A_ENABLE, 32'h0, "CHANNEL_ENABLE after reset");
+      read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after reset");
+      read_expect(A_STATUS, 32'h0, "STATUS after reset");
+      read_expect(A_DROP, 32'h0, "DROP_COUNT after reset");
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_expect(18'h00020 + 18'(4 * c), 32'h0, "CAPTURE_COUNT after reset");
+        read_expect(delay_address(c), 32'h0, "LOOP_DELAY after reset");
+        read_expect(scale_address(c, 3), 32'h0, "SCALE after reset");
+      end
+      ahb_write(A_ENABLE, 32'hFFFF_FFFF, result);
+      if (result.waits != 1) fail($sformatf("write of CHANNEL_ENABLE took %0d wait states, not one", result.waits));
+      ahb_read(A_ENABLE, result);
+      if (result.waits != 1) fail($sformatf("read of CHANNEL_ENABLE took %0d wait states, not one", result.waits));
+      if (result.data !== 32'hF) fail($sformatf("CHANNEL_ENABLE reads %08h after writing all ones", result.data));
+      for (int c = 0; c < CHANNELS; c++) begin
+        int t = int'($urandom_range(3, 0));
+        bit [31:0] value = $urandom;
+        write_ok(delay_address(c), 32'hFFFF_FFFF);
+        read_expect(delay_address(c), 32'h1FF, "LOOP_DELAY");
+        write_ok(lms_address(c), 32'hFFFF_FFFF);
+        read_expect(lms_address(c), 32'hF, "LMS_ENABLE");
+        write_ok(frequency_address(c, t), value);
+        read_expect(frequency_address(c, t), value, "FREQUENCY");
+        write_ok(scale_address(c, t), 32'hFFFF_FFFF);
+        read_expect(scale_address(c, t), 32'hFFFF, "SCALE");
+        write_ok(step_address(c, t), value);
+        read_expect(step_address(c, t), {24'h0, value[7:0]}, "STEP");
+      end
+
+      // errors, and transfers that do nothing
+      write_ok(A_ENABLE, 32'h5);
+      expect_error(1, A_ENABLE, 3'd0, "byte write");
+      expect_error(1, A_ENABLE, 3'd1, "halfword write");
+      expect_error(0, A_ENABLE, 3'd3, "doubleword read");
+      expect_error(1, 18'h00005, 3'd2, "unaligned write");
+      expect_error(0, 18'h00006, 3'd2, "unaligned read");
+      expect_error(0, 18'h00040, 3'd2, "unmapped read");
+      expect_error(1, 18'h00108, 3'd2, "unmapped write");
+      expect_error(0, 18'h0010C, 3'd2, "unmapped read");
+      expect_error(0, 18'h0011C, 3'd2, "unmapped read");
+      expect_error(1, 18'h00150, 3'd2, "frequency of tone 4");
+      expect_error(0, 18'h00500, 3'd2, "loop delay of channel 4");
+      expect_error(0, 18'h21000, 3'd2, "beyond capture memory");
+      expect_error(1, 18'h3FFFC, 3'd2, "top of the map");
+      expect_error(1, A_ID, 3'd2, "write to ID");
+      expect_error(1, A_COMMIT_STATUS, 3'd2, "write to COMMIT_STATUS");
+      expect_error(1, A_STATUS, 3'd2, "write to STATUS");
+      expect_error(1, 18'h0002C, 3'd2, "write to CAPTURE_COUNT_3");
+      expect_error(1, capture_address(2, 7), 3'd2, "write to capture memory");
+      ahb_access(1, A_ENABLE, 32'hA, 3'd2, 2'b00, result);
+      if (result.waits != 0 || result.error) fail("IDLE transfer was not OKAY with no wait state");
+      ahb_access(1, A_ENABLE, 32'hA, 3'd2, 2'b01, result);
+      if (result.waits != 0 || result.error) fail("BUSY transfer was not OKAY with no wait state");
+      unselected_write(A_ENABLE, 32'hA);
+      read_expect(A_ENABLE, 32'h5, "CHANNEL_ENABLE after refused, idle and unselected writes");
+      for (int c = 0; c < CHANNELS; c++) write_ok(lms_address(c), 32'h0);
+
+      // words for stopped channels and absent tones are dropped and counted
+      for (int i = 0; i < 5; i++) push_word(i % CHANNELS, i % TONES, 1000, 2000);
+      cycles(40 * FRAME / 8);
+      read_expect(A_DROP, 32'd5, "DROP_COUNT with every channel stopped");
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, 5 + 13 * c, 4'hF, 16'h3000, 2, 3);
+        set_open_loop(c, 400.0, 3);
+      end
+      shadow_enable = 0;
+      bring_up(4'h1);
+      for (int i = 0; i < 3; i++) push_word(0, TONES + i, 1000, 2000);
+      push_word(2, 1, 1000, 2000);
+      push_word(3, 1, 1000, 2000);
+      push_word(0, 1, 3000, 4000);
+      cycles(3 * FRAME);
+      read_expect(A_DROP, 32'd10, "DROP_COUNT");
+      write_ok(A_DROP, 32'h1234);
+      read_expect(A_DROP, 32'd0, "DROP_COUNT after a write");
+
+      // commit in mid-traffic; a shadow write waits for it and does not join it
+      stream_all(1, 4'hF);
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      cycles(20 * FRAME);
+      write_shadows(4'hE);
+      shadow_enable = 4'h3;
+      write_ok(A_ENABLE, 32'h3);
+      begin
+        ahb_result_t commit_result;
+        ahb_result_t later;
+        take_snapshot();
+        ahb_write(A_COMMIT, 32'h0, commit_result);
+        if (commit_result.error) fail("COMMIT ended ERROR");
+        ahb_write(A_ENABLE, 32'hF, later);
+        if (later.error) fail("shadow write after COMMIT ended ERROR");
+        if (later.waits < 2) fail($sformatf("shadow write after COMMIT took %0d wait states; it did not wait for the commit", later.waits));
+        commits++;
+        apply_commit(commit_result.start, later.finish);
+        shadow_enable = 4'hF;
+        wait_running(4'h2, commit_result.start);
+      end
+      cycles(20 * FRAME);
+      read_status(data);
+      if (data[3:0] !== 4'h3) fail($sformatf("STATUS %08h: running %04b where the commit applied 0011", data, data[3:0]));
+      read_expect(A_ENABLE, 32'hF, "CHANNEL_ENABLE shadow written during the commit");
+      start_channels(4'hC);
+      begin
+        bit accepted;
+        fill(4'hC, accepted);
+        wait_fill(4'hC);
+      end
+      cycles(20 * FRAME);
+
+      // LMS enable changed in mid-traffic
+      shadow_lms[0] = 4'h5;
+      shadow_lms[2] = 4'hA;
+      write_ok(lms_address(0), 32'h5);
+      write_ok(lms_address(2), 32'hA);
+      commit_ok();
+      cycles(30 * FRAME);
+      arm(4'h5);
+      wait_capture(4'h5, 400);
+      capture_and_check(0);
+      capture_and_check(2);
+      drain_words();
+    endtask
+
+    // TEST: STOP AND START
+
+    task test_stop_start();
+      bit [31:0] captured[$];
+      int touched_tone[$];
+      int touched_bin[$];
+      bit [31:0] status;
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, 3, c == 1 ? 4'h0 : 4'hF, 16'h3000, 2, 2);
+        set_open_loop(c, 400.0, 3);
+      end
+      bring_up(4'hF);
+      stream_all(1, 4'hF);
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      cycles(10 * FRAME);
+      arm(4'h2);
+      wait_capture(4'h2, 400);
+      read_capture(1, captured);
+      check_capture(1, captured, 256);
+
+      // from the stop commit until the gate has closed
+      for (int k = 0; k < 24; k++) begin
+        ahb_result_t commit_result;
+        ahb_result_t access;
+        int t = k % TONES;
+        int b = 100 + k;
+        if (!chan_active[1]) begin
+          start_channels(4'h2);
+          cycles(4 * FRAME);
+        end
+        shadow_enable = 4'hD;
+        write_ok(A_ENABLE, 32'hD);
+        foreach (models[1][i]) models[1][i].stop_begin(cyc);
+        take_snapshot();
+        ahb_write(A_COMMIT, 32'h0, commit_result);
+        hcycles(k);
+        case (k % 4)
+          0: ahb_read(table_address(1, t, b), access);
+          1: begin
+            ahb_write(table_address(1, t, b), $urandom, access);
+            touched_tone.push_back(t);
+            touched_bin.push_back(b);
+          end
+          2: ahb_read(capture_address(1, k), access);
+          default: ahb_read(A_STATUS, access);
+        endcase
+        commits++;
+        apply_commit(commit_result.start, access.finish);
+        case (k % 4)
+          0, 1: if (!access.error) fail($sformatf("table access %0d hclk cycles after a stop commit ended OKAY", k));
+          2: if (access.error || access.data !== captured[k]) fail($sformatf("capture read %0d hclk cycles after a stop commit: %s %08h",
+                                                                      k, access.error ? "ERROR" : "OKAY", access.data));
+          default: if (access.error || access.data[1] !== 1'b0) fail($sformatf("STATUS after a stop commit: %08h", access.data));
+        endcase
+        hcycles(int'($urandom_range(60, 20)));
+      end
+
+      // from before the gate opens to after the channel runs
+      for (int k = 0; k < 16; k++) begin
+        ahb_result_t commit_result;
+        ahb_result_t access;
+        int t = k % TONES;
+        int b = 140 + k;
+        bit [31:0] entry = $urandom;
+        hcycles(60);
+        shadow_enable = 4'hF;
+        write_ok(A_ENABLE, 32'hF);
+        take_snapshot();
+        ahb_write(A_COMMIT, 32'h0, commit_result);
+        hcycles(k);
+        case (k % 3)
+          0: ahb_read(table_address(1, t, b), access);
+          1: ahb_write(table_address(1, t, b), entry, access);
+          default: ahb_read(capture_address(1, 200 + k), access);
+        endcase
+        commits++;
+        apply_commit(commit_result.start, access.finish);
+        wait_running(4'h2, commit_result.start);
+        if (k % 3 == 2) begin
+          if (access.error || access.data !== captured[200 + k]) fail($sformatf("capture read %0d hclk cycles after a start commit", k));
+        end else if (!access.error) begin
+          if (k % 3 == 1) foreach (models[1][i]) models[1][i].host_write(t, b, entry, access.start, access.finish);
+          else foreach (models[1][i]) begin
+            string text;
+            if (!models[1][i].host_read(t, b, access.data, access.start, access.finish, text)) models[1][i].fail(text);
+          end
+          prune(1);
+        end
+        if (k % 3 == 1) begin
+          touched_tone.push_back(t);
+          touched_bin.push_back(b);
+        end
+        $display("access %0d hclk cycles after the start commit: %s", k, access.error ? "ERROR" : "OKAY");
+        cycles(3 * FRAME);
+        stop_channels(4'h2);
+      end
+
+      // restarted: tables kept, every refused write left no trace
+      hcycles(60);
+      start_channels(4'h2);
+      cycles(6 * FRAME);
+      foreach (touched_tone[i]) begin
+        bit [31:0] data;
+        table_read_ok(1, touched_tone[i], touched_bin[i], data);
+      end
+
+      // a stop waits for the fill
+      for (int i = 0; i < 8; i++) table_write_ok(2, i % TONES, 3 + 31 * i, 32'h1234_0000 + i);
+      begin
+        bit accepted;
+        fill(4'h4, accepted);
+        if (!accepted) fail("FILL ended ERROR");
+      end
+      stop_channels(4'h4);
+      hcycles(200);
+      start_channels(4'h4);
+      for (int i = 0; i < 8; i++) begin
+        bit [31:0] data;
+        table_read_ok(2, i % TONES, 3 + 31 * i, data);
+        if (data !== UNITY_ENTRY) fail($sformatf("entry %0d of channel 2 reads %08h after a fill cut by a stop", 3 + 31 * i, data));
+      end
+
+      // a start and a stop that meet
+      stop_channels(4'h8);
+      hcycles(100);
+      shadow_enable = 4'hF;
+      write_ok(A_ENABLE, 32'hF);
+      commit_ok();
+      shadow_enable = 4'h7;
+      write_ok(A_ENABLE, 32'h7);
+      commit_ok();
+      hcycles(150);
+      read_status(status);
+      if (status[3] !== 1'b0) fail($sformatf("STATUS %08h: channel 3 runs after a start and then a stop", status));
+      hcycles(100);
+      read_status(status);
+      if (status[3] !== 1'b0) fail($sformatf("STATUS %08h: channel 3 runs after a start and then a stop", status));
+      start_channels(4'h8);
+      cycles(4 * FRAME);
+      begin
+        bit accepted;
+        longint low, high;
+        shadow_enable = 4'h7;
+        write_ok(A_ENABLE, 32'h7);
+        commit(accepted, low, high);
+        shadow_enable = 4'hF;
+        write_ok(A_ENABLE, 32'hF);
+        commit(accepted, low, high);
+        wait_running(4'h8, low);
+      end
+      cycles(20 * FRAME);
+      drain_words();
+    endtask
+
+    // TEST: RESETS
+
+    function void save_shadows();
+      saved_enable = shadow_enable;
+      saved_delay = shadow_delay;
+      saved_lms = shadow_lms;
+      saved_frequency = shadow_frequency;
+      saved_scale = shadow_scale;
+      saved_step = shadow_step;
+    endfunction
+
+    task restore_shadows(bit [3:0] mask);
+      shadow_enable = saved_enable;
+      shadow_delay = saved_delay;
+      shadow_lms = saved_lms;
+      shadow_frequency = saved_frequency;
+      shadow_scale = saved_scale;
+      shadow_step = saved_step;
+      write_shadows(mask);
+    endtask
+
+    task wait_address(bit [17:0] address);
+      do @(posedge hclk); while (!(hresetn && hsel && htrans[1] && haddr == address && hreadyout === 1'b1));
+    endtask
+
+    task test_resets();
+      bit [31:0] captured[$];
+      bit [31:0] status;
+      int delays[CHANNELS] = '{4, 17, 33, 2};
+      power_up(1);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, delays[c], 4'hF, 16'h3000, 2, 2);
+        set_open_loop(c, 400.0, 3);
+      end
+      shadow_enable = 4'hF;
+      save_shadows();
+      bring_up(4'hF);
+      stream_all(1, 4'hF);
+      stream_low = 1;
+      stream_high = 32767;
+      stream_depth = 40;
+      streaming = 1;
+      cycles(8 * FRAME);
+      arm(4'h1);
+      wait_capture(4'h1, 400);
+      read_capture(0, captured);
+      check_capture(0, captured, 256);
+
+      // hresetn alone in mid-traffic, after an odd and after an even number of commits
+      for (int round = 0; round < 2; round++) begin
+        ahb_result_t result;
+        if (round == 1) begin
+          restore_shadows(4'hF);
+          commit_ok();
+        end
+        $display("hresetn alone after %0d commits", commits);
+        @(negedge hclk);
+        #0.3;
+        reset_pulse(0, 0, 1, RESET_NS);
+        ahb_write(A_ENABLE, 32'h6, result);
+        if (result.aborted) fail("write right after hresetn did not end");
+        else if (!result.error) begin
+          shadow_enable = 4'h6;
+          read_expect(A_ENABLE, 32'h6, $sformatf("CHANNEL_ENABLE written in the first cycle after hresetn (OKAY after %0d wait states)",
+                                                 result.waits));
+        end else read_expect(A_ENABLE, 32'h0, "CHANNEL_ENABLE after hresetn");
+        read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after hresetn");
+        cycles(24 * FRAME);
+        read_status(status);
+        if (status[3:0] !== 4'hF) fail($sformatf("STATUS %08h after hresetn alone: the active set changed", status));
+      end
+      restore_shadows(4'hF);
+
+      // seq_rst_n alone; the driver offers a word in the first cycle after it
+      @(negedge seq_clk);
+      #0.4;
+      reset_pulse(0, 1, 0, RESET_NS);
+      cycles(24 * FRAME);
+
+      // core_rst_n alone; a core access in the first cycle after it
+      @(negedge core_clk);
+      #0.7;
+      reset_pulse(1, 0, 0, RESET_NS);
+      begin
+        ahb_result_t result;
+        ahb_read(A_STATUS, result);
+        if (!result.error && result.data[3:0] !== 4'h0) fail($sformatf("STATUS %08h right after a core reset", result.data));
+      end
+      read_status(status);
+      if (status[15:0] !== 16'h0) fail($sformatf("STATUS %08h after a core reset", status));
+      for (int i = 0; i < 256; i += 37) begin
+        bit [31:0] data;
+        read_ok(capture_address(0, i), data);
+        if (data !== captured[i]) fail($sformatf("capture 0 word %0d reads %08h after a core reset, %08h before", i, data, captured[i]));
+      end
+      start_channels(4'hF);
+      cycles(24 * FRAME);
+
+      // all three at once; a shadow write in the first cycle after them must take effect if it ends OKAY
+      @(negedge core_clk);
+      #0.7;
+      reset_pulse(1, 1, 1, RESET_NS);
+      begin
+        ahb_result_t result;
+        ahb_write(delay_address(2), 32'h5A, result);
+        if (result.aborted) fail("write right after all resets did not end");
+        else if (!result.error) read_expect(delay_address(2), 32'h5A, "LOOP_DELAY_2 written in the first cycle after all resets");
+      end
+      restore_shadows(4'hF);
+      start_channels(4'hF);
+      cycles(24 * FRAME);
+
+      // core accesses and a commit while the core is in reset end with ERROR
+      @(negedge core_clk);
+      #0.7;
+      fork
+        reset_pulse(1, 0, 0, 700.0);
+        begin
+          ahb_result_t result;
+          bit accepted;
+          longint low, high;
+          hcycles(8);
+          ahb_read(A_STATUS, result);
+          if (!result.error) fail("STATUS read during a core reset ended OKAY");
+          ahb_read(table_address(1, 1, 1), result);
+          if (!result.error) fail("table read during a core reset ended OKAY");
+          ahb_read(capture_address(1, 1), result);
+          if (!result.error) fail("capture read during a core reset ended OKAY");
+          commit(accepted, low, high);
+          if (accepted) fail("COMMIT during a core reset ended OKAY");
+          read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after a refused commit");
+        end
+      join
+      hcycles(80);
+      read_status(status);
+      if (status[3:0] !== 4'h0) fail($sformatf("STATUS %08h: a commit refused during a core reset was applied later", status));
+      start_channels(4'hF);
+      cycles(16 * FRAME);
+      drain_words();
+    endtask
+
+    // TEST: RESETS ACROSS CLOCK CROSSINGS
+
+    task test_reset_sweep();
+      bit [31:0] status;
+      bit [31:0] first_entry;
+      bit [31:0] second_entry;
+      power_up(0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_channel(c, 3, 4'h0, 16'h3000, 2, 2);
+        adc_mode[c] = 0;
+      end
+      shadow_enable = 4'h3;
+      save_shadows();
+      bring_up(4'h3);
+
+      // core reset in each cycle of a commit handshake
+      for (int k = -10; k <= 22; k++) begin
+        bit accepted;
+        longint low, high;
+        fork
+          begin
+            if (k < 0) cycles(-k);
+            commit(accepted, low, high);
+          end
+          begin
+            if (k >= 0) begin
+              wait_address(A_COMMIT);
+              repeat (k) @(negedge core_clk);
+            end else @(negedge core_clk);
+            #0.7;
+            reset_pulse(1, 0, 0, RESET_NS);
+          end
+        join
+        hcycles(30);
+        read_status(status);
+        if (status[3:0] !== 4'h0) fail($sformatf("core reset %0d cycles into a commit: running %04b after it", k, status[3:0]));
+        start_channels(4'h3);
+      end
+
+      // hresetn in each cycle of a commit handshake
+      for (int k = 0; k <= 12; k++) begin
+        bit [31:0] again;
+        shadow_enable = 4'h1;
+        write_ok(A_ENABLE, 32'h1);
+        fork
+          begin
+            bit accepted;
+            longint low, high;
+            commit(accepted, low, high);
+          end
+          begin
+            wait_address(A_COMMIT);
+            repeat (k) @(negedge hclk);
+            #0.3;
+            reset_pulse(0, 0, 1, RESET_NS);
+          end
+        join
+        hcycles(40);
+        read_status(status);
+        hcycles(40);
+        read_status(again);
+        if (status[3:0] !== again[3:0]) fail($sformatf("hresetn %0d cycles into a commit: running went %04b then %04b", k, status[3:0], again[3:0]));
+        if (status[3:0] !== 4'h3 && status[3:0] !== 4'h1)
+          fail($sformatf("hresetn %0d cycles into a commit: running %04b, neither the old set 0011 nor the new 0001", k, status[3:0]));
+        if (status[3:0] == 4'h1 && chan_active[1]) begin
+          foreach (models[1][i]) models[1][i].stop_end(cyc);
+          chan_active[1] = 0;
+          active_enable = 4'h1;
+        end else if (status[3:0] == 4'h3 && !chan_active[1]) begin
+          fail($sformatf("hresetn %0d cycles into a commit: the commit ended OKAY but was not applied", k));
+        end
+        restore_shadows(4'h3);
+        if (!chan_active[1]) wait_after_commit(4'h2);
+        else commit_ok();
+      end
+
+      // seq_rst_n in each cycle of a FIFO transfer
+      push_word(0, 0, 20000, fresh_phase(0, 0));
+      cycles(4 * FRAME);
+      for (int k = 0; k <= 10; k++) begin
+        int prior = words_accepted;
+        int phase;
+        push_word(0, 0, int'($urandom_range(32767, 1)), fresh_phase(0, 0));
+        while (words_accepted == prior) @(posedge seq_clk);
+        repeat (k) @(negedge seq_clk);
+        #0.4;
+        reset_pulse(0, 1, 0, RESET_NS);
+        cycles(3 * FRAME);
+        phase = fresh_phase(0, 0);
+        push_word(0, 0, int'($urandom_range(32767, 1)), phase);
+        cycles(4 * FRAME);
+        if (models[0].size() > 0 && models[0][0].held_phase[0] != phase)
+          fail($sformatf("seq_rst_n %0d cycles after a word: the next word never came out", k));
+      end
+
+      // core reset in each cycle of a FIFO transfer
+      for (int k = 0; k <= 10; k++) begin
+        int prior = words_accepted;
+        int phase;
+        push_word(0, 0, int'($urandom_range(32767, 1)), fresh_phase(0, 0));
+        while (words_accepted == prior) @(posedge seq_clk);
+        repeat (k) @(negedge core_clk);
+        #0.7;
+        reset_pulse(1, 0, 0, RESET_NS);
+        start_channels(4'h3);
+        phase = fresh_phase(0, 0);
+        push_word(0, 0, int'($urandom_range(32767, 1)), phase);
+        cycles(4 * FRAME);
+        if (models[0].size() > 0 && models[0][0].held_phase[0] != phase)
+          fail($sformatf("core reset %0d cycles after a word: the next word never came out", k));
+      end
+
+      // hresetn in each cycle of a table read: the next read gets its own answer
+      first_entry = 32'h1111_0000 | $urandom_range(65535, 0);
+      second_entry = 32'h2222_0000 | $urandom_range(65535, 0);
+      table_write_ok(0, 1, 10, first_entry);
+      table_write_ok(0, 1, 20, second_entry);
+      for (int k = 0; k <= 10; k++) begin
+        fork
+          begin
+            ahb_result_t result;
+            ahb_read(table_address(0, 1, 10), result);
+          end
+          begin
+            wait_address(table_address(0, 1, 10));
+            repeat (k) @(negedge hclk);
+            #0.3;
+            reset_pulse(0, 0, 1, RESET_NS);
+          end
+        join
+        hcycles(4);
+        read_expect(table_address(0, 1, 20), second_entry, "table read after hresetn cut the one before");
+      end
+      restore_shadows(4'h3);
+
+      // core reset in each cycle of a table write
+      for (int k = 0; k <= 12; k++) begin
+        bit [31:0] entry = $urandom;
+        ahb_result_t result;
+        fork
+          ahb_write(table_address(0, 2, 30), entry, result);
+          begin
+            wait_address(table_address(0, 2, 30));
+            repeat (k) @(negedge core_clk);
+            #0.7;
+            reset_pulse(1, 0, 0, RESET_NS);
+          end
+        join
+        foreach (models[0][i]) models[0][i].host_write(2, 30, entry, result.start, result.finish, result.error || result.aborted);
+        start_channels(4'h3);
+        begin
+          bit [31:0] data;
+          table_read_ok(0, 2, 30, data);
+          if (!result.error && data !== entry) fail($sformatf("table write ended OKAY %0d cycles before a core reset but was lost", k));
+        end
+      end
+    endtask
+
+    task wait_after_commit(bit [3:0] mask);
+      bit accepted;
+      longint low, high;
+      commit(accepted, low, high);
+      if (!accepted) fail("COMMIT ended ERROR");
+      else wait_running(mask, low);
+    endtask
+
+  endclass
+
+  bench env = new();
+
+  // WATCHDOG
+
+  initial begin
+    give_up = 0;
+    wait (give_up);
+    env.finish_bench();
+  end
+
+  // CLOCKS
+
+  initial begin
+    core_period = 6.4516;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    seq_clk = 0;
+    #1.3;
+    forever #5.0 seq_clk = ~seq_clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #2.7;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  initial begin
+    scan_clk = 0;
+    forever begin
+      #20.0;
+      if (scan_running) scan_clk = ~scan_clk;
+      else scan_clk = 0;
+    end
+  end
+
+  always @(posedge core_clk) cyc++;
+  always @(posedge hclk) hcyc++;
+
+  initial begin
+    #(WATCHDOG_NS);
+    env.fail("watchdog: the run did not end");
+    env.finish_bench();
+  end
+
+  // AHB-LITE DRIVER
+
+  initial begin
+    ahb_request = 0;
+    ahb_done = 0;
+    forever begin
+      ahb_result_t result;
+      bit taken;
+      bit ended;
+      wait (ahb_request);
+      ahb_request = 0;
+      result.data = 0;
+      result.error = 0;
+      result.aborted = 0;
+      result.start = 0;
+      result.finish = 0;
+      result.waits = 0;
+      result.address_waits = 0;
+      @(negedge hclk);
+      hsel = 1;
+      htrans = request_trans;
+      hwrite = request_write;
+      hsize = request_size;
+      haddr = request_address;
+      taken = 0;
+      while (!taken && !result.aborted) begin
+        @(posedge hclk);
+        taken = hresetn && hreadyout;
+        if (!taken) result.address_waits++;
+        if (result.address_waits > AHB_PATIENCE) begin
+          env.fail($sformatf("AHB: hreadyout stayed low before the transfer to %05h", request_address));
+          result.aborted = 1;
+        end
+      end
+      result.start = cyc;
+      @(negedge hclk);
+      hsel = 0;
+      htrans = 2'b00;
+      hwrite = 0;
+      haddr = 0;
+      hsize = 3'd2;
+      hwdata = request_write ? request_data : 32'h0;
+      ended = 0;
+      while (!ended && !result.aborted) begin
+        @(posedge hclk);
+        if (!hresetn) result.aborted = 1;
+        else if (hreadyout) ended = 1;
+        else begin
+          result.waits++;
+          if (result.waits > AHB_PATIENCE) begin
+            env.fail($sformatf("AHB: %s of %05h hung", request_write ? "write" : "read", request_address));
+            result.aborted = 1;
+          end
+        end
+      end
+      result.finish = cyc;
+      result.data = hrdata;
+      result.error = hresp;
+      ahb_answer = result;
+      ahb_done = 1;
+    end
+  end
+
+  // Bus monitor: hrdata is zero except in the cycle that ends an OKAY read, ERROR takes two cycles,
+  // and hreadyout is high during hresetn.
+  always @(posedge hclk) begin
+    if (judged && !random_pins) begin
+      if (!hresetn) begin
+        if (hreadyout !== 1'b1) env.fail("hreadyout is not high during hresetn");
+      end else begin
+        if (!(monitor_data_phase && monitor_read && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
+          env.fail($sformatf("hrdata is %08h outside an OKAY read", hrdata));
+        if (!monitor_data_phase && hresp !== 1'b0) env.fail("hresp is high with no transfer");
+        if (monitor_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+          env.fail("the ERROR response did not take its second cycle");
+        if (monitor_data_phase && hresp === 1'b1 && hreadyout === 1'b1 && !monitor_error_first)
+          env.fail("ERROR ended without its first cycle");
+      end
+    end
+    monitor_error_first = hresetn && monitor_data_phase && hresp === 1'b1 && hreadyout === 1'b0;
+    if (!hresetn) begin
+      monitor_data_phase = 0;
+      monitor_error_first = 0;
+    end else if (hreadyout === 1'b1) begin
+      monitor_data_phase = hsel && htrans[1];
+      monitor_read = !hwrite;
+    end
+  end
+
+  // SEQUENCER PORT
+
+  always @(posedge seq_clk) begin
+    if (seq_driver_on && seq_valid && seq_ready === 1'b1 && seq_queue.size() > 0) begin
+      if (!seq_rst_n) env.fail("a word was taken while seq_rst_n is low");
+      env.word_taken(seq_queue.pop_front(), cyc);
+    end
+    if (judged && !random_pins && (!seq_rst_n || !core_rst_n) && seq_ready !== 1'b0)
+      env.fail("seq_ready is not low while a side of the FIFO is in reset");
+  end
+
+  always @(negedge seq_clk) begin
+    if (seq_driver_on) begin
+      if (streaming && seq_queue.size() < stream_depth) env.push_stream_frame();
+      if (seq_queue.size() > 0) begin
+        seq_valid = 1;
+        seq_word = seq_queue[0];
+      end else begin
+        seq_valid = 0;
+        seq_word = 0;
+      end
+    end
+  end
+
+  // CORE CYCLE: DDS WORDS, MODEL, ADC SAMPLES
+
+  // Variables of an always block keep their first value unless assigned, so none is set where declared
+  always @(negedge core_clk) begin
+    longint m;
+    m = cyc;
+    if (judged && !random_pins) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit valid;
+        bit [2:0] tone;
+        bit [31:0] word;
+        valid = dds_valid[c];
+        tone = dds_tone[3 * c +: 3];
+        word = dds_word[32 * c +: 32];
+        if ($isunknown(dds_valid[c])) begin
+          $display("ERROR cycle %0d: dds_valid[%0d] is unknown", m, c);
+          errors++;
+        end else if (!valid) begin
+          if (tone != 0 || word != 0) begin
+            $display("ERROR cycle %0d: channel %0d not valid but dds_tone %0d, dds_word %08h", m, c, tone, word);
+            errors++;
+          end
+        end else begin
+          env.handle_dds(c, int'(tone), word, m);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      int x;
+      if (lms_settle_cycle[c] >= 0 && m >= lms_settle_cycle[c]) begin
+        foreach (models[c][i])
+          for (int t = 0; t < TONES; t++) begin
+            models[c][i].lms_enable[t] = active_lms[c][t];
+            models[c][i].lms_uncertain[t] = 0;
+          end
+        lms_settle_cycle[c] = -1;
+      end
+      case (adc_mode[c])
+        1: x = aom[c].sample(m);
+        default: x = 0;
+      endcase
+      if (!random_pins) adc_sample[12 * c +: 12] = 12'(x);
+      if (!chan_failed[c]) foreach (models[c][i]) models[c][i].sample(m, x);
+    end
+    if (random_pins) adc_sample = {$urandom, $urandom};
+  end
+
+  // MAIN
+
+  initial begin
+    errors = 0;
+    notes = 0;
+    cyc = 0;
+    hcyc = 0;
+    judged = 0;
+    frame_origin = 0;
+    core_up = 0;
+    core_reset_cycle = -1;
+    latency_seen = -1;
+    scan_running = 0;
+    random_pins = 1;
+    random_hready = 1;
+    seq_driver_on = 0;
+    words_accepted = 0;
+    last_accept_cycle = 0;
+    streaming = 0;
+    stream_depth = 32;
+    stream_low = 1;
+    stream_high = 32767;
+    measuring = 0;
+    word_gap_max = 0;
+    new_word_gap_max = 0;
+    new_words = 0;
+    update_gap_max = 0;
+    monitor_data_phase = 0;
+    monitor_read = 0;
+    monitor_error_first = 0;
+    ahb_busy = 0;
+    commits = 0;
+    commit_in_flight = 0;
+    seq_queue.delete();
+    core_rst_n = 0;
+    seq_rst_n = 0;
+    hresetn = 0;
+    env.idle_pins();
+    init_sine_table();
+    for (int c = 0; c < CHANNELS; c++) begin
+      aom[c] = new();
+      chan_active[c] = 0;
+      chan_failed[c] = 0;
+      adc_mode[c] = 0;
+      dds_count[c] = 0;
+      lms_settle_cycle[c] = -1;
+      arm_low[c] = 0;
+      arm_high[c] = 0;
+      models[c].delete();
+      for (int t = 0; t < TONES; t++) begin
+        last_phase[c][t] = -1;
+        stream_pattern[c][t] = 0;
+        stream_index[c][t] = 0;
+        stream_phase[c][t] = 0;
+        stream_amplitude[c][t] = 0;
+        last_word_cycle[c][t] = -1;
+        last_new_cycle[c][t] = -1;
+        last_word_value[c][t] = 0;
+      end
+    end
+    env.host_down();
+    env.core_down();
+    env.save_shadows();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("test %s, core clock period %0.4f ns", test_name, core_period);
+    case (test_name)
+      "workload": env.test_workload();
+      "latency": env.test_latency();
+      "gain": env.test_gain();
+      "closed_loop": env.test_closed_loop();
+      "table": env.test_table();
+      "capture": env.test_capture();
+      "commit": env.test_commit();
+      "stop_start": env.test_stop_start();
+      "resets": env.test_resets();
+      "reset_sweep": env.test_reset_sweep();
+      default: env.fail($sformatf("no test named %s", test_name));
+    endcase
+    for (int c = 0; c < CHANNELS; c++)
+      if (models[c].size() > 0 && !chan_failed[c] && models[c].size() > 1)
+        $display("channel %0d: %0d start frames still fit every observation", c, models[c].size());
+    env.finish_bench();
+  end
+
+endmodule
