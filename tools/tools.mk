@@ -41,3 +41,7 @@ endef
 # SCAN SHIFT SIMULATION
 # Four-state gate-level simulation of a stitched netlist with the kit's cell models
 SCAN_SIMULATOR = $(POPPY) sim --threads $(THREADS)
+
+# FOUR-STATE RESET CHECK
+# $(call four_state_sim,FILE_LIST,TOP): the RTL from X, in the simulator's four states
+four_state_sim = $(POPPY) sim -f $(1) --top $(2) --threads $(THREADS)
