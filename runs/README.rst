@@ -64,3 +64,14 @@ router's count of overflowing tracks. Area is the core area.
      - 0
      - 921,632 (cross)
      - 68.5%
+   * - `03 <03-hreadyout-after-reset.rst>`_
+     - not committed
+     - aegirine_cal
+     - clock tree, then global route stopped
+     - -3.898
+     - -3.898
+     - +0.094 (fast)
+     - 18,969
+     - not routed
+     - 938,477 (cross)
+     - 66.9%

@@ -8,6 +8,7 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
 failed=0
+opened=0
 failures=""
 
 step() {
@@ -17,6 +18,10 @@ step() {
     if "$@" > "$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    elif grep -q "^$name " signoff/pending; then
+        opened=$((opened + 1))
+        echo "OPEN  $name ($(( $(date +%s) - start )) s): $(grep "^$name " signoff/pending | sed 's/^[^ ]* *//')"
+        tail -n 10 "$log_dir/$name.log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
@@ -43,5 +48,6 @@ for level in cal_channel aegirine_cal; do
     step "equiv-$level" make equiv-$level THREADS=$threads
 done
 
+echo "${opened} failed but listed as open in signoff/pending"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -9,19 +9,19 @@ BENCH_PERIOD := 6.4516
 BENCH_JOBS := 2
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-KIT_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
-              $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(KIT_SRAM_MODELS)
 
 .PHONY: bench bench-build bench-4state
 
 bench-build: $(BENCH_DIR)/obj/bench
 
-$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) design.json
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) tb/cell_models.sv design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench \
-	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+	  tb/cell_models.sv $(KIT_SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
 # Each run separately, from the project's root, as sign-off runs them
 bench: $(BENCH_DIR)/obj/bench
