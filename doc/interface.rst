@@ -648,3 +648,21 @@ The channel counts its own frame in step with the top's.
      - scan, stitched after synthesis
 
 At four tones that is 453 pins.
+
+Left open by this specification
+-------------------------------
+
+The testbench accepts either outcome in these cases, and software must not
+rely on one:
+
+- whether a window that is in flight when its channel stops, or when the core
+  is reset, still updates its table;
+- whether a core access that ends with ERROR because of a core reset was
+  carried out in ``core`` before the reset;
+- whether a word for a stopped channel that waits behind the FIFO head is
+  released once the channel starts;
+- the FIFO's latency, which depends on the clocks' phase.
+
+When a tone's word changes in the middle of another tone's window, about 7%
+of the step leaks into that window's measurement, because the tones' beats
+are not orthogonal over 32 samples at every frequency.

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below has
+its failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Rows R14 onwards are faults found while the
+specification and RTL were written. The status column says whether the
+covering test or run has been run and what it gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - Unity gain 0x8000 read as -1.0 by a 16-bit signed ``cmac``. After the
+       fill, amplitude 0x4000 came out as 0xC000, and gains above 1.0
+       flipped sign.
+     - serious
+     - ``cmac`` operands are 18-bit signed with the unsigned fields
+       zero-extended. Gain saturates to 0 to 0xFFFF, and the corrected
+       amplitude is at most 0xFFFD.
+     - Reference model, and bench run ``test=directed``: gains 0x7FFF,
+       0x8000 and 0xFFFF with amplitudes 0x7FFF and 0x0001.
+     - passes (bench on the RTL)
+   * - R2
+     - The LMS window was not aligned with the word it is compared to. A
+       ramp left gains 8% high or 19% low, and drifting arrival phase
+       sampled some words twice and others never.
+     - serious
+     - One shared frame. The dispatcher holds one word per tone and releases
+       it at a fixed slot. The loop delay counts core cycles, each window
+       covers exactly one word, and the delay line returns the word that
+       produced it.
+     - Bench run ``test=closed_loop``: a behavioural AOM feeds the DDS words
+       back to ``adc_sample``. Tables converge for ramps and steady pulses,
+       and every released word is measured once.
+     - passes (bench on the RTL)
+   * - R3
+     - Latency was not fixed. Words arriving on reserved LMS slots waited a
+       cycle, and using both planned spares gave 10 cycles against 9.
+     - serious
+     - Static schedule in which predistortion always wins the ``cmac`` and
+       the table. Latency is 8 cycles with one spare stage.
+     - Bench run ``test=latency`` prints ``FIGURE latency_cycles`` and
+       asserts one constant latency of at most 9.
+     - passes: ``FIGURE latency_cycles 8``
+   * - R4
+     - Host and fill writes were lost in the LMS read-modify-write, and the
+       fill left active bins at power-up contents.
+     - serious
+     - Per-tone LMS enable. A host or fill write to the bin of an LMS update
+       in flight cancels that update's write. The fill runs first in the
+       port order and holds off LMS and releases.
+     - Bench run ``test=host_table``: host write to an active bin at every
+       frame offset, read back. A fill from X-initialized SRAMs with LMS
+       running, then no table word unknown.
+     - passes (``test=table``)
+   * - R5
+     - Capture entries could not be attributed to a tone, and free-running
+       capture shifted the tone at every wrap.
+     - serious
+     - Single-shot capture from the next tone-0 residual, 256 words, done
+       flag and count. Each word carries its tone.
+     - Bench run ``test=capture``: all 256 words read back over AHB and
+       checked against the reference model.
+     - passes (``test=capture``)
+   * - R6
+     - The commit toggle misfired on single-domain resets, a commit during a
+       core reset hung the bus, and an ``hclk`` reset during the copy could
+       tear the active set.
+     - serious
+     - Four-phase request and acknowledge. Apply only on a request seen
+       rising while neither domain is in reset. ``hresetn`` alone never
+       changes the active set. A commit during a core reset ends with ERROR.
+     - Bench run ``test=resets``: each domain reset alone after odd and even
+       commit counts, and a commit during a core reset.
+     - miss: ``test=resets`` fails (a write in the first cycle after ``hresetn`` is lost); ``test=commit`` and ``test=reset_sweep`` pass
+   * - R7
+     - A host access could meet a stopped clock and hang, and a start let
+       words reach a channel still in reset.
+     - serious
+     - Running status per channel. Accesses outside it end with ERROR. A
+       stop waits for the table port to be idle, and the capture gate opens
+       for a pending capture access.
+     - Bench run ``test=stop_start``: host access in every cycle from a
+       stop commit to the gate closing, and from one cycle before the gate
+       opens to four after.
+     - passes (``test=stop_start``)
+   * - R8
+     - The per-channel reset registers were scan flops that drove channel
+       resets during shift, corrupting every chain through ``u_ch2``.
+     - serious
+     - In test mode each channel reset follows ``core_rst_n``. The top masks
+       channel outputs with the running status.
+     - Scan shift simulation through every chain. Four-state run in which no
+       control output is unknown after reset.
+     - scan shift passes on all 8 top chains of the routed netlists (run 02); the four-state run passes (2,002 words checked, no control output unknown)
+   * - R9
+     - The cross could not hold the top at 62% with 170 um arms, and the
+       stacked outline came out taller than the die.
+     - serious
+     - Arms and outline derived from the first synthesis, utilization taken
+       over the cross.
+     - First placement of both levels, and the floorplan check in CI.
+     - passes: both levels placed (runs 01 and 02), floorplan check in CI
+   * - R10
+     - The centre could not hold 840 active flops, nor take an 876-bit bus
+       through its north face.
+     - serious
+     - One configuration bank per channel in the arm beside its pins, plus
+       a global bank, a registered write bus and one apply pulse.
+     - Top global route with no overflow, recorded in runs/.
+     - miss: 1,479 tracks of overflow at the top (run 02)
+   * - R11
+     - SRAMs turned by 90 degrees cannot join the grid, so 10 of the 20
+       macros would float.
+     - serious
+     - No SRAM is turned. Table SRAMs in a column along the outer side in R0
+       or MX, capture SRAMs unturned in the spine.
+     - Sign-off grid, macros and lvs checks at both levels. The floorplan
+       check holds orientations in CI.
+     - channel grid and macros pass in sign-off (run 02); top not run
+   * - R12
+     - The sizing rule could pick five tones on a small undershoot, giving
+       24 SRAMs and a 7.3 mm2 outline.
+     - serious
+     - ``TONES`` chosen by the smallest sum of relative errors in cells and
+       SRAMs.
+     - First-synthesis record in the plan, with the counts at each ``TONES``.
+     - done: the plan records 2 to 5 tones and picks 4
+   * - R13
+     - The 2.6 ns output delay was read as a cap on the DDS register's
+       insertion delay.
+     - no fault
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, which must lie within 300 ps (500 ps with macros) of
+       that mean.
+     - Sign-off clocks and sdc checks at the top.
+     - channel clocks and sdc pass in sign-off; no whole top run yet
+   * - R14
+     - One-sided FIFO reset. Resetting only the write side left the read
+       pointer ahead, so the FIFO showed 27 words of garbage.
+     - serious
+     - Each side of the FIFO is also reset by the other domain's reset
+       through a reset synchronizer, so either reset empties it.
+     - ``test=resets`` and ``test=reset_sweep`` (``seq_rst_n`` and
+       ``core_rst_n`` alone in mid-traffic).
+     - ``test=reset_sweep`` passes; ``test=resets`` fails as in R6
+   * - R15
+     - ``hresetn`` during a commit. The apply copied the freshly reset
+       shadows into the active set.
+     - serious
+     - The core side gates the apply with a synchronized copy of
+       ``hresetn``. A fall within about one core cycle of the copy edge can
+       still pass, and the specification says so.
+     - ``test=reset_sweep`` sweeps ``hresetn`` across the commit handshake.
+     - passes
+   * - R16
+     - Outline sized before the scan swap. Scan flops grew the channel's
+       cell area by 14%, and the first outline came out 9% small.
+     - moderate
+     - The outline is computed after the swap.
+     - Floorplan check in CI (run 02).
+     - passes
+   * - R17
+     - Shift-mode reset and hold paths. The functional SDC hides the
+       test-mode reset paths, and sign-off read -2.24 ns of recovery from
+       ``hresetn`` in shift mode.
+     - serious
+     - A shift stage after the clock tree aligns the other trees with the
+       core tree and repairs them in shift mode.
+     - Sign-off slack in mode ``shift`` at both levels.
+     - channel passes (run 02); no whole top run yet
+   * - R18
+     - A write in the first cycle after ``hresetn`` rises. ``hreadyout`` is
+       high while the reset synchronizer has not yet released, so the
+       master sees the transfer taken and the slave drops it.
+     - serious
+     - Open. ``hreadyout`` must be held low from the rise of ``hresetn``
+       until the synchronizer releases.
+     - ``test=resets``
+     - miss: fails on the RTL

@@ -11,25 +11,34 @@ controller and four residual-capture SRAMs, and places the hardened channel
 
 ![Top level after routing (run 02)](runs/pictures/02-aegirine_cal-final.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Routing, the clock trees and a whole sign-off run are still open, and
-every open item is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized, scan-inserted,
+clock-tree built, routed with no router violation and written to GDS, and
+the flow rebuilds them bit for bit from a clean checkout. The channel's
+whole sign-off run passes its timing, layout, LVS, equivalence and crossing
+checks. Still open: one testbench run (`test=resets`, a write in the first
+cycle after `hresetn` is lost), and with it coverage, mutants and gate-level
+simulation; the top's global-route overflow; the top's equivalence job; and
+a whole sign-off run of the top. RTL freeze has not been declared. Every
+open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 155 MHz at the slow corner, 5% OCV | placed: +0.522 ns (channel), +0.146 ns (top), ideal clocks | 01 |
-| Starting utilization | 62% | 61.9% channel, 61.8% of the top's cross | 01 |
+| Core clock, setup | 155 MHz at the slow corner, 5% OCV | channel +0.142 ns (sign-off), top 0.000 ns (flow; lockup latches, worst register path +0.21 ns) | 02 |
+| Hold | no negative slack, slow and fast | channel +0.098 ns (sign-off), top +0.105 ns fast (flow) | 02 |
+| Starting utilization | 62% | 61.8% channel, 62.1% of the top's cross | 02 |
 | Size | about 136,000 cells, 20 SRAMs | 131,949 cells, 20 SRAMs at first synthesis | 01 |
-| Latency, envelope word to DDS word | at most 9 core cycles | not measured yet | |
-| Corrected word and table update per tone | every 32 core cycles | not measured yet | |
-| Core insertion delay | at most 5.1 ns | no clock tree yet | |
-| Core skew across the block | at most 0.7 ns | no clock tree yet | |
-| Arrivals at the four channel clock ports | within 0.3 ns | no clock tree yet | |
-| Regional gate enables | setup and hold met, no exception | no clock tree yet | |
-| Static IR drop | 2% per rail in a channel, 1% at the top | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Latency, envelope word to DDS word | at most 9 core cycles | 8 (`FIGURE latency_cycles`) | bench |
+| Corrected word per tone | every 32 core cycles | 32 (`FIGURE word_interval_cycles`) | bench |
+| Table update per tone | every 32 core cycles | 32 (`FIGURE update_interval_cycles`) | bench |
+| Core insertion delay | at most 5.1 ns | at most 3.03 ns (flow, not yet flat) | 02 |
+| Core skew across the block | at most 0.7 ns | 0.39 ns over the top's registers (flow, not yet flat) | 02 |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.088 ns apart | 02 |
+| Regional gate enables | setup and hold met, no exception | worst setup +3.840 ns, hold +0.687 ns | 02 |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel passes in sign-off; top not run | 02 |
+| Router DRC | none | 0 at both levels | 02 |
+| Sign-off | SIGNOFF PASS at both levels | not reached, see below | |
 
 Figures come from the run records in `runs/`, each of which names its
 commit.
