@@ -75,3 +75,14 @@ router's count of overflowing tracks. Area is the core area.
      - not routed
      - 938,477 (cross)
      - 66.9%
+   * - `04 <04-channel-signoff.rst>`_
+     - 9161c76
+     - cal_channel
+     - whole sign-off run (layout of run 02)
+     - 0 (setup +0.136, sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 3
+     - 0 (router), DRC deck clean
+     - 1,132,817
+     - 64.9%
