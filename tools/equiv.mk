@@ -32,13 +32,16 @@ equiv-aegirine_cal: | equiv-cal_channel
 
 # Scan is compared in functional mode. The chains drive scan_out, which the RTL ties low, so
 # the outputs leave the reference and a copy of the netlist, where they become plain wires.
+# At the top the chains also drive the channels' scan_in pins, which the RTL ties low and the
+# channel leaves unread with scan_en at 0, so the copy ties them low again.
 equiv-cal_channel equiv-aegirine_cal: equiv-%: $$(EQUIV_NETLIST_$$*) $$(EQUIV_HINTS_$$*)/hints.lec
 	@rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
 	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_BOXES_$*) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/$*/in/findings.txt -o $(EQUIV_DIR)/$*/in/reference.v $(EQUIV_RTL_$*) \
 		> $(EQUIV_DIR)/$*/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/reference.log; exit 1; }
 	perl -0pe 's/(\bmodule\s+$*\s*\([^;]*?)\bscan_out\s*,\s*/$$1/; s/(\bmodule\s+$*\s*\([^;]*?),\s*scan_out\s*\)/$$1)/;' \
-		-e 's/^(\s*)output(\s*\[[^\]]*\])?\s*scan_out\s*;/$$1wire$$2 scan_out;/m' \
+		-e 's/^(\s*)output(\s*\[[^\]]*\])?\s*scan_out\s*;/$$1wire$$2 scan_out;/m;' \
+		-e "s/\\.scan_in\\(\\{[^}]*\\}\\)/.scan_in(8'b0)/g" \
 		$(EQUIV_NETLIST_$*) > $(EQUIV_DIR)/$*/in/netlist.v
 	cp -r $(EQUIV_HINTS_$*) $(EQUIV_DIR)/$*/in/stages
 	@if grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/$*/in/findings.txt; then \
