@@ -17,8 +17,8 @@ the flow rebuilds them bit for bit from a clean checkout. The channel's
 whole sign-off run passes its timing, layout, LVS, equivalence and crossing
 checks. Still open: one testbench run (`test=resets`, a write in the first
 cycle after `hresetn` is lost), and with it coverage, mutants and gate-level
-simulation; the top's global-route overflow; the top's equivalence job; and
-a whole sign-off run of the top. RTL freeze has not been declared. Every
+simulation; the top's global-route overflow; and a whole sign-off run of the
+top. Both levels' routed netlists prove equal to the RTL. RTL freeze has not been declared. Every
 open item is listed in `signoff/pending`.
 
 ## Targets and results
