@@ -14,6 +14,13 @@ sdc = ["constraints/aegirine_cal.func.sdc"]
 name = "shift"
 sdc = ["constraints/aegirine_cal.shift.sdc"]
 
+# Scan chain ends in functional mode, idle there, held to the ADC and DDS budgets as the SDC writes them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.6]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
