@@ -65,9 +65,12 @@ counts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels, the flow at full size as far as it goes, the floorplan check and the early constraint check |
+| `make ci` | the test command: function checks at both levels, the flow at full size through GDS, the route, scan-shift and floorplan checks, the early constraint check and equivalence |
 | `make synth` | synthesis of both levels |
-| `make place views` | floorplan, power grid and placement of both levels, and the channel's abstract and timing views |
+| `make route gds views` | floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make equiv` | equivalence of each level's routed netlist with the RTL |
+| `make scan-shift` | shift simulation through every scan chain of the routed netlists |
+| `make bench-4state` | four-state reset run: no control output unknown after reset |
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | the whole sign-off of the channel, then the top |
 
