@@ -34,7 +34,17 @@ Its one real failure was ``constrained``: the stitched ``scan_in`` and
 ``scan_out`` had no port delay in the functional mode. The SDC now gives
 them the data ports' budgets, and the whole run's ``constrained`` passes.
 
+Later in the same run, macros, power, ir and rtl (the routed netlist against
+the RTL) also passed on their items and failed only on stale pending rows::
+
+    FAIL  macros       7 of 8 items passed      (stale pending row only)
+    FAIL  power        3 of 4 items passed      (stale pending row only)
+    FAIL  ir           2 of 3 items passed      (stale pending row only)
+    FAIL  rtl          7 of 8 items passed      (stale pending row only)
+    ERROR mutants      0 of 1 items passed
+            error run: with no mutant on, run test=resets of aegirine_cal_tb does not pass
+
 Not judged in this run: coverage and mutants, which need every bench run to
-pass, and gate-level simulation for the same reason. The checks still running
-when this record was written (macros, power, ir, gatesim, rtl, mutants,
-goals, record) are not claimed here. The top has had no whole run.
+pass, and gate-level simulation for the same reason. Checks that had not
+reported when this record was written (gatesim, goals, levels, record) are
+not claimed here. The top has had no whole run.
