@@ -48,3 +48,15 @@ Not judged in this run: coverage and mutants, which need every bench run to
 pass, and gate-level simulation for the same reason. Checks that had not
 reported when this record was written (gatesim, goals, levels, record) are
 not claimed here. The top has had no whole run.
+
+The run ended::
+
+    figures: bench_word_interval_cycles=32 bench_update_interval_cycles=32 bench_latency_cycles=8
+             synth_cells=28966 core_area_um2=1.1328e+06 cell_area_um2=5.3779e+05 power_mw=49.176
+             setup_slack_ns=0.14154 hold_slack_ns=0.097618 timed_endpoints=25408
+    SIGNOFF FAIL cal_channel (not signed off)
+
+Most of the failed checks failed only on the stale pending rows, which are
+gone now. What really fails is the bench's resets run and, behind it,
+coverage and mutants. Gate-level simulation stayed open under its row. The
+record check is open because no run has been recorded yet.
