@@ -39,14 +39,22 @@ Clocks and resets
      - every flop, in shift mode only
 
 The three functional clocks are asynchronous to each other. Each domain has
-its own active-low reset (``core_rst_n``, ``seq_rst_n``, ``hresetn``). A reset
-is asserted asynchronously and released through a two-flop synchronizer in its
-own clock, so the logic leaves reset on the second rising edge of its clock
-after the port rises.
+its own active-low reset (``core_rst_n``, ``seq_rst_n``, ``hresetn``). Each is
+asserted asynchronously. ``core_rst_n`` and ``seq_rst_n`` are released through
+a two-flop synchronizer in their own clock, so that logic leaves reset on the
+second rising edge of its clock after the port rises. ``hresetn`` is released
+synchronously to ``hclk``, as AHB-Lite requires of the system that drives it
+(the release comes at most 4 ns after a rising edge of ``hclk``), so the slave
+takes it without a synchronizer and is out of reset at the next rising edge.
+The shadow registers follow ``hresetn`` through two ``hclk`` flops: they clear
+on the second or third rising edge of ``hclk`` after ``hresetn`` falls, which
+is after the core has seen the reset (below), and leave reset on the second
+rising edge after it rises, before the first write can reach them.
 
-Each reset must be held low for at least 100 ns. That covers two cycles of the
-slowest clock (``hclk``) plus the release of the synchronizers of the other two
-domains that a reset also clears.
+Each reset must be held low for at least 100 ns. That covers the three
+``hclk`` edges after which the shadow registers have cleared, and the
+assertion of the synchronizers of the other two domains that a reset also
+clears, with every clock running.
 
 What a reset of one domain alone does:
 
@@ -59,25 +67,32 @@ What a reset of one domain alone does:
      - Resets the frame counter, the dispatcher and its held words, the
        active configuration (to the reset values in the register table), the
        clock controller (every channel stopped, every regional gate closed,
-       every channel reset asserted), capture control and the drop counter.
-       The read side of the envelope FIFO is reset and the write side is
-       reset too, so the FIFO is empty afterwards. A pending commit or host
-       access ends with ERROR (see below). Table and capture SRAM contents
-       are kept.
+       every channel reset asserted), capture control, the drop counter and
+       the frame number. The read side of the envelope FIFO is reset and the
+       write side is reset too, so the FIFO is empty afterwards. A pending
+       commit or host access ends with ERROR (see below). Table and capture
+       SRAM contents are undefined afterwards: the reset is asserted
+       asynchronously and can cut short an SRAM write in flight, in any
+       entry. Software fills each channel's tables (or writes every entry)
+       after a core reset, before the channel's first word, and reads a
+       capture memory only after a capture has written it.
    * - ``seq_rst_n``
      - Resets the write side of the envelope FIFO and, through a reset
        synchronizer in ``core``, its read side, so the FIFO is empty
        afterwards. Held words and everything else in ``core`` are kept.
    * - ``hresetn``
-     - Resets the AHB-Lite slave and every shadow register. The active
-       configuration is never changed by ``hresetn`` alone. A host access
-       already handed to ``core`` completes there, and its answer is
-       discarded.
+     - Resets the AHB-Lite slave and, two ``hclk`` edges later, every shadow
+       register. The active configuration is never changed by ``hresetn``
+       alone: a commit that ``core`` had not yet applied is either applied
+       whole, with the shadows of its commit write, or not at all. A host
+       access already handed to ``core`` completes there with the address
+       and data of its request, and its answer is discarded.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``seq_ready`` is low while either side of the FIFO is in reset, including the
 synchronizer release. ``hreadyout`` is high during ``hresetn`` as AHB-Lite
-requires, and the slave takes no transfer until its synchronizer releases.
+requires, and a transfer whose address phase is at the first rising edge of
+``hclk`` after the release is taken.
 A transfer that needs ``core`` (commit, table, capture, core registers) while
 the core is in reset ends with ERROR.
 
@@ -241,8 +256,13 @@ dispatcher in ``core`` looks at the word at the FIFO head in every cycle:
 - A word for a channel that is not running, or with a tone index of ``TONES``
   or more, is removed and counted in ``DROP_COUNT``.
 - A word for tone ``t`` of channel ``c`` is moved into the held word of
-  ``(c, t)`` if that held word is empty or has been released at least once.
-  Otherwise it waits at the head, and the words behind it wait too.
+  ``(c, t)`` if that held word is empty or has been released at least once,
+  or if channel ``c`` is filling its tables (from the cycle that the
+  ``FILL`` write reaches ``core`` to the end of the fill): then it replaces
+  the held word at once, released or not. Otherwise it waits at the head,
+  and the words behind it wait too. So a fill never holds up the words of
+  the other channels; the last word of each tone that arrives during the
+  fill is the one released after it.
 
 At its release slot, the held word of every ``(c, t)`` with a word is sent
 to channel ``c`` (it is "released"), provided channel ``c`` is running and not
@@ -273,9 +293,21 @@ Demodulation
 
 Each tone ``t`` has a 32-bit NCO with frequency word ``FREQUENCY_t``. The
 sample ``x`` on the channel's ``adc_sample`` bits in top port cycle ``m`` is
-mixed with the NCO phase ``θ(m) = FREQUENCY_t · (m − m0) mod 2^32``, where
-``m0`` is the port cycle with frame count 0 of the frame in which the channel
-left reset. The phase index is ``i = θ[31:22]`` (10 bits).
+mixed with the NCO phase ``θ(m) = FREQUENCY_t · (m − M0) mod 2^32``, where
+``M0`` is the port cycle with frame count 0 of the first frame after the core
+reset. The phase therefore follows the beat of an oscillator that has run
+since the core reset, through any stop and start of the channel, so that a
+restarted channel measures the same phase as before its stop and its kept
+tables stay valid. ``FREQUENCY_t`` is the value that the channel took at its
+last start: a commit that changes it while the channel runs takes effect at
+the channel's next start. The phase index is ``i = θ[31:22]`` (10 bits).
+
+The channel computes the start phase itself. The top counts frames from the
+core reset (the frame number, modulo 2^27) and sends the number of the next
+frame on ``env_frame``, one bit a cycle. In its preload frame the channel
+forms ``FREQUENCY_t · K`` modulo 2^27 for the number ``K`` of its first
+running frame, bit-serially with the NCO's own adder, and loads
+``32 · FREQUENCY_t · K`` as the phase of the first running frame's cycle 0.
 
 The sine table holds a quarter wave ``S[k] = round(2047 · sin(2π (k + 0.5) /
 1024))`` for ``k`` from 0 to 255 (12-bit values). With ``k = i[7:0]``:
@@ -311,11 +343,11 @@ without a gap, one per frame, so each window covers exactly one released
 word. The word that produced a window is kept in the tone's reference delay
 line and returned when the window ends. A window with no released word (the
 tone silent, the channel stopped or filling at the release) gives nothing.
-``LOOP_DELAY`` must only be changed while ``LMS_ENABLE`` is 0 and no capture
-is active. Windows that end during the next 18 frames after a change are
-matched to unspecified words. Likewise the NCO is phase-continuous, so the
-phase rule above holds only while ``FREQUENCY_t`` is unchanged since the
-channel started.
+Like ``FREQUENCY_t``, ``LOOP_DELAY`` is taken at the channel's start and
+held while it runs, so a commit never moves a window boundary or changes a
+frequency inside a window: every sum holds exactly 32 samples at one
+frequency. ``SCALE_t``, ``STEP_t`` and ``LMS_ENABLE`` act on each update as
+it is made (below).
 
 LMS update and residual
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +375,13 @@ If bit ``t`` of ``LMS_ENABLE`` is set, the entry of bin ``a[14:7]`` of table
     correction = (q - (Im >>> PHASE_STEP_t)) mod 2^16
 
 The write lands within 24 core cycles after the last sample of the window
-was on ``adc_sample``. If a host write or a fill write reaches the same bin of
+was on ``adc_sample``. ``SCALE_t``, the steps and bit ``t`` of
+``LMS_ENABLE`` are read while the update is computed, each in one cycle
+between the window's last sample and the write: an update whose window's
+last sample was on ``adc_sample`` at least 2 core cycles after the cycle of
+a commit's apply uses the new values, one whose last sample came 24 or more
+cycles before it the old ones, and one in between may take each field from
+either set. If a host write or a fill write reaches the same bin of
 the same table between the LMS read and its write, the LMS write is cancelled,
 so the host's value stands. The residual is still sent.
 
@@ -373,8 +411,10 @@ channel ``c``:
 
 - Start, when the bit is 1 and the channel is stopped: the gate opens, and
   the channel reset is released at frame count 0 of the first frame that
-  begins at least two cycles later. The channel's running status rises in
-  that cycle.
+  begins at least two cycles later. That frame is the channel's preload
+  frame: the channel takes ``FREQUENCY_t`` and ``LOOP_DELAY`` in its first
+  cycle and loads each NCO with the phase that the rule below gives. The
+  channel's running status rises at frame count 0 of the next frame.
 - Stop, when the bit is 0 and the channel is running: running falls in the
   first cycle of the stop, and no further word is released to the channel.
   When the channel's pipeline and table port are idle, its reset is asserted
@@ -382,7 +422,7 @@ channel ``c``:
 
 A stop waits for a fill in progress to end. A change of the bit while a start
 or stop is in progress takes effect once it is done. A stopped channel keeps
-its tables. Its outputs are masked by the running status at the top, so no
+its tables (but see the core reset above). Its outputs are masked by the running status at the top, so no
 corrected word and no residual of a channel that is not running is seen.
 
 The capture gate is open while any capture is active or a host access to
@@ -444,10 +484,15 @@ Capture
 ~~~~~~~
 
 Writing a mask to ``CAPTURE_ARM`` arms the capture of each named channel,
-clearing its count and done flag. An armed capture starts with the next
-residual of tone 0 of that channel and stores it and the following residuals
-of every tone in order at indexes 0 to 255 of the channel's capture memory.
-It then sets the done flag. ``CAPTURE_COUNT_c`` gives the number stored so
+clearing its count and done flag. An armed capture waits for the next frame
+boundary (the first cycle with frame count 0 after the write reaches
+``core``) and then starts with the first residual of any tone of that
+channel. It stores it and the following residuals of every tone in order at
+indexes 0 to 255 of the channel's capture memory, and then sets the
+channel's done flag. Each channel has its own done flag (``STATUS``) and
+word count (``CAPTURE_COUNT_c``), so a capture ends on its own channel's
+residuals alone, whichever tones are in use and whatever the other channels
+do. ``CAPTURE_COUNT_c`` gives the number stored so
 far. A host read of capture memory returns the word held at that index when
 the read is served. Capture writes have priority, and the read waits a cycle
 if both meet.
@@ -574,7 +619,13 @@ Ordering where requests meet
        active set is the shadows at the commit write.
    * - Two envelope words for one tone
      - The second waits at the FIFO head until the first has been released
-       once.
+       once, except while the channel fills: then the second replaces the
+       first at once.
+   * - Fill and a release of the same channel
+     - A release in the cycle that the ``FILL`` write reaches ``core``, or
+       later, waits until the fill has ended. A word released earlier is
+       read from its table before the fill's first write and is corrected
+       with the entry as it was.
    * - Commit that stops a channel and a host access to it
      - An access accepted in ``core`` before running falls completes OKAY.
        An access that reaches ``core`` after it ends with ERROR.
@@ -606,6 +657,12 @@ The channel counts its own frame in step with the top's.
      - in
      - 1, 3, 15, 16
      - released word, valid at the tone's slot
+   * - ``env_frame``
+     - in
+     - 1
+     - number of the next frame, modulo 2^27, bit 26 − ``f`` in the cycle
+       with frame count ``f`` for ``f`` from 0 to 26, and 0 in cycles 27 to
+       31; the NCOs' start phase is formed from it in the preload frame
    * - ``dds_valid``, ``dds_tone``, ``dds_word``
      - out
      - 1, 3, 32
@@ -647,7 +704,7 @@ The channel counts its own frame in step with the top's.
      - 1, 8, 8
      - scan, stitched after synthesis
 
-At four tones that is 453 pins.
+At four tones that is 454 pins.
 
 Left open by this specification
 -------------------------------
@@ -655,8 +712,8 @@ Left open by this specification
 The testbench accepts either outcome in these cases, and software must not
 rely on one:
 
-- whether a window that is in flight when its channel stops, or when the core
-  is reset, still updates its table;
+- whether a window that is in flight when its channel stops still updates
+  its table (after a core reset every table is undefined anyway);
 - whether a core access that ends with ERROR because of a core reset was
   carried out in ``core`` before the reset;
 - whether a word for a stopped channel that waits behind the FIFO head is
