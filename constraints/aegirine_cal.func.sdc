@@ -30,8 +30,11 @@ set_max_delay 6.4516 -ignore_clock_latency -from [get_clocks hclk] -to [get_cloc
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core]
 
 # RESETS
-# Each reset port is asserted asynchronously and reaches only the clear pins of
-# the reset synchronizers, so it is bounded to one core period with no hold check.
+# Each reset port is asserted asynchronously, so it is bounded to one core period
+# with no hold check. core_rst_n and seq_rst_n reach only the clear pins of the
+# reset synchronizers. hresetn clears the AHB-Lite side directly: the system
+# releases it within 4 ns of a rising hclk edge, so with this bound every clear
+# pin is released more than 9 ns before the next edge.
 set_max_delay 6.4516 -ignore_clock_latency -from [get_ports {core_rst_n seq_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n seq_rst_n hresetn}]
 

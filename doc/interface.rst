@@ -91,7 +91,8 @@ What a reset of one domain alone does:
 No port accepts a transfer while the logic behind it is in reset.
 ``seq_ready`` is low while either side of the FIFO is in reset, including the
 synchronizer release. ``hreadyout`` is high during ``hresetn`` as AHB-Lite
-requires, and a transfer whose address phase is at the first rising edge of
+requires (from the first rising edge of ``hclk`` after ``hresetn`` falls, since
+the response registers are reset synchronously), and a transfer whose address phase is at the first rising edge of
 ``hclk`` after the release is taken.
 A transfer that needs ``core`` (commit, table, capture, core registers) while
 the core is in reset ends with ERROR.

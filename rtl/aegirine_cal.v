@@ -48,7 +48,7 @@ module aegirine_cal #(
     wire       core_rst_sync_n;
     wire       fifo_read_rst_n;
     wire       fifo_write_rst_n;
-    wire       hclk_rst_sync_n;
+    wire       shadow_rst_n;
     wire       core_ready_hclk;
     wire       hclk_ready_core;
     wire [3:0] channel_enable;
@@ -58,6 +58,7 @@ module aegirine_cal #(
     wire [3:0] fill_starting;
     wire       capture_clock_request;
     wire [4:0] frame_count;
+    wire       frame_serial;
     wire [3:0] running;
     wire [3:0] stop_begin;
     wire [3:0] channel_rst_n;
@@ -80,7 +81,7 @@ module aegirine_cal #(
         .core_rst_sync_n       (core_rst_sync_n),
         .fifo_read_rst_n       (fifo_read_rst_n),
         .fifo_write_rst_n      (fifo_write_rst_n),
-        .hclk_rst_sync_n       (hclk_rst_sync_n),
+        .shadow_rst_n          (shadow_rst_n),
         .core_ready_hclk       (core_ready_hclk),
         .hclk_ready_core       (hclk_ready_core),
         .channel_enable        (channel_enable),
@@ -89,6 +90,7 @@ module aegirine_cal #(
         .channel_access_busy   (channel_busy),
         .capture_clock_request (capture_clock_request),
         .frame_count           (frame_count),
+        .frame_serial          (frame_serial),
         .running               (running),
         .stop_begin            (stop_begin),
         .channel_rst_n         (channel_rst_n),
@@ -168,7 +170,7 @@ module aegirine_cal #(
         .TONES (TONES)
     ) u_ahb_slave (
         .hclk              (hclk_root),
-        .hclk_rst_n        (hclk_rst_sync_n),
+        .hclk_rst_n        (hresetn),
         .core_ready_sync   (core_ready_hclk),
         .core_ready        (core_ready),
         .hsel              (hsel),
@@ -204,7 +206,7 @@ module aegirine_cal #(
 
     top_commit u_commit (
         .hclk           (hclk_root),
-        .hclk_rst_n     (hclk_rst_sync_n),
+        .hclk_rst_n     (hresetn),
         .core_ready     (core_ready),
         .commit_start   (commit_start),
         .commit_pending (commit_pending),
@@ -223,7 +225,7 @@ module aegirine_cal #(
         .CHANNEL (4)
     ) u_bank_global (
         .hclk          (hclk_root),
-        .hclk_rst_n    (hclk_rst_sync_n),
+        .hclk_rst_n    (shadow_rst_n),
         .write_enable  (bus_write_enable),
         .write_address (bus_write_address),
         .write_data    (bus_write_data),
@@ -243,7 +245,7 @@ module aegirine_cal #(
                 .CHANNEL (c)
             ) u_bank (
                 .hclk          (hclk_root),
-                .hclk_rst_n    (hclk_rst_sync_n),
+                .hclk_rst_n    (shadow_rst_n),
                 .write_enable  (bus_write_enable),
                 .write_address (bus_write_address),
                 .write_data    (bus_write_data),
@@ -278,7 +280,7 @@ module aegirine_cal #(
 
     top_core_access u_core_access (
         .hclk                 (hclk_root),
-        .hclk_rst_n           (hclk_rst_sync_n),
+        .hclk_rst_n           (hresetn),
         .core_ready           (core_ready),
         .access_start         (access_start),
         .access_address       (access_address),
@@ -325,6 +327,7 @@ module aegirine_cal #(
         .rst_n          (core_rst_sync_n),
         .capture_clk    (capture_clk),
         .running        (running),
+        .frame_count    (frame_count),
         .res_valid      (res_valid),
         .res_tone       (res_tone),
         .res_word       (res_word),
@@ -378,6 +381,7 @@ module aegirine_cal #(
         .env_tone       (env_tone[2:0]),
         .env_amplitude  (env_amplitude[14:0]),
         .env_phase      (env_phase[15:0]),
+        .env_frame      (frame_serial),
         .dds_valid      (channel_dds_valid[0]),
         .dds_tone       (channel_dds_tone[2:0]),
         .dds_word       (channel_dds_word[31:0]),
@@ -413,6 +417,7 @@ module aegirine_cal #(
         .env_tone       (env_tone[5:3]),
         .env_amplitude  (env_amplitude[29:15]),
         .env_phase      (env_phase[31:16]),
+        .env_frame      (frame_serial),
         .dds_valid      (channel_dds_valid[1]),
         .dds_tone       (channel_dds_tone[5:3]),
         .dds_word       (channel_dds_word[63:32]),
@@ -448,6 +453,7 @@ module aegirine_cal #(
         .env_tone       (env_tone[8:6]),
         .env_amplitude  (env_amplitude[44:30]),
         .env_phase      (env_phase[47:32]),
+        .env_frame      (frame_serial),
         .dds_valid      (channel_dds_valid[2]),
         .dds_tone       (channel_dds_tone[8:6]),
         .dds_word       (channel_dds_word[95:64]),
@@ -483,6 +489,7 @@ module aegirine_cal #(
         .env_tone       (env_tone[11:9]),
         .env_amplitude  (env_amplitude[59:45]),
         .env_phase      (env_phase[63:48]),
+        .env_frame      (frame_serial),
         .dds_valid      (channel_dds_valid[3]),
         .dds_tone       (channel_dds_tone[11:9]),
         .dds_word       (channel_dds_word[127:96]),

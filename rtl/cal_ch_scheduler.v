@@ -5,7 +5,9 @@ module cal_ch_scheduler #(
     input  wire               clk,
     input  wire               rst_n,
     input  wire [8:0]         loop_delay,
-    output reg                run,            // high from the second cycle after reset
+    output reg                run,            // NCOs step, from the second cycle of the first running frame
+    output reg                preload_step,   // one bit of the frame number, cycles 1 to 27 after reset
+    output reg                preload_load,   // first cycle of the first running frame
     output reg  [4:0]         frame_index,    // frame number modulo 18
     output reg  [TONES-1:0]   write_strobe,   // release slot plus one
     output reg  [TONES-1:0]   read_strobe,    // three cycles before the last product of a window
@@ -20,17 +22,34 @@ module cal_ch_scheduler #(
 
     // FRAME
     reg [4:0] frame;    // 0 in the first cycle after reset
+    reg       preload;  // the frame after reset, before running
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame <= 5'd0;
-            run <= 1'b0;
             frame_index <= 5'd0;
         end else begin
             frame <= frame + 5'd1;
-            run <= 1'b1;
             if (frame == 5'd31) begin
                 frame_index <= (frame_index == DEPTH - 1) ? 5'd0 : frame_index + 5'd1;
+            end
+        end
+    end
+
+    // NCO PRELOAD
+    // The frame number bit of top frame count f is registered on entry, so it is used in cycle f+1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            preload <= 1'b1;
+            preload_step <= 1'b0;
+            preload_load <= 1'b0;
+            run <= 1'b0;
+        end else begin
+            preload_step <= preload & (frame <= 5'd26);
+            preload_load <= preload & (frame == 5'd31);
+            run <= run | preload_load;
+            if (frame == 5'd31) begin
+                preload <= 1'b0;
             end
         end
     end

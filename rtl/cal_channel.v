@@ -9,6 +9,7 @@ module cal_channel #(
     input  wire [2:0]          env_tone,
     input  wire [14:0]         env_amplitude,
     input  wire [15:0]         env_phase,
+    input  wire                env_frame,
     output wire                dds_valid,
     output wire [2:0]          dds_tone,
     output wire [31:0]         dds_word,
@@ -49,29 +50,46 @@ module cal_channel #(
     reg [4*TONES-1:0]   phase_step;
     reg [TONES-1:0]     lms_enable;
     reg [8:0]           loop_delay;
+    reg                 started;        // frequencies and loop delay taken
+    reg                 frame_bit;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample <= 12'sd0;
-            frequency <= {32*TONES{1'b0}};
             scale <= {16*TONES{1'b0}};
             gain_step <= {4*TONES{1'b0}};
             phase_step <= {4*TONES{1'b0}};
             lms_enable <= {TONES{1'b0}};
-            loop_delay <= 9'd0;
+            frame_bit <= 1'b0;
         end else begin
             sample <= adc_sample;
-            frequency <= cfg_frequency;
             scale <= cfg_scale;
             gain_step <= cfg_gain_step;
             phase_step <= cfg_phase_step;
             lms_enable <= cfg_lms_enable;
-            loop_delay <= cfg_loop_delay;
+            frame_bit <= env_frame;
+        end
+    end
+
+    // Frequencies and loop delay are held while the channel runs, so no window ever mixes two settings
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+            frequency <= {32*TONES{1'b0}};
+            loop_delay <= 9'd0;
+        end else begin
+            started <= 1'b1;
+            if (!started) begin
+                frequency <= cfg_frequency;
+                loop_delay <= cfg_loop_delay;
+            end
         end
     end
 
     // FRAME AND WINDOWS
     wire               run;
+    wire               preload_step;
+    wire               preload_load;
     wire [4:0]         frame_index;
     wire [TONES-1:0]   write_strobe;
     wire [TONES-1:0]   read_strobe;
@@ -85,6 +103,8 @@ module cal_channel #(
         .rst_n        (rst_n),
         .loop_delay   (loop_delay),
         .run          (run),
+        .preload_step (preload_step),
+        .preload_load (preload_load),
         .frame_index  (frame_index),
         .write_strobe (write_strobe),
         .read_strobe  (read_strobe),
@@ -201,6 +221,9 @@ module cal_channel #(
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .run        (run),
+                .step       (preload_step),
+                .load       (preload_load),
+                .frame_bit  (frame_bit),
                 .frequency  (frequency[32*t +: 32]),
                 .cosine     (cosine),
                 .minus_sine (minus_sine)

@@ -204,23 +204,33 @@ module top_ahb_slave #(
     always @(posedge hclk or negedge hclk_rst_n) begin
         if (!hclk_rst_n) begin
             state            <= IDLE;
-            hreadyout        <= 1'b1;
-            hresp            <= 1'b0;
-            hrdata           <= 32'd0;
             transfer_kind    <= KIND_ERROR;
             transfer_write   <= 1'b0;
             transfer_address <= 16'd0;
             bus_write_enable <= 1'b0;
         end else begin
-            state     <= state_next;
-            hreadyout <= (state_next == IDLE) | (state_next == DONE) | (state_next == ERROR_LAST);
-            hresp     <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
+            state <= state_next;
 
             if (accept) begin
                 transfer_kind    <= kind;
                 transfer_write   <= hwrite;
                 transfer_address <= haddr[17:2];
             end
+
+            bus_write_enable <= (state == HCLK_ACCESS) & transfer_write;
+        end
+    end
+
+    // RESPONSE REGISTERS
+    // Reset synchronously, so that no asynchronous clear path runs from hresetn to an output port
+    always @(posedge hclk) begin
+        if (!hclk_rst_n) begin
+            hreadyout <= 1'b1;
+            hresp     <= 1'b0;
+            hrdata    <= 32'd0;
+        end else begin
+            hreadyout <= (state_next == IDLE) | (state_next == DONE) | (state_next == ERROR_LAST);
+            hresp     <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
 
             hrdata <= 32'd0;
             if (state == HCLK_ACCESS && !transfer_write) begin
@@ -229,8 +239,6 @@ module top_ahb_slave #(
             if (state == CORE_WAIT && state_next == DONE && !transfer_write) begin
                 hrdata <= access_read_data;
             end
-
-            bus_write_enable <= (state == HCLK_ACCESS) & transfer_write;
         end
     end
 

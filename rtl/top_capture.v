@@ -4,6 +4,7 @@ module top_capture (
     input  wire         rst_n,
     input  wire         capture_clk,        // gated, for the SRAMs and their input registers
     input  wire [3:0]   running,
+    input  wire [4:0]   frame_count,
 
     input  wire [3:0]   res_valid,
     input  wire [11:0]  res_tone,
@@ -64,6 +65,7 @@ module top_capture (
             reg        residual_valid;
             reg [31:0] residual;
             reg        armed;
+            reg        frame_seen;              // a frame boundary since the arm
             reg        storing;
             reg        done;
             reg [8:0]  count;
@@ -81,24 +83,29 @@ module top_capture (
                 residual <= {res_tone[3*c +: 3], res_word[29*c +: 29]};
             end
 
-            assign write_now[c] = residual_valid & (storing | (armed & (residual[31:29] == 3'd0)));
+            assign write_now[c] = residual_valid & (storing | (armed & frame_seen));
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    armed   <= 1'b0;
-                    storing <= 1'b0;
-                    done    <= 1'b0;
-                    count   <= 9'd0;
+                    armed      <= 1'b0;
+                    frame_seen <= 1'b0;
+                    storing    <= 1'b0;
+                    done       <= 1'b0;
+                    count      <= 9'd0;
                 end else if (arm[c]) begin
-                    armed   <= 1'b1;
-                    storing <= 1'b0;
-                    done    <= 1'b0;
-                    count   <= 9'd0;
+                    armed      <= 1'b1;
+                    frame_seen <= 1'b0;
+                    storing    <= 1'b0;
+                    done       <= 1'b0;
+                    count      <= 9'd0;
                 end else if (write_now[c]) begin
-                    armed   <= 1'b0;
-                    storing <= (count != 9'd255);
-                    done    <= (count == 9'd255);
-                    count   <= count + 9'd1;
+                    armed      <= 1'b0;
+                    frame_seen <= 1'b0;
+                    storing    <= (count != 9'd255);
+                    done       <= (count == 9'd255);
+                    count      <= count + 9'd1;
+                end else if (armed && frame_count == 5'd0) begin
+                    frame_seen <= 1'b1;
                 end
             end
 

@@ -16,7 +16,7 @@ module top_clock_control (
     output wire       core_rst_sync_n,
     output wire       fifo_read_rst_n,
     output wire       fifo_write_rst_n,
-    output wire       hclk_rst_sync_n,
+    output wire       shadow_rst_n,         // hresetn two hclk edges late
     output wire       core_ready_hclk,      // core out of reset, as seen in hclk
     output wire       hclk_ready_core,      // hclk side out of reset, as seen in core
 
@@ -27,6 +27,7 @@ module top_clock_control (
     input  wire       capture_clock_request,
 
     output reg  [4:0] frame_count,
+    output reg        frame_serial,         // number of the next frame, bit 26 first
     output wire [3:0] running,
     output wire [3:0] stop_begin,           // running falls at the next edge
     output wire [3:0] channel_rst_n,
@@ -41,6 +42,7 @@ module top_clock_control (
     localparam [2:0] DRAINING = 3'd4;
     localparam [2:0] STOPPING = 3'd5;
     localparam [2:0] CLOSING  = 3'd6;
+    localparam [2:0] PRELOAD  = 3'd7;
 
     // ROOT CLOCK MUXES
     cal_clock_mux u_core_root_mux (
@@ -83,13 +85,6 @@ module top_clock_control (
         .rst_sync_n (seq_rst_sync_n)
     );
 
-    cal_reset_sync u_hclk_rst_sync (
-        .clk        (hclk_root),
-        .rst_n      (hresetn),
-        .test_mode  (test_mode),
-        .rst_sync_n (hclk_rst_sync_n)
-    );
-
     cal_reset_sync u_seq_rst_core_sync (
         .clk        (core_root_clk),
         .rst_n      (seq_rst_n),
@@ -111,12 +106,36 @@ module top_clock_control (
         .rst_sync_n (core_ready_hclk)
     );
 
-    cal_reset_sync u_hclk_rst_core_sync (
-        .clk        (core_root_clk),
-        .rst_n      (hresetn),
-        .test_mode  (test_mode),
-        .rst_sync_n (hclk_ready_core)
+    // HCLK RESET
+    // hresetn is released in step with hclk, so the slave takes it directly. The
+    // core sees it through a synchronizer, and the shadows clear only two hclk
+    // edges later, after any copy into the active set has been stopped.
+    reg host_up;
+    reg shadow_stage1;
+    reg shadow_stage2;
+
+    always @(posedge hclk_root or negedge hresetn) begin
+        if (!hresetn) begin
+            host_up <= 1'b0;
+        end else begin
+            host_up <= 1'b1;
+        end
+    end
+
+    cal_sync u_host_up_sync (
+        .clk   (core_root_clk),
+        .rst_n (core_rst_sync_n),
+        .d     (host_up),
+        .q     (hclk_ready_core)
     );
+
+    always @(posedge hclk_root) begin
+        shadow_stage1 <= hresetn;
+        shadow_stage2 <= shadow_stage1;
+    end
+
+    // Scan flops must never drive a reset pin, so test mode passes the port through
+    assign shadow_rst_n = test_mode ? hresetn : shadow_stage2;
 
     assign fifo_read_rst_n  = core_rst_sync_n & seq_rst_core_n;
     assign fifo_write_rst_n = seq_rst_sync_n & core_rst_seq_n;
@@ -131,6 +150,40 @@ module top_clock_control (
     end
 
     wire frame_last = (frame_count == 5'd31);
+
+    // FRAME NUMBER
+    // The next frame's number goes to the channels one bit a cycle, for their NCO start phase.
+    // It steps in the middle of the frame, in two halves a cycle apart, to keep the carry short.
+    reg [13:0] number_low;
+    reg [12:0] number_high;
+    reg        low_wrapped;
+    reg [25:0] frame_bits;
+
+    always @(posedge core_root_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            number_low   <= 14'd1;
+            number_high  <= 13'd0;
+            low_wrapped  <= 1'b0;
+            frame_bits   <= 26'd1;
+            frame_serial <= 1'b0;
+        end else begin
+            if (frame_count == 5'd16) begin
+                number_low  <= number_low + 14'd1;
+                low_wrapped <= &number_low;
+            end
+            if (frame_count == 5'd17 && low_wrapped) begin
+                number_high <= number_high + 13'd1;
+            end
+
+            if (frame_last) begin
+                frame_bits   <= {number_high[11:0], number_low};
+                frame_serial <= number_high[12];
+            end else begin
+                frame_bits   <= {frame_bits[24:0], 1'b0};
+                frame_serial <= frame_bits[25];
+            end
+        end
+    end
 
     // CHANNEL START AND STOP
     genvar c;
@@ -164,7 +217,13 @@ module top_clock_control (
                         end
                         WAITING: begin
                             if (frame_last) begin
-                                reset_release   <= 1'b1;
+                                reset_release <= 1'b1;
+                                state         <= PRELOAD;
+                            end
+                        end
+                        // The channel takes its frequencies and loads its NCOs in this frame
+                        PRELOAD: begin
+                            if (frame_last) begin
                                 channel_running <= 1'b1;
                                 state           <= RUNNING;
                             end

@@ -56,7 +56,7 @@ module top_commit (
         end
     end
 
-    // An hclk reset clears the shadows at once, so it also stops a copy already under way
+    // The shadows clear two hclk edges after hresetn, later than host_ready falls, so a copy is whole
     assign apply = apply_pulse & host_ready;
 
     cal_sync u_acknowledge_sync (

@@ -59,7 +59,8 @@ module top_dispatcher #(
         end
     end
 
-    wire [3:0] release_allowed = running & ~stop_begin & ~filling_seen & ~fill_starting;
+    wire [3:0] fill_hold       = filling_seen | fill_starting;
+    wire [3:0] release_allowed = running & ~stop_begin & ~fill_hold;
 
     // HELD WORDS
     reg  [WORDS-1:0] held_valid;
@@ -75,8 +76,9 @@ module top_dispatcher #(
             for (t = 0; t < TONES; t = t + 1) begin : g_tone
                 localparam W = c * TONES + t;
 
+                // During a fill a word replaces the held one at once, so it never blocks the FIFO head
                 assign move[W] = head_valid & running[c] & (head_channel == c) & (head_tone == t)
-                               & (~held_valid[W] | held_released[W]);
+                               & (~held_valid[W] | held_released[W] | fill_hold[c]);
 
                 assign release_word[W] = slot_next[t] & held_valid[W] & release_allowed[c];
 

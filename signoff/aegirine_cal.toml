@@ -39,9 +39,15 @@ reason = "scan flops and lockup latches are added after the floorplan and stitch
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "seq_rst_n", "hresetn"]
+from = ["core_rst_n", "seq_rst_n"]
 modes = ["func"]
-reason = "each reset port is asserted asynchronously and released through two-flop synchronizers in every domain that it clears"
+reason = "each of these reset ports is asserted asynchronously and released through two-flop synchronizers in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite requires the system to release hresetn in step with hclk, so it clears the slave without a synchronizer and a transfer in the first cycle after it is taken; it reaches core only through the synchronizer of u_clock_control.host_up, and the shadow registers through two hclk flops"
 
 [[crossing]]
 scheme = "other"
@@ -56,8 +62,8 @@ reason = "the FIFO's read-side reset enters the write side only through a two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge"]
-reason = "Gray pointers of the envelope FIFO and the four-phase commit and host-access handshakes"
+from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge", "u_clock_control.host_up"]
+reason = "Gray pointers of the envelope FIFO, the four-phase commit and host-access handshakes, and the hclk side's out-of-reset flag"
 
 [[crossing]]
 scheme = "qualified"
