@@ -139,7 +139,8 @@ foreach bterm [$block getBTerms] {
     } else {
         set ok 0
         foreach {pattern target} {
-            adc_* left dds_* right seq_* top h* top core_clk southwest scan_clk southwest
+            core_clk southwest scan_clk southwest hclk southwest seq_clk southwest
+            adc_* left dds_* right seq_* top h* top
             core_rst_n southwest test_mode bottom scan_* bottom
         } {
             if {[string match $pattern $name]} {

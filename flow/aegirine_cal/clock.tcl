@@ -34,6 +34,18 @@ set strip_y [$core yMin]
 $root_mux setLocation $root_x $strip_y
 $root_mux setPlacementStatus PLACED
 
+# The hclk and sequencer root muxes stand beside it, at the same corner as their ports
+set mux_step [ord::microns_to_dbu $root_mux_spacing]
+set mux_x $root_x
+foreach port {hclk seq_clk} {
+    set mux_x [expr {$mux_x + $mux_step}]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set mux [$iterm getInst]
+        $mux setLocation $mux_x $strip_y
+        $mux setPlacementStatus PLACED
+    }
+}
+
 # TRUNK
 # East along the south strip to the foot of the south arm, then north to the centre, with a buffer
 # at every equal share of the way; the last one stands at the centre and drives the gates.

@@ -124,11 +124,13 @@ puts "FLOW floorplan: [llength [$centre_group getInsts]] instances kept in the c
 # PINS
 # ADC and DDS pins enter the spine above the capture SRAMs, which may reach the ends.
 set pin_band_bottom [expr {$spine_bottom + $sram_height}]
+# Every clock port is at the southwest corner, so that in shift mode the scan clock reaches each
+# root mux there and the trees behind them can be held in step with the core trunk.
 set edges [list \
+    {core_clk scan_clk hclk seq_clk core_rst_n} bottom:0-[expr {2 * $south_strip}] \
     {adc_*} left:$pin_band_bottom-$spine_top \
     {dds_*} right:$pin_band_bottom-$spine_top \
     {seq_* h*} top:$arm_left-$arm_right \
-    {core_clk scan_clk core_rst_n} bottom:0-[expr {2 * $south_strip}] \
     {test_mode scan_*} bottom:$arm_left-$arm_right]
 set placed {}
 foreach {patterns region} $edges {

@@ -13,7 +13,7 @@ set south_strip 22.68                        ;# room for the clock trunk's first
 set sram_channel 30.24                       ;# capture SRAM pin edge to the spine's far side, at least
 set channel_pin_clearance 160.0              ;# spine length beside each channel's inner corner kept free of SRAMs
 set centre_masters {sg13g2_slgcp_1}          ;# regional clock gates; their enable registers follow them
-set centre_patterns {u_clock_control.frame_count* u_clock_control.u_core_rst_sync.* u_clock_control.u_hclk_rst_core_sync.* u_commit.apply_pulse*}
+set centre_patterns {u_clock_control.frame_count* u_clock_control.frame_serial* u_clock_control.u_core_rst_sync.* u_clock_control.u_host_up_sync.* u_commit.apply_pulse*}
 set centre_size 45.36                        ;# side of the box that holds them, twelve rows
 
 # LAYERS
@@ -38,6 +38,7 @@ set tree_clock core
 set gate_master sg13g2_slgcp_1
 set block_clock_pin clk
 set root_reach 40.0                          ;# root mux from the core's southwest corner, beside the clock ports
+set root_mux_spacing 12.0                    ;# hclk and sequencer root muxes east of it
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 300.0                      ;# between trunk buffers
 set gate_offset 10.0                         ;# of each channel gate from the centre, toward its channel

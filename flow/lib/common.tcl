@@ -286,7 +286,7 @@ proc insert_clock_buffer {net master name x y {loads {}}} {
         }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     foreach load $loads {
         $load disconnect
