@@ -79,6 +79,11 @@ The top holds 4,298 flops against the estimated 2,400, since the five banks
 keep a shadow and an active copy of 237 bits each per channel and the FIFO
 array has 576. Nothing was added or removed to move the count.
 
+The RTL changes that followed the second review of the plan (the NCO start
+phase, frequencies held while a channel runs, the hclk reset scheme) bring
+synthesis to 29,567 cells a channel and 16,288 at the top, 134,556 in all
+(1.1% under the estimate).
+
 The outline follows from 62% utilization of cells and macros, with the
 cell area taken after the scan swap, since scan flops are larger (the
 first outline, sized before the swap, came out 9% small):
@@ -200,11 +205,11 @@ Clocks and modes
      - top core logic, four regional channel gates, capture gate
    * - ``seq``
      - 10 ns
-     - ``seq_clk``
+     - ``seq_clk``, southwest corner
      - FIFO write side
    * - ``hclk``
      - 20 ns
-     - ``hclk``
+     - ``hclk``, southwest corner
      - AHB slave, shadows
    * - ``scan``
      - 40 ns
@@ -221,6 +226,12 @@ Clock trunk
 ~~~~~~~~~~~
 
 A mux at the root of each functional tree selects ``scan_clk`` in test mode.
+The three root muxes stand together at the southwest corner beside the clock
+ports. In shift mode the scan clock then reaches every tree from one point,
+and the smaller hclk and sequencer trees are held back by delay buffers to
+the core trunk's arrival. A root mux left where the placer puts it (near the
+centre, among its sinks) received the scan clock 2.9 ns late, which no delay
+can align, and shift-mode hold repair then padded functional paths.
 The core trunk runs from the southwest corner east along the south edge to
 the foot of the south stretch, then north to the centre of the cross, about
 2.3 mm in all. At the centre sit five regional gates (``sg13g2_slgcp_1``
@@ -250,7 +261,7 @@ Floorplan
 
 The floorplan follows the data flow. ADC samples enter on the west edge and
 corrected words leave on the east edge, the sequencer and AHB ports are on
-the north edge, and the clocks enter at the southwest corner. The channels
+the north edge, and all four clocks enter at the southwest corner. The channels
 sit 2x2 around a cross-shaped top region: ``u_ch0`` southwest in R0,
 ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180 and ``u_ch3``
 southeast in MY. The horizontal arm (the spine) holds the capture SRAMs, two

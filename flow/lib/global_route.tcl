@@ -66,7 +66,25 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
+file delete -force $build_dir/reports/grt.congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt.congestion.rpt
+
+# OVERFLOW
+# Counted from the congestion report, which lists every gcell over capacity and is empty or absent
+# when none is
+set over_gcells 0
+set over_tracks 0
+if {[file exists $build_dir/reports/grt.congestion.rpt]} {
+    set report [open $build_dir/reports/grt.congestion.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+            incr over_gcells
+            incr over_tracks [expr {$usage - $capacity}]
+        }
+    }
+    close $report
+}
+puts "FLOW grt: overflow of $over_tracks tracks in $over_gcells gcells"
 
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin

@@ -1,0 +1,23 @@
+#!/bin/bash
+# Holds a level's final global route to no overflow, from the flow's global-route log.
+set -u
+cd "$(dirname "$0")/.."
+
+level="$1"
+log=build/$level/logs/grt.log
+if [ ! -s "$log" ]; then
+    echo "FAIL $level: no global-route log at $log"
+    exit 1
+fi
+line=$(grep "^FLOW grt: overflow of " "$log" | tail -n 1)
+tracks=$(echo "$line" | sed -n 's/^FLOW grt: overflow of \([0-9]*\) tracks in \([0-9]*\) gcells$/\1/p')
+gcells=$(echo "$line" | sed -n 's/^FLOW grt: overflow of \([0-9]*\) tracks in \([0-9]*\) gcells$/\2/p')
+if [ -z "$tracks" ] || [ -z "$gcells" ]; then
+    echo "FAIL $level: no overflow line in $log"
+    exit 1
+fi
+if [ "$tracks" -ne 0 ] || [ "$gcells" -ne 0 ]; then
+    echo "FAIL $level: global route over capacity by $tracks tracks in $gcells gcells"
+    exit 1
+fi
+echo "PASS $level: global route within capacity"
