@@ -66,7 +66,9 @@
       "+test=commit",
       "+test=stop_start",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=restart",
+      "+test=fill_traffic"
     ]
   },
   "spec": "doc/interface.rst",

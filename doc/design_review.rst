@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below has
 its failing case, its severity, the fix or the reason for none, and the test
-or run that covers it. Rows R14 onwards are faults found while the
-specification and RTL were written. The status column says whether the
+or run that covers it. Rows R14 to R18 are faults found while the
+specification and RTL were written, and rows R19 to R24 come from a second
+reading of the plan against the requirements. The status column says whether the
 covering test or run has been run and what it gave.
 
 .. list-table::
@@ -155,13 +156,18 @@ covering test or run has been run and what it gave.
      - ``test=reset_sweep`` passes; ``test=resets`` fails as in R6
    * - R15
      - ``hresetn`` during a commit. The apply copied the freshly reset
-       shadows into the active set.
+       shadows into the active set. A first fix gated the apply with a
+       reset synchronizer of ``hresetn`` in ``core``, which clears at once,
+       so a fall within a setup time of the copy edge could still copy part
+       of the set.
      - serious
-     - The core side gates the apply with a synchronized copy of
-       ``hresetn``. A fall within about one core cycle of the copy edge can
-       still pass, and the specification says so.
-     - ``test=reset_sweep`` sweeps ``hresetn`` across the commit handshake.
-     - passes
+     - The core side gates the apply with a two-flop synchronizer of an
+       hclk-side flag that ``hresetn`` clears, and the shadows clear two
+       hclk edges after ``hresetn`` falls, which is after that synchronizer
+       has stopped every copy. A copy is whole or does not happen.
+     - ``test=reset_sweep`` sweeps ``hresetn`` across the commit handshake,
+       and the review case R19 in 1 ns steps.
+     - passes (bench on the RTL): 28 falls kept the old set, 172 applied the whole new one, none gave another
    * - R16
      - Outline sized before the scan swap. Scan flops grew the channel's
        cell area by 14%, and the first outline came out 9% small.
@@ -183,7 +189,85 @@ covering test or run has been run and what it gave.
        high while the reset synchronizer has not yet released, so the
        master sees the transfer taken and the slave drops it.
      - serious
-     - Open. ``hreadyout`` must be held low from the rise of ``hresetn``
-       until the synchronizer releases.
+     - AHB-Lite has the system release ``hresetn`` in step with ``hclk``, so
+       the slave now takes it without a synchronizer and is out of reset
+       at the first edge. The response registers reset synchronously, so no
+       clear path from ``hresetn`` reaches an output port. Gating
+       ``hreadyout`` with the raw reset was tried first and dropped (run 03).
      - ``test=resets``
-     - miss: fails on the RTL
+     - passes (bench on the RTL); failed before the fix
+
+   * - R19
+     - A reset of ``hclk`` or ``seq`` alone feeds corrupt data to the running
+       core: a commit applied as ``hresetn`` falls, a host table write
+       waiting for the table port as its address and data clear, and a
+       stale FIFO word popped when ``seq_rst_n`` clears the write pointer
+       a cycle before the core sees the reset (both pointers at 9).
+     - serious
+     - The commit is covered by R15. The host access payload has no reset
+       and ``core`` takes its own copy of it when it accepts the request.
+       The FIFO's read side is reset asynchronously by ``seq_rst_n`` through
+       its synchronizer, at the same moment as the write side.
+     - Directed cases in the bench, one for each of the three.
+     - passes (bench on the RTL), and passed on the RTL before these changes too, so the three cases were already handled
+   * - R20
+     - A stopped and restarted channel restarts its NCOs from zero while the
+       beat keeps running, so the measured phase jumps (0.516 turn for a
+       10 MHz offset stopped 8 frames) and LMS turns the correction of every
+       used bin by about 186 degrees.
+     - serious
+     - The NCO phase is defined from the core reset, not from the channel's
+       start. In a preload frame before running rises, each NCO forms
+       ``FREQUENCY_t`` times the frame number bit-serially with its own
+       adder from the number that the top sends on ``env_frame``.
+     - Closed-loop stop and restart case with a beat model that runs from
+       the core reset.
+     - passes (bench on the RTL); failed on the RTL before the preload
+   * - R21
+     - A fill of one channel disturbs the others: its held words cannot be
+       released for 256 cycles, so the next word for such a tone blocks the
+       shared FIFO head and the other channels repeat old words for up to 8
+       frames. A word released just before the fill starts may lose its
+       table read to the fill.
+     - serious
+     - The fill is per channel already. While a channel fills, a new word
+       replaces its tone's held word at once, so it never waits at the
+       head. Releases stop from the cycle that the fill command reaches
+       ``core``.
+     - Fill of one channel with the others running, and the fill command
+       swept over every cycle of a frame.
+     - passes (bench on the RTL): 83 of 83 words of the other channel new, fills at 32 of 32 frame offsets; failed before the fix
+   * - R22
+     - A core reset during an SRAM write violates the SRAM's setup time, so
+       any table entry may change, while the specification said the tables
+       are kept. Neither RTL simulation nor static timing shows it.
+     - serious
+     - The specification now says that a core reset leaves table and
+       capture contents undefined, and that software fills or writes the
+       tables before a channel's first word. The reference model marks
+       every entry unknown after a core reset and flags any use of one.
+     - Core reset in mid-traffic with a fill after it, and a check that the
+       model flags an unfilled table.
+     - passes (bench on the RTL), and the model refuses a word from an unfilled table
+   * - R23
+     - A commit in mid-traffic changes the loop delay or a frequency inside
+       an open window, so one sum holds 16 or 48 samples or mixes two
+       frequencies, and LMS writes the error into the table.
+     - serious
+     - A channel takes ``FREQUENCY_t`` and ``LOOP_DELAY`` at its start and
+       holds them while it runs. Scale, steps and LMS enables act per
+       update, with the timing window given in the specification.
+     - Commit of loop delay and frequency in mid-traffic with LMS on, then a
+       restart, and a commit of scale and steps.
+     - passes (bench on the RTL); failed before the fix
+   * - R24
+     - Residual capture started only at a tone-0 update, so with tone 0
+       unused it never started, its done flag never rose and the capture
+       gate stayed open.
+     - moderate
+     - An armed capture starts with the first residual of any tone after
+       the next frame boundary. Done flags and counts were per channel
+       already.
+     - Capture with tone 0 unused, and with one channel stopped while the
+       others capture.
+     - passes (bench on the RTL); failed before the fix

@@ -446,10 +446,10 @@ one core cycle, by a four-phase request and acknowledge handshake:
 - The copy happens only on a request seen rising while neither domain is in
   reset. If the core enters reset while a commit is pending, the commit is
   withdrawn and later transfers go on. ``hresetn`` alone never changes the
-  active set: the core side also gates the copy with a synchronized copy of
-  ``hresetn``. An ``hresetn`` that falls within about one core cycle of the
-  copy edge can still let that one copy through, with the shadows already
-  reset. Software does not reset the bus while a commit is pending.
+  active set to anything but the committed one: the core side gates the copy
+  with a synchronized flag that ``hresetn`` clears, and the shadows clear
+  only after that flag has stopped every copy, so a pending commit is
+  applied whole or not at all.
 
 Host access to core state
 -------------------------

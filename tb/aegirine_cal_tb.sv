@@ -11,6 +11,7 @@ module aegirine_cal_tb;
   localparam real WATCHDOG_NS = 2_500_000.0;
   localparam int STATED_LATENCY = 8;
   localparam int CLOSED_LOOP_SCALE = 16'h2D00;
+  localparam bit [31:0] TEN_MHZ = 32'd277094664;      // round(10 / 155 * 2^32)
 
   localparam bit [17:0] A_ID = 18'h00000;
   localparam bit [17:0] A_ENABLE = 18'h00004;
@@ -123,7 +124,7 @@ module aegirine_cal_tb;
   bit [31:0] active_frequency[CHANNELS][TONES];
   bit [15:0] active_scale[CHANNELS][TONES];
   bit [7:0]  active_step[CHANNELS][TONES];
-  longint    lms_settle_cycle[CHANNELS];
+  bit        tables_ready[CHANNELS];            // filled since the last core reset
   bit [3:0]  committed_enable;                 // shadows as they stood at the last commit write
   bit [8:0]  committed_delay[CHANNELS];
   bit [3:0]  committed_lms[CHANNELS];
@@ -167,6 +168,7 @@ module aegirine_cal_tb;
   bit        monitor_data_phase;
   bit        monitor_read;
   bit        monitor_error_first;
+  bit        monitor_reset_seen;               // hresetn was low at the previous edge
   bit        ahb_busy;
 
   typedef struct {
@@ -193,6 +195,19 @@ module aegirine_cal_tb;
   longint    arm_low[CHANNELS];
   longint    arm_high[CHANNELS];
 
+  longint    capture_lasts[$];                  // window ends of the last capture checked
+
+  // words of one channel as they leave, for directed checks
+  bit        watch_on;
+  int        watch_channel;
+  int        watch_words;
+  int        watch_new;
+  longint    watch_gap_max;
+  longint    watch_last[TONES];
+  longint    log_cycle[$];
+  int        log_tone[$];
+  bit [31:0] log_word[$];
+
   // settings kept across an hresetn
   bit [3:0]  saved_enable;
   bit [8:0]  saved_delay[CHANNELS];
@@ -212,6 +227,10 @@ module aegirine_cal_tb;
       errors++;
       $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cyc, text);
       if (errors >= 25) give_up = 1;
+    endfunction
+
+    function string choose(bit condition, string yes, string no);
+      return condition ? yes : no;
     endfunction
 
     function void note(string text);
@@ -388,6 +407,7 @@ module aegirine_cal_tb;
         3: return (k % 8) < 6 ? stream_amplitude[c][t] : 0;
         4: return stream_amplitude[c][t];
         5: return (((k + 64 * t + 16 * c) % 256) << 7) | int'($urandom_range(127, 0));
+        6: return (pattern_bin(c, t, k) << 7) | int'($urandom_range(127, 0));
         default: return int'($urandom_range(stream_high, stream_low));
       endcase
     endfunction
@@ -397,9 +417,9 @@ module aegirine_cal_tb;
         for (int c = 0; c < CHANNELS; c++) begin
           int a;
           int p;
-          if (stream_pattern[c][t] == 0 || !chan_active[c]) continue;
+          if (stream_pattern[c][t] == 0 || !chan_active[c] || !tables_ready[c]) continue;
           a = stream_word_amplitude(c, t);
-          p = (stream_pattern[c][t] == 1 || stream_pattern[c][t] == 5) ? fresh_phase(c, t) : stream_phase[c][t];
+          p = (stream_pattern[c][t] == 1 || stream_pattern[c][t] >= 5) ? fresh_phase(c, t) : stream_phase[c][t];
           stream_index[c][t]++;
           push_word(c, t, a, p);
         end
@@ -413,7 +433,7 @@ module aegirine_cal_tb;
       if (living == 0 && models[c].size() > 0 && !chan_failed[c]) begin
         chan_failed[c] = 1;
         foreach (models[c][i])
-          $display("ERROR cycle %0d: channel %0d, start frame %0d: %s", cyc, c, models[c][i].frame_zero, models[c][i].failure);
+          $display("ERROR cycle %0d: channel %0d: %s", cyc, c, models[c][i].failure);
         errors++;
         return;
       end
@@ -425,8 +445,10 @@ module aegirine_cal_tb;
     function void name_stale_word(channel_model model, int c, int t, bit [31:0] word, longint m);
       for (int k = sent_log[c].size() - 1; k >= 0; k--) begin
         bit unknown;
+        bit undefined_seen;
         if (sent_log[c][k].tone == t &&
-            model.fits(t, sent_log[c][k].amplitude, sent_log[c][k].phase, word, m - model.latency + 1, unknown) && !unknown) begin
+            model.fits(t, sent_log[c][k].amplitude, sent_log[c][k].phase, word, m - model.latency + 1, unknown, undefined_seen) &&
+            !unknown) begin
           $display("NOTE cycle %0d: channel %0d tone %0d word %08h is the word a=%04h p=%04h taken in cycle %0d", m, c, t, word,
                    sent_log[c][k].amplitude, sent_log[c][k].phase, sent_log[c][k].accepted);
           return;
@@ -483,9 +505,32 @@ module aegirine_cal_tb;
           if (last_new_cycle[c][t] >= 0 && m - last_new_cycle[c][t] > new_word_gap_max) new_word_gap_max = m - last_new_cycle[c][t];
         end
       end
+      if (watch_on && c == watch_channel) begin
+        watch_words++;
+        if (taken) begin
+          watch_new++;
+          if (watch_last[t] >= 0 && m - watch_last[t] > watch_gap_max) watch_gap_max = m - watch_last[t];
+          watch_last[t] = m;
+        end
+        log_cycle.push_back(m);
+        log_tone.push_back(t);
+        log_word.push_back(word);
+      end
       if (taken) last_new_cycle[c][t] = m;
       last_word_cycle[c][t] = m;
       last_word_value[c][t] = word;
+    endfunction
+
+    function void watch(int c);
+      watch_on = 1;
+      watch_channel = c;
+      watch_words = 0;
+      watch_new = 0;
+      watch_gap_max = 0;
+      for (int t = 0; t < TONES; t++) watch_last[t] = -1;
+      log_cycle.delete();
+      log_tone.delete();
+      log_word.delete();
     endfunction
 
     // RESETS
@@ -495,11 +540,11 @@ module aegirine_cal_tb;
       commit_in_flight = 0;
       core_reset_cycle = cyc;
       for (int c = 0; c < CHANNELS; c++) begin
-        foreach (models[c][i]) models[c][i].interrupt(cyc);
+        foreach (models[c][i]) models[c][i].forget_tables();
         chan_active[c] = 0;
+        tables_ready[c] = 0;
         early_words[c].delete();
         aom[c].clear();
-        lms_settle_cycle[c] = -1;
         active_delay[c] = 0;
         active_lms[c] = 0;
         for (int t = 0; t < TONES; t++) begin
@@ -511,7 +556,7 @@ module aegirine_cal_tb;
         end
       end
       active_enable = 0;
-      endfunction
+    endfunction
 
     function void seq_down();
       for (int c = 0; c < CHANNELS; c++)
@@ -532,6 +577,7 @@ module aegirine_cal_tb;
     endfunction
 
     // Reset pulse from now; a core release must not fall on a core edge, so callers start off an edge.
+    // hresetn is released as AHB-Lite requires of the system, within 4 ns after a rising edge of hclk.
     task reset_pulse(bit core, bit seq, bit host, real length);
       if (core) begin
         core_rst_n = 0;
@@ -550,9 +596,20 @@ module aegirine_cal_tb;
         core_rst_n = 1;
         frame_origin = cyc + 2;
         core_up = 1;
+        for (int c = 0; c < CHANNELS; c++) aom[c].origin = frame_origin;
       end
       if (seq) seq_rst_n = 1;
-      if (host) hresetn = 1;
+      if (host) begin
+        @(posedge hclk);
+        #(0.2 + 3.6 * real'($urandom_range(1000, 0)) / 1000.0);
+        hresetn = 1;
+      end
+    endtask
+
+    // A random point in the next hclk period, for an asynchronous hresetn assertion
+    task hclk_random_point();
+      @(posedge hclk);
+      #(0.1 + 19.8 * real'($urandom_range(1000, 0)) / 1000.0);
     endtask
 
     task idle_pins();
@@ -637,15 +694,23 @@ module aegirine_cal_tb;
       write_ok(A_ENABLE, 32'(shadow_enable));
     endtask
 
+    function void committed_settings(int c, output settings_t next[TONES]);
+      for (int t = 0; t < TONES; t++) begin
+        next[t].scale = int'(committed_scale[c][t]);
+        next[t].gain_step = int'(committed_step[c][t][3:0]);
+        next[t].phase_step = int'(committed_step[c][t][7:4]);
+        next[t].lms_enable = committed_lms[c][t];
+      end
+    endfunction
+
     function void configure_model(channel_model model, int c);
       model.loop_delay = int'(active_delay[c]);
       for (int t = 0; t < TONES; t++) begin
         model.frequency[t] = active_frequency[c][t];
-        model.scale[t] = int'(active_scale[c][t]);
-        model.gain_step[t] = int'(active_step[c][t][3:0]);
-        model.phase_step[t] = int'(active_step[c][t][7:4]);
-        model.lms_enable[t] = active_lms[c][t];
-        model.lms_uncertain[t] = 0;
+        model.settings[t].scale = int'(active_scale[c][t]);
+        model.settings[t].gain_step = int'(active_step[c][t][3:0]);
+        model.settings[t].phase_step = int'(active_step[c][t][7:4]);
+        model.settings[t].lms_enable = active_lms[c][t];
       end
     endfunction
 
@@ -657,12 +722,40 @@ module aegirine_cal_tb;
       committed_scale = shadow_scale;
       committed_step = shadow_step;
       commit_in_flight = 1;
-      for (int c = 0; c < CHANNELS; c++)
-        if (chan_active[c] && active_enable[c] && committed_enable[c])
-          for (int t = 0; t < TONES; t++)
-            if (active_lms[c][t] != committed_lms[c][t]) foreach (models[c][i]) models[c][i].lms_uncertain[t] = 1;
     endfunction
 
+    // Tells the models of each change the commit makes to the per-update settings of a running channel
+    function bit announce_settings(longint low);
+      bit any = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (chan_active[c] && active_enable[c] && committed_enable[c] && models[c].size() > 0) begin
+          settings_t next[TONES];
+          bit differs = 0;
+          committed_settings(c, next);
+          for (int t = 0; t < TONES; t++)
+            differs |= next[t].scale != models[c][0].settings[t].scale || next[t].gain_step != models[c][0].settings[t].gain_step ||
+                       next[t].phase_step != models[c][0].settings[t].phase_step ||
+                       next[t].lms_enable != models[c][0].settings[t].lms_enable;
+          if (differs) begin
+            foreach (models[c][i]) models[c][i].settings_announce(next, low);
+            any = 1;
+          end
+        end
+      return any;
+    endfunction
+
+    // An update reads its settings up to 24 cycles after its window ends. The commit write waits that long after
+    // the models learn of a change, so that no window that may read the new settings has ended before they know.
+    task prepare_commit();
+      take_snapshot();
+      if (announce_settings(cyc + LMS_LANDING + NEW_AFTER)) cycles(LMS_LANDING + NEW_AFTER);
+    endtask
+
+    function void withdraw_settings();
+      for (int c = 0; c < CHANNELS; c++) foreach (models[c][i]) models[c][i].settings_withdrawn();
+    endfunction
+
+    // FREQUENCY and LOOP_DELAY of a running channel stay as taken at its start
     function void apply_commit(longint low, longint high);
       bit [3:0] stopping = active_enable & ~committed_enable;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -671,15 +764,7 @@ module aegirine_cal_tb;
           chan_active[c] = 0;
           aom[c].clear();
         end else if (chan_active[c]) begin
-          bit same = active_delay[c] == committed_delay[c];
-          for (int t = 0; t < TONES; t++)
-            same &= active_frequency[c][t] == committed_frequency[c][t] && active_scale[c][t] == committed_scale[c][t] &&
-                    active_step[c][t] == committed_step[c][t];
-          if (!same) begin
-            $display("ERROR cycle %0d: bench fault, a commit changes the setting of running channel %0d", cyc, c);
-            errors++;
-          end
-          if (active_lms[c] != committed_lms[c]) lms_settle_cycle[c] = high + 2 * FRAME;
+          foreach (models[c][i]) models[c][i].settings_applied(low, high);
         end
       end
       commit_in_flight = 0;
@@ -697,10 +782,11 @@ module aegirine_cal_tb;
 
     task commit(output bit accepted, output longint low, output longint high);
       bit [3:0] stopping = active_enable & ~shadow_enable;
-      longint prior = cyc;
+      longint prior;
       ahb_result_t result;
       ahb_result_t status;
-      take_snapshot();
+      prepare_commit();
+      prior = cyc;
       for (int c = 0; c < CHANNELS; c++)
         if (stopping[c] && chan_active[c]) foreach (models[c][i]) models[c][i].stop_begin(prior);
       ahb_write(A_COMMIT, $urandom, result);
@@ -723,6 +809,7 @@ module aegirine_cal_tb;
         apply_commit(low, high);
       end else begin
         commit_in_flight = 0;
+        withdraw_settings();
         for (int c = 0; c < CHANNELS; c++)
           if (stopping[c]) foreach (models[c][i]) models[c][i].stop_low = -1;
       end
@@ -735,25 +822,20 @@ module aegirine_cal_tb;
       if (!accepted) fail("COMMIT ended ERROR");
     endtask
 
-    function void start_models(int c, longint low, longint high);
+    // The NCO phase counts from the core reset, so one model serves whatever the start frame was.
+    function void start_models(int c);
       channel_model base = null;
+      channel_model copy;
       foreach (models[c][i]) if (base == null && models[c][i].alive) base = models[c][i];
       if (base == null) base = new(c);
       models[c].delete();
-      for (longint m = next_count(low, 0); m <= high; m += FRAME) begin
-        channel_model copy = base.clone();
-        copy.alive = 1;
-        copy.failure = "";
-        copy.start(m);
-        configure_model(copy, c);
-        if (latency_seen >= 0) copy.latency = latency_seen;
-        models[c].push_back(copy);
-      end
-      if (models[c].size() == 0) begin
-        $display("ERROR cycle %0d: channel %0d: no start frame from %0d to %0d", cyc, c, low, high);
-        errors++;
-        return;
-      end
+      copy = base.clone();
+      copy.alive = 1;
+      copy.failure = "";
+      configure_model(copy, c);
+      copy.start(frame_origin);
+      if (latency_seen >= 0) copy.latency = latency_seen;
+      models[c].push_back(copy);
       // a word waiting behind the FIFO head may reach a channel that started after it was taken
       while (early_words[c].size() > 0 && early_words[c][0].accepted < cyc - 40 * FRAME) void'(early_words[c].pop_front());
       foreach (early_words[c][k])
@@ -764,7 +846,6 @@ module aegirine_cal_tb;
       chan_active[c] = 1;
       chan_failed[c] = 0;
       aom[c].clear();
-      aom[c].frame_zero = models[c][0].frame_zero;
       for (int t = 0; t < TONES; t++) begin
         aom[c].frequency[t] = active_frequency[c][t];
         last_word_cycle[c][t] = -1;
@@ -772,26 +853,23 @@ module aegirine_cal_tb;
       end
     endfunction
 
-    // Poll STATUS until every channel of mask runs; the start frame lies between the last poll that did not see it
-    // and the first that did.
+    // Poll STATUS until every channel of mask runs. Running rises a whole preload frame after the channel reset
+    // is released, and that is at least two cycles after the apply, which follows the commit write.
     task wait_running(bit [3:0] mask, longint low);
       // No break or continue here: the simulator drops assignments in loops that hold both a jump and a wait
       bit [3:0] started = 0;
-      longint zero[CHANNELS];
-      for (int c = 0; c < CHANNELS; c++) zero[c] = low;
       for (int poll = 0; poll < 80 && started != mask; poll++) begin
         ahb_result_t result;
         ahb_read(A_STATUS, result);
         if (result.error || result.aborted) fail("STATUS read ended ERROR");
         else
           for (int c = 0; c < CHANNELS; c++)
-            if (mask[c] && !started[c]) begin
-              if (result.data[c]) begin
-                start_models(c, zero[c] - 2, result.finish + 2);
-                started[c] = 1;
-              end else begin
-                zero[c] = result.start;
-              end
+            if (mask[c] && !started[c] && result.data[c]) begin
+              if (result.finish < low + 2 + FRAME)
+                fail($sformatf("channel %0d runs in cycle %0d, %0d cycles after the commit write, before a preload frame could end",
+                               c, result.finish, result.finish - low));
+              start_models(c);
+              started[c] = 1;
             end
       end
       if (started != mask) fail($sformatf("channels %04b did not start", mask & ~started));
@@ -822,13 +900,15 @@ module aegirine_cal_tb;
 
     // FILL AND TABLES
 
-    task fill(bit [3:0] mask, output bit accepted);
+    task fill_window(bit [3:0] mask, output bit accepted, output longint low, output longint high);
       longint prior = cyc;
       ahb_result_t result;
       for (int c = 0; c < CHANNELS; c++)
         if (mask[c]) foreach (models[c][i]) models[c][i].fill_begin(prior);
       ahb_write(A_FILL, 32'(mask), result);
       accepted = !result.error && !result.aborted;
+      low = result.start;
+      high = result.finish;
       for (int c = 0; c < CHANNELS; c++)
         if (mask[c])
           foreach (models[c][i])
@@ -836,19 +916,30 @@ module aegirine_cal_tb;
             else models[c][i].fill_refused();
     endtask
 
+    task fill(bit [3:0] mask, output bit accepted);
+      longint low, high;
+      fill_window(mask, accepted, low, high);
+    endtask
+
     task wait_fill(bit [3:0] mask);
       bit [31:0] status = 32'hFFFF_FFFF;
       for (int poll = 0; poll < 200 && (status[7:4] & mask) != 0; poll++) read_status(status);
       if ((status[7:4] & mask) != 0) fail("the fill did not end");
+      else for (int c = 0; c < CHANNELS; c++) if (mask[c]) tables_ready[c] = 1;
     endtask
 
-    task bring_up(bit [3:0] mask);
+    // Every table is undefined after a core reset until a fill
+    task refill(bit [3:0] mask);
       bit accepted;
-      write_shadows(mask);
-      start_channels(mask);
       fill(mask, accepted);
       if (!accepted) fail("FILL ended ERROR");
       wait_fill(mask);
+    endtask
+
+    task bring_up(bit [3:0] mask);
+      write_shadows(mask);
+      start_channels(mask);
+      refill(mask);
     endtask
 
     task table_write(int c, int t, int b, bit [31:0] entry, output ahb_result_t result);
@@ -923,31 +1014,38 @@ module aegirine_cal_tb;
       end
     endtask
 
-    // The capture began at the first tone 0 residual after the arm reached the core.
+    // An armed capture starts at the first frame boundary after the arm reaches the core, with the next residual of
+    // any tone. A residual leaves at most LMS_LANDING cycles after its window ends, so the one before the first
+    // stored must have ended before the latest possible boundary.
     function void check_capture(int c, ref bit [31:0] words[$], input int length);
+      longint boundary_low = next_count(arm_low[c] + 1, 0);
+      longint boundary_high = next_count(arm_high[c] + 1, 0);
       if (chan_failed[c]) return;
       foreach (models[c][i]) begin
         channel_model model = models[c][i];
-        string text = "no tone 0 residual after the arm";
+        string text = "no residual after the frame boundary that follows the arm";
         bit found = 0;
+        longint previous = -1;
         int matched[$];
-        for (int r = 0; r < model.residuals.size() && !found; r++) begin
-          if (model.residuals[r].tone != 0 || model.residuals[r].last < arm_low[c] - 2 * FRAME) continue;
-          if (model.capture_matches(r, words, length, text, matched)) found = 1;
-          if (model.residuals[r].last > arm_high[c] + 8) break;
+        for (int r = 0; r < model.residuals.size() && !found && previous < boundary_high; r++) begin
+          if (model.residuals[r].last >= boundary_low - LMS_LANDING - 8 &&
+              model.capture_matches(r, words, length, text, matched)) found = 1;
+          if (!model.residuals[r].maybe) previous = model.residuals[r].last;
         end
         if (!found) model.fail({"capture: ", text});
         else if (i == 0 || !models[c][0].alive) begin
           longint last[TONES];
-          $display("capture %0d: %0d words match the model's residuals from the window ending in cycle %0d",
-                   c, length, model.residuals[matched[0]].last);
+          capture_lasts.delete();
           for (int t = 0; t < TONES; t++) last[t] = -1;
           foreach (matched[k]) begin
             residual_t entry = model.residuals[matched[k]];
+            capture_lasts.push_back(entry.last);
             if (last[entry.tone] >= 0 && entry.last - last[entry.tone] > update_gap_max)
               update_gap_max = entry.last - last[entry.tone];
             last[entry.tone] = entry.last;
           end
+          $display("capture %0d: %0d words match the model's residuals from the window ending in cycle %0d (tone %0d)",
+                   c, length, model.residuals[matched[0]].last, model.residuals[matched[0]].tone);
         end
       end
       prune(c);
@@ -1399,7 +1497,7 @@ module aegirine_cal_tb;
       end
       bring_up(4'hF);
       stream_all(1, 4'hF);
-      stream_pattern[2][1] = 0;
+      stream_pattern[2][0] = 0;
       stream_pattern[2][3] = 0;
       stream_low = 1;
       stream_high = 32767;
@@ -1439,11 +1537,55 @@ module aegirine_cal_tb;
       if (count !== 256) fail($sformatf("CAPTURE_COUNT_1 reads %0d when done", count));
       capture_and_check(1);
 
-      // two at once, one with two silent tones
-      arm(4'hC);
-      wait_capture(4'hC, 400);
-      capture_and_check(2);
-      capture_and_check(3);
+      // CASE: tone 0 silent, so the capture starts at a residual of tone 1 or 2
+      begin
+        bit [31:0] words[$];
+        arm(4'h4);
+        wait_capture(4'h4, 400);
+        read_status(status);
+        read_ok(18'h00028, count);
+        read_capture(2, words);
+        check_capture(2, words, 256);
+        $display("CASE capture with tone 0 silent: channel 2 done %0d, count %0d, first word of tone %0d, model %s",
+                 status[14], count, words[0][31:29], choose(chan_failed[2], "disagrees", "agrees"));
+        if (status[14] !== 1'b1 || count !== 256) fail($sformatf("capture of channel 2 with tone 0 silent: done %0d, count %0d", status[14], count));
+      end
+
+      // CASE: channel 3 stops in the middle of a capture while channels 0 and 1 complete theirs
+      begin
+        bit [31:0] words[$];
+        bit [31:0] counts[CHANNELS];
+        bit [31:0] again;
+        bit [3:0] own = 1;
+        arm(4'hB);
+        do begin
+          hcycles(10);
+          read_ok(18'h0002C, count);
+        end while (count < 40);
+        stop_channels(4'h8);
+        wait_capture(4'h3, 400);
+        hcycles(100);
+        read_status(status);
+        for (int c = 0; c < CHANNELS; c++) read_ok(18'h00020 + 18'(4 * c), counts[c]);
+        hcycles(200);
+        read_ok(18'h0002C, again);
+        own = counts[0] == 256 && counts[1] == 256 && counts[3] >= 40 && counts[3] < 256 && again == counts[3] &&
+              status[13:12] == 2'b11 && status[15] == 1'b0 && status[11] == 1'b1;
+        $display("CASE capture with channel 3 stopped during it: STATUS %08h, counts %0d %0d %0d %0d, channel 3 held at %0d: %s",
+                 status, counts[0], counts[1], counts[2], counts[3], again, choose(own, "each channel's own", "NOT each channel's own"));
+        if (!own) fail("capture flags and counts are not each channel's own");
+        capture_and_check(1);
+        read_capture(0, words);
+        check_capture(0, words, 256);
+        for (int i = 0; i < 256; i++) progressive[i] = words[i];
+        words.delete();
+        for (int i = 0; i < int'(counts[3]) && i < 256; i++) begin
+          bit [31:0] data;
+          read_ok(capture_address(3, i), data);
+          words.push_back(data);
+        end
+        check_capture(3, words, words.size());
+      end
 
       // capture memory is read-only; it keeps its words once the channel stops
       begin
@@ -1582,7 +1724,7 @@ module aegirine_cal_tb;
       begin
         ahb_result_t commit_result;
         ahb_result_t later;
-        take_snapshot();
+        prepare_commit();
         ahb_write(A_COMMIT, 32'h0, commit_result);
         if (commit_result.error) fail("COMMIT ended ERROR");
         ahb_write(A_ENABLE, 32'hF, later);
@@ -1593,6 +1735,7 @@ module aegirine_cal_tb;
         shadow_enable = 4'hF;
         wait_running(4'h2, commit_result.start);
       end
+      refill(4'h2);
       cycles(20 * FRAME);
       read_status(data);
       if (data[3:0] !== 4'h3) fail($sformatf("STATUS %08h: running %04b where the commit applied 0011", data, data[3:0]));
@@ -1616,6 +1759,72 @@ module aegirine_cal_tb;
       wait_capture(4'h5, 400);
       capture_and_check(0);
       capture_and_check(2);
+
+      // CASE: FREQUENCY and LOOP_DELAY committed while the channel runs with LMS on act at its next start
+      begin
+        bit [31:0] taken_frequency[TONES];
+        int taken_delay = int'(active_delay[0]);
+        bit held_values = 0;
+        bit new_values = 0;
+        for (int t = 0; t < TONES; t++) taken_frequency[t] = active_frequency[0][t];
+        shadow_lms[0] = 4'hF;
+        shadow_delay[0] = 9'd77;
+        write_ok(lms_address(0), 32'hF);
+        write_ok(delay_address(0), 32'd77);
+        for (int t = 0; t < TONES; t++) begin
+          shadow_frequency[0][t] = $urandom;
+          write_ok(frequency_address(0, t), shadow_frequency[0][t]);
+        end
+        commit_ok();
+        cycles(4 * FRAME);
+        arm(4'h1);
+        wait_capture(4'h1, 400);
+        capture_and_check(0);
+        held_values = models[0].size() > 0 && models[0][0].alive && models[0][0].loop_delay == taken_delay &&
+                    models[0][0].frequency[0] == taken_frequency[0];
+        stop_channels(4'h1);
+        hcycles(60);
+        start_channels(4'h1);
+        cycles(4 * FRAME);
+        arm(4'h1);
+        wait_capture(4'h1, 400);
+        capture_and_check(0);
+        new_values = models[0].size() > 0 && models[0][0].alive && models[0][0].loop_delay == 77 &&
+                   models[0][0].frequency[0] == shadow_frequency[0][0];
+        $display("CASE commit of FREQUENCY and LOOP_DELAY while running: capture before the restart %s the values taken at the start (delay %0d), capture after it %s the new ones (delay 77)",
+                 choose(held_values, "matches", "does not match"), taken_delay, choose(new_values, "matches", "does not match"));
+        if (!held_values || !new_values) fail("FREQUENCY and LOOP_DELAY did not act at the next start");
+      end
+
+      // CASE: SCALE and STEP committed in the middle of a capture, each update per the window timing rule
+      begin
+        bit [31:0] entry;
+        bit accepted;
+        longint low, high;
+        int old_windows = 0;
+        int either_windows = 0;
+        int new_windows = 0;
+        arm(4'h4);
+        cycles(20 * FRAME);
+        for (int t = 0; t < TONES; t++) begin
+          shadow_scale[2][t] = 16'h5000 + 16'(t * 16'h0400);
+          shadow_step[2][t] = {4'(1 + t % 2), 4'(3 - t % 2)};
+          write_ok(scale_address(2, t), 32'(shadow_scale[2][t]));
+          write_ok(step_address(2, t), 32'(shadow_step[2][t]));
+        end
+        commit(accepted, low, high);
+        if (!accepted) fail("COMMIT ended ERROR");
+        wait_capture(4'h4, 400);
+        capture_and_check(2);
+        foreach (capture_lasts[i])
+          if (capture_lasts[i] <= low - LMS_LANDING) old_windows++;
+          else if (capture_lasts[i] >= high + NEW_AFTER) new_windows++;
+          else either_windows++;
+        $display("CASE commit of SCALE and STEP in mid-traffic (apply in cycles %0d to %0d): the capture %s the model with %0d windows on the old settings, %0d on either and %0d on the new",
+                 low, high, choose(chan_failed[2], "disagrees with", "agrees with"), old_windows, either_windows, new_windows);
+        if (old_windows == 0 || new_windows == 0) fail("the capture did not span the SCALE and STEP commit");
+        for (int i = 0; i < 16; i++) table_read_ok(2, i % TONES, int'($urandom_range(255, 0)), entry);
+      end
       drain_words();
     endtask
 
@@ -1655,8 +1864,8 @@ module aegirine_cal_tb;
         end
         shadow_enable = 4'hD;
         write_ok(A_ENABLE, 32'hD);
+        prepare_commit();
         foreach (models[1][i]) models[1][i].stop_begin(cyc);
-        take_snapshot();
         ahb_write(A_COMMIT, 32'h0, commit_result);
         hcycles(k);
         case (k % 4)
@@ -1690,7 +1899,7 @@ module aegirine_cal_tb;
         hcycles(60);
         shadow_enable = 4'hF;
         write_ok(A_ENABLE, 32'hF);
-        take_snapshot();
+        prepare_commit();
         ahb_write(A_COMMIT, 32'h0, commit_result);
         hcycles(k);
         case (k % 3)
@@ -1825,7 +2034,8 @@ module aegirine_cal_tb;
       read_capture(0, captured);
       check_capture(0, captured, 256);
 
-      // hresetn alone in mid-traffic, after an odd and after an even number of commits
+      // hresetn alone in mid-traffic, after an odd and after an even number of commits; a transfer whose address
+      // phase is at the first rising edge after the release is taken
       for (int round = 0; round < 2; round++) begin
         ahb_result_t result;
         if (round == 1) begin
@@ -1833,16 +2043,18 @@ module aegirine_cal_tb;
           commit_ok();
         end
         $display("hresetn alone after %0d commits", commits);
-        @(negedge hclk);
-        #0.3;
+        hclk_random_point();
         reset_pulse(0, 0, 1, RESET_NS);
         ahb_write(A_ENABLE, 32'h6, result);
-        if (result.aborted) fail("write right after hresetn did not end");
-        else if (!result.error) begin
+        if (result.aborted || result.error) begin
+          fail($sformatf("write in the first cycle after hresetn %s", choose(result.aborted, "did not end", "ended ERROR")));
+        end else begin
+          if (result.address_waits != 0)
+            fail($sformatf("write in the first cycle after hresetn was held %0d cycles in its address phase", result.address_waits));
           shadow_enable = 4'h6;
-          read_expect(A_ENABLE, 32'h6, $sformatf("CHANNEL_ENABLE written in the first cycle after hresetn (OKAY after %0d wait states)",
-                                                 result.waits));
-        end else read_expect(A_ENABLE, 32'h0, "CHANNEL_ENABLE after hresetn");
+          read_expect(A_ENABLE, 32'h6, "CHANNEL_ENABLE written in the first cycle after hresetn");
+        end
+        read_expect(delay_address(1), 32'h0, "LOOP_DELAY_1 shadow after hresetn");
         read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after hresetn");
         cycles(24 * FRAME);
         read_status(status);
@@ -1856,7 +2068,8 @@ module aegirine_cal_tb;
       reset_pulse(0, 1, 0, RESET_NS);
       cycles(24 * FRAME);
 
-      // core_rst_n alone; a core access in the first cycle after it
+      // CASE: core reset in mid-traffic. Tables are undefined until filled, and a core access in the first cycle
+      // after the reset is answered.
       @(negedge core_clk);
       #0.7;
       reset_pulse(1, 0, 0, RESET_NS);
@@ -1867,26 +2080,42 @@ module aegirine_cal_tb;
       end
       read_status(status);
       if (status[15:0] !== 16'h0) fail($sformatf("STATUS %08h after a core reset", status));
-      for (int i = 0; i < 256; i += 37) begin
-        bit [31:0] data;
-        read_ok(capture_address(0, i), data);
-        if (data !== captured[i]) fail($sformatf("capture 0 word %0d reads %08h after a core reset, %08h before", i, data, captured[i]));
-      end
       start_channels(4'hF);
-      cycles(24 * FRAME);
+      begin
+        string refused;
+        string accepted_text;
+        bit flagged;
+        bit passed;
+        int undefined_count = models[0].size() > 0 ? models[0][0].undefined_entries() : 0;
+        int checked = models[0].size() > 0 ? models[0][0].words_checked : 0;
+        flagged = model_flags_undefined(0, refused);
+        refill(4'hF);
+        cycles(24 * FRAME);
+        passed = !model_flags_undefined(0, accepted_text);
+        $display("CASE core reset in mid-traffic: %0d of %0d entries of channel 0 undefined after it; before the fill the model %s (%s); after the fill it %s; %0d words checked since",
+                 undefined_count, TONES * BINS,
+                 choose(flagged, "refuses a word corrected from the table", "ACCEPTS a word corrected from the table"), refused,
+                 choose(passed, "accepts it", {"refuses it: ", accepted_text}),
+                 models[0].size() > 0 ? models[0][0].words_checked - checked : 0);
+        if (undefined_count != TONES * BINS) fail("the model does not hold every entry undefined after a core reset");
+        if (!flagged) fail("the model accepts a word corrected from a table left undefined by the core reset");
+        if (!passed) fail("the model refuses a word corrected from a filled table");
+      end
 
-      // all three at once; a shadow write in the first cycle after them must take effect if it ends OKAY
+      // all three at once; a shadow write in the first cycle after them is taken
       @(negedge core_clk);
       #0.7;
       reset_pulse(1, 1, 1, RESET_NS);
       begin
         ahb_result_t result;
         ahb_write(delay_address(2), 32'h5A, result);
-        if (result.aborted) fail("write right after all resets did not end");
-        else if (!result.error) read_expect(delay_address(2), 32'h5A, "LOOP_DELAY_2 written in the first cycle after all resets");
+        if (result.aborted || result.error)
+          fail($sformatf("write in the first cycle after all resets %s", choose(result.aborted, "did not end", "ended ERROR")));
+        else read_expect(delay_address(2), 32'h5A, "LOOP_DELAY_2 written in the first cycle after all resets");
       end
       restore_shadows(4'hF);
       start_channels(4'hF);
+      refill(4'hF);
       cycles(24 * FRAME);
 
       // core accesses and a commit while the core is in reset end with ERROR
@@ -1914,9 +2143,34 @@ module aegirine_cal_tb;
       read_status(status);
       if (status[3:0] !== 4'h0) fail($sformatf("STATUS %08h: a commit refused during a core reset was applied later", status));
       start_channels(4'hF);
+      refill(4'hF);
       cycles(16 * FRAME);
       drain_words();
     endtask
+
+    // Whether a copy of the model refuses one corrected word made from the entry it holds, or from unity where it
+    // holds none
+    function bit model_flags_undefined(int c, output string text);
+      channel_model probe;
+      int amplitude = 16'h2345;
+      int phase = 16'h1357;
+      bit [31:0] entry = UNITY_ENTRY;
+      text = "";
+      if (models[c].size() == 0) begin
+        text = "no model";
+        return 0;
+      end
+      probe = models[c][0].clone();
+      probe.alive = 1;
+      probe.failure = "";
+      probe.pending.delete();
+      probe.held_valid[1] = 0;
+      if (probe.count[1][amplitude >> 7] > 0) entry = probe.value[1][amplitude >> 7][0];
+      probe.word_sent(1, amplitude, phase, cyc - 4 * FRAME);
+      probe.dds_word(1, predistort(amplitude, entry, phase), cyc);
+      text = probe.failure;
+      return !probe.alive;
+    endfunction
 
     // TEST: RESETS ACROSS CLOCK CROSSINGS
 
@@ -1956,43 +2210,7 @@ module aegirine_cal_tb;
         if (status[3:0] !== 4'h0) fail($sformatf("core reset %0d cycles into a commit: running %04b after it", k, status[3:0]));
         start_channels(4'h3);
       end
-
-      // hresetn in each cycle of a commit handshake
-      for (int k = 0; k <= 12; k++) begin
-        bit [31:0] again;
-        shadow_enable = 4'h1;
-        write_ok(A_ENABLE, 32'h1);
-        fork
-          begin
-            bit accepted;
-            longint low, high;
-            commit(accepted, low, high);
-          end
-          begin
-            wait_address(A_COMMIT);
-            repeat (k) @(negedge hclk);
-            #0.3;
-            reset_pulse(0, 0, 1, RESET_NS);
-          end
-        join
-        hcycles(40);
-        read_status(status);
-        hcycles(40);
-        read_status(again);
-        if (status[3:0] !== again[3:0]) fail($sformatf("hresetn %0d cycles into a commit: running went %04b then %04b", k, status[3:0], again[3:0]));
-        if (status[3:0] !== 4'h3 && status[3:0] !== 4'h1)
-          fail($sformatf("hresetn %0d cycles into a commit: running %04b, neither the old set 0011 nor the new 0001", k, status[3:0]));
-        if (status[3:0] == 4'h1 && chan_active[1]) begin
-          foreach (models[1][i]) models[1][i].stop_end(cyc);
-          chan_active[1] = 0;
-          active_enable = 4'h1;
-        end else if (status[3:0] == 4'h3 && !chan_active[1]) begin
-          fail($sformatf("hresetn %0d cycles into a commit: the commit ended OKAY but was not applied", k));
-        end
-        restore_shadows(4'h3);
-        if (!chan_active[1]) wait_after_commit(4'h2);
-        else commit_ok();
-      end
+      refill(4'h3);
 
       // seq_rst_n in each cycle of a FIFO transfer
       push_word(0, 0, 20000, fresh_phase(0, 0));
@@ -2023,6 +2241,7 @@ module aegirine_cal_tb;
         #0.7;
         reset_pulse(1, 0, 0, RESET_NS);
         start_channels(4'h3);
+        refill(4'h3);
         phase = fresh_phase(0, 0);
         push_word(0, 0, int'($urandom_range(32767, 1)), phase);
         cycles(4 * FRAME);
@@ -2053,7 +2272,7 @@ module aegirine_cal_tb;
       end
       restore_shadows(4'h3);
 
-      // core reset in each cycle of a table write
+      // core reset in each cycle of a table write; the tables are undefined after it whatever the write's answer
       for (int k = 0; k <= 12; k++) begin
         bit [31:0] entry = $urandom;
         ahb_result_t result;
@@ -2066,14 +2285,411 @@ module aegirine_cal_tb;
             reset_pulse(1, 0, 0, RESET_NS);
           end
         join
-        foreach (models[0][i]) models[0][i].host_write(2, 30, entry, result.start, result.finish, result.error || result.aborted);
         start_channels(4'h3);
         begin
           bit [31:0] data;
           table_read_ok(0, 2, 30, data);
-          if (!result.error && data !== entry) fail($sformatf("table write ended OKAY %0d cycles before a core reset but was lost", k));
         end
       end
+      refill(4'h3);
+
+      case_commit_hresetn();
+      case_table_write_hresetn();
+      case_fifo_pointers();
+    endtask
+
+    // CASE: hresetn falling in 1 ns steps across a commit handshake. The commit stops channel 1 and turns on the LMS
+    // of channel 0 tone 0, and either the whole new set or the old set must remain.
+    task case_commit_hresetn();
+      int kept = 0;
+      int applied = 0;
+      int other = 0;
+      int last_step;
+      real span;
+      set_open_loop(0, 300.0, 0);
+      push_word(0, 0, 16'h4023, fresh_phase(0, 0));
+      cycles(4 * FRAME);
+
+      // length of an undisturbed handshake, from a write that waits behind the commit
+      begin
+        ahb_result_t result;
+        ahb_result_t later;
+        real start;
+        prepare_commit();
+        fork
+          begin
+            ahb_write(A_COMMIT, $urandom, result);
+            ahb_write(A_ENABLE, 32'(shadow_enable), later);
+          end
+          begin
+            wait_address(A_COMMIT);
+            start = $realtime;
+          end
+        join
+        commits++;
+        apply_commit(result.start, later.finish);
+        span = $realtime - start;
+      end
+      last_step = int'(span) + 60;
+
+      for (int k = 1; k <= last_step; k++) begin
+        ahb_result_t result;
+        bit [31:0] running;
+        bit [31:0] probe;
+        bit [31:0] moved;
+        bit lms_on;
+        longint fall_cycle;
+        restore_shadows(4'h3);
+        if (active_enable != 4'h3 || active_lms[0] != 4'h0) wait_after_commit(4'h3 & ~active_enable);
+        shadow_enable = 4'h1;
+        shadow_lms[0] = 4'h1;
+        write_ok(lms_address(0), 32'h1);
+        write_ok(A_ENABLE, 32'h1);
+        prepare_commit();
+        foreach (models[1][i]) models[1][i].stop_begin(cyc);
+        fork
+          ahb_write(A_COMMIT, $urandom, result);
+          begin
+            wait_address(A_COMMIT);
+            #(real'(k));
+            fall_cycle = cyc;
+            reset_pulse(0, 0, 1, RESET_NS);
+          end
+        join
+        hcycles(40);
+        read_status(running);
+        probe = {16'($urandom_range(50000, 20000)), 16'($urandom)};
+        table_write_ok(0, 0, 128, probe);
+        cycles(5 * FRAME);
+        table_read_ok(0, 0, 128, moved);
+        lms_on = moved != probe;
+        if (running[3:0] == 4'h3 && !lms_on) begin
+          kept++;
+          commit_in_flight = 0;
+          withdraw_settings();
+          foreach (models[1][i]) models[1][i].stop_low = -1;
+        end else if (running[3:0] == 4'h1 && lms_on) begin
+          applied++;
+          commits++;
+          apply_commit(result.start, fall_cycle + 8);
+        end else begin
+          other++;
+          fail($sformatf("hresetn %0d ns after the commit address phase: running %04b and the LMS of channel 0 tone 0 %s, neither the old set (0011, off) nor the new one (0001, on)",
+                         k, running[3:0], choose(lms_on, "on", "off")));
+          commit_in_flight = 0;
+          withdraw_settings();
+          for (int c = 0; c < 2; c++)
+            if (!running[c] && chan_active[c]) begin
+              foreach (models[c][i]) models[c][i].stop_end(cyc);
+              chan_active[c] = 0;
+              aom[c].clear();
+            end else if (running[c]) foreach (models[c][i]) models[c][i].stop_low = -1;
+          active_enable = running[3:0];
+          active_lms[0] = 4'hF;
+        end
+      end
+      restore_shadows(4'h3);
+      if (active_enable != 4'h3 || active_lms[0] != 4'h0) wait_after_commit(4'h3 & ~active_enable);
+      $display("CASE hresetn across a commit handshake: falls 1 to %0d ns after the commit address phase (handshake about %0.0f ns): %0d kept the old set, %0d applied the whole new set, %0d gave another set",
+               last_step, span, kept, applied, other);
+      if (kept == 0 || applied == 0) fail("the hresetn sweep did not reach both sides of the commit");
+    endtask
+
+    // CASE: hresetn while a host table write waits for the table port behind a fill
+    task case_table_write_hresetn();
+      int steps[7] = '{3, 4, 5, 8, 16, 32, 64};
+      int landed = 0;
+      int kept = 0;
+      foreach (steps[n]) begin
+        bit accepted;
+        longint low, high;
+        bit [31:0] entry = {16'h1100 + 16'(n), 16'($urandom)};
+        bit [31:0] data;
+        bit [31:0] corner;
+        ahb_result_t result;
+        ahb_result_t other;
+        fill_window(4'h1, accepted, low, high);
+        if (!accepted) fail("FILL ended ERROR");
+        fork
+          ahb_write(table_address(0, 1, 77), entry, result);
+          begin
+            wait_address(table_address(0, 1, 77));
+            repeat (steps[n]) @(posedge hclk);
+            #(0.5 + 18.0 * real'($urandom_range(1000, 0)) / 1000.0);
+            reset_pulse(0, 0, 1, RESET_NS);
+            // the first transfer after the release moves the bus address and write data
+            ahb_write(delay_address(3), 32'h1A5, other);
+          end
+        join
+        wait_fill(4'h1);
+        hcycles(10);
+        foreach (models[0][i]) models[0][i].host_write(1, 77, entry, result.start, cyc);
+        table_read_ok(0, 1, 77, data);
+        table_read_ok(0, 0, 0, corner);
+        if (data === entry) landed++;
+        else fail($sformatf("hresetn %0d hclk cycles into a table write waiting behind a fill: the entry reads %08h, not the written %08h",
+                            steps[n], data, entry));
+        if (corner === UNITY_ENTRY) kept++;
+        else fail($sformatf("hresetn %0d hclk cycles into a table write waiting behind a fill: bin 0 of tone 0 reads %08h after the fill",
+                            steps[n], corner));
+      end
+      restore_shadows(4'h3);
+      $display("CASE hresetn while a table write waits behind a fill: %0d of 7 writes landed with their own address and data, bin 0 of tone 0 kept the fill value in %0d of 7",
+               landed, kept);
+    endtask
+
+    // CASE: seq_rst_n alone, at the shortest length, with both FIFO pointers at 9. The words went to channels that
+    // were then restarted, so a stale word shows on dds.
+    task case_fifo_pointers();
+      int clean = 0;
+      for (int round = 0; round < 4; round++) begin
+        int seen[2];
+        int prior;
+        int phase;
+        longint sent;
+        bit [31:0] drops;
+        @(negedge seq_clk);
+        #(0.3 + real'(round) * 2.1);
+        reset_pulse(0, 1, 0, RESET_NS);
+        cycles(4 * FRAME);
+        write_ok(A_DROP, 32'h0);
+        for (int i = 0; i < 9; i++) begin
+          prior = words_accepted;
+          if (i < 8) push_word(0, i % TONES, int'($urandom_range(32767, 1)), fresh_phase(0, i % TONES));
+          else push_word(1, 2, int'($urandom_range(32767, 1)), fresh_phase(1, 2));
+          while (words_accepted == prior) @(negedge core_clk);
+          cycles(FRAME + 8);
+        end
+        cycles(3 * FRAME);
+        stop_channels(4'h3);
+        hcycles(60);
+        start_channels(4'h3);
+        cycles(2 * FRAME);
+        seen[0] = dds_count[0];
+        seen[1] = dds_count[1];
+        @(negedge seq_clk);
+        #(0.2 + real'(round) * 1.7);
+        reset_pulse(0, 1, 0, RESET_NS);
+        cycles(10 * FRAME);
+        read_ok(A_DROP, drops);
+        if (dds_count[0] == seen[0] && dds_count[1] == seen[1] && drops == 0) clean++;
+        else fail($sformatf("seq_rst_n with both FIFO pointers at 9: %0d words on channel 0, %0d on channel 1 and %0d drops, none sent",
+                            dds_count[0] - seen[0], dds_count[1] - seen[1], drops));
+        phase = fresh_phase(1, 2);
+        sent = cyc;
+        push_word(1, 2, int'($urandom_range(32767, 1)), phase);
+        cycles(6 * FRAME);
+        if (last_new_cycle[1][2] < sent) fail("after seq_rst_n the next word never came out");
+      end
+      $display("CASE seq_rst_n with both FIFO pointers at 9: no stale word and no drop in %0d of 4 rounds", clean);
+    endtask
+
+    // TEST: STOP AND RESTART OF A CONVERGED CHANNEL
+
+    // Gain and correction of an entry less those of a reference, the correction taken modulo one turn
+    function void entry_change(bit [31:0] entry, bit [31:0] reference, output int gain, output int correction);
+      gain = int'(entry[31:16]) - int'(reference[31:16]);
+      correction = ((int'(entry[15:0]) - int'(reference[15:0]) + 32768) & 16'hFFFF) - 32768;
+    endfunction
+
+    // Largest amplitude error and imaginary part of channel 0's tone 0 windows ending from low to high
+    function void worst_windows(longint low, longint high, output longint error, output longint imaginary, output int count);
+      error = 0;
+      imaginary = 0;
+      count = 0;
+      if (models[0].size() == 0) return;
+      foreach (models[0][0].residuals[i]) begin
+        residual_t entry = models[0][0].residuals[i];
+        if (entry.tone == 0 && entry.last >= low && entry.last <= high) begin
+          if (entry.error > error) error = entry.error;
+          if (-entry.error > error) error = -entry.error;
+          if (entry.imaginary > imaginary) imaginary = entry.imaginary;
+          if (-entry.imaginary > imaginary) imaginary = -entry.imaginary;
+          count++;
+        end
+      end
+    endfunction
+
+    task test_restart();
+      int amplitude = 24000;
+      int bin = amplitude >> 7;
+      real target = real'((longint'(amplitude) * CLOSED_LOOP_SCALE) >> 15);
+      real bound;
+      bit [31:0] converged;
+      bit [31:0] settled;
+      bit [31:0] restarted;
+      int drift_gain, drift_correction;
+      int gain_change, correction_change;
+      longint settle_cycle;
+      longint restart_cycle;
+      longint error_before, imaginary_before, error_after, imaginary_after;
+      int windows_before, windows_after;
+      power_up(0);
+      set_channel(0, 40, 4'h1, CLOSED_LOOP_SCALE, 2, 3);
+      shadow_frequency[0][0] = TEN_MHZ;
+      set_closed_loop(0, 40, 1000.0, 20000.0, 2);
+      shadow_enable = 4'h1;
+      bring_up(4'h1);
+      stream_all(0, 4'h1);
+      stream_pattern[0][0] = 4;
+      stream_amplitude[0][0] = amplitude;
+      stream_depth = 24;
+      streaming = 1;
+      cycles(200 * FRAME);
+      table_read_ok(0, 0, bin, converged);
+      settle_cycle = cyc;
+      cycles(16 * FRAME);
+      table_read_ok(0, 0, bin, settled);
+      entry_change(settled, converged, drift_gain, drift_correction);
+      worst_windows(settle_cycle, cyc, error_before, imaginary_before, windows_before);
+
+      // eight frames stopped, then the same tables against the same beat
+      stop_channels(4'h1);
+      hcycles(40);
+      cycles(8 * FRAME);
+      start_channels(4'h1);
+      restart_cycle = cyc;
+      cycles(24 * FRAME);
+      table_read_ok(0, 0, bin, restarted);
+      entry_change(restarted, settled, gain_change, correction_change);
+      worst_windows(restart_cycle, cyc, error_after, imaginary_after, windows_after);
+      $display("CASE stop and restart at a 10 MHz offset: entry %08h when converged (%0d, %0d over the last 16 frames), %08h 24 frames after the restart (gain %0d, correction %0d, bounds 2%% and 256); worst error and imaginary part %0d, %0d over %0d windows before the stop and %0d, %0d over %0d after the restart, for a target of %0.0f",
+               settled, drift_gain, drift_correction, restarted, gain_change, correction_change, error_before, imaginary_before,
+               windows_before, error_after, imaginary_after, windows_after, target);
+      // At this offset a window holds 2.06 beat periods, so the image at twice the offset leaks about 3% into
+      // every window and the converged entry wanders with it. A phase lost in the stop would be far larger.
+      bound = 1.5 * real'(error_before > imaginary_before ? error_before : imaginary_before) + 40.0;
+      if (correction_change > 256 || correction_change < -256)
+        fail($sformatf("the LMS turned the correction by %0d after the restart", correction_change));
+      if (gain_change > int'(0.02 * real'(settled[31:16])) || gain_change < -int'(0.02 * real'(settled[31:16])))
+        fail($sformatf("the LMS moved the gain by %0d after the restart", gain_change));
+      if (windows_before == 0 || windows_after == 0) fail("no window to judge before the stop or after the restart");
+      else if (real'(imaginary_after) > bound || real'(error_after) > bound)
+        fail($sformatf("windows after the restart are off by up to %0d, more than half again the converged loop's %0d",
+                       imaginary_after > error_after ? imaginary_after : error_after,
+                       imaginary_before > error_before ? imaginary_before : error_before));
+      arm(4'h1);
+      wait_capture(4'h1, 800);
+      capture_and_check(0);
+      drain_words();
+    endtask
+
+    // TEST: FILL BESIDE TRAFFIC
+
+    // Stream pattern 6 uses eight bins per tone, none shared between channels or tones
+    function int pattern_bin(int c, int t, int k);
+      return 32 + 24 * (k % 8) + 4 * t + c;
+    endfunction
+
+    function bit [31:0] away_from_unity();
+      return {16'($urandom_range(60000, 9000)), 16'($urandom_range(65535, 1))};
+    endfunction
+
+    task test_fill_traffic();
+      bit [31:0] written[CHANNELS][TONES][8];
+      bit [31:0] held_entry[TONES];
+      int held_amplitude[TONES];
+      int held_phase[TONES];
+      bit [31:0] offsets = 0;
+      int untouched = 0;
+      int before_fill = 0;
+      int after_fill = 0;
+      int sweeps = 0;
+      int filling_words = 0;
+      longint fill_low, fill_high;
+      longint anchor;
+      power_up(0);
+      for (int c = 0; c < 2; c++) begin
+        set_channel(c, 6 + c, 4'h0, 16'h3000, 2, 2);
+        adc_mode[c] = 0;
+      end
+      shadow_enable = 4'h3;
+      bring_up(4'h3);
+      for (int c = 0; c < 2; c++)
+        for (int t = 0; t < TONES; t++)
+          for (int k = 0; k < 8; k++) begin
+            written[c][t][k] = away_from_unity();
+            table_write_ok(c, t, pattern_bin(c, t, k), written[c][t][k]);
+          end
+
+      // CASE: channel 1 fills while channel 0 takes a new word every frame on every tone
+      stream_all(6, 4'h3);
+      stream_depth = 40;
+      streaming = 1;
+      cycles(16 * FRAME);
+      watch(0);
+      begin
+        bit accepted;
+        fill_window(4'h2, accepted, fill_low, fill_high);
+        if (!accepted) fail("FILL ended ERROR");
+        wait_fill(4'h2);
+      end
+      cycles(12 * FRAME);
+      watch_on = 0;
+      streaming = 0;
+      drain_words();
+      foreach (sent_log[1][i])
+        if (sent_log[1][i].accepted >= fill_high && sent_log[1][i].accepted < fill_low + BINS) filling_words++;
+      for (int t = 0; t < TONES; t++)
+        for (int k = 0; k < 8; k++) begin
+          bit [31:0] data;
+          table_read_ok(0, t, pattern_bin(0, t, k), data);
+          if (data === written[0][t][k]) untouched++;
+        end
+      $display("CASE fill of channel 1 beside traffic on channel 0: %0d words for channel 1 taken while it filled; %0d words on channel 0, %0d of them new, longest gap between new words of a tone %0d cycles; %0d of 32 entries of channel 0 unchanged",
+               filling_words, watch_words, watch_new, watch_gap_max, untouched);
+      if (filling_words < 2 * TONES) fail("too few words for channel 1 arrived during its fill to replace held words");
+      if (watch_words == 0 || watch_new != watch_words || watch_gap_max != FRAME)
+        fail("channel 0's words did not keep flowing, one new word a frame per tone, while channel 1 filled");
+      if (untouched != 32) fail("the fill of channel 1 changed tables of channel 0");
+
+      // CASE: FILL writes at every offset of a frame, against one held word per tone of channel 1
+      stream_all(6, 4'h1);
+      streaming = 1;
+      for (int t = 0; t < TONES; t++) begin
+        held_amplitude[t] = (pattern_bin(1, t, 0) << 7) | 5;
+        held_phase[t] = fresh_phase(1, t);
+        push_word(1, t, held_amplitude[t], held_phase[t]);
+      end
+      cycles(4 * FRAME);
+      // 310 hclk periods are 961 core cycles, so each FILL write starts one frame offset later than the one before
+      anchor = hcyc;
+      for (int k = 0; k < 48 && offsets != 32'hFFFF_FFFF; k++) begin
+        bit accepted;
+        longint low, high;
+        for (int t = 0; t < TONES; t++) begin
+          held_entry[t] = away_from_unity();
+          table_write_ok(1, t, pattern_bin(1, t, 0), held_entry[t]);
+        end
+        cycles(2 * FRAME);
+        while (hcyc < anchor + 310 * k) @(negedge hclk);
+        watch(1);
+        fill_window(4'h2, accepted, low, high);
+        if (!accepted) fail("FILL ended ERROR");
+        offsets[frame_count(low)] = 1;
+        wait_fill(4'h2);
+        cycles(3 * FRAME);
+        watch_on = 0;
+        sweeps++;
+        foreach (log_cycle[i]) begin
+          longint release_cycle = log_cycle[i] - latency_seen;
+          int t = log_tone[i];
+          bit [31:0] old_word = predistort(held_amplitude[t], held_entry[t], held_phase[t]);
+          bit [31:0] new_word = predistort(held_amplitude[t], UNITY_ENTRY, held_phase[t]);
+          if (release_cycle >= high && release_cycle < low + BINS)
+            fail($sformatf("fill at frame offset %0d: tone %0d released in cycle %0d, while the fill ran", frame_count(low), t, release_cycle));
+          else if (release_cycle < low + BINS && log_word[i] === old_word) before_fill++;
+          else if (release_cycle >= low + BINS && log_word[i] === new_word) after_fill++;
+          else
+            fail($sformatf("fill at frame offset %0d: tone %0d released in cycle %0d (FILL write %0d to %0d) gave %08h, pre-fill %08h, filled %08h",
+                           frame_count(low), t, release_cycle, low, high, log_word[i], old_word, new_word));
+        end
+      end
+      streaming = 0;
+      drain_words();
+      $display("CASE FILL against the release slots: %0d fills began at %0d of 32 frame offsets; %0d words corrected with the pre-fill entry, %0d with the filled one after the fill, none released during a fill",
+               sweeps, $countones(offsets), before_fill, after_fill);
+      if (offsets != 32'hFFFF_FFFF) fail($sformatf("FILL writes began at only %0d of the 32 frame offsets", $countones(offsets)));
     endtask
 
     task wait_after_commit(bit [3:0] mask);
@@ -2198,12 +2814,13 @@ module aegirine_cal_tb;
     end
   end
 
-  // Bus monitor: hrdata is zero except in the cycle that ends an OKAY read, ERROR takes two cycles,
-  // and hreadyout is high during hresetn.
+  // Bus monitor: hrdata is zero except in the cycle that ends an OKAY read, ERROR takes two cycles, and hreadyout
+  // is high during hresetn. The response registers reset on the first edge after hresetn falls, so that edge
+  // itself still shows the old value.
   always @(posedge hclk) begin
     if (judged && !random_pins) begin
       if (!hresetn) begin
-        if (hreadyout !== 1'b1) env.fail("hreadyout is not high during hresetn");
+        if (monitor_reset_seen && hreadyout !== 1'b1) env.fail("hreadyout is not high during hresetn");
       end else begin
         if (!(monitor_data_phase && monitor_read && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
           env.fail($sformatf("hrdata is %08h outside an OKAY read", hrdata));
@@ -2214,6 +2831,7 @@ module aegirine_cal_tb;
           env.fail("ERROR ended without its first cycle");
       end
     end
+    monitor_reset_seen = !hresetn;
     monitor_error_first = hresetn && monitor_data_phase && hresp === 1'b1 && hreadyout === 1'b0;
     if (!hresetn) begin
       monitor_data_phase = 0;
@@ -2277,14 +2895,6 @@ module aegirine_cal_tb;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       int x;
-      if (lms_settle_cycle[c] >= 0 && m >= lms_settle_cycle[c]) begin
-        foreach (models[c][i])
-          for (int t = 0; t < TONES; t++) begin
-            models[c][i].lms_enable[t] = active_lms[c][t];
-            models[c][i].lms_uncertain[t] = 0;
-          end
-        lms_settle_cycle[c] = -1;
-      end
       case (adc_mode[c])
         1: x = aom[c].sample(m);
         default: x = 0;
@@ -2325,9 +2935,13 @@ module aegirine_cal_tb;
     monitor_data_phase = 0;
     monitor_read = 0;
     monitor_error_first = 0;
+    monitor_reset_seen = 0;
     ahb_busy = 0;
     commits = 0;
     commit_in_flight = 0;
+    watch_on = 0;
+    watch_channel = 0;
+    capture_lasts.delete();
     seq_queue.delete();
     core_rst_n = 0;
     seq_rst_n = 0;
@@ -2340,7 +2954,7 @@ module aegirine_cal_tb;
       chan_failed[c] = 0;
       adc_mode[c] = 0;
       dds_count[c] = 0;
-      lms_settle_cycle[c] = -1;
+      tables_ready[c] = 0;
       arm_low[c] = 0;
       arm_high[c] = 0;
       models[c].delete();
@@ -2371,11 +2985,10 @@ module aegirine_cal_tb;
       "stop_start": env.test_stop_start();
       "resets": env.test_resets();
       "reset_sweep": env.test_reset_sweep();
+      "restart": env.test_restart();
+      "fill_traffic": env.test_fill_traffic();
       default: env.fail($sformatf("no test named %s", test_name));
     endcase
-    for (int c = 0; c < CHANNELS; c++)
-      if (models[c].size() > 0 && !chan_failed[c] && models[c].size() > 1)
-        $display("channel %0d: %0d start frames still fit every observation", c, models[c].size());
     env.finish_bench();
   end
 

@@ -13,7 +13,7 @@ package aom_model_pkg;
     real open_phase[TONES];
     int noise;                  // peak of uniform noise, in ADC steps
     bit [31:0] frequency[TONES];
-    longint frame_zero;
+    longint origin;             // the DDS runs from the core reset, so the beat phase counts from M0
     longint word_cycle[TONES][$];
     bit [31:0] word_value[TONES][$];
 
@@ -23,7 +23,7 @@ package aom_model_pkg;
       full_scale = 400.0;
       knee = 45000.0;
       noise = 0;
-      frame_zero = 0;
+      origin = 0;
       for (int t = 0; t < TONES; t++) begin
         phase_shift[t] = 0.0;
         open_amplitude[t] = 0.0;
@@ -53,7 +53,7 @@ package aom_model_pkg;
     endfunction
 
     function real beat_phase(int tone, longint m);
-      bit [63:0] product = 64'(frequency[tone]) * 64'(m - frame_zero);
+      bit [63:0] product = 64'(frequency[tone]) * 64'(m - origin);
       return 2.0 * PI * real'(product[31:0]) / 4294967296.0;
     endfunction
 

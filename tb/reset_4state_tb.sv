@@ -86,6 +86,13 @@ module reset_4state_tb;
     $display("ERROR %0.1f ns: %s", $realtime, text);
   endtask
 
+  // The system releases hresetn just after a rising edge of hclk, as AHB-Lite requires
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #1.1;
+    hresetn = 1;
+  endtask
+
   // CONTROL OUTPUTS
 
   always @(negedge core_clk) begin
@@ -176,7 +183,7 @@ module reset_4state_tb;
     #(100 - 4 * CORE_HALF);
     core_rst_n = 1;
     seq_rst_n = 1;
-    hresetn = 1;
+    release_hresetn();
     #200;
 
     // all channels running with LMS on, from tables of unknown contents
@@ -222,7 +229,7 @@ module reset_4state_tb;
         #100;
         core_rst_n = 1;
         seq_rst_n = 1;
-        hresetn = 1;
+        release_hresetn();
       end
     join
     #400;
