@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, from the
 flow's own timer unless the row says sign-off. Overflow is the global
-router's count of overflowing tracks. Area is the core area.
+router's count of overflowing tracks, from run 06 on counted from its
+congestion report together with the gcells over capacity. Area is the core
+area.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +88,36 @@ router's count of overflowing tracks. Area is the core area.
      - 0 (router), DRC deck clean
      - 1,132,817
      - 64.9%
+   * - `05 <05-top-signoff-first.rst>`_
+     - 62217a3
+     - aegirine_cal
+     - whole sign-off run, stopped in DRC
+     - 0 (sign-off, every slack item passed)
+     - 0
+     - passed (sign-off)
+     - 1,479
+     - not finished
+     - 921,632 (cross)
+     - 68.5%
+   * - `06 <06-second-review-rtl.rst>`_
+     - 4226986
+     - cal_channel
+     - detailed route, fill, GDS
+     - 0 (worst +0.101)
+     - 0
+     - +0.101 (fast)
+     - 42 (27 gcells)
+     - 0
+     - 1,140,942
+     - 65.8%
+   * - `06 <06-second-review-rtl.rst>`_
+     - 4226986
+     - aegirine_cal
+     - detailed route, fill, GDS
+     - 0 (worst 0.000, lockup latches)
+     - 0
+     - +0.097 (fast)
+     - 986 (553 gcells)
+     - 0
+     - 937,087 (cross)
+     - 68.2%
