@@ -89,6 +89,7 @@ early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $<
 
 signoff: signoff-cal_channel signoff-aegirine_cal
+	$(MAKE) signoff-scripts scan-shift bench-4state THREADS=$(THREADS)
 
 signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
 	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS)
@@ -100,6 +101,24 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 		build/cal_channel/views/cal_channel_typ.lib \
 		build/cal_channel/views/cal_channel_fast.lib
 	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
+
+# FLAT TIMING AND CLOCK TARGETS
+# Across the hierarchy, from the routed netlists and parasitics that the two
+# levels' sign-off runs wrote; each corner and mode is timed in its own session
+.PHONY: flat-timing clock-targets signoff-scripts
+flat-timing:
+	mkdir -p build/flat-timing
+	@status=0; for corner in slow fast; do \
+	  CORNER=$$corner $(PNR) scripts/flat_timing.tcl > build/flat-timing/$$corner.log 2>&1 || status=1; \
+	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$corner.log; \
+	done; exit $$status
+
+clock-targets:
+	mkdir -p build/clock-targets
+	$(PNR) scripts/clock_targets.tcl > build/clock-targets/report.log 2>&1; status=$$?; \
+	  sed -n '/^Clock/,$$p' build/clock-targets/report.log; grep "^FAIL" build/clock-targets/report.log; exit $$status
+
+signoff-scripts: flat-timing clock-targets
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow at full size through detailed routing and GDS,

@@ -86,7 +86,9 @@ synthesis to 29,567 cells a channel and 16,288 at the top, 134,556 in all
 
 The outline follows from 62% utilization of cells and macros, with the
 cell area taken after the scan swap, since scan flops are larger (the
-first outline, sized before the swap, came out 9% small):
+first outline, sized before the swap, came out 9% small). The floorplan
+script computes it from the netlist it is given, so the figures below are
+those of the RTL at freeze (run 06):
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +99,22 @@ first outline, sized before the swap, came out 9% small):
      - Core at 62% (um2)
      - Core and die
    * - ``cal_channel``
-     - 502,112
+     - 507,099
      - 197,954 (4 SRAMs)
-     - 1,128,800
-     - core 1062.72 x 1065.96 um, die 1078.08 x 1081.08 um
+     - 1,137,182, rounded up to 1,140,942 on rows and sites
+     - core 1066.56 x 1069.74 um, die 1081.92 x 1084.86 um (1,173,732 um2)
    * - ``aegirine_cal``
-     - 374,151
+     - 380,311
      - 197,954 (4 SRAMs)
-     - 922,700 over the cross
-     - arms 204.48 um (vertical) and 204.12 um (spine), die 2360.64 x 2388.96 um
+     - 932,685 over the cross
+     - arms 205.92 um (vertical) and 207.90 um (spine), die 2369.76 x 2400.30 um (5,688,135 um2)
 
 The channel margin is two rows and sixteen sites. The top die is the four
 channels, the two arms, 22.68 um for the trunk's strip along the south edge
-and the core margins, 5.64 mm2 against the 5.5 mm2 estimate. Each SRAM is
-416.64 x 118.78 um (0.0495 mm2).
+and the core margins, 5.69 mm2 against the 5.5 mm2 estimate. Each SRAM is
+416.64 x 118.78 um (0.0495 mm2). Before the RTL changes of the second review
+the outline was 1078.08 x 1081.08 um for the channel and 2360.64 x 2388.96 um
+for the top.
 
 Schedule
 --------
