@@ -13,6 +13,14 @@ module aegirine_cal_tb;
   localparam int CLOSED_LOOP_SCALE = 16'h2D00;
   localparam bit [31:0] TEN_MHZ = 32'd277094664;      // round(10 / 155 * 2^32)
 
+  // clock edges in ps, and how far the bench keeps reset changes from them
+  localparam longint SEQ_START_PS = 1300;
+  localparam longint SEQ_HALF_PS = 5000;
+  localparam longint HCLK_START_PS = 2700;
+  localparam longint HCLK_HALF_PS = 10000;
+  localparam longint RESET_CLEAR_PS = 400;
+  localparam longint RESET_SETTLE_PS = 300;           // a reset counts as seen at an edge only this long after it
+
   localparam bit [17:0] A_ID = 18'h00000;
   localparam bit [17:0] A_ENABLE = 18'h00004;
   localparam bit [17:0] A_COMMIT = 18'h00008;
@@ -96,6 +104,7 @@ module aegirine_cal_tb;
   int     notes;
   longint cyc;                                  // rising core edges so far
   real    core_period;
+  longint core_half_ps;
   bit     scan_running;
 
   bit     judged;                               // outputs are judged once the first reset has acted
@@ -103,6 +112,14 @@ module aegirine_cal_tb;
   bit     core_up;
   longint core_reset_cycle;
   int     latency_seen;
+
+  // reset ports as the bench last drove them, in ps
+  longint core_fall_ps;
+  longint core_rise_ps;
+  longint seq_fall_ps;
+  longint seq_rise_ps;
+  longint host_fall_ps;
+  longint host_rise_ps;
 
   channel_model models[CHANNELS][$];
   aom_channel   aom[CHANNELS];
@@ -168,7 +185,11 @@ module aegirine_cal_tb;
   bit        monitor_data_phase;
   bit        monitor_read;
   bit        monitor_error_first;
-  bit        monitor_reset_seen;               // hresetn was low at the previous edge
+  bit        bus_hsel;                         // the bus at the previous hclk edge
+  bit [1:0]  bus_htrans;
+  bit        bus_hwrite;
+  logic      bus_hreadyout;
+  logic      bus_hresp;
   bit        ahb_busy;
 
   typedef struct {
@@ -576,33 +597,93 @@ module aegirine_cal_tb;
       end
     endfunction
 
-    // Reset pulse from now; a core release must not fall on a core edge, so callers start off an edge.
-    // hresetn is released as AHB-Lite requires of the system, within 4 ns after a rising edge of hclk.
+    // RESET TIMING
+
+    // The simulator misreads $realtime scaled inside a cast, so it goes through a variable
+    function longint now_ps();
+      real now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    function longint edge_distance(longint t, longint first, longint spacing);
+      longint phase = (t - first) % spacing;
+      if (phase < 0) phase += spacing;
+      return phase < spacing - phase ? phase : spacing - phase;
+    endfunction
+
+    // Both core edges count, since dds outputs are sampled at the falling one
+    function bit clear_of_edges(longint t);
+      return edge_distance(t, 0, core_half_ps) >= RESET_CLEAR_PS &&
+             edge_distance(t, SEQ_START_PS + SEQ_HALF_PS, 2 * SEQ_HALF_PS) >= RESET_CLEAR_PS &&
+             edge_distance(t, HCLK_START_PS + HCLK_HALF_PS, 2 * HCLK_HALF_PS) >= RESET_CLEAR_PS;
+    endfunction
+
+    task wait_clear_of_edges();
+      while (!clear_of_edges(now_ps())) #0.05;
+    endtask
+
+    // A port surely low at some time from t - span to t: it fell at least RESET_SETTLE_PS before t, and it was
+    // released after t - span or not yet
+    function bit low_within(longint fall, longint rise, longint t, longint span);
+      return fall <= t - RESET_SETTLE_PS && (rise < fall || rise > t - span);
+    endfunction
+
+    function bit host_in_reset(longint t);
+      return low_within(host_fall_ps, host_rise_ps, t, 0);
+    endfunction
+
+    // The write side leaves reset at the second seq_clk edge after its port rises, so ready stays low up to that edge
+    function bit fifo_in_reset(longint t);
+      return low_within(core_fall_ps, core_rise_ps, t, 4 * SEQ_HALF_PS) ||
+             low_within(seq_fall_ps, seq_rise_ps, t, 4 * SEQ_HALF_PS);
+    endfunction
+
+    function bit core_reset_unsettled(longint t);
+      return core_fall_ps > t - RESET_SETTLE_PS && core_fall_ps <= t;
+    endfunction
+
+    // Reset pulse from the first point clear of every clock edge. hresetn is released as AHB-Lite requires of the
+    // system, within 4 ns after a rising edge of hclk.
     task reset_pulse(bit core, bit seq, bit host, real length);
+      wait_clear_of_edges();
       if (core) begin
         core_rst_n = 0;
+        core_fall_ps = now_ps();
         core_down();
       end
       if (seq) begin
         seq_rst_n = 0;
+        seq_fall_ps = now_ps();
         seq_down();
       end
       if (host) begin
         hresetn = 0;
+        host_fall_ps = now_ps();
         host_down();
       end
       #(length);
+      wait_clear_of_edges();
       if (core) begin
         core_rst_n = 1;
+        core_rise_ps = now_ps();
         frame_origin = cyc + 2;
         core_up = 1;
         for (int c = 0; c < CHANNELS; c++) aom[c].origin = frame_origin;
       end
-      if (seq) seq_rst_n = 1;
+      if (seq) begin
+        seq_rst_n = 1;
+        seq_rise_ps = now_ps();
+      end
       if (host) begin
+        longint rise;
+        longint offsets[$];
         @(posedge hclk);
-        #(0.2 + 3.6 * real'($urandom_range(1000, 0)) / 1000.0);
+        rise = now_ps();
+        for (longint offset = 200; offset <= 3800; offset += 50)
+          if (clear_of_edges(rise + offset)) offsets.push_back(offset);
+        #(real'(offsets[$urandom_range(offsets.size() - 1, 0)]) / 1000.0);
         hresetn = 1;
+        host_rise_ps = now_ps();
       end
     endtask
 
@@ -2008,7 +2089,7 @@ module aegirine_cal_tb;
     endtask
 
     task wait_address(bit [17:0] address);
-      do @(posedge hclk); while (!(hresetn && hsel && htrans[1] && haddr == address && hreadyout === 1'b1));
+      do @(posedge hclk); while (!(!host_in_reset(now_ps()) && hsel && htrans[1] && haddr == address && hreadyout === 1'b1));
     endtask
 
     task test_resets();
@@ -2717,20 +2798,21 @@ module aegirine_cal_tb;
   initial begin
     core_period = 6.4516;
     void'($value$plusargs("period_ns=%f", core_period));
+    core_half_ps = longint'(core_period * 500.0);
     core_clk = 0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(real'(core_half_ps) / 1000.0) core_clk = ~core_clk;
   end
 
   initial begin
     seq_clk = 0;
-    #1.3;
-    forever #5.0 seq_clk = ~seq_clk;
+    #(real'(SEQ_START_PS) / 1000.0);
+    forever #(real'(SEQ_HALF_PS) / 1000.0) seq_clk = ~seq_clk;
   end
 
   initial begin
     hclk = 0;
-    #2.7;
-    forever #10.0 hclk = ~hclk;
+    #(real'(HCLK_START_PS) / 1000.0);
+    forever #(real'(HCLK_HALF_PS) / 1000.0) hclk = ~hclk;
   end
 
   initial begin
@@ -2778,7 +2860,7 @@ module aegirine_cal_tb;
       taken = 0;
       while (!taken && !result.aborted) begin
         @(posedge hclk);
-        taken = hresetn && hreadyout;
+        taken = !env.host_in_reset(env.now_ps()) && hreadyout;
         if (!taken) result.address_waits++;
         if (result.address_waits > AHB_PATIENCE) begin
           env.fail($sformatf("AHB: hreadyout stayed low before the transfer to %05h", request_address));
@@ -2796,7 +2878,7 @@ module aegirine_cal_tb;
       ended = 0;
       while (!ended && !result.aborted) begin
         @(posedge hclk);
-        if (!hresetn) result.aborted = 1;
+        if (env.host_in_reset(env.now_ps())) result.aborted = 1;
         else if (hreadyout) ended = 1;
         else begin
           result.waits++;
@@ -2815,12 +2897,23 @@ module aegirine_cal_tb;
   end
 
   // Bus monitor: hrdata is zero except in the cycle that ends an OKAY read, ERROR takes two cycles, and hreadyout
-  // is high during hresetn. The response registers reset on the first edge after hresetn falls, so that edge
-  // itself still shows the old value.
+  // is high during hresetn. The response registers reset synchronously, so an edge shows what the previous edge
+  // did. Each edge's bus is therefore taken into the monitor one edge later, judged by hresetn as it stood at that
+  // edge, which an hresetn change in the same time step as the sampling edge cannot alter.
   always @(posedge hclk) begin
+    bit reset_before;
+    reset_before = env.host_in_reset(env.now_ps() - 2 * HCLK_HALF_PS);
+    monitor_error_first = !reset_before && monitor_data_phase && bus_hresp === 1'b1 && bus_hreadyout === 1'b0;
+    if (reset_before) begin
+      monitor_data_phase = 0;
+      monitor_error_first = 0;
+    end else if (bus_hreadyout === 1'b1) begin
+      monitor_data_phase = bus_hsel && bus_htrans[1];
+      monitor_read = !bus_hwrite;
+    end
     if (judged && !random_pins) begin
-      if (!hresetn) begin
-        if (monitor_reset_seen && hreadyout !== 1'b1) env.fail("hreadyout is not high during hresetn");
+      if (reset_before) begin
+        if (hreadyout !== 1'b1) env.fail("hreadyout is not high during hresetn");
       end else begin
         if (!(monitor_data_phase && monitor_read && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
           env.fail($sformatf("hrdata is %08h outside an OKAY read", hrdata));
@@ -2831,25 +2924,21 @@ module aegirine_cal_tb;
           env.fail("ERROR ended without its first cycle");
       end
     end
-    monitor_reset_seen = !hresetn;
-    monitor_error_first = hresetn && monitor_data_phase && hresp === 1'b1 && hreadyout === 1'b0;
-    if (!hresetn) begin
-      monitor_data_phase = 0;
-      monitor_error_first = 0;
-    end else if (hreadyout === 1'b1) begin
-      monitor_data_phase = hsel && htrans[1];
-      monitor_read = !hwrite;
-    end
+    bus_hsel = hsel;
+    bus_htrans = htrans;
+    bus_hwrite = hwrite;
+    bus_hreadyout = hreadyout;
+    bus_hresp = hresp;
   end
 
   // SEQUENCER PORT
 
+  // A word is taken as the FIFO sees it at the edge. A FIFO reset is judged by when the bench drove its port, so
+  // one that falls in the same time step as the edge is left to the next edge.
   always @(posedge seq_clk) begin
-    if (seq_driver_on && seq_valid && seq_ready === 1'b1 && seq_queue.size() > 0) begin
-      if (!seq_rst_n) env.fail("a word was taken while seq_rst_n is low");
+    if (seq_driver_on && seq_valid && seq_ready === 1'b1 && seq_queue.size() > 0)
       env.word_taken(seq_queue.pop_front(), cyc);
-    end
-    if (judged && !random_pins && (!seq_rst_n || !core_rst_n) && seq_ready !== 1'b0)
+    if (judged && !random_pins && env.fifo_in_reset(env.now_ps()) && seq_ready !== 1'b0)
       env.fail("seq_ready is not low while a side of the FIFO is in reset");
   end
 
@@ -2868,11 +2957,12 @@ module aegirine_cal_tb;
 
   // CORE CYCLE: DDS WORDS, MODEL, ADC SAMPLES
 
-  // Variables of an always block keep their first value unless assigned, so none is set where declared
+  // Variables of an always block keep their first value unless assigned, so none is set where declared. A core
+  // reset that falls in the time step of this edge is left to the next edge.
   always @(negedge core_clk) begin
     longint m;
     m = cyc;
-    if (judged && !random_pins) begin
+    if (judged && !random_pins && !env.core_reset_unsettled(env.now_ps())) begin
       for (int c = 0; c < CHANNELS; c++) begin
         bit valid;
         bit [2:0] tone;
@@ -2935,7 +3025,17 @@ module aegirine_cal_tb;
     monitor_data_phase = 0;
     monitor_read = 0;
     monitor_error_first = 0;
-    monitor_reset_seen = 0;
+    bus_hsel = 0;
+    bus_htrans = 0;
+    bus_hwrite = 0;
+    bus_hreadyout = 1;
+    bus_hresp = 0;
+    core_fall_ps = 0;
+    core_rise_ps = -1;
+    seq_fall_ps = 0;
+    seq_rise_ps = -1;
+    host_fall_ps = 0;
+    host_rise_ps = -1;
     ahb_busy = 0;
     commits = 0;
     commit_in_flight = 0;

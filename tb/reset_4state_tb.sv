@@ -86,10 +86,29 @@ module reset_4state_tb;
     $display("ERROR %0.1f ns: %s", $realtime, text);
   endtask
 
+  // Reset changes keep 0.4 ns from every clock edge, so that no output is sampled in the time step of one
+  function automatic longint edge_distance(longint t, longint first, longint spacing);
+    longint phase = (t - first) % spacing;
+    if (phase < 0) phase += spacing;
+    return phase < spacing - phase ? phase : spacing - phase;
+  endfunction
+
+  function automatic bit clear_of_edges();
+    real now = $realtime;
+    longint t = longint'(now * 1000.0);
+    return edge_distance(t, 0, longint'(CORE_HALF * 1000.0)) >= 400 && edge_distance(t, 6300, 10000) >= 400 &&
+           edge_distance(t, 12700, 20000) >= 400;
+  endfunction
+
+  task automatic wait_clear_of_edges();
+    while (!clear_of_edges()) #0.05;
+  endtask
+
   // The system releases hresetn just after a rising edge of hclk, as AHB-Lite requires
   task automatic release_hresetn();
     @(posedge hclk);
     #1.1;
+    wait_clear_of_edges();
     hresetn = 1;
   endtask
 
@@ -175,12 +194,14 @@ module reset_4state_tb;
     bit [31:0] data;
     // outputs are judged from two core cycles into the first reset on
     #23;
+    wait_clear_of_edges();
     core_rst_n = 0;
     seq_rst_n = 0;
     hresetn = 0;
     #(4 * CORE_HALF);
     judged = 1;
     #(100 - 4 * CORE_HALF);
+    wait_clear_of_edges();
     core_rst_n = 1;
     seq_rst_n = 1;
     release_hresetn();
@@ -223,10 +244,12 @@ module reset_4state_tb;
       send(1, 1, 300, 400);
       begin
         #37;
+        wait_clear_of_edges();
         core_rst_n = 0;
         seq_rst_n = 0;
         hresetn = 0;
         #100;
+        wait_clear_of_edges();
         core_rst_n = 1;
         seq_rst_n = 1;
         release_hresetn();
