@@ -1511,6 +1511,22 @@ module aegirine_cal_tb;
       end
       if (offsets != 32'hFFFF_FFFF) fail($sformatf("host writes began at only %0d of the 32 frame offsets", $countones(offsets)));
 
+      // host writes to the next bin of each of those tables, at every frame offset; the LMS writes of the busy bins
+      // still land. 41 hclk periods are 127.1 core cycles, so each write starts about one offset earlier.
+      for (int t = 0; t < TONES; t++) begin
+        bit [31:0] covered = 0;
+        anchor = hcyc;
+        for (int k = 0; k < 36; k++) begin
+          ahb_result_t result;
+          while (hcyc < anchor + 41 * k) @(negedge hclk);
+          table_write(0, t, busy_bins[t] + 1, away_from_unity(), result);
+          if (result.error) fail("table write ended ERROR");
+          covered[frame_count(result.start)] = 1;
+        end
+        if (covered != 32'hFFFF_FFFF)
+          fail($sformatf("writes beside the busy bin of tone %0d began at only %0d of the 32 frame offsets", t, $countones(covered)));
+      end
+
       // fill over garbage with LMS running, refill one channel, then read every entry through predistortion
       for (int i = 0; i < 24; i++) table_write_ok(1, i % TONES, int'($urandom_range(255, 0)), $urandom);
       stream_all(1, 4'hF);
@@ -2033,6 +2049,28 @@ module aegirine_cal_tb;
         bit [31:0] data;
         table_read_ok(2, i % TONES, 3 + 31 * i, data);
         if (data !== UNITY_ENTRY) fail($sformatf("entry %0d of channel 2 reads %08h after a fill cut by a stop", 3 + 31 * i, data));
+      end
+
+      // CASE: a start that comes while the stop still waits for a fill, on every channel
+      begin
+        bit accepted;
+        longint fill_low, fill_high;
+        longint low, high;
+        fill_window(4'hF, accepted, fill_low, fill_high);
+        if (!accepted) fail("FILL ended ERROR");
+        stop_channels(4'hF);
+        shadow_enable = 4'hF;
+        write_ok(A_ENABLE, 32'hF);
+        commit(accepted, low, high);
+        if (!accepted) fail("COMMIT ended ERROR");
+        $display("CASE start while a stop waits for the fill: the start was applied by cycle %0d, %0d cycles into the FILL write's 256-cycle fill",
+                 high, high - fill_low);
+        if (high >= fill_low + BINS) fail("the start commit came after the fill had ended");
+        wait_running(4'hF, low);
+        for (int c = 0; c < CHANNELS; c++) begin
+          bit [31:0] data;
+          table_read_ok(c, c, 17 + 40 * c, data);
+        end
       end
 
       // a start and a stop that meet
@@ -2724,7 +2762,9 @@ module aegirine_cal_tb;
         fail("channel 0's words did not keep flowing, one new word a frame per tone, while channel 1 filled");
       if (untouched != 32) fail("the fill of channel 1 changed tables of channel 0");
 
-      // CASE: FILL writes at every offset of a frame, against one held word per tone of channel 1
+      // CASE: FILL writes at every offset of a frame, against one held word per tone of channel 1 and a new word per
+      // tone and frame of channel 0. Every other bin of channel 0's words holds its own entry, so that a word read
+      // in the fill's first cycle would show the entry of the word before it.
       stream_all(6, 4'h1);
       streaming = 1;
       for (int t = 0; t < TONES; t++) begin
@@ -2733,22 +2773,24 @@ module aegirine_cal_tb;
         push_word(1, t, held_amplitude[t], held_phase[t]);
       end
       cycles(4 * FRAME);
-      // 310 hclk periods are 961 core cycles, so each FILL write starts one frame offset later than the one before
-      anchor = hcyc;
+      // 661 hclk periods are 2049 core cycles, so each FILL write starts one frame offset later than the one before
       for (int k = 0; k < 48 && offsets != 32'hFFFF_FFFF; k++) begin
         bit accepted;
         longint low, high;
         for (int t = 0; t < TONES; t++) begin
           held_entry[t] = away_from_unity();
           table_write_ok(1, t, pattern_bin(1, t, 0), held_entry[t]);
+          for (int j = 0; j < 8; j += 2) table_write_ok(0, t, pattern_bin(0, t, j), away_from_unity());
         end
         cycles(2 * FRAME);
-        while (hcyc < anchor + 310 * k) @(negedge hclk);
+        if (k == 0) anchor = hcyc;
+        else if (hcyc > anchor + 661 * k) fail("the FILL sweep fell behind its 661 hclk steps");
+        while (hcyc < anchor + 661 * k) @(negedge hclk);
         watch(1);
-        fill_window(4'h2, accepted, low, high);
+        fill_window(4'h3, accepted, low, high);
         if (!accepted) fail("FILL ended ERROR");
         offsets[frame_count(low)] = 1;
-        wait_fill(4'h2);
+        wait_fill(4'h3);
         cycles(3 * FRAME);
         watch_on = 0;
         sweeps++;
