@@ -73,11 +73,12 @@ lint:
 # SIGN-OFF
 SIGNOFF ?= signoff
 
-# Each run empties its folder, so every level gets its own
+# Each run empties its folder, so every level gets its own. Coverage and
+# mutants run from RTL freeze on.
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 signoff-quick-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff-quick/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-quick/$*
 
 # Constraints against the limits, before routing; the flow may point these at a placed DEF
 EARLY_cal_channel ?= build/cal_channel/place.def
