@@ -31,10 +31,15 @@ gds = "build/cal_channel/final.gds"
 lib = { slow = "build/cal_channel/views/cal_channel_slow.lib", typical = "build/cal_channel/views/cal_channel_typ.lib", fast = "build/cal_channel/views/cal_channel_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_ch*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are added after the floorplan and stitched after the first global placement"
+reason = "scan flops and lockup latches are added after the floorplan and stitched after the first global placement; each chain then enters the channels' scan_in pins, which the RTL ties low, and with scan_en low a channel never reads them (its own equivalence proves that), so they are held low for the comparison"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain moves to another clock tree; transparent while their clock is low, so the next flop takes its bit half a cycle later"
 
 # CROSSINGS
 [[crossing]]
