@@ -32,7 +32,8 @@ proc must {what args} {
 # INPUTS
 set signoff_dir build/signoff
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib [input_file CELL_LIB $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib]
+# The flow platform's cell views, which the layout was repaired against and sign-off times with
+set cell_lib [input_file CELL_LIB $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name($corner).lib]
 set sram_lib [input_file SRAM_LIB $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner($corner).lib]
 set top_netlist [input_file TOP_NETLIST $signoff_dir/aegirine_cal/layout/final.v]
 set channel_netlist [input_file CHANNEL_NETLIST $signoff_dir/cal_channel/layout/final.v]
