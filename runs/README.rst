@@ -121,3 +121,25 @@ area.
      - 0
      - 937,087 (cross)
      - 68.2%
+   * - `07 <07-channel-signoff-pass.rst>`_
+     - d3a99e8
+     - cal_channel
+     - whole sign-off run, SIGNOFF PASS
+     - 0 (setup +0.199, sign-off)
+     - 0
+     - +0.097 (sign-off, fast)
+     - 42 (27 gcells)
+     - 0 (DRC deck clean)
+     - 1,140,942
+     - 65.8%
+   * - `08 <08-top-signoff-pass.rst>`_
+     - fb8896c
+     - aegirine_cal
+     - whole sign-off run, SIGNOFF PASS
+     - 0 (setup 0.000, lockup latch, sign-off)
+     - 0
+     - +0.046 (sign-off, shift fast)
+     - 986 (553 gcells)
+     - 0 (DRC deck clean)
+     - 937,087 (cross)
+     - 68.2%

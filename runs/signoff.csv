@@ -1,4 +1,20 @@
 name,figure,value
+aegirine_cal,bench_latency_cycles,8
+aegirine_cal,bench_update_interval_cycles,32
+aegirine_cal,bench_word_interval_cycles,32
+aegirine_cal,cell_area_um2,441389
+aegirine_cal,core_area_um2,5.65184e+06
+aegirine_cal,die_area_um2,5.68813e+06
+aegirine_cal,excepted_endpoints,7440
+aegirine_cal,exceptions,17
+aegirine_cal,hold_slack_ns,0.046083
+aegirine_cal,max_delays_ns,6.4516
+aegirine_cal,period_ns,6.4516
+aegirine_cal,power_mw,262.26
+aegirine_cal,setup_slack_ns,0
+aegirine_cal,synth_cells,16280
+aegirine_cal,timed_endpoints,25830
+aegirine_cal,wire_length_um,2.55232e+06
 cal_channel,bench_latency_cycles,8
 cal_channel,bench_update_interval_cycles,32
 cal_channel,bench_word_interval_cycles,32
