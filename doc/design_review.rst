@@ -27,7 +27,7 @@ covering test or run has been run and what it gave.
      - ``cmac`` operands are 18-bit signed with the unsigned fields
        zero-extended. Gain saturates to 0 to 0xFFFF, and the corrected
        amplitude is at most 0xFFFD.
-     - Reference model, and bench run ``test=directed``: gains 0x7FFF,
+     - Reference model, and bench run ``test=gain``: gains 0x7FFF,
        0x8000 and 0xFFFF with amplitudes 0x7FFF and 0x0001.
      - passes (bench on the RTL)
    * - R2
@@ -59,7 +59,7 @@ covering test or run has been run and what it gave.
      - Per-tone LMS enable. A host or fill write to the bin of an LMS update
        in flight cancels that update's write. The fill runs first in the
        port order and holds off LMS and releases.
-     - Bench run ``test=host_table``: host write to an active bin at every
+     - Bench run ``test=table``: host write to an active bin at every
        frame offset, read back. A fill from X-initialized SRAMs with LMS
        running, then no table word unknown.
      - passes (``test=table``)
@@ -102,7 +102,7 @@ covering test or run has been run and what it gave.
        channel outputs with the running status.
      - Scan shift simulation through every chain. Four-state run in which no
        control output is unknown after reset.
-     - scan shift passes on all 8 top chains of the routed netlists (run 02); the four-state run passes (2,002 words checked, no control output unknown)
+     - scan shift passes on all 8 top chains of the routed netlists (runs 02 and 06); the four-state run passes (no control output unknown)
    * - R9
      - The cross could not hold the top at 62% with 170 um arms, and the
        stacked outline came out taller than the die.
@@ -118,7 +118,7 @@ covering test or run has been run and what it gave.
      - One configuration bank per channel in the arm beside its pins, plus
        a global bank, a registered write bus and one apply pulse.
      - Top global route with no overflow, recorded in runs/.
-     - miss: 1,479 tracks of overflow at the top (run 02)
+     - miss: the top's final global route is 986 tracks over capacity in 553 gcells (run 06, was 1,479 in run 02); detailed routing is clean
    * - R11
      - SRAMs turned by 90 degrees cannot join the grid, so 10 of the 20
        macros would float.
@@ -127,7 +127,7 @@ covering test or run has been run and what it gave.
        or MX, capture SRAMs unturned in the spine.
      - Sign-off grid, macros and lvs checks at both levels. The floorplan
        check holds orientations in CI.
-     - channel grid and macros pass in sign-off (run 02); top not run
+     - passes: grid, macros and lvs in the whole sign-off runs of both levels (runs 07 and 08)
    * - R12
      - The sizing rule could pick five tones on a small undershoot, giving
        24 SRAMs and a 7.3 mm2 outline.
@@ -144,7 +144,7 @@ covering test or run has been run and what it gave.
        port registers, which must lie within 300 ps (500 ps with macros) of
        that mean.
      - Sign-off clocks and sdc checks at the top.
-     - channel clocks and sdc pass in sign-off; no whole top run yet
+     - passes: clocks and sdc at both levels (runs 07 and 08)
    * - R14
      - One-sided FIFO reset. Resetting only the write side left the read
        pointer ahead, so the FIFO showed 27 words of garbage.
@@ -183,7 +183,7 @@ covering test or run has been run and what it gave.
      - A shift stage after the clock tree aligns the other trees with the
        core tree and repairs them in shift mode.
      - Sign-off slack in mode ``shift`` at both levels.
-     - channel passes (run 02); no whole top run yet
+     - passes: shift-mode slack at both levels, top setup +0.077 ns and hold +0.046 ns (run 08)
    * - R18
      - A write in the first cycle after ``hresetn`` rises. ``hreadyout`` is
        high while the reset synchronizer has not yet released, so the
