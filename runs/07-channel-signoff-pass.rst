@@ -54,3 +54,9 @@ separated the two. Mutants that survived in this draw
 were answered afterwards with sharper checks or shown equivalent (see the
 README). The global route's overflow (42 tracks) is not a sign-off check and
 stays open under ``global-route-cal_channel``.
+
+The same layout passed again at commit 3bf9b39, with the final testbench
+(the reset-race fix and the sharper checks of the mutant work), 12.5
+minutes::
+
+    SIGNOFF PASS cal_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
