@@ -87,4 +87,12 @@ the script gives +0.198 ns. It now reads the same files.
 
 Not a sign-off check, and still open: the top's final global route is 986
 tracks over capacity in 553 gcells (design review R10), though detailed
-routing ends with 0 violations.
+routing ends with 0 violations. The congestion report puts most of it at the
+foot of the north arm just above the centre, on the spine just east of the
+centre and in the south arm near y = 500 um, on nets of the dispatcher's held
+words and of the capture path. Layout experiments after this run (placement
+boxes for the dispatcher and FIFO, a reshaped spine, a lighter strip at each
+foot of the vertical arm) brought the router's count down to between 7 and
+111 tracks from run to run, and the channel's to 1, but they also lowered
+the routing reserve on every layer, never reached zero and were not
+converging, so they were not adopted and the signed-off layout stands.
