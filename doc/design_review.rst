@@ -118,7 +118,7 @@ covering test or run has been run and what it gave.
      - One configuration bank per channel in the arm beside its pins, plus
        a global bank, a registered write bus and one apply pulse.
      - Top global route with no overflow, recorded in runs/.
-     - miss: the top's final global route is 986 tracks over capacity in 553 gcells (run 06, was 1,479 in run 02); detailed routing is clean
+     - miss: the top's final global route is 986 tracks over capacity in 553 gcells (run 06, was 1,479 in run 02); detailed routing is clean. The causes and a structural fix are in the run 08 record
    * - R11
      - SRAMs turned by 90 degrees cannot join the grid, so 10 of the 20
        macros would float.

@@ -90,9 +90,20 @@ tracks over capacity in 553 gcells (design review R10), though detailed
 routing ends with 0 violations. The congestion report puts most of it at the
 foot of the north arm just above the centre, on the spine just east of the
 centre and in the south arm near y = 500 um, on nets of the dispatcher's held
-words and of the capture path. Layout experiments after this run (placement
-boxes for the dispatcher and FIFO, a reshaped spine, a lighter strip at each
-foot of the vertical arm) brought the router's count down to between 7 and
-111 tracks from run to run, and the channel's to 1, but they also lowered
-the routing reserve on every layer, never reached zero and were not
-converging, so they were not adopted and the signed-off layout stands.
+words and of the capture path. Layout experiments after this run, on a branch that was not merged, found
+the causes. At a placement density of 0.62 the north arm could not hold the
+FIFO, the AHB slave and the banks of ``u_ch1`` and ``u_ch2``, so banks slid
+through the centre; the dispatcher had no room near the centre and spread
+over the capture SRAMs beside the 144 DDS nets; each TopMetal1 strap's via
+stacks took 11 of the 28 vertical tracks in its gcell column; and synthesis
+merged the banks' read-back mux across banks, so about 170 wires cross each
+foot of the vertical arm wherever the banks sit. Narrower rail-to-strap via
+stacks, a sparser top strap pitch, the capture SRAMs at the spine ends, a
+density of 0.72 and placement guide boxes for the dispatcher and FIFO took
+the top from 928 to 6 to 14 tracks at the first global route over three
+placer seeds, and a smaller routing reserve then to 2. Those layouts were
+neither signed off nor checked for IR drop with the sparser grid, and the
+last step changes the measure rather than the demand, so the signed-off
+layout stands. The structural fix is to keep each bank's read-back inside
+the bank (a hierarchy boundary in synthesis, or a read register at the cost
+of one AHB wait state), which would take about 140 wires off each foot.
