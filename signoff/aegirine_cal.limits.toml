@@ -84,3 +84,9 @@ max = 32
 [[goal]]
 figure = "bench_latency_cycles"          # envelope word into its channel to corrected word out, no contention
 max = 9
+
+# Outline at RTL freeze: four channels and the cross at 62% starting utilization of the top's cells and SRAMs
+
+[[goal]]
+figure = "die_area_um2"        # 2369.76 x 2400.30 um
+max = 5688135

@@ -25,3 +25,9 @@ period_ns = 40.0               # 25 MHz from the test controller
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.2]   # hold, setup
+
+# Outline at RTL freeze: 62% starting utilization of the cells after the scan swap and the four SRAMs
+
+[[goal]]
+figure = "die_area_um2"        # 1081.92 x 1084.86 um
+max = 1173732
