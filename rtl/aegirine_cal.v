@@ -163,8 +163,11 @@ module aegirine_cal #(
     wire        access_error;
     wire [31:0] access_read_data;
 
-    wire [31:0] bank_read_data = global_read_data | channel_read_data[0] | channel_read_data[1]
-                               | channel_read_data[2] | channel_read_data[3];
+    // The banks of the two channels south of the spine (0 and 3) and of the two north of it are
+    // gathered in their own arm, so that one 32-bit word from each arm reaches the slave.
+    (* keep *) wire [31:0] south_read_data = channel_read_data[0] | channel_read_data[3];
+    (* keep *) wire [31:0] north_read_data = channel_read_data[1] | channel_read_data[2];
+    wire [31:0] bank_read_data = global_read_data | south_read_data | north_read_data;
 
     top_ahb_slave #(
         .TONES (TONES)

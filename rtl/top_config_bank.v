@@ -10,7 +10,7 @@ module top_config_bank #(
     input  wire [11:2]     write_address,
     input  wire [31:0]     write_data,
     input  wire [11:2]     read_address,
-    output reg  [31:0]     read_data,       // zero unless this bank is addressed
+    output wire [31:0]     read_data,       // zero unless this bank is addressed
 
     input  wire            core_clk,
     input  wire            core_rst_n,
@@ -25,6 +25,12 @@ module top_config_bank #(
     localparam PHASE_STEP = GAIN_STEP + 4 * TONES;
 
     reg [BITS-1:0] shadow;
+
+    // The read word is kept as a net, so that synthesis builds each bank's read mux beside its own
+    // shadows. Merged across the banks, it drew about 170 wires through each foot of the arm.
+    (* keep *) reg [31:0] read_word;
+
+    assign read_data = read_word;
 
     wire [11:0] write_byte = {write_address, 2'b00};
     wire [11:0] read_byte  = {read_address, 2'b00};
@@ -43,9 +49,9 @@ module top_config_bank #(
 
             // READ BACK
             always @(*) begin
-                read_data = 32'd0;
+                read_word = 32'd0;
                 if (read_byte == 12'h004) begin
-                    read_data[3:0] = shadow;
+                    read_word[3:0] = shadow;
                 end
             end
 
@@ -102,24 +108,24 @@ module top_config_bank #(
 
             // READ BACK
             always @(*) begin
-                read_data = 32'd0;
+                read_word = 32'd0;
                 if (read_hit) begin
                     if (read_byte[7:0] == 8'h00) begin
-                        read_data[8:0] = shadow[8:0];
+                        read_word[8:0] = shadow[8:0];
                     end
                     if (read_byte[7:0] == 8'h04) begin
-                        read_data[TONES-1:0] = shadow[9 +: TONES];
+                        read_word[TONES-1:0] = shadow[9 +: TONES];
                     end
                     for (t = 0; t < TONES; t = t + 1) begin
                         if (read_frequency[t]) begin
-                            read_data = shadow[FREQUENCY + 32 * t +: 32];
+                            read_word = shadow[FREQUENCY + 32 * t +: 32];
                         end
                         if (read_scale[t]) begin
-                            read_data[15:0] = shadow[SCALE + 16 * t +: 16];
+                            read_word[15:0] = shadow[SCALE + 16 * t +: 16];
                         end
                         if (read_step[t]) begin
-                            read_data[3:0] = shadow[GAIN_STEP + 4 * t +: 4];
-                            read_data[7:4] = shadow[PHASE_STEP + 4 * t +: 4];
+                            read_word[3:0] = shadow[GAIN_STEP + 4 * t +: 4];
+                            read_word[7:4] = shadow[PHASE_STEP + 4 * t +: 4];
                         end
                     end
                 end
