@@ -41,7 +41,9 @@ proc overlap {a b} {
 # SETTINGS
 set targets [dict create cal_channel {Metal5 TopMetal1} aegirine_cal {TopMetal2 TopMetal2}]
 lassign [dict get $targets $level] signal_target supply_target
-verdict [expr {$utilization == 0.62}] settings/utilization "$utilization"
+lassign $die_size die_width die_height
+verdict [expr {[um [$die xMax]] == [format %.2f $die_width] && [um [$die yMax]] == [format %.2f $die_height]}] \
+    outline "die [um [$die xMax]] x [um [$die yMax]] um, outline of RTL freeze $die_width x $die_height um"
 verdict [expr {$top_signal_layer eq $signal_target && [string match *-$signal_target $signal_layers]}] \
     settings/signal_layers "$signal_layers, target up to $signal_target"
 

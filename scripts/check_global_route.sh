@@ -1,5 +1,6 @@
 #!/bin/bash
-# Holds a level's final global route to no overflow, from the flow's global-route log.
+# Holds a level's final global route to no overflow, from the flow's global-route log: the gcells
+# of its congestion report and the router's own count of gcell edges must both be within capacity.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,8 +17,13 @@ if [ -z "$tracks" ] || [ -z "$gcells" ]; then
     echo "FAIL $level: no overflow line in $log"
     exit 1
 fi
-if [ "$tracks" -ne 0 ] || [ "$gcells" -ne 0 ]; then
-    echo "FAIL $level: global route over capacity by $tracks tracks in $gcells gcells"
+if ! router=$(tools/router_overflow.sh "$log"); then
+    echo "FAIL $level: no overflow figure of the router's final global route in $log"
+    exit 1
+fi
+read -r router_tracks router_edges <<< "$router"
+if [ "$tracks" -ne 0 ] || [ "$gcells" -ne 0 ] || [ "$router_tracks" -ne 0 ] || [ "$router_edges" -ne 0 ]; then
+    echo "FAIL $level: global route over capacity by $tracks tracks in $gcells gcells of the congestion report, $router_tracks tracks on $router_edges gcell edges by the router"
     exit 1
 fi
 echo "PASS $level: global route within capacity"

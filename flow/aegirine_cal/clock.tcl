@@ -170,11 +170,18 @@ foreach gate $gates {
 detailed_placement
 
 # TRUNK RULE
+# On the long legs: from the root mux to the first trunk buffer, between trunk buffers, and from
+# each gate across the centre to its branch buffer. The branch buffers' few microns to the channel
+# clock pins stay on the plain rule, since they lie in gcells that the channels half cover, where
+# the router had no room for the double rule and dropped it for two of the four.
+set gated_nets [lmap gate $branch_gates {[$gate findITerm GCLK] getNet}]
+$root_net setSigType CLOCK
+set rule_nets [concat [list $root_net] $trunk_nets $gated_nets]
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat $trunk_nets $branch_nets] {
+foreach net $rule_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_dont_touch [concat [lmap net $trunk_nets {$net getName}] [lmap net $branch_nets {$net getName}]]
+set_dont_touch [concat [lmap net $rule_nets {$net getName}] [lmap net $branch_nets {$net getName}]]
 
 # PORT BUDGETS
 read_constraints $sdc 1

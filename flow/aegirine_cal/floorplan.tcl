@@ -12,25 +12,27 @@ scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
-# Four channels 2x2 around a cross of two arms as wide as the top's cells and capture SRAMs need
-# at the target utilization, over a strip along the south edge for the clock trunk.
+# Held at the outline of RTL freeze, which chip integration plans with: four channels 2x2 around a
+# cross of two arms, over a strip along the south edge for the clock trunk. The arms take what the
+# channels leave.
+lassign $die_size die_width die_height
 set channels [instances_of $block_master]
 set channel_width [expr {[[[lindex $channels 0] getMaster] getWidth] / 1e3}]
 set channel_height [expr {[[[lindex $channels 0] getMaster] getHeight] / 1e3}]
-lassign [design_areas] cell_area sram_area
-set cross_area [expr {($cell_area + $sram_area) / $utilization}]
-set half_sum [expr {$channel_width + $channel_height}]
-set arm [expr {sqrt($half_sum * $half_sum + $cross_area) - $half_sum}]
-set arm_width [snap $arm 0.48]
-set arm_height [snap $arm 3.78]
-set die_width [expr {2 * $channel_width + $arm_width}]
-set die_height [expr {$south_strip + 2 * $channel_height + $arm_height}]
+set arm_width [expr {$die_width - 2 * $channel_width}]
+set arm_height [expr {$die_height - $south_strip - 2 * $channel_height}]
+if {abs($arm_width - [snap $arm_width 0.48]) > 1e-6 || abs($arm_height - [snap $arm_height 3.78]) > 1e-6} {
+    error "channel of $channel_width x $channel_height um leaves arms off the site grid"
+}
 set spine_bottom [expr {$south_strip + $channel_height}]
 set spine_top [expr {$spine_bottom + $arm_height}]
 set arm_left $channel_width
 set arm_right [expr {$channel_width + $arm_width}]
-puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, channel %.2f x %.2f um, arms %.2f and %.2f um, die %.2f x %.2f um" \
-    $cell_area $sram_area $channel_width $channel_height $arm_width $arm_height $die_width $die_height]
+lassign [design_areas] cell_area sram_area
+set cross_area [expr {$arm_width * ($die_height - $south_strip) + 2 * $channel_width * $arm_height}]
+puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, channel %.2f x %.2f um, arms %.2f and %.2f um, die %.2f x %.2f um, %.1f%% of the cross" \
+    $cell_area $sram_area $channel_width $channel_height $arm_width $arm_height $die_width $die_height \
+    [expr {100 * ($cell_area + $sram_area) / $cross_area}]]
 lassign $core_margin margin_y margin_x
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -58,7 +60,7 @@ foreach inst $channels {
 
 # CAPTURE SRAMS
 # Two in each stretch of the spine, in name order from west to east, on its south side with the
-# pins up, clear of the channel pins at the inner corners.
+# pins up, out at the ends. The stretch beside each inner corner holds the dispatcher's words.
 set srams [instances_of $sram_master]
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / 1e3}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / 1e3}]
@@ -84,6 +86,24 @@ cut_rows
 # CLOCK STRIP
 # Logic stays out of the south strip in global placement; the trunk's buffers take it later.
 create_blockage -region [list 0 0 $die_width $south_strip] -soft
+
+# INNER CORNERS
+# Each channel's north and east pins meet at its inner corner, where its bank's configuration wires
+# turn into the east pins and the envelope and table wires leave the north ones. Logic there is kept
+# thin, so that both turns find tracks.
+foreach x [list $arm_left $arm_right] {
+    foreach y [list $spine_bottom $spine_top] {
+        set inward [expr {$x == $arm_left ? $corner_size : -$corner_size}]
+        set outward [expr {$y == $spine_top ? -$corner_size : $corner_size}]
+        set arm_side [list $x [expr {$y - $corner_size}] [expr {$x + $inward}] [expr {$y + $corner_size}]]
+        set spine_side [list [expr {$x - $inward}] $y $x [expr {$y + $outward}]]
+        foreach box [list $arm_side $spine_side] {
+            lassign $box x0 y0 x1 y1
+            create_blockage -region [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]] -max_density $corner_density
+        }
+    }
+}
 
 # CENTRE
 # The regional clock gates, the registers that drive their enables and the registers whose loads
@@ -120,6 +140,119 @@ foreach inst [$block getInsts] {
     }
 }
 puts "FLOW floorplan: [llength [$centre_group getInsts]] instances kept in the centre"
+
+# GUIDE REGIONS
+# Boxes that steer global placement alone: place.tcl drops them, since a region stays closed to
+# the clock and repair buffers and to the diodes at the block pins. Only registers keep their
+# module's name, so each box also takes the logic that feeds its registers and nothing else.
+proc fanin_logic {registers} {
+    set members [dict create]
+    foreach register $registers {
+        dict set members $register 1
+    }
+    set front $registers
+    while {$front ne {}} {
+        set next {}
+        foreach member $front {
+            foreach input [$member getITerms] {
+                set net [$input getNet]
+                if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                    || [$net getBTermCount] > 0 || [$net getFirstOutput] eq "NULL"} {
+                    continue
+                }
+                set cell [[$net getFirstOutput] getInst]
+                if {[dict exists $members $cell] || [[$cell getMaster] isSequential]
+                    || [[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} {
+                    continue
+                }
+                set own 1
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                        set own 0
+                        break
+                    }
+                }
+                if {$own} {
+                    dict set members $cell 1
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    dict keys $members
+}
+
+proc cells_area {cells} {
+    tcl::mathop::+ 0.0 {*}[lmap inst $cells {instance_area $inst}]
+}
+
+proc registers_named {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc guide_region {name boxes cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+        set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "FLOW floorplan: %s, %d cells, %.0f um2 in %.0f um2" $name [llength $cells] [cells_area $cells] $room]
+}
+
+# The dispatcher's held words and envelope registers take one box for each channel, in the half of
+# the spine beside its envelope pins. Left free, they spread along the capture SRAMs, where their
+# wires filled the strip above them.
+set registers [registers_named u_dispatcher.held_]
+foreach channel [block_instances] {
+    foreach iterm [$channel getITerms] {
+        set net [$iterm getNet]
+        if {[string match env_* [[$iterm getMTerm] getName]] && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[[$driver getMaster] isSequential] && [$driver getGroup] eq "NULL"} {
+                lappend registers $driver
+            }
+        }
+    }
+}
+set members [fanin_logic $registers]
+set half_spine [expr {$arm_height / 2}]
+set width [expr {[cells_area $members] / (4 * $guide_fill * $half_spine)}]
+set boxes {}
+foreach channel [block_instances] {
+    set pin [[$channel findITerm env_valid] getBBox]
+    if {[ord::dbu_to_microns [$pin xMin]] < $arm_left} {
+        set x0 [expr {$arm_left - $width}]
+    } else {
+        set x0 $arm_right
+    }
+    if {[ord::dbu_to_microns [$pin yMin]] > $centre_y} {
+        set y0 [expr {$spine_top - $half_spine}]
+    } else {
+        set y0 $spine_bottom
+    }
+    lappend boxes [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $half_spine}]]
+}
+guide_region dispatcher $boxes $members
+
+# The FIFO, with its head register and read mux, fills the top of the north arm.
+set members [fanin_logic [registers_named u_seq_fifo.]]
+set core_top [expr {$die_height - $margin_y}]
+set depth [expr {[cells_area $members] / ($guide_fill * $arm_width)}]
+guide_region fifo [list [list $arm_left [expr {$core_top - $depth}] $arm_right $core_top]] $members
 
 # PINS
 # ADC and DDS pins enter the spine above the capture SRAMs, which may reach the ends.
@@ -163,7 +296,7 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoid
 # TopMetal2 straps cross the channels' TopMetal1 supply pins, which a macro grid joins with
 # vias alone.
 connect_supplies
-core_grid $supply_pin_layer
+core_grid $supply_pin_layer $supply_strap_pitch $supply_strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 sram_grid

@@ -7,14 +7,17 @@ set block_views {build/cal_channel/views/cal_channel.lef build/cal_channel/views
 set block_master cal_channel
 
 # FLOORPLAN
-set utilization 0.62
+set die_size {2369.76 2400.30}               ;# outline of RTL freeze
 set core_margin {3.78 3.84}                  ;# y, x: keeps the rails off the die edge, rows in step with the channels
 set south_strip 22.68                        ;# room for the clock trunk's first leg, six rows
 set sram_channel 30.24                       ;# capture SRAM pin edge to the spine's far side, at least
-set channel_pin_clearance 160.0              ;# spine length beside each channel's inner corner kept free of SRAMs
+set channel_pin_clearance 244.0              ;# spine length beside each channel's inner corner kept free of SRAMs; the SRAMs then reach the ends
 set centre_masters {sg13g2_slgcp_1}          ;# regional clock gates; their enable registers follow them
 set centre_patterns {u_clock_control.frame_count* u_clock_control.frame_serial* u_clock_control.u_core_rst_sync.* u_clock_control.u_host_up_sync.* u_commit.apply_pulse*}
 set centre_size 45.36                        ;# side of the box that holds them, twelve rows
+set corner_size 28.8                         ;# thin logic beside each channel's inner corner
+set corner_density 50                        ;# percent
+set guide_fill 0.72                          ;# cell area over box area, for the dispatcher and FIFO boxes
 
 # LAYERS
 # The top is wires more than cells: the channel's heavier layer adjustments left it 23,000
@@ -23,9 +26,12 @@ set signal_layers Metal2-TopMetal2
 set top_signal_layer TopMetal2
 set supply_pin_layer TopMetal2
 set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each supply across the vertical arm
+set supply_strap_offset 13.6
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.72
+set guide_regions {dispatcher fifo}          ;# dropped after global placement
 
 # TIMING CORNERS
 # Hold is repaired at both ends of the range

@@ -12,17 +12,15 @@ scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
-lassign [design_areas] cell_area sram_area
-set core_side [expr {sqrt(($cell_area + $sram_area) / $utilization)}]
-set core_width [snap $core_side 0.48]
-set core_height [snap $core_side 3.78]
+# Held at the outline of RTL freeze, which chip integration plans with; utilization follows from it
+lassign $die_size die_width die_height
 lassign $core_margin margin_y margin_x
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set core_right [expr {$die_width - $margin_x}]
 set core_top [expr {$die_height - $margin_y}]
-puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $sram_area $core_width $core_height $die_width $die_height]
+lassign [design_areas] cell_area sram_area
+set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y)}]
+puts [format "FLOW floorplan: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, %.1f%% of the core" \
+    $cell_area $sram_area $die_width $die_height [expr {100 * ($cell_area + $sram_area) / $core_area}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y $core_right $core_top]
 make_level_tracks
@@ -52,10 +50,18 @@ foreach inst $srams {
 }
 cut_rows
 
+# The column's east edge carries the table wires between the two pin channels and into each mouth,
+# on the only vertical layers that the SRAMs leave there, so the logic along it is kept thin.
+set column_right [expr {$margin_x + $sram_width}]
+create_blockage -region [list $column_right $margin_y [expr {$column_right + $edge_width}] $y] \
+    -max_density $edge_density
+
 # PINS
 # Interface pins on the two sides that face the arms, near the northeast corner, and the clock
 # at the corner itself; mirrored copies at the top bring them to their own inner corners.
-# Samples, words and residuals face the spine, configuration and table access the arm.
+# Samples, words, residuals and table access face the spine, configuration the arm. Table access
+# comes from the top's centre, and on the arm side its wires crossed the foot of the arm, which the
+# configuration banks, the AHB slave and the FIFO already fill.
 set north_ports {}
 set east_ports {}
 foreach port [get_ports *] {
@@ -63,7 +69,7 @@ foreach port [get_ports *] {
     if {$name eq "clk"} {
         continue
     }
-    if {[regexp {^(adc_sample|env_|dds_|res_)} $name]} {
+    if {[regexp {^(adc_sample|env_|dds_|res_|tbl_)} $name]} {
         lappend north_ports $name
     } else {
         lappend east_ports $name
@@ -78,8 +84,8 @@ set_io_pin_constraint -pin_names $north_ports \
 # east_pin_order in turn, each as long as its share of the pins; a bus keeps its bits in order
 # within its stretch. The top's registers of one configuration word, which share their write and
 # read wiring, can then stand together beside their pins.
-set top [expr {$die_height - $clock_pin_reach}]
-set pitch [expr {($east_pin_reach - $clock_pin_reach) / [llength $east_ports]}]
+set top [expr {$die_height - $east_pin_start}]
+set pitch [expr {($east_pin_reach - $east_pin_start) / [llength $east_ports]}]
 set left $east_ports
 foreach pattern $east_pin_order {
     set names [lsearch -all -inline -glob $left $pattern]
@@ -109,7 +115,7 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoid
 
 # POWER GRID
 connect_supplies
-core_grid $supply_pin_layer
+core_grid $supply_pin_layer $supply_strap_pitch $supply_strap_offset
 sram_grid
 pdngen
 

@@ -6,18 +6,23 @@ set shift_sdc constraints/$level.shift.sdc
 set block_views {}
 
 # FLOORPLAN
-set utilization 0.62
+set die_size {1081.92 1084.86}               ;# outline of RTL freeze
 set core_margin {7.56 7.68}                  ;# y, x: two rows and sixteen sites
-set sram_channel 60.48                       ;# between facing pin edges, 16 rows
-set north_pin_reach 150.0                    ;# clear of the top's capture SRAMs beside the spine
-set east_pin_reach 600.0                     ;# 340 pins at three tracks; packed closer, the top's arm overflowed
+set sram_channel 68.04                       ;# between facing pin edges, 18 rows
+set edge_width 28.8                          ;# beside the SRAM column's east edge
+set edge_density 25                          ;# percent
+set north_pin_reach 240.0                    ;# clear of the top's capture SRAMs beside the spine
+set east_pin_reach 600.0                     ;# 257 pins; packed closer, the top's arm overflowed
 set clock_pin_reach 12.0
-set east_pin_order {tbl_* stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
+set east_pin_start 60.0                      ;# from the inner corner, clear of the foot of the top's arm
+set east_pin_order {stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
 
 # LAYERS
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
+set supply_strap_pitch 75.6
+set supply_strap_offset 33.6                 ;# the strap nearest the SRAM column lies over the SRAMs' edge, not beside it
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT

@@ -64,10 +64,20 @@ report_stage grt_before_repair
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
+
+# FINAL GLOBAL ROUTE
+# All nets are routed again on the repaired placement. An incremental update gets only a few passes
+# against the overflow that the new buffers bring, and stores no congestion markers, so its report
+# described the first route rather than the one that detailed routing follows. The first route's
+# markers are cleared for the same reason.
 file delete -force $build_dir/reports/grt.congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt.congestion.rpt
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+puts "FLOW grt: final global route"
+global_route -congestion_report_file $build_dir/reports/grt.congestion.rpt -verbose
 
 # OVERFLOW
 # Counted from the congestion report, which lists every gcell over capacity and is empty or absent

@@ -10,11 +10,14 @@ proc connect_supplies {} {
 }
 
 # STANDARD CELL RAILS AND TOPMETAL1 STRAPS
-proc core_grid {pin_layer} {
+# Each rail meets a strap through a via stack of two cut columns. A rail carries microamps there, and
+# a stack as wide as the strap took about five vertical tracks on each of Metal2 and Metal4 along
+# every strap.
+proc core_grid {pin_layer strap_pitch strap_offset} {
     define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
     add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-    add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $strap_offset
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 }
 
 # SRAM GRID

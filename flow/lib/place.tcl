@@ -138,6 +138,20 @@ foreach flop $held {
     $flop setPlacementStatus PLACED
 }
 
+# Guide regions end here
+if {[info exists guide_regions]} {
+    foreach name $guide_regions {
+        set region [[ord::get_db_block] findRegion $name]
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+}
+
 # SCAN CHAINS
 # Stitched by location; at the top each chain then runs through chain k of every block in name order
 set stitch [list -chains $scan_chains -scan_in scan_in -scan_out scan_out -synchronizer $scan_synchronizer \
