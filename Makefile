@@ -122,14 +122,14 @@ clock-targets:
 signoff-scripts: flat-timing clock-targets
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow at full size through detailed routing and GDS,
+# The function checks, the flow at full size through detailed routing, the ECO and GDS,
 # the floorplan check, the early constraint check on each placed layout and
 # equivalence of each level's last netlist with the RTL
 .PHONY: ci ci-flow
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-ci-flow: synth route gds views pictures
+ci-flow: synth route eco gds views pictures
 
 include tools/equiv.mk
 

@@ -13,9 +13,9 @@ CHANNEL_VIEWS := build/cal_channel/views/cal_channel.lef \
 	$(foreach corner,slow typ fast,build/cal_channel/views/cal_channel_$(corner).lib)
 TOP_BLOCK_VIEWS := $(CHANNEL_VIEWS)
 
-FLOW_STAGES := floorplan place cts shift grt route final
+FLOW_STAGES := floorplan place cts shift grt route eco final
 
-.PHONY: floorplan place cts shift grt route final gds views pictures floorplan-check \
+.PHONY: floorplan place cts shift grt route eco final gds views pictures floorplan-check \
 	$(foreach level,cal_channel aegirine_cal,$(foreach stage,$(FLOW_STAGES) gds,$(level)-$(stage))) \
 	cal_channel-views
 
@@ -25,6 +25,7 @@ cts: cal_channel-cts aegirine_cal-cts
 shift: cal_channel-shift aegirine_cal-shift
 grt: cal_channel-grt aegirine_cal-grt
 route: cal_channel-route aegirine_cal-route
+eco: cal_channel-eco aegirine_cal-eco
 final: cal_channel-final aegirine_cal-final
 gds: cal_channel-gds aegirine_cal-gds
 views: cal_channel-views
@@ -64,7 +65,8 @@ $(call flow_stage,$(1),cts,flow/$(1)/clock.tcl,build/$(1)/place.odb $(2))
 $(call flow_stage,$(1),shift,flow/lib/shift.tcl,build/$(1)/cts.odb constraints/$(1).shift.sdc $(2))
 $(call flow_stage,$(1),grt,flow/lib/global_route.tcl,build/$(1)/shift.odb $(2))
 $(call flow_stage,$(1),route,flow/lib/detail_route.tcl,build/$(1)/grt.odb $(2))
-$(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/route.odb $(2))
+$(call flow_stage,$(1),eco,flow/$(1)/eco.tcl,flow/lib/eco.tcl build/$(1)/route.odb $(2))
+$(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/eco.odb $(2))
 
 $(1)-gds: build/$(1)/final.gds
 

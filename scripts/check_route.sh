@@ -1,11 +1,30 @@
 #!/bin/bash
-# Holds each level's final flow log to zero router violations and no negative
-# slack, unless signoff/pending lists the level's slack as open.
+# Holds each level's ECO and final flow logs to zero router violations, and the
+# final log to no negative slack unless signoff/pending lists the level's slack
+# as open.
 set -u
 cd "$(dirname "$0")/.."
 
 status=0
 for level in "$@"; do
+    eco_log=build/$level/logs/eco.log
+    if [ ! -s "$eco_log" ]; then
+        echo "FAIL $level: no ECO log at $eco_log"
+        status=1
+    else
+        grep -E "^FLOW eco: ([0-9]+ cells added|nothing changed|[0-9]+ nets rerouted)" "$eco_log" | sed "s/^FLOW eco:/INFO $level ECO:/"
+        violations=$(sed -n 's/^FLOW eco: \([0-9]*\) router violations$/\1/p' "$eco_log")
+        if [ -z "$violations" ]; then
+            echo "FAIL $level: no router violation count in $eco_log"
+            status=1
+        elif [ "$violations" -ne 0 ]; then
+            echo "FAIL $level: $violations router violations after the ECO"
+            status=1
+        else
+            echo "PASS $level: 0 router violations after the ECO"
+        fi
+    fi
+
     log=build/$level/logs/final.log
     if [ ! -s "$log" ]; then
         echo "FAIL $level: no final log at $log"
@@ -18,10 +37,10 @@ for level in "$@"; do
         echo "FAIL $level: no router violation count in $log"
         status=1
     elif [ "$violations" -ne 0 ]; then
-        echo "FAIL $level: $violations router violations"
+        echo "FAIL $level: $violations router violations with fill"
         status=1
     else
-        echo "PASS $level: 0 router violations"
+        echo "PASS $level: 0 router violations with fill"
     fi
 
     slack_open=0

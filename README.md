@@ -104,7 +104,8 @@ counts.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check and equivalence |
 | `make synth` | synthesis of both levels |
-| `make route gds views` | floorplan, power grid, scan, placement, clock trees, routing and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make route gds views` | floorplan, power grid, scan, placement, clock trees, routing, the ECO round and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make eco` | one repair round on each routed layout, on extracted wires at the slow and fast corners, with only the touched nets routed again; its log (`FLOW eco:` lines) lists what changed |
 | `make equiv` | equivalence of each level's routed netlist with the RTL |
 | `make scan-shift` | shift simulation through every scan chain of the routed netlists |
 | `make bench-4state` | four-state reset run: no control output unknown after reset |
