@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include tb/bench.mk
 
 .DEFAULT_GOAL := synth

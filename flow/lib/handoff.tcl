@@ -1,0 +1,40 @@
+source flow/lib/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set mode $::env(MODE)
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+set corners {slow typ fast}
+read_platform $corners
+read_db $build_dir/final.odb
+
+# SIGN-OFF PARASITICS
+foreach corner $corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(HANDOFF_SPEF)]
+}
+
+# FLAT CONSTRAINTS
+# The port budgets come from the sign-off helper, which picks the register nearest the mean clock
+# arrival at every corner loaded. With all three corners in one session the written SDC names one
+# reference pin that serves them all.
+read_constraints $sdc 1
+set sdc_file $handoff_dir/$level.$mode.sdc
+write_sdc -no_timestamp $sdc_file
+
+# The writer names the first corner's library in every driving cell, which a session of another
+# corner lacks, so the name is taken out and the cell found in whichever library is loaded.
+set channel [open $sdc_file]
+set text [read $channel]
+close $channel
+set channel [open $sdc_file w]
+puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+close $channel
+
+# CLOCK FIGURES
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set means [lmap corner $corners {format %.3f [mean_clock_arrival $name $corner]}]
+    set reference [lindex [at_mean_arrival $name] 3]
+    puts "FLOW handoff: $level $mode clock $name mean register arrival [join $means /] ns (slow/typ/fast),\
+        reference pin [expr {$reference eq {} ? {none} : [get_full_name $reference]}]"
+}

@@ -111,5 +111,6 @@ counts.
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | the whole sign-off of the channel, then the top, then flat timing, clock targets, scan shift and the four-state run |
 | `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
+| `make handoff` | the integration views of both levels in `build/handoff/`: GDS, abstract, Liberty and sign-off parasitics at three corners, routed netlist and a flat SDC per mode, checked by `scripts/check_handoff.sh` |
 
 `build/` holds all results and is never committed.
