@@ -86,3 +86,14 @@ $(eval $(call handoff_level,cal_channel,))
 $(eval $(call handoff_level,aegirine_cal,$(TOP_BLOCK_VIEWS)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,cal_channel,,$(mode))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,aegirine_cal,$(TOP_BLOCK_VIEWS),$(mode))))
+
+# PIN TABLES
+# Pins by edge, supply straps and clock insertion for the integration note, from the final
+# layouts and the handoff's timing views
+PIN_TABLE_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.def) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))
+
+.PHONY: pin-tables
+pin-tables: $(PIN_TABLE_INPUTS) scripts/pin_table.py
+	python3 scripts/pin_table.py $(PIN_TABLE_INPUTS) > doc/integration_pins.rst.new
+	mv doc/integration_pins.rst.new doc/integration_pins.rst
