@@ -1,0 +1,406 @@
+Chip integration of Aegirine-CAL
+================================
+
+``aegirine_cal`` is delivered as one hardened block for the AOM controller
+chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
+in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
+southeast in MY) around a cross of top-level logic. It has one supply pair,
+``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
+1.20 V and 25 C, 1.32 V and -40 C). Both levels passed their whole sign-off
+run (run 07 for the channel, run 08 for the top). The views described here
+are made from those signed-off layouts by ``make handoff``.
+
+Outline and pins
+----------------
+
+The outlines are those fixed at RTL freeze in the implementation plan (Size
+and outline). They will not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Layers obstructed in the abstract
+   * - ``aegirine_cal``
+     - 2369.76 x 2400.30
+     - 5,688,135
+     - Metal1 to TopMetal2, whole die
+   * - ``cal_channel``
+     - 1081.92 x 1084.86
+     - 1,173,732
+     - Metal1 to TopMetal1, whole die
+
+The top routes on every layer up to TopMetal2, so the chip can route nothing
+across it. Data enters where it flows: ADC samples on the west edge, DDS
+words on the east edge, the sequencer and AHB-Lite ports on the north edge,
+and every clock, ``core_rst_n`` and the test ports on the south edge, the
+clocks at the southwest corner. A channel has its pins on its north and east
+sides near the northeast corner, as drawn for ``u_ch0``, and the other
+copies are mirrored toward the centre.
+
+Pins and supply straps may still move a little in the final layout, so the
+tables below are generated from each level's final DEF and the handoff
+Liberty by ``make pin-tables``. Positions are the pin centres along the edge
+in um, counted from the west end of a north or south edge and from the south
+end of an east or west edge.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The supply pins are the straps of the top metal of each level's grid. The
+top's ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 2.2 um wide at a
+pitch of 75.6 um, running from 3.84 um inside the west edge to 3.84 um inside
+the east edge. One extra ``VDD`` strap, in two pieces, lies along the south
+edge. TopMetal2 is the top metal of SG13G2, so the chip grid cannot pass
+over the block and must join the straps on TopMetal2 where they end at the
+east and west edges. Below TopMetal2 the top has vertical TopMetal1 straps
+and Metal1 rails. Each channel has its supply pins on vertical TopMetal1
+straps, which the top's TopMetal2 straps cross and join by vias alone.
+
+The static drop of 3% per rail is shared out as 2% in a channel and 1% at
+the top, because the drops of the two levels add (implementation plan,
+Power). Sign-off measured the drop with every supply pin shape held ideal at
+its rail, so the figures below leave out whatever the chip grid drops before
+the straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured (sign-off)
+     - Power in the sustained workload
+   * - ``aegirine_cal``
+     - 1%
+     - 0.19% (2.23 mV on ``VSS``), run 08
+     - 262.3 mW, the four channels included
+   * - ``cal_channel``
+     - 2%
+     - 0.24% (2.8 mV), run 07
+     - 57.5 mW
+
+The block as a whole therefore uses 0.43% of its 3% share.
+
+Clocks
+------
+
+Every clock enters at the southwest corner and passes a root mux that selects
+``scan_clk`` in test mode. The core trunk runs along the south edge and up
+the south arm to five regional gates at the centre. Port budgets count from
+the mean clock arrival at the block's registers, so the chip must clock its
+own registers on these interfaces at about the same time. Mean arrivals are
+printed by the SDC sessions of ``make handoff`` (``FLOW handoff`` lines,
+sign-off parasitics, macros left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Period (ns)
+     - Mean register arrival, slow / typical / fast (ns)
+   * - ``core_clk``
+     - ``core``
+     - 6.4516 (155 MHz)
+     - 2.808 / 1.780 / 1.217
+   * - ``seq_clk``
+     - ``seq``
+     - 10.0
+     - 2.673 / 1.723 / 1.211
+   * - ``hclk``
+     - ``hclk``
+     - 20.0
+     - 2.786 / 1.768 / 1.215
+   * - ``scan_clk``
+     - ``scan``
+     - 40.0
+     - 2.956 / 1.875 / 1.285 (shift)
+   * - channel ``clk``
+     - ``core``, gated
+     - 6.4516
+     - 0.929 / 0.607 / 0.424
+
+The three functional clocks are asynchronous to each other. Flat timing of
+run 08 gives a core insertion delay of 3.017 ns against a target of 5.1 ns,
+a skew of 0.401 ns across the registers and macros (target 0.7 ns), and
+arrivals at the four channel clock pins of 1.961 to 2.033 ns. The minimum
+clock tree path of ``core_clk`` in the top's Liberty (1.908 ns, slow) is
+about the arrival at those channel clock pins, which are the earliest core
+clock sinks that the model sees. The registers inside the channels are
+clocked about 0.9 ns later, behind the channel's own tree and in step with
+the top's registers, so the mean arrival above is the figure to balance the
+chip's tree against.
+
+Port budgets
+------------
+
+Each budget is a delay outside the block, counted from the mean register
+arrival of its clock. Minimum delays are 0 ns throughout. Inputs are driven
+by ``sg13g2_buf_4`` and outputs load 20 fF in every mode. The sign-off
+configuration holds the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ADC samples
+     - ``adc_sample``
+     - west
+     - ``core``
+     - 3.2
+     -
+   * - DDS words
+     - ``dds_valid``, ``dds_tone``, ``dds_word``
+     - east
+     - ``core``
+     -
+     - 2.6
+   * - Sequencer
+     - ``seq_valid``, ``seq_word``, ``seq_ready``
+     - north
+     - ``seq``
+     - 4.0
+     - 4.0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``hwdata`` in, ``hreadyout``, ``hresp``, ``hrdata`` out
+     - north
+     - ``hclk``
+     - 10.0
+     - 10.0
+   * - Scan ends in ``func`` (idle)
+     - ``scan_in``, ``scan_out``
+     - south
+     - ``core``
+     - 3.2
+     - 2.6
+   * - Every port in ``shift``
+     - all but clocks, ``test_mode``, ``scan_en`` and resets
+     -
+     - ``scan``
+     - 8.0
+     - 8.0
+
+The resets are asynchronous inputs, bounded by a maximum delay of one core
+period (6.4516 ns) with no hold check. ``test_mode`` is static and
+``scan_en`` is held by case analysis in each mode.
+
+Inside the top, a channel's port budget leaves the top 2.0 ns to launch an
+input and 2.5 ns to capture an output, and the channel gets 8.0 ns in shift
+mode (implementation plan, Channel port budgets).
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously. Each
+reset must be held low for at least 100 ns with every clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edge
+     - Release
+   * - ``core_rst_n``
+     - south
+     - through a two-flop synchronizer, out of reset at the second rising
+       ``core_clk`` edge after the port rises, with frame count 0 in the
+       cycle that starts there
+   * - ``seq_rst_n``
+     - north
+     - through a two-flop synchronizer in ``seq``, and into ``core`` for the
+       FIFO's read side
+   * - ``hresetn``
+     - north
+     - synchronous, at most 4 ns after a rising ``hclk`` edge, with the
+       slave out of reset at the next edge and the shadow registers at the
+       second
+
+At power-up, all three resets are held low together for at least 100 ns
+with the clocks running, and then released. No order is required, but a
+transfer that needs the core (commit, table, capture, core registers) ends
+with ERROR while the core is in reset, so software starts after
+``core_rst_n`` has been released. ``hreadyout`` is high during ``hresetn``
+from the first ``hclk`` edge after it falls, and ``seq_ready`` stays low
+until both sides of the FIFO are out of reset.
+
+Test mode and scan
+------------------
+
+In functional use ``test_mode`` and ``scan_en`` are tied low, and
+``scan_clk`` and ``scan_in`` are unused. In test mode
+(``test_mode`` high) the root muxes pass ``scan_clk``, every reset
+synchronizer is bypassed and each channel reset follows ``core_rst_n``.
+``scan_en`` high selects the scan path of every flop and opens every
+regional gate. The test controller must hold the three resets inactive
+while the chains shift.
+
+There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs
+through the top's segment ``k`` and then chain ``k`` of channels 0 to 3, with
+a lockup latch (``sg13g2_dllrq_1``) wherever it moves to another clock tree.
+The lengths below are those that the scan stitch of each level's placement
+stage prints (``scan_chains.txt`` beside the layout). A lockup latch adds no
+shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Scan flops
+     - Lockup latches
+   * - ``aegirine_cal``
+     - 8
+     - 2,637 to 2,640 (543 to 547 in the top)
+     - 4,358 in the top, 21,110 in all
+     - 56, seven a chain
+   * - ``cal_channel``
+     - 8
+     - 523 to 524
+     - 4,188
+     - none
+
+The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
+8.0 ns of each period on every port. Sign-off gave the shift mode +0.077 ns
+of setup slack and +0.046 ns of hold slack (run 08), and ``make scan-shift``
+shifts through every chain of both routed netlists.
+
+Software bring-up
+-----------------
+
+After a core reset every channel is stopped with its gate closed, and the
+table and capture SRAMs hold undefined data. A fill or a table access to a
+channel that is not running ends with ERROR, so the commit that starts a
+channel comes first and its tables are filled before the sequencer sends it
+a word. Register names are those of the interface specification (Register
+map).
+
+#. Release the resets as above.
+#. Write the shadow registers of each channel that will run:
+   ``LOOP_DELAY_c``, ``FREQUENCY_c_t``, ``SCALE_c_t``, ``STEP_c_t``,
+   ``LMS_ENABLE_c``, and then ``CHANNEL_ENABLE``.
+#. Write ``COMMIT``. Later transfers wait until the set is applied, and
+   ``COMMIT_STATUS[0]`` reads 1 while it is pending.
+#. Poll ``STATUS[3:0]`` until each started channel reads running. The channel
+   leaves reset at frame count 0 of the first frame that begins at least two
+   cycles after the start, spends that frame preloading its NCOs and runs
+   from the next, which takes under three frames of 32 core cycles after the
+   commit is applied.
+#. Write ``FILL`` with the mask of those channels, and poll ``STATUS[7:4]``
+   until the fill ends (256 core cycles). Tables with other starting values
+   are written entry by entry instead, every bin of every tone, while the
+   channel runs.
+#. Let the sequencer send words for the channel.
+
+``LMS_ENABLE_c`` can be set in the first commit, because no window ends in
+an update before the channel's first word, nor during the fill.
+``FREQUENCY_c_t`` and ``LOOP_DELAY_c`` are taken only when a channel starts,
+so a change needs a commit that stops the channel and another that starts
+it. A stopped channel keeps its tables, except across a core reset.
+
+Views
+-----
+
+``make handoff`` writes the set of each level to ``build/handoff/LEVEL`` and
+ends with ``scripts/check_handoff.sh``, which fails on a missing or empty
+view, a view without the level's name, an SDC that sources a file, and an SDC
+that does not read back without warnings into a session of each corner. The
+top's views need the channel's alongside, since its netlist, Liberty and
+SPEF stop at the channel instances. Only the GDS holds the channels in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it was made
+   * - Layout
+     - ``LEVEL.gds``
+     - the final DEF merged with the kit's cell and SRAM layouts (and, at the
+       top, the channel's GDS) by KLayout, as signed off
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       in the slow-corner view session
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - ``write_timing_model``, one corner a session on the flow's extraction
+       of the final layout, from the ``func`` constraints without driving
+       cells, and at the top with the channel's models as its blocks
+   * - Netlist
+     - ``LEVEL.v``
+     - ``write_verilog`` of the final database with the fill cells left out,
+       giving the same connections as the netlist that sign-off read
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - copied from the level's sign-off run, which extracted them from the
+       final DEF and scaled the capacitance by 1.12, 1.0 and 0.88
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``write_sdc`` after reading the project's constraints on the final
+       database with the three SPEF files loaded, so that port delays name
+       one register clock pin near the mean arrival at all three corners
+       (``-reference_pin``)
+
+Sizes on the signed-off layouts (``make handoff``, bytes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - LEF
+     - Netlist
+     - Liberty, each corner
+     - SPEF, each corner
+     - SDC, each mode
+   * - ``aegirine_cal``
+     - 82,260,774
+     - 169,362
+     - 3,224,947
+     - 1.08 to 1.13 M
+     - 32.65 M
+     - 146,321 / 145,677
+   * - ``cal_channel``
+     - 43,260,970
+     - 214,646
+     - 4,172,541
+     - 1.56 to 1.58 M
+     - 36.15 M
+     - 214,207 / 214,208
+
+What was not checked
+--------------------
+
+- The handoff SDCs were read back but not used for timing. Sign-off chose
+  its reference pin for each corner in a session of its own, whereas these
+  files name one pin for all three, so a slack timed with them can differ
+  slightly from sign-off's.
+- The top's timing models leave out the crossing exceptions between
+  ``core``, ``seq`` and ``hclk``, which have ``-to`` clauses (the model
+  writer warns that they may be too tight). The models are written in
+  ``func`` mode only, so they carry no scan clock, and shift timing at chip
+  level needs the netlist, SPEF and shift SDC.
+- The top's minimum clock tree path of ``core_clk`` stops at the channel
+  clock pins (see Clocks) and understates the earliest register arrival by
+  about 0.9 ns.
+- Capture with the scan clock (``test_mode`` high, ``scan_en`` low) has no
+  constraints and was never timed, and no test patterns exist.
+- The chip grid's drop up to the TopMetal2 straps, and electromigration in
+  the joins, are for chip integration to check.
+- Antenna effects of chip nets that end on the block's pins were not
+  checked at chip level; the abstracts carry the pins' antenna areas.
+- The global route of both levels ends over capacity (top 986 tracks in 553
+  gcells, channel 42 in 27, run 06), although detailed routing finishes with
+  no violation. It stays open among the pending sign-off items and does not
+  concern the views.

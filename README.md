@@ -89,7 +89,7 @@ commit, and the sign-off figures also stand in `runs/signoff.csv`.
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan and clock files per level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, chip integration note with its generated pin tables |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks and generators |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
