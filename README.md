@@ -89,7 +89,7 @@ commit, and the sign-off figures also stand in `runs/signoff.csv`.
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan and clock files per level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, chip integration note with its generated pin tables |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks and generators |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
@@ -112,5 +112,6 @@ counts.
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | the whole sign-off of the channel, then the top, then flat timing, clock targets, scan shift and the four-state run |
 | `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
+| `make handoff` | the integration views of both levels in `build/handoff/`: GDS, abstract, Liberty and sign-off parasitics at three corners, routed netlist and a flat SDC per mode, checked by `scripts/check_handoff.sh` |
 
 `build/` holds all results and is never committed.
