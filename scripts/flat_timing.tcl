@@ -1,8 +1,8 @@
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set corner_name {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![info exists corner_name($corner)]} {
-    puts "FAIL corner: $corner is neither slow nor fast"
+    puts "FAIL corner: $corner is not slow, typ or fast"
     exit 1
 }
 set check [expr {$corner eq "slow" ? "max" : "min"}]
