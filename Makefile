@@ -121,6 +121,11 @@ clock-targets:
 
 signoff-scripts: flat-timing clock-targets
 
+# The trunk plan includes the clock-target tables, which are committed
+.PHONY: trunk-plan
+trunk-plan: clock-targets
+	cp build/clock-targets/trunk_tables.rst doc/trunk_tables.rst
+
 # CONTINUOUS INTEGRATION
 # The function checks, the flow at full size through detailed routing and GDS,
 # the floorplan check, the early constraint check on each placed layout and
