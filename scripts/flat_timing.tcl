@@ -173,6 +173,96 @@ worst "all paths" 0
 worst "into the channels" 1 -through $into
 worst "out of the channels" 1 -through $out_of
 
+# LOCKUP LATCHES
+# A scan lockup latch that borrows time ends its path at zero slack and hides the worst setup path
+# behind it. Such ends are passed over for the worst path, and each latch is judged instead by the path
+# from its output onward, which must keep positive slack after the borrowed time.
+if {$check eq "max"} {
+    set latches [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_dllrq_1"]
+    if {![llength $latches]} {
+        puts "FAIL latches: no lockup latch (sg13g2_dllrq_1) found"
+        exit 1
+    }
+
+    set borrowed [dict create]
+    set rows {}
+    set bad {}
+    set onward_worst ""
+    foreach latch $latches {
+        set name [get_full_name $latch]
+        with_output_to_variable text {
+            report_checks -path_delay max -to [get_pins $name/D] -format full -digits 3
+        }
+        if {![regexp -line {^\s*actual time borrow\s+(-?[0-9.]+)\s*$} $text -> borrow]} {
+            puts "FAIL latches: no time borrowing figure for $name"
+            exit 1
+        }
+        dict set borrowed $name $borrow
+        set d_slack [get_property [get_pins $name/D] slack_max]
+        set path [lindex [find_timing_paths -path_delay max -through [get_pins $name/Q]] 0]
+        if {$path eq ""} {
+            lappend bad "$name has no timed path onward"
+            continue
+        }
+        set slack [get_property $path slack]
+        set next [get_full_name [get_property $path endpoint]]
+        lappend rows [list $name $borrow $d_slack $slack $next]
+        if {$slack <= 0 || $d_slack < 0} {
+            lappend bad [format "%s borrows %.3f ns, slack %.3f ns onward at %s" $name $borrow $slack $next]
+        }
+        if {$onward_worst eq "" || $slack < [lindex $onward_worst 1]} {
+            set onward_worst [list $name $slack $next]
+        }
+    }
+
+    # Worst setup path that ends elsewhere than at a latch that borrows, and elsewhere than at any latch
+    proc worst_past {label every_latch} {
+        global failed borrowed
+        set count 100
+        while {$count <= 10000} {
+            foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                set latch [file dirname [get_full_name [get_property $path endpoint]]]
+                if {[dict exists $borrowed $latch] && ($every_latch || ([dict get $borrowed $latch] > 0 && $slack >= 0))} {
+                    continue
+                }
+                puts [format "%-4s %-5s %-20s %8.3f ns  %s -> %s" [expr {$slack < 0 ? "FAIL" : "PASS"}] setup $label \
+                    $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+                incr failed [expr {$slack < 0}]
+                return
+            }
+            set count [expr {$count * 10}]
+        }
+        puts "FAIL setup $label: no path found"
+        incr failed
+    }
+    worst_past "without borrowing" 0
+    worst_past "not at a latch" 1
+
+    puts "Lockup latches, setup (ns)"
+    puts [format "%-18s %8s %8s %8s  %s" latch borrowed "D slack" onward "next register"]
+    set borrowing {}
+    foreach row [lsort -real -index 3 $rows] {
+        lassign $row name borrow d_slack slack next
+        puts [format "%-18s %8.3f %8.3f %8.3f  %s" $name $borrow $d_slack $slack $next]
+        if {$borrow > 0} {
+            lappend borrowing [format "info latch %s borrows %.3f ns, slack onward %.3f ns at %s" $name $borrow $slack $next]
+        }
+    }
+    puts [join $borrowing "\n"]
+    if {[llength $bad]} {
+        foreach line $bad {
+            puts "FAIL latch $line"
+        }
+        puts "FAIL lockup latches: [llength $bad] of [llength $latches] without positive slack onward"
+        incr failed
+    } else {
+        lassign $onward_worst name slack next
+        puts [format "PASS lockup latches: %d, %d borrowing at most %.3f ns, worst slack onward %.3f ns (%s -> %s)" \
+            [llength $latches] [llength $borrowing] [tcl::mathfunc::max {*}[dict values $borrowed]] $slack $name $next]
+    }
+}
+
 foreach pins [list $into $out_of] {
     report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 3
 }
