@@ -306,7 +306,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set failed 1
     }
     dict set gates $name [dict create origin [origin $inst] enable [plain [$register getName]] \
-        enable_cell [[$register getMaster] getName] enable_origin [origin $register] feeds [macro_sinks $gated_net]]
+        enable_cell [[$register getMaster] getName] enable_origin [origin $register] feeds [macro_sinks $gated_net] \
+        gated_wire [format "%.0f um, %s" [expr {[tcl::mathop::+ 0 {*}[dict values [layer_lengths $gated_net]]] / $micron}] \
+            [net_rule $gated_net]]]
 }
 if {[dict size $gates] != 5} {
     puts "FAIL layout: [dict size $gates] regional gates found, 5 expected"
@@ -564,11 +566,12 @@ lappend rst ""
 set rows {}
 dict for {gate facts} $gates {
     lappend rows [list [literal $gate] [dict get $facts origin] [literal [dict get $facts enable]] \
-        [literal [dict get $facts enable_cell]] [dict get $facts enable_origin] \
+        [literal [dict get $facts enable_cell]] [dict get $facts enable_origin] [dict get $facts gated_wire] \
         [join [lmap pin [dict get $facts feeds] {literal $pin}] ", "]]
 }
-lappend rst [list_table "Regional clock gates" "22 10 24 10 10 24" \
-    {Gate {Origin (um)} {Enable register} {Register cell} {Register origin (um)} {Macro clock pins fed}} $rows]
+lappend rst [list_table "Regional clock gates" "20 10 22 10 10 10 18" \
+    {Gate {Origin (um)} {Enable register} {Register cell} {Register origin (um)} {GCLK net wire and rule}
+        {Macro clock pins fed}} $rows]
 
 set rows {}
 dict for {gate facts} $gates {
