@@ -84,11 +84,10 @@ phase, frequencies held while a channel runs, the hclk reset scheme) bring
 synthesis to 29,567 cells a channel and 16,288 at the top, 134,556 in all
 (1.1% under the estimate).
 
-The outline follows from 62% utilization of cells and macros, with the
+The outline was sized at 62% utilization of cells and macros, with the
 cell area taken after the scan swap, since scan flops are larger (the
-first outline, sized before the swap, came out 9% small). The floorplan
-script computes it from the netlist it is given, so the figures below are
-those of the RTL at freeze (run 06):
+first outline, sized before the swap, came out 9% small). These are the
+figures of the RTL at freeze (run 06):
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +114,21 @@ and the core margins, 5.69 mm2 against the 5.5 mm2 estimate. Each SRAM is
 416.64 x 118.78 um (0.0495 mm2). Before the RTL changes of the second review
 the outline was 1078.08 x 1081.08 um for the channel and 2360.64 x 2388.96 um
 for the top.
+
+Chip integration plans with this outline, so from freeze on the floorplans
+hold it as fixed numbers (``die_size`` in each level's setup) rather than
+computing it from the netlist. The channel's core is the die less two rows
+and sixteen sites on each side, 1066.56 x 1069.74 um. At the top, the arms
+take what the channels leave:
+
+- vertical arm: 2369.76 - 2 x 1081.92 = 205.92 um wide
+- spine: 2400.30 - 22.68 - 2 x 1084.86 = 207.90 um high
+
+Both are whole multiples of the site (0.48 um) and the row (3.78 um), and the
+floorplan stops if a channel of another size would break that. Utilization is
+reported against the fixed outline. After the read-back change of run 09 the
+top has 381,124 um2 of cells after the scan swap, 61.6% of the cross with the
+capture SRAMs, and the channel 61.8% of its core.
 
 Schedule
 --------
@@ -269,28 +283,62 @@ the north edge, and all four clocks enter at the southwest corner. The channels
 sit 2x2 around a cross-shaped top region: ``u_ch0`` southwest in R0,
 ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180 and ``u_ch3``
 southeast in MY. The horizontal arm (the spine) holds the capture SRAMs, two
-in the west stretch and two in the east, with the ADC registers at its west
-end and the DDS registers at its east end. The north stretch holds the AHB
-slave, the FIFO and the banks of ``u_ch1`` and ``u_ch2``. The south stretch
-holds the clock root, the reset and test logic and the banks of ``u_ch0`` and
-``u_ch3``. A 45 um box at the centre holds the regional gates, their enable
-registers, the frame counter, the core reset synchronizer and the commit's
-apply register. The dispatcher's 690 flops do not fit there and are placed
-freely, which puts them at the foot of the north arm beside the FIFO.
+at each end with their pins up, so that the stretch of spine beside each
+channel's inner corner stays free for the envelope, table and residual wires
+that leave the channels' north pins. The capture path runs from the centre to
+the SRAMs, about 700 um, and meets its period with room to spare, while the
+144 DDS wires run in the strip above the east pair. The ADC registers sit at
+the spine's west end and the DDS registers at its east end. The north stretch
+holds the AHB slave, the FIFO and the banks of ``u_ch1`` and ``u_ch2``, and
+the south stretch the clock root, the reset and test logic and the banks of
+``u_ch0`` and ``u_ch3``.
+
+Logic is placed by data flow with a few boxes that the floorplan draws:
+
+- A 45 um region at the centre holds the regional gates, their enable
+  registers, the frame counter, the core reset synchronizer and the commit's
+  apply register.
+- The dispatcher's held words and envelope registers go into four guide
+  boxes, one per channel, in the half of the spine beside that channel's
+  envelope pins. The FIFO, with its head register and read mux, fills a guide
+  box at the top of the north arm beside the sequencer pins. Guide boxes hold
+  cells only in global placement and are dropped after it, since a region
+  stays closed to the tree's and the repair's buffers.
+- Beside each channel's inner corner, 28.8 um boxes on the arm and spine
+  sides keep the cell density at half, because the bank's configuration wires
+  turn into the east pins there while the table and envelope wires leave the
+  north pins.
+
+The target density of global placement is 0.72, so that the north stretch can
+hold its logic. At 0.62 the banks of ``u_ch1`` and ``u_ch2`` slid through
+the centre into the south arm and pulled their wires across both feet of the
+vertical arm.
+
+The configuration banks' read-back stays in each bank: each bank's read word
+is a kept net built from its own shadows, and the two banks of each arm are
+gathered there, so one 32-bit word from each arm reaches the slave. Merged
+across the banks by synthesis, the read-back put about 170 wires through each
+foot of the arm.
 
 The channels' east pins (toward the vertical arm) are laid in ordered
-stretches by bus over 600 um of the side, and their north pins stay within
-150 um of the inner corner, clear of the capture SRAMs in the spine. The
-tightest cut of the top is the foot of the north arm, where about 760 nets
-cross about 750 tracks.
+stretches by bus over 600 um of the side, for status, reset and
+configuration. Their north pins (samples, envelope words, residuals, DDS
+words and table access) stay within 240 um of the inner corner, clear of the
+capture SRAMs in the spine. Table access comes from the top's centre, so its
+pins face the spine rather than the arm, whose feet the banks, the slave and
+the FIFO already fill.
 
 In a channel the table SRAMs form a column along the side that faces the die
-edge, unturned, in R0 or MX so that each pin edge faces a channel of at least
-30 um that opens toward the logic. The SRAM strips block Metal1 to Metal4, so
-the interface pins go on the two sides that face the arms, near the inner
-corner, and the clock port sits at the inner corner itself. No SRAM is turned
-by 90 degrees, because its Metal4 supply bars would then run parallel to the
-horizontal Metal5 straps and could not be joined.
+edge, unturned, in R0 or MX so that each pin edge faces a channel of 68 um
+(18 rows) that opens toward the logic. The SRAM strips block Metal1 to
+Metal4, so the interface pins go on the two sides that face the arms, near
+the inner corner, and the clock port sits at the inner corner itself. No SRAM
+is turned by 90 degrees, because its Metal4 supply bars would then run
+parallel to the horizontal Metal5 straps and could not be joined. The
+column's east edge carries the table wires between the two pin channels and
+into each mouth on Metal2 and Metal4 alone, so a 28.8 um strip along it is
+kept at a quarter of full cell density, and the TopMetal1 strap nearest the
+column lies over the SRAMs' edge rather than beside it.
 
 Power
 -----
@@ -300,6 +348,44 @@ TopMetal1, with Metal5 straps crossing each SRAM's Metal4 supply bars. Their
 supply pins are on TopMetal1. The top routes up to TopMetal2 and joins each
 channel from TopMetal2. The static drop of 3% per rail is split into 2% in a
 channel and 1% at the top, because the drops of the two levels add.
+
+The top's TopMetal2 straps are its supply pins, so the top's own drop lies
+between them and the cells: down a TopMetal1 strap for at most half the
+TopMetal2 pitch, through the via stack onto a Metal1 rail and along the rail.
+The rail and strap segments are short (at 151.2 um between straps of one net
+a rail carries about 16 uA to its stack), so the drop follows the current
+that each via stack carries, that is the strap pitch over the number of cut
+columns in the stack. We size the TopMetal1 grid from the top's 1% share
+(12 mV) with these measurements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal1 straps
+     - Rail via stacks
+     - Top's drop (sign-off IR check)
+     - Global route at the foot of the north arm
+   * - 2.2 um every 75.6 um
+     - as wide as the strap
+     - 0.19%, 2.2 mV (run 08)
+     - 986 tracks over (stacks took 11 of 28 vertical tracks in their column)
+   * - 2.2 um every 75.6 um
+     - two cut columns
+     - not run
+     - 16 tracks over (run 09 layout, before the channel's east pins moved)
+   * - 2.2 um every 151.2 um
+     - two cut columns
+     - 0.59%, 7.0 mV (run 09 layout, partial run)
+     - within capacity
+
+We use straps of 2.2 um every 151.2 um, one of each net across the vertical
+arm, with stacks of two cut columns. That leaves 5 mV of the top's share, so
+the drop can grow by 70% (a busier workload than the sustained bench run)
+before the share is used. A rail stack carries a few tens of microamps against the
+0.4 mA that one cut of each via level may carry. The channel keeps its
+TopMetal1 straps every 75.6 um, since its SRAM grid needs them, and takes
+the same two-column stacks; its drop was 0.21% of its 2% share in the same
+partial run.
 
 Scan
 ----
