@@ -64,6 +64,13 @@ module aegirine_cal_tb;
   logic         random_pins;                    // before the first reset every input is random
   logic         random_hready;
 
+  // reset and test pin levels, set by class code and driven by the process under PINS
+  logic         core_rst_n_level;
+  logic         seq_rst_n_level;
+  logic         hresetn_level;
+  logic         test_mode_level;
+  logic         scan_en_level;
+
   assign hready = random_pins ? random_hready : hreadyout;
 
   aegirine_cal dut (
@@ -647,31 +654,31 @@ module aegirine_cal_tb;
     task reset_pulse(bit core, bit seq, bit host, real length);
       wait_clear_of_edges();
       if (core) begin
-        core_rst_n = 0;
+        core_rst_n_level = 0;
         core_fall_ps = now_ps();
         core_down();
       end
       if (seq) begin
-        seq_rst_n = 0;
+        seq_rst_n_level = 0;
         seq_fall_ps = now_ps();
         seq_down();
       end
       if (host) begin
-        hresetn = 0;
+        hresetn_level = 0;
         host_fall_ps = now_ps();
         host_down();
       end
       #(length);
       wait_clear_of_edges();
       if (core) begin
-        core_rst_n = 1;
+        core_rst_n_level = 1;
         core_rise_ps = now_ps();
         frame_origin = cyc + 2;
         core_up = 1;
         for (int c = 0; c < CHANNELS; c++) aom[c].origin = frame_origin;
       end
       if (seq) begin
-        seq_rst_n = 1;
+        seq_rst_n_level = 1;
         seq_rise_ps = now_ps();
       end
       if (host) begin
@@ -682,7 +689,7 @@ module aegirine_cal_tb;
         for (longint offset = 200; offset <= 3800; offset += 50)
           if (clear_of_edges(rise + offset)) offsets.push_back(offset);
         #(real'(offsets[$urandom_range(offsets.size() - 1, 0)]) / 1000.0);
-        hresetn = 1;
+        hresetn_level = 1;
         host_rise_ps = now_ps();
       end
     endtask
@@ -694,8 +701,8 @@ module aegirine_cal_tb;
     endtask
 
     task idle_pins();
-      test_mode = 0;
-      scan_en = 0;
+      test_mode_level = 0;
+      scan_en_level = 0;
       scan_in = 0;
       seq_valid = 0;
       seq_word = 0;
@@ -714,11 +721,11 @@ module aegirine_cal_tb;
       seq_driver_on = 0;
       repeat (12) begin
         @(negedge core_clk);
-        core_rst_n = 1'($urandom);
-        seq_rst_n = 1'($urandom);
-        hresetn = 1'($urandom);
-        test_mode = 1'($urandom);
-        scan_en = 1'($urandom);
+        core_rst_n_level = 1'($urandom);
+        seq_rst_n_level = 1'($urandom);
+        hresetn_level = 1'($urandom);
+        test_mode_level = 1'($urandom);
+        scan_en_level = 1'($urandom);
         scan_in = 8'($urandom);
         seq_valid = 1'($urandom);
         seq_word = {4'($urandom), $urandom};
@@ -731,11 +738,11 @@ module aegirine_cal_tb;
         random_hready = 1'($urandom);
       end
       if (with_scan) begin
-        test_mode = 1;
-        scan_en = 1;
-        core_rst_n = 1;
-        seq_rst_n = 1;
-        hresetn = 1;
+        test_mode_level = 1;
+        scan_en_level = 1;
+        core_rst_n_level = 1;
+        seq_rst_n_level = 1;
+        hresetn_level = 1;
         scan_running = 1;
         repeat (40) begin
           @(negedge scan_clk);
@@ -2869,6 +2876,20 @@ module aegirine_cal_tb;
   always @(posedge core_clk) cyc++;
   always @(posedge hclk) hcyc++;
 
+  // PINS
+
+  // Class code sets only the levels and this module process drives the pins, because the simulator never
+  // re-evaluates a gate whose inputs only class code writes. With a gate between core_rst_n and a reset pin, as in
+  // the sign-off mutant model, that flop took an asynchronous reset only at its next clock edge.
+  initial forever begin
+    core_rst_n = core_rst_n_level;
+    seq_rst_n = seq_rst_n_level;
+    hresetn = hresetn_level;
+    test_mode = test_mode_level;
+    scan_en = scan_en_level;
+    @(core_rst_n_level or seq_rst_n_level or hresetn_level or test_mode_level or scan_en_level);
+  end
+
   initial begin
     #(WATCHDOG_NS);
     env.fail("watchdog: the run did not end");
@@ -3085,9 +3106,9 @@ module aegirine_cal_tb;
     watch_channel = 0;
     capture_lasts.delete();
     seq_queue.delete();
-    core_rst_n = 0;
-    seq_rst_n = 0;
-    hresetn = 0;
+    core_rst_n_level = 0;
+    seq_rst_n_level = 0;
+    hresetn_level = 0;
     env.idle_pins();
     init_sine_table();
     for (int c = 0; c < CHANNELS; c++) begin
