@@ -2268,10 +2268,52 @@ module aegirine_cal_tb;
       hcycles(80);
       read_status(status);
       if (status[3:0] !== 4'h0) fail($sformatf("STATUS %08h: a commit refused during a core reset was applied later", status));
+      case_commit_after_core_reset();
       start_channels(4'hF);
       refill(4'hF);
       cycles(16 * FRAME);
       drain_words();
+    endtask
+
+    // CASE: COMMIT whose address phase is at the first rising edge of hclk after core_rst_n falls, with the fall
+    // swept over the hclk cycle before that edge. The core is in reset from the fall, so every such COMMIT must end
+    // with ERROR, leave COMMIT_STATUS clear and start no channel, although the shadows enable all four.
+    task case_commit_after_core_reset();
+      int refused = 0;
+      int steps = 0;
+      for (int offset = 1000; offset <= 18000; offset += 1000) begin
+        ahb_result_t result;
+        bit [31:0] status;
+        longint edge_ps;
+        longint address_ps;
+        hcycles(4);
+        @(posedge hclk);
+        edge_ps = now_ps();
+        address_ps = edge_ps + 2 * HCLK_HALF_PS;
+        fork
+          ahb_write(A_COMMIT, $urandom, result);
+          begin
+            #(real'(offset) / 1000.0);
+            reset_pulse(1, 0, 0, RESET_NS);
+          end
+        join
+        steps++;
+        if (core_fall_ps <= edge_ps || core_fall_ps > address_ps - RESET_SETTLE_PS || result.address_waits != 0)
+          fail($sformatf("COMMIT after a core reset: the reset fell %0d ps after an hclk edge and the address phase waited %0d cycles, not within the cycle before it",
+                         core_fall_ps - edge_ps, result.address_waits));
+        else if (result.aborted || !result.error)
+          fail($sformatf("COMMIT with its address phase %0d ps after core_rst_n fell %s", address_ps - core_fall_ps,
+                         choose(result.aborted, "did not end", "ended OKAY")));
+        else refused++;
+        hcycles(8);
+        read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after a COMMIT refused in a core reset");
+        hcycles(40);
+        read_status(status);
+        if (status[3:0] !== 4'h0)
+          fail($sformatf("STATUS %08h: a COMMIT refused %0d ps after core_rst_n fell was applied", status, address_ps - core_fall_ps));
+      end
+      $display("CASE COMMIT in the first hclk cycle after core_rst_n falls: %0d of %0d ended with ERROR and applied nothing",
+               refused, steps);
     endtask
 
     // Whether a copy of the model refuses one corrected word made from the entry it holds, or from unity where it
