@@ -143,3 +143,25 @@ area.
      - 0 (DRC deck clean)
      - 937,087 (cross)
      - 68.2%
+   * - `09 <09-commit-after-core-reset.rst>`_
+     - f074c04
+     - cal_channel
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `09 <09-commit-after-core-reset.rst>`_
+     - f074c04
+     - aegirine_cal
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
