@@ -82,7 +82,7 @@ covering test or run has been run and what it gave.
        changes the active set. A commit during a core reset ends with ERROR.
      - Bench run ``test=resets``: each domain reset alone after odd and even
        commit counts, and a commit during a core reset.
-     - miss: ``test=resets`` fails (a write in the first cycle after ``hresetn`` is lost); ``test=commit`` and ``test=reset_sweep`` pass
+     - passes (bench on the RTL at commit f074c04, and with no mutant on in the sign-off mutant runs of run 09): ``test=resets``, where all 18 COMMITs in the first ``hclk`` cycle after ``core_rst_n`` falls end with ERROR, ``test=commit`` and ``test=reset_sweep``
    * - R7
      - A host access could meet a stopped clock and hang, and a start let
        words reach a channel still in reset.
@@ -153,7 +153,7 @@ covering test or run has been run and what it gave.
        through a reset synchronizer, so either reset empties it.
      - ``test=resets`` and ``test=reset_sweep`` (``seq_rst_n`` and
        ``core_rst_n`` alone in mid-traffic).
-     - ``test=reset_sweep`` passes; ``test=resets`` fails as in R6
+     - passes (``test=resets`` and ``test=reset_sweep``, bench on the RTL at commit f074c04)
    * - R15
      - ``hresetn`` during a commit. The apply copied the freshly reset
        shadows into the active set. A first fix gated the apply with a

@@ -49,7 +49,7 @@ test, named in its commit.
 | Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.24%, top 0.19% | 07, 08 |
 | Power in the sustained workload | measured | 262.3 mW, 57.5 mW a channel | 07, 08 |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.5%, top 99.3% / 98.6% | 07, 08 |
-| Mutants | every survivor answered | channel 27 of 30 killed (28 with the final testbench), top 26 of 30; survivors below | 07, 08 |
+| Mutants | every survivor answered | channel 28 of 30 killed, top 27 of 30; survivors below | 09 |
 | Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | 07, 08 |
 | Global route | no overflow | miss: top 986 tracks over in 553 gcells, channel 42 in 27 | 06 |
 | Sign-off | SIGNOFF PASS at both levels | reached at both levels | 07, 08 |
@@ -69,11 +69,15 @@ commit, and the sign-off figures also stand in `runs/signoff.csv`.
   extra rotation of zero sums in the preload frame, masked at the top) and
   two terms of the predistortion busy flag (a stop may assert the channel
   reset a few cycles early, on words already masked).
-- The survivor that leaves the core reset synchronizer's hclk stage without
-  reset could be killed by a COMMIT in the first hclk cycle after
-  `core_rst_n` falls. That test passes on the RTL but failed with no mutant
-  on in the sign-off command's mutant simulation, which applies this flop's
-  reset only at the next clock edge, so it was left out of the testbench.
+- The simulator never re-evaluates a gate whose inputs only class code of
+  the testbench writes. The sign-off mutant model places such a gate
+  (`core_rst_n` or the mutant select) before the reset pin of the core
+  reset synchronizer's hclk stage, so with the pin written by class code
+  that flop took its reset only at the next hclk edge, even with no mutant
+  on. The testbench therefore drives the reset and test pins from a module
+  process. A COMMIT in the first hclk cycle after `core_rst_n` falls now
+  kills that survivor (`test=resets`), and the mutant runs of both levels
+  pass on this testbench (run 09).
 - The frame number wraps after 2^27 frames (about 28 s); no run reaches the
   wrap.
 - A channel takes `FREQUENCY_t` and `LOOP_DELAY` only at its start, so
