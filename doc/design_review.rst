@@ -118,7 +118,7 @@ covering test or run has been run and what it gave.
      - One configuration bank per channel in the arm beside its pins, plus
        a global bank, a registered write bus and one apply pulse.
      - Top global route with no overflow, recorded in runs/.
-     - miss: the top's final global route is 986 tracks over capacity in 553 gcells (run 06, was 1,479 in run 02); detailed routing is clean. The causes and a structural fix are in the run 08 record
+     - pass: the final global route is within capacity at both levels, by its congestion report and by the router's own count of gcell edges (run 10; the top was 986 tracks over in 553 gcells in run 06, the channel 42 in 27). Each bank's read word is kept inside the bank, the dispatcher and FIFO are placed by guide boxes, and the TopMetal1 grid was sized from the top's IR share
    * - R11
      - SRAMs turned by 90 degrees cannot join the grid, so 10 of the 20
        macros would float.
