@@ -7,8 +7,8 @@ in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
 1.20 V and 25 C, 1.32 V and -40 C). Both levels passed their whole sign-off
-run (run 07 for the channel, run 08 for the top). The views described here
-are made from those signed-off layouts by ``make handoff``.
+run at commit 104a9d5 (run 10). The views described here are made from
+those signed-off layouts by ``make handoff``.
 
 Outline and pins
 ----------------
@@ -76,14 +76,16 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.19% (2.23 mV on ``VSS``), run 08
-     - 262.3 mW, the four channels included
+     - 0.60% (7.24 mV), run 10
+     - 256.1 mW, the four channels included
    * - ``cal_channel``
      - 2%
-     - 0.24% (2.8 mV), run 07
-     - 57.5 mW
+     - 0.23% (2.76 mV), run 10
+     - 56.2 mW
 
-The block as a whole therefore uses 0.43% of its 3% share.
+The block as a whole therefore uses 0.83% of its 3% share. The top's
+TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
+(implementation plan, Power).
 
 Clocks
 ------
@@ -106,29 +108,29 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.808 / 1.780 / 1.217
+     - 2.739 / 1.738 / 1.187
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 2.673 / 1.723 / 1.211
+     - 2.480 / 1.587 / 1.106
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 2.786 / 1.768 / 1.215
+     - 2.652 / 1.678 / 1.153
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 2.956 / 1.875 / 1.285 (shift)
+     - 2.850 / 1.805 / 1.235 (shift)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
-     - 0.929 / 0.607 / 0.424
+     - 0.946 / 0.625 / 0.445
 
 The three functional clocks are asynchronous to each other. Flat timing of
-run 08 gives a core insertion delay of 3.017 ns against a target of 5.1 ns,
-a skew of 0.401 ns across the registers and macros (target 0.7 ns), and
-arrivals at the four channel clock pins of 1.961 to 2.033 ns. The minimum
-clock tree path of ``core_clk`` in the top's Liberty (1.908 ns, slow) is
+run 10 gives a core insertion delay of 2.952 ns against a target of 5.1 ns,
+a skew of 0.416 ns across the registers and macros (target 0.7 ns), and
+arrivals at the four channel clock pins of 1.844 to 1.955 ns. The minimum
+clock tree path of ``core_clk`` in the top's Liberty (about 1.9 ns, slow) is
 about the arrival at those channel clock pins, which are the earliest core
 clock sinks that the model sees. The registers inside the channels are
 clocked about 0.9 ns later, behind the channel's own tree and in step with
@@ -271,8 +273,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the shift mode +0.077 ns
-of setup slack and +0.046 ns of hold slack (run 08), and ``make scan-shift``
+8.0 ns of each period on every port. Sign-off gave the shift mode +0.315 ns
+of setup slack and +0.045 ns of hold slack (run 10), and ``make scan-shift``
 shifts through every chain of both routed netlists.
 
 Software bring-up
@@ -400,7 +402,3 @@ What was not checked
   the joins, are for chip integration to check.
 - Antenna effects of chip nets that end on the block's pins were not
   checked at chip level; the abstracts carry the pins' antenna areas.
-- The global route of both levels ends over capacity (top 986 tracks in 553
-  gcells, channel 42 in 27, run 06), although detailed routing finishes with
-  no violation. It stays open among the pending sign-off items and does not
-  concern the views.

@@ -19,8 +19,8 @@ and the capture tree are held back by chains of ``sg13g2_buf_2`` until their
 registers arrive with the mean of the channels' own registers, since the
 channels' trees add about 0.8 ns behind their clock ports.
 
-The trunk buffers are fixed, and the nets that they and the branch buffers
-drive are routed on a rule of twice the default width and spacing
+The trunk buffers are fixed, and the trunk's legs and the gates' outputs
+are routed on a rule of twice the default width and spacing
 (``clock_trunk``) and kept out of timing repair.
 
 Trunk as built
@@ -34,8 +34,8 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables were generated at commit 6151d71 from the layout signed off in
-run 08, and ``make trunk-plan`` rebuilds them from whatever layout and
+The tables were generated at commit 104a9d5 from the layout signed off in
+run 10, and ``make trunk-plan`` rebuilds them from whatever layout and
 parasitics the latest sign-off runs left.
 
 Length to the far channel
@@ -57,9 +57,9 @@ three ways:
   core path, since it ends ahead of every gate and tree. Its early and late
   derates cancel in reconvergence pessimism removal, so the trunk costs
   insertion delay but neither skew nor slack.
-- Each leg is at most 300 um and is driven by an ``sg13g2_buf_16`` on the wide
-  rule, mostly on Metal4 and Metal5. That keeps every buffer's input slew near
-  50 ps at the slow corner and each stage near 0.13 ns, so the insertion delay
+- Each leg is at most 300 um on the wide rule, mostly on Metal4 and Metal5,
+  and all but the first are driven by an ``sg13g2_buf_16``. That keeps every
+  later buffer's input slew near 50 ps at the slow corner and each stage near 0.13 ns, so the insertion delay
   at the registers stays well inside its target.
 
 The root mux also feeds the scan clock into the same trunk in shift mode, and
@@ -94,19 +94,12 @@ this as follows:
 Open points
 -----------
 
-The tables show two places where the trunk as built differs from its
-description. The clock script assigns the trunk rule to the output nets of the
-buffers that it inserts, not to the nets that they are inserted behind, and
-these nets are not typed as clock nets in the layout either:
+The trunk rule is on the long legs: from the root mux to the first trunk
+buffer, between the trunk buffers, and from each gate across the centre to
+its branch buffer (the ``GCLK`` nets in the gate table). Only the branch
+buffers' few microns to the channel clock pins stay on the default rule.
 
-- The first leg, from the root mux to the first trunk buffer, is about 300 um
-  of wire on the default rule, driven by the mux. Its slew at the first buffer
-  is about 0.18 ns at the slow corner, against about 50 ps at the other
-  buffers.
-- The net from each channel gate to its branch buffer (the ``GCLK`` net, about
-  180 to 210 um) is on the default rule, while the branch buffer's short
-  output net to the channel pin carries the trunk rule.
-
-None of these breaks a target. They are worth taking up when the layout is
-redone, for example with a trunk buffer beside the root mux and the rule on
-the gate outputs.
+The root mux (``sg13g2_mux2_2``) still drives the first leg of about 300 um
+itself, so the slew at the first trunk buffer is about 0.18 ns at the slow
+corner, against about 50 ps at the others. No target is broken. A buffer
+beside the mux would bring that leg in line with the rest.

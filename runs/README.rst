@@ -5,8 +5,9 @@ One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, from the
 flow's own timer unless the row says sign-off. Overflow is the global
 router's count of overflowing tracks, from run 06 on counted from its
-congestion report together with the gcells over capacity. Area is the core
-area.
+congestion report together with the gcells over capacity, and from run 10 on
+also from the router's own count after the stage's final route. Area is the
+core area.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,25 @@ area.
      - not run
      - not run
      - not run
+   * - `10 <10-closure.rst>`_
+     - 104a9d5
+     - cal_channel
+     - whole sign-off run, SIGNOFF PASS
+     - 0 (setup +0.301, sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 1,140,942
+     - 65.6%
+   * - `10 <10-closure.rst>`_
+     - 104a9d5
+     - aegirine_cal
+     - whole sign-off run, SIGNOFF PASS
+     - 0 (setup +0.315 shift, +0.376 func, sign-off)
+     - 0
+     - +0.045 (sign-off, shift fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 937,087 (cross)
+     - 67.5%

@@ -1,4 +1,4 @@
-# Usage: PICTURE_DEF=X.def PICTURE_PNG=X.png [PICTURE_LEFS="A.lef B.lef"] QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+# Usage: PICTURE_DEF=X.def PICTURE_PNG=X.png [PICTURE_LEFS="A.lef B.lef"] [PICTURE_WIDTH=pixels] QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -11,7 +11,7 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and the upper grid; signal nets and rails would hide the cells
-save_image -width 2000 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}] \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Layers/Metal1 false} \

@@ -9,53 +9,83 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level after routing (run 08)](runs/pictures/08-aegirine_cal-final.png)
+![Top level after routing (run 10)](runs/pictures/10-aegirine_cal-small.png)
 
-**Status: both levels pass their whole sign-off run.** The channel gave
-`SIGNOFF PASS` at commit d3a99e8 (run 07) and the top, with the channel as a
-hardened block, at commit fb8896c (run 08), in both modes. The project's own
-scripts pass on the routed layouts: flat timing across the hierarchy, the
-clock targets, the scan shift through every chain and the four-state reset
-run. One target is still missed and listed in `signoff/pending`: the global
-route of both levels ends over capacity (the top by 986 tracks in 553 gcells,
-design review R10; the channel by 42 tracks), although detailed routing
-finishes with no violation at both levels. The channel passed again at commit
-3bf9b39 on the final testbench (run 07).
+**Status: signed off.** Release 1.0 is the commit tagged `v1.0`. Both
+levels give `SIGNOFF PASS` in a whole sign-off run, in both modes, at commit
+104a9d5, whose design and flow files `v1.0` holds unchanged (run
+10), and the project's own scripts pass on that layout: flat timing across
+the hierarchy, the clock targets, the scan shift through every chain and
+the four-state reset run. Nothing is listed in `signoff/pending`. The
+release run, `make signoff` from a clean checkout of `v1.0`, is recorded in
+`runs/` (run 11).
 
-**RTL freeze.** The RTL is frozen at commit dbd1a09 (run 06), after the
-changes of the second review of the plan (design review R15 and R18 to R24).
-The outline comes from 62% utilization of cells after the scan swap and
-macros (`doc/plan.rst`, Sizing): the channel die is 1081.92 x 1084.86 um
-(1,173,732 um2) and the top die 2369.76 x 2400.30 um (5,688,135 um2). From
-here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+**RTL freeze.** The RTL froze at commit dbd1a09 (run 06). One change
+followed, with its reason named: commit 7e6b983 keeps each configuration
+bank's read word inside the bank, after the top's congestion report of run
+08, and changes no port, register or wait state.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup | 155 MHz at the slow corner, 5% OCV | channel +0.199 ns, top 0.000 ns (a scan lockup latch; sign-off) | 07, 08 |
-| Hold | no negative slack, slow and fast | channel +0.097 ns, top +0.095 ns func and +0.046 ns shift (fast, sign-off) | 07, 08 |
-| Flat timing across the hierarchy | no negative slack | setup into / out of the channels +0.641 / 0.000 ns, hold +0.223 / +0.255 ns | 08 |
-| Starting utilization | 62% | outline computed at 62% of cells and macros; 65.8% channel and 68.2% of the top's cross after routing | 06 |
-| Size | about 136,000 cells, 20 SRAMs | 134,556 cells at synthesis (4 x 29,567 + 16,288), 20 SRAMs | 06 |
-| Latency, envelope word to DDS word | at most 9 core cycles | 8 (`FIGURE latency_cycles`) | 08 |
-| Corrected word per tone | every 32 core cycles | 32 (`FIGURE word_interval_cycles`) | 08 |
-| Table update per tone | every 32 core cycles | 32 (`FIGURE update_interval_cycles`) | 08 |
-| Core insertion delay | at most 5.1 ns | 3.017 ns (flat, sign-off parasitics) | 08 |
-| Core skew across the block | at most 0.7 ns | 0.401 ns over registers and macros (flat) | 08 |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.072 ns apart (flat) | 08 |
-| Regional gate enables | setup and hold met, no exception | setup at least +3.782 ns, hold at least +0.722 ns, every mode and corner | 08 |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.24%, top 0.19% | 07, 08 |
-| Power in the sustained workload | measured | 262.3 mW, 57.5 mW a channel | 07, 08 |
-| Coverage | 90% of lines and branches | channel 99.7% / 99.5%, top 99.3% / 98.6% | 07, 08 |
-| Mutants | every survivor answered | channel 28 of 30 killed, top 27 of 30; survivors below | 09 |
-| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | 07, 08 |
-| Global route | no overflow | miss: top 986 tracks over in 553 gcells, channel 42 in 27 | 06 |
-| Sign-off | SIGNOFF PASS at both levels | reached at both levels | 07, 08 |
+Every figure comes from run 10 (commit 104a9d5): the sign-off runs of both
+levels, `make flat-timing trunk-plan` on their netlists and parasitics, and
+the flow's logs. Slack is at the slow corner for setup and the fast corner
+for hold, with 5% OCV.
 
-Figures come from the run records in `runs/`, each of which names its
-commit, and the sign-off figures also stand in `runs/signoff.csv`.
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, setup | 155 MHz at the slow corner, 5% OCV | channel +0.301 ns, top +0.376 ns func and +0.315 ns shift |
+| Hold | no negative slack, slow and fast | channel +0.095 ns, top +0.085 ns func and +0.045 ns shift |
+| Flat timing across the hierarchy | no negative slack | setup into / out of the channels +0.775 / +0.382 ns, hold +0.209 / +0.246 ns; no lockup latch borrows |
+| Starting utilization | 62% | 61.8% of the channel's core and 61.6% of the top's cross at the floorplan; 65.6% and 67.5% after routing |
+| Outline | held at RTL freeze | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um (goals pass) |
+| Size | about 136,000 cells, 20 SRAMs | 134,634 cells at synthesis (4 x 29,563 + 16,382), 20 SRAMs |
+| Latency, envelope word to DDS word | at most 9 core cycles | 8 |
+| Corrected word and table update per tone | every 32 core cycles | 32 and 32 |
+| Core insertion delay | at most 5.1 ns | 2.952 ns (flat, sign-off parasitics) |
+| Core skew across the block | at most 0.7 ns | 0.416 ns over registers and macros (flat) |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.111 ns apart (flat) |
+| Regional gate enables | setup and hold met, no exception | setup at least +3.818 ns, hold at least +0.697 ns, both modes, three corners |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.23%, top 0.60% |
+| Power in the sustained workload | measured | 256.1 mW, 56.2 mW a channel |
+| Global route | no overflow | 0 at both levels, by the congestion report and the router |
+| Coverage | 90% of lines and branches | channel 99.7% / 99.5%, top 99.3% / 98.6% |
+| Mutants | every survivor answered | channel 28 of 30 and 18 of 20, top 27 of 30 and 18 of 20; survivors below |
+| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels |
+| Sign-off | SIGNOFF PASS at both levels | reached at both levels |
+
+The sign-off figures also stand in `runs/signoff.csv`. The trunk as built is
+in `doc/trunk_plan.rst` and what chip integration needs in
+`doc/integration.rst`; `make handoff` builds the views.
+
+## Closed and open
+
+Closed in this release:
+
+- Global route within capacity at both levels (design review R10). Each
+  configuration bank keeps its read-back, the dispatcher and FIFO are placed
+  by data flow, and the TopMetal1 grid was sized from the top's IR share
+  (run 10).
+- An ECO stage on the routed database at both levels, run by make and CI. It
+  had nothing to change on the closed layouts.
+- The scan lockup latches no longer borrow time. The worst functional path
+  is +0.301 ns inside a channel.
+- The surviving mutant of the core reset synchronizer's hclk stage is
+  killed by a COMMIT in the first hclk cycle after `core_rst_n` falls (run
+  09).
+
+Open, and not sign-off items:
+
+- The root mux drives the trunk's first leg of about 300 um itself, so the
+  slew at the first trunk buffer is 0.18 ns against about 50 ps at the
+  others (`doc/trunk_plan.rst`, Open points).
+- Scan capture mode has no constraints and was never timed, and no test
+  patterns exist.
+- The stricter antenna deck of the sign-off help was not run on the top's
+  GDS.
+- The views of the top carry no scan clock, and the model writer leaves out
+  the exceptions between clocks (`doc/integration.rst`, What was not
+  checked).
 
 ## Known weaknesses
 
@@ -75,14 +105,21 @@ commit, and the sign-off figures also stand in `runs/signoff.csv`.
   reset synchronizer's hclk stage, so with the pin written by class code
   that flop took its reset only at the next hclk edge, even with no mutant
   on. The testbench therefore drives the reset and test pins from a module
-  process. A COMMIT in the first hclk cycle after `core_rst_n` falls now
-  kills that survivor (`test=resets`), and the mutant runs of both levels
-  pass on this testbench (run 09).
+  process. Any later testbench code that drives a port from class code
+  alone could be misjudged the same way.
+- The top's final global route is within capacity with little to spare at
+  the north channels' inner corners. Before the channels' east pins moved
+  off the corner, a small change of the channel alone took the top from 0 to
+  10 tracks over (run 10).
 - The frame number wraps after 2^27 frames (about 28 s); no run reaches the
   wrap.
 - A channel takes `FREQUENCY_t` and `LOOP_DELAY` only at its start, so
   retuning a tone means stopping and starting its channel
   (`doc/interface.rst`, Demodulation).
+- A fill or table access to a channel that is not running ends with ERROR,
+  so after a core reset software commits the start of a channel first and
+  fills its tables before the sequencer sends it words
+  (`doc/integration.rst`, Software bring-up).
 
 ## Layout of the repository
 
