@@ -188,3 +188,25 @@ core area.
      - 0 (DRC deck clean)
      - 937,087 (cross)
      - 67.5%
+   * - `11 <11-release.rst>`_
+     - b20195c
+     - cal_channel
+     - release run (``make signoff``) and ``--release``, SIGNOFF PASS
+     - 0 (setup +0.301, sign-off)
+     - 0
+     - +0.095 (sign-off, fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 1,140,942
+     - 65.6%
+   * - `11 <11-release.rst>`_
+     - b20195c
+     - aegirine_cal
+     - release run (``make signoff``) and ``--release``, SIGNOFF PASS
+     - 0 (setup +0.315 shift, +0.376 func, sign-off)
+     - 0
+     - +0.045 (sign-off, shift fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 937,087 (cross)
+     - 67.5%

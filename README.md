@@ -11,14 +11,13 @@ controller and four residual-capture SRAMs, and places the hardened channel
 
 ![Top level after routing (run 10)](runs/pictures/10-aegirine_cal-small.png)
 
-**Status: signed off.** Release 1.0 is the commit tagged `v1.0`. Both
-levels give `SIGNOFF PASS` in a whole sign-off run, in both modes, at commit
-104a9d5, whose design and flow files `v1.0` holds unchanged (run
-10), and the project's own scripts pass on that layout: flat timing across
-the hierarchy, the clock targets, the scan shift through every chain and
-the four-state reset run. Nothing is listed in `signoff/pending`. The
-release run, `make signoff` from a clean checkout of `v1.0`, is recorded in
-`runs/` (run 11).
+**Status: signed off.** Release 1.0 is the commit tagged `v1.0`
+(b20195c). Its release run, `make signoff` from a clean checkout of that
+commit, gives `SIGNOFF PASS` at `cal_channel` and at `aegirine_cal` in both
+modes, and the project's own scripts pass on that layout: flat timing across
+the hierarchy, the clock targets, the scan shift through every chain and the
+four-state reset run (run 11). `signoff run --release` passes at both levels
+too. Nothing is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL froze at commit dbd1a09 (run 06). One change
 followed, with its reason named: commit 7e6b983 keeps each configuration
@@ -27,10 +26,12 @@ bank's read word inside the bank, after the top's congestion report of run
 
 ## Targets and results
 
-Every figure comes from run 10 (commit 104a9d5): the sign-off runs of both
-levels, `make flat-timing trunk-plan` on their netlists and parasitics, and
-the flow's logs. Slack is at the slow corner for setup and the fast corner
-for hold, with 5% OCV.
+Every figure comes from the release run of `v1.0` (run 11): the sign-off
+runs of both levels, flat timing and the clock targets on their netlists and
+parasitics, and the flow's logs. Its figures are the same as those of run 10
+at commit 104a9d5, which has the same design and flow files and made the
+trunk and pin tables. Slack is at the slow corner for setup and the fast
+corner for hold, with 5% OCV.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -153,6 +154,8 @@ counts.
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | the whole sign-off of the channel, then the top, then flat timing, clock targets, scan shift and the four-state run |
 | `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
+| `make trunk-plan` | the clock-target script's trunk, gate and enable tables into `doc/trunk_tables.rst`, from the latest sign-off layout |
+| `make pin-tables` | the pin, supply and clock tables of `doc/integration_pins.rst`, from the final layouts and the handoff views |
 | `make handoff` | the integration views of both levels in `build/handoff/`: GDS, abstract, Liberty and sign-off parasitics at three corners, routed netlist and a flat SDC per mode, checked by `scripts/check_handoff.sh` |
 
 `build/` holds all results and is never committed.
