@@ -170,8 +170,8 @@ The top's IR drop tripled with the sparser grid and stays within its share.
 The channel port spread grew from 0.072 to 0.111 ns against its 0.3 ns
 target. Sign-off's ``clocks`` check passed at both levels.
 
-Not run here: ``signoff run --release`` (run at the release commit), the
-stricter antenna deck of the sign-off help, and timing of scan capture mode,
-which has no constraints.
+Not run here: ``signoff run --release`` and the stricter antenna deck of
+the sign-off help (both run on the release run's layout, run 11), and timing
+of scan capture mode, which has no constraints.
 
 .. image:: pictures/10-aegirine_cal-final.png

@@ -36,4 +36,15 @@ in the same clone after the release run::
 Both reports mark the run as a release. The DRC check of both notes that
 the kit's extra rules were not run, as the command does at a release of over
 10,000 cells, and that metal density was not checked, since the layouts have
-no metal fill. The stricter antenna deck of the sign-off help was not run.
+no metal fill.
+
+Antennas
+--------
+
+The kit's antenna deck passes a gate that only a higher metal joins to its
+diode. We also ran the stricter copy of that deck that the sign-off help
+gives (diodes counted only where they join the gate's own net below the
+checked layer), outside the project, on the top's merged GDS of this run,
+channels included: ``klayout -b -r strict.drc -rd input=build/aegirine_cal/final.gds
+-rd topcell=aegirine_cal``. It took 11 minutes and reported no marker in any
+of its 31 categories.

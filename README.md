@@ -71,6 +71,8 @@ Closed in this release:
   had nothing to change on the closed layouts.
 - The scan lockup latches no longer borrow time. The worst functional path
   is +0.301 ns inside a channel.
+- The stricter antenna deck of the sign-off help finds no marker in the
+  top's merged GDS (run 11).
 - The surviving mutant of the core reset synchronizer's hclk stage is
   killed by a COMMIT in the first hclk cycle after `core_rst_n` falls (run
   09).
@@ -82,8 +84,6 @@ Open, and not sign-off items:
   others (`doc/trunk_plan.rst`, Open points).
 - Scan capture mode has no constraints and was never timed, and no test
   patterns exist.
-- The stricter antenna deck of the sign-off help was not run on the top's
-  GDS.
 - The views of the top carry no scan clock, and the model writer leaves out
   the exceptions between clocks (`doc/integration.rst`, What was not
   checked).
