@@ -7,8 +7,10 @@ in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
 1.20 V and 25 C, 1.32 V and -40 C). Both levels passed their whole sign-off
-run at commit 104a9d5 (run 10). The views described here are made from
-those signed-off layouts by ``make handoff``.
+run at commit 104a9d5 (run 10), and again in the release run of ``v1.0``
+(commit b20195c, run 11), with the same figures. The views described here
+are made from those signed-off layouts by ``make handoff``, and the pin
+tables below were generated from the release run's layout.
 
 Outline and pins
 ----------------

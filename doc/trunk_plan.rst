@@ -34,9 +34,11 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables were generated at commit 104a9d5 from the layout signed off in
-run 10, and ``make trunk-plan`` rebuilds them from whatever layout and
-parasitics the latest sign-off runs left.
+The tables were generated at the release commit b20195c (tag ``v1.0``) from
+the layout of its release run (run 11), and ``make trunk-plan`` rebuilds them
+from whatever layout and parasitics the latest sign-off runs left. They are
+the same as at commit 104a9d5 (run 10), which has the same design and flow
+files.
 
 Length to the far channel
 -------------------------
