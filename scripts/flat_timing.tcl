@@ -31,18 +31,20 @@ proc must {what args} {
 
 # INPUTS
 set signoff_dir build/signoff
+# The top's sign-off run: aegirine_cal for release 1.0, aegirine_cal-eco1 for the layout of ECO 1
+set top_run [expr {[info exists ::env(TOP_RUN)] && $::env(TOP_RUN) ne "" ? $::env(TOP_RUN) : "aegirine_cal"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The flow platform's cell views, which the layout was repaired against and sign-off times with
 set cell_lib [input_file CELL_LIB $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name($corner).lib]
 set sram_lib [input_file SRAM_LIB $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner($corner).lib]
-set top_netlist [input_file TOP_NETLIST $signoff_dir/aegirine_cal/layout/final.v]
+set top_netlist [input_file TOP_NETLIST $signoff_dir/$top_run/layout/final.v]
 set channel_netlist [input_file CHANNEL_NETLIST $signoff_dir/cal_channel/layout/final.v]
 set sdc [input_file SDC constraints/aegirine_cal.func.sdc]
 
 # Without parasitics only while no extracted layout exists; the result is then a wire-free estimate.
 set parasitics [expr {![info exists ::env(PARASITICS)] || $::env(PARASITICS) ne "none"}]
 if {$parasitics} {
-    set top_spef [input_file TOP_SPEF $signoff_dir/aegirine_cal/parasitics/$corner_name($corner).spef]
+    set top_spef [input_file TOP_SPEF $signoff_dir/$top_run/parasitics/$corner_name($corner).spef]
     set channel_spef [input_file CHANNEL_SPEF $signoff_dir/cal_channel/parasitics/$corner_name($corner).spef]
 }
 
