@@ -12,7 +12,7 @@ KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 KIT_MODELS := $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v $(KIT_SRAM_MODELS)
 
-.PHONY: bench bench-build bench-4state
+.PHONY: bench bench-build bench-4state bench-4state-netlist
 
 bench-build: $(BENCH_DIR)/obj/bench
 
@@ -48,3 +48,17 @@ bench-4state:
 	$(call four_state_sim,$(BENCH_DIR)/four_state/files.f,reset_4state_tb) > $(BENCH_DIR)/four_state/run.log 2>&1; \
 	  status=$$?; tail -5 $(BENCH_DIR)/four_state/run.log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^$$' $(BENCH_DIR)/four_state/run.log | tail -1)" = "BENCH PASS" ]
+
+# The same check on routed netlists, with the kit's cell models and no timing: by default the top as
+# ECO 1 left it, with the channel's. The bench then leaves scan_out unjudged (+netlist): in functional
+# mode it carries each chain's last flop.
+BENCH_4STATE_NETLISTS ?= $(ECO1_DIR)/final.v build/cal_channel/final.v
+
+bench-4state-netlist: $(BENCH_4STATE_NETLISTS)
+	$(if $(value four_state_sim),,$(error four_state_sim is not defined))
+	mkdir -p $(BENCH_DIR)/four_state_netlist
+	printf '%s\n' +nospecify +netlist $(KIT_MODELS) $(abspath $(BENCH_4STATE_NETLISTS)) $(abspath tb/reset_4state_tb.sv) \
+	  > $(BENCH_DIR)/four_state_netlist/files.f
+	$(call four_state_sim,$(BENCH_DIR)/four_state_netlist/files.f,reset_4state_tb) > $(BENCH_DIR)/four_state_netlist/run.log 2>&1; \
+	  status=$$?; tail -5 $(BENCH_DIR)/four_state_netlist/run.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -v '^$$' $(BENCH_DIR)/four_state_netlist/run.log | tail -1)" = "BENCH PASS" ]

@@ -113,11 +113,15 @@ module reset_4state_tb;
   endtask
 
   // CONTROL OUTPUTS
+  // In a routed netlist, scan_out carries the last flop of each chain in functional mode, and that
+  // flop holds functional state, which need not be known after a reset. The RTL ties scan_out low,
+  // so it is judged there; +netlist leaves it out.
+  bit netlist = $test$plusargs("netlist");
 
   always @(negedge core_clk) begin
     if (judged) begin
       if ($isunknown(dds_valid)) fail($sformatf("dds_valid is %b", dds_valid));
-      if ($isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
+      if (!netlist && $isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
       for (int c = 0; c < 4; c++)
         if (dds_valid[c] === 1'b1) begin
           dds_words++;
