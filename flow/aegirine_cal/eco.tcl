@@ -2,8 +2,9 @@ source flow/lib/common.tcl
 source flow/aegirine_cal/setup.tcl
 
 # REPAIR
-# The scan lockup latches stand at zero setup slack by borrowing, which setup repair does not count as
-# a miss, so the setup margin leaves them alone.
+# Setup and hold are repaired to a small margin on the routed wires. No scan lockup latch borrows:
+# flat timing gives each at least 0.775 ns of setup slack onward (run 10), so the margin has no
+# latch to leave alone.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 
