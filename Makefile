@@ -1,11 +1,13 @@
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 -include tb/bench.mk
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
-.PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal clean FORCE
+.PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal \
+	signoff-aegirine_cal-eco1 clean FORCE
 
 LEVELS := cal_channel aegirine_cal
 
@@ -90,8 +92,10 @@ early: $(addprefix early-,$(LEVELS))
 early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $<
 
-signoff: signoff-cal_channel signoff-aegirine_cal
-	$(MAKE) signoff-scripts scan-shift bench-4state THREADS=$(THREADS)
+# Release 1.1: the sign-off of release 1.0 at both levels, then that of ECO 1 on the top, and the
+# project's own checks on the released layout, which is the ECO's
+signoff: signoff-cal_channel signoff-aegirine_cal signoff-aegirine_cal-eco1
+	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist THREADS=$(THREADS)
 
 signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
 	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS)
@@ -104,28 +108,50 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 		build/cal_channel/views/cal_channel_fast.lib
 	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
 
+# ECO 1 on the top, after release 1.0 has passed on the layout that it starts from
+signoff-aegirine_cal-eco1: signoff-aegirine_cal $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds
+	$(SIGNOFF) run signoff/aegirine_cal-eco1.toml -j $(THREADS)
+
 # FLAT TIMING AND CLOCK TARGETS
-# Across the hierarchy, from the routed netlists and parasitics that the two
-# levels' sign-off runs wrote; each corner and mode is timed in its own session
-.PHONY: flat-timing clock-targets signoff-scripts
+# Across the hierarchy, from the routed netlists and parasitics that the sign-off runs of the channel
+# and of the released top wrote; each corner and mode is timed in its own session. RELEASE_TOP_RUN
+# names the top's sign-off run: that of ECO 1 since release 1.1.
+RELEASE_TOP_RUN ?= aegirine_cal-eco1
+CLOCK_OUT := build/clock-targets
+
+.PHONY: flat-timing clock-targets clock-targets-1.0 signoff-scripts
 flat-timing:
 	mkdir -p build/flat-timing
 	@status=0; for corner in slow fast; do \
-	  CORNER=$$corner $(PNR) scripts/flat_timing.tcl > build/flat-timing/$$corner.log 2>&1 || status=1; \
+	  TOP_RUN=$(RELEASE_TOP_RUN) CORNER=$$corner $(PNR) scripts/flat_timing.tcl > build/flat-timing/$$corner.log 2>&1 || status=1; \
 	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$corner.log; \
 	done; exit $$status
 
 clock-targets:
-	mkdir -p build/clock-targets
-	$(PNR) scripts/clock_targets.tcl > build/clock-targets/report.log 2>&1; status=$$?; \
-	  sed -n '/^Clock/,$$p' build/clock-targets/report.log; grep "^FAIL" build/clock-targets/report.log; exit $$status
+	mkdir -p $(CLOCK_OUT)/$(RELEASE_TOP_RUN)
+	TOP_RUN=$(RELEASE_TOP_RUN) CLOCK_OUT=$(CLOCK_OUT)/$(RELEASE_TOP_RUN) $(PNR) scripts/clock_targets.tcl \
+	  > $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log 2>&1; status=$$?; \
+	  sed -n '/^Clock/,$$p' $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; \
+	  grep "^FAIL\|first leg" $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; exit $$status
+
+# The same figures on the layout of release 1.0, for the comparison; its first leg is reported, not
+# judged, since that is what ECO 1 mends
+clock-targets-1.0:
+	mkdir -p $(CLOCK_OUT)/aegirine_cal
+	TOP_RUN=aegirine_cal FIRST_LEG=report CLOCK_OUT=$(CLOCK_OUT)/aegirine_cal $(PNR) scripts/clock_targets.tcl \
+	  > $(CLOCK_OUT)/aegirine_cal/report.log 2>&1; status=$$?; \
+	  grep "^FAIL\|first leg" $(CLOCK_OUT)/aegirine_cal/report.log; exit $$status
 
 signoff-scripts: flat-timing clock-targets
 
-# The trunk plan includes the clock-target tables, which are committed
+# The trunk plan includes the clock-target tables of the released top and the comparison with
+# release 1.0, which are committed
 .PHONY: trunk-plan
-trunk-plan: clock-targets
-	cp build/clock-targets/trunk_tables.rst doc/trunk_tables.rst
+trunk-plan: clock-targets clock-targets-1.0 scripts/trunk_compare.py
+	python3 scripts/trunk_compare.py $(CLOCK_OUT)/aegirine_cal/figures.tsv $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/figures.tsv \
+	  > doc/trunk_eco1.rst.new
+	mv doc/trunk_eco1.rst.new doc/trunk_eco1.rst
+	cp $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/trunk_tables.rst doc/trunk_tables.rst
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow at full size through detailed routing, the ECO and GDS,
@@ -135,18 +161,21 @@ trunk-plan: clock-targets
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-ci-flow: synth route eco gds views pictures
+ci-flow: synth route eco gds views pictures eco1 $(ECO1_DIR)/final.png
 
 include tools/equiv.mk
 
 # SCAN SHIFT
-# Every chain of the routed netlists, the channel alone and the top with its channels
+# Every chain of the routed netlists, the channel alone and the top with its channels, the top as
+# release 1.0 and as ECO 1 left it
 .PHONY: scan-shift
-scan-shift: build/cal_channel/final.v build/aegirine_cal/final.v
+scan-shift: build/cal_channel/final.v build/aegirine_cal/final.v $(ECO1_DIR)/final.v
 	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh cal_channel build/cal_channel/scan_chains.txt \
 		build/scan-shift/cal_channel build/cal_channel/final.v
 	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh aegirine_cal build/aegirine_cal/scan_chains.txt \
 		build/scan-shift/aegirine_cal build/aegirine_cal/final.v build/cal_channel/final.v
+	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh aegirine_cal build/aegirine_cal/scan_chains.txt \
+		build/scan-shift/aegirine_cal-eco1 $(ECO1_DIR)/final.v build/cal_channel/final.v
 
 clean:
 	rm -rf build/*
