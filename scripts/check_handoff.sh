@@ -4,6 +4,8 @@ cd "$(dirname "$0")/.."
 
 handoff_dir="$1"
 shift
+# The constraints of each level's views: func and shift, and at the top also the views' own
+modes="${MODES:-func shift}"
 passed=0
 failed=0
 
@@ -32,7 +34,7 @@ for level in "$@"; do
     for corner in slow typ fast; do
         files="$files ${level}_$corner.lib ${level}_$corner.spef"
     done
-    for mode in func shift; do
+    for mode in $modes; do
         files="$files $level.$mode.sdc"
     done
 
@@ -73,7 +75,7 @@ for level in "$@"; do
 
     # SDC READ BACK
     # Each mode's SDC into a session of its own for each corner, with the handoff netlist alone.
-    for mode in func shift; do
+    for mode in $modes; do
         [ -s "$dir/$level.$mode.sdc" ] && [ -s "$dir/$level.v" ] || continue
         for corner in slow typ fast; do
             log="$dir/read_back_${mode}_$corner.log"

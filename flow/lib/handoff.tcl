@@ -1,5 +1,7 @@
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
+# The layout handed off: the flow's own, or an ECO's folder that holds the same files
+set build_dir [setting LAYOUT_DIR $build_dir]
 
 set mode $::env(MODE)
 set handoff_dir $::env(HANDOFF_DIR)
