@@ -42,3 +42,13 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/gds.sum
 $(ECO1_DIR)/final.png: $(ECO1_DIR)/final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(filter %.lef,$(TOP_BLOCK_VIEWS))" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(ECO1_DIR)/logs/picture_final.log 2>&1
+
+# The root mux's corner before and after, with the clock nets: where the first leg starts
+ECO1_LEG_AREA := 28 0 100 24
+.PHONY: eco1-pictures
+eco1-pictures: build/aegirine_cal/leg.png $(ECO1_DIR)/leg.png
+
+build/aegirine_cal/leg.png $(ECO1_DIR)/leg.png: %/leg.png: %/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(filter %.lef,$(TOP_BLOCK_VIEWS))" PICTURE_WIDTH=1400 \
+		PICTURE_AREA="$(ECO1_LEG_AREA)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $*/logs/picture_leg.log 2>&1
