@@ -44,11 +44,11 @@ $(ECO1_DIR)/views.sum: $(ECO1_DIR)/final.odb $(TOP_BLOCK_VIEWS)
 # $(call top_view,CORNER)
 define top_view
 	@mkdir -p $(ECO1_DIR)/logs
-	@start=$$$$(date +%s); \
+	@start=$$(date +%s); \
 	LEVEL=aegirine_cal ECO_DIR=$(ECO1_DIR) CORNER=$(1) FLOW_THREADS=$(THREADS) \
 		$(PNR) eco/views.tcl > $(ECO1_DIR)/logs/views_$(1).log 2>&1 || { tail -20 $(ECO1_DIR)/logs/views_$(1).log; exit 1; }; \
 	grep "^FLOW" $(ECO1_DIR)/logs/views_$(1).log || true; \
-	echo "FLOW aegirine_cal eco1 views_$(1): $$$$(($$$$(date +%s) - start)) s"
+	echo "FLOW aegirine_cal eco1 views_$(1): $$(($$(date +%s) - start)) s"
 endef
 
 $(ECO1_DIR)/views/aegirine_cal.lef $(ECO1_DIR)/views/aegirine_cal_slow.lib &: $(ECO1_DIR)/views.sum
