@@ -33,10 +33,16 @@ puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } 
 close $channel
 
 # CLOCK FIGURES
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set means [lmap corner $corners {format %.3f [mean_clock_arrival $name $corner]}]
-    set reference [lindex [at_mean_arrival $name] 3]
-    puts "FLOW handoff: $level $mode clock $name mean register arrival [join $means /] ns (slow/typ/fast),\
-        reference pin [expr {$reference eq {} ? {none} : [get_full_name $reference]}]"
+# Only the modes whose constraints set port budgets bring the budget helper with them; the views'
+# constraints set none.
+if {[info commands mean_clock_arrival] eq ""} {
+    puts "FLOW handoff: $level $mode sets no port budgets, so no mean register arrival is printed"
+} else {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set means [lmap corner $corners {format %.3f [mean_clock_arrival $name $corner]}]
+        set reference [lindex [at_mean_arrival $name] 3]
+        puts "FLOW handoff: $level $mode clock $name mean register arrival [join $means /] ns (slow/typ/fast),\
+            reference pin [expr {$reference eq {} ? {none} : [get_full_name $reference]}]"
+    }
 }
