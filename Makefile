@@ -114,7 +114,8 @@ signoff-aegirine_cal-eco1: signoff-aegirine_cal $(ECO1_DIR)/final.def $(ECO1_DIR
 
 # FLAT TIMING AND CLOCK TARGETS
 # Across the hierarchy, from the routed netlists and parasitics that the sign-off runs of the channel
-# and of the released top wrote; each corner and mode is timed in its own session. RELEASE_TOP_RUN
+# and of the released top wrote; each corner and mode is timed in its own session, setup at the slow
+# corner and hold at the fast one. RELEASE_TOP_RUN
 # names the top's sign-off run: that of ECO 1 since release 1.1.
 RELEASE_TOP_RUN ?= aegirine_cal-eco1
 CLOCK_OUT := build/clock-targets
@@ -122,10 +123,12 @@ CLOCK_OUT := build/clock-targets
 .PHONY: flat-timing clock-targets clock-targets-1.0 signoff-scripts
 flat-timing:
 	mkdir -p build/flat-timing
-	@status=0; for corner in slow fast; do \
-	  TOP_RUN=$(RELEASE_TOP_RUN) CORNER=$$corner $(PNR) scripts/flat_timing.tcl > build/flat-timing/$$corner.log 2>&1 || status=1; \
-	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$corner.log; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  echo "== $$mode $$corner"; \
+	  TOP_RUN=$(RELEASE_TOP_RUN) SDC=constraints/aegirine_cal.$$mode.sdc CORNER=$$corner $(PNR) scripts/flat_timing.tcl \
+	    > build/flat-timing/$$mode-$$corner.log 2>&1 || status=1; \
+	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$mode-$$corner.log; \
+	done; done; exit $$status
 
 clock-targets:
 	mkdir -p $(CLOCK_OUT)/$(RELEASE_TOP_RUN)

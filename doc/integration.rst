@@ -6,11 +6,13 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). Both levels passed their whole sign-off
-run at commit 104a9d5 (run 10), and again in the release run of ``v1.0``
-(commit b20195c, run 11), with the same figures. The views described here
-are made from those signed-off layouts by ``make handoff``, and the pin
-tables below were generated from the release run's layout.
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.1: the
+channel of release 1.0 (commit b20195c, run 11), and the top of release 1.0
+with ECO 1, one clock buffer on the core trunk's first leg (run 12 and
+``doc/trunk_plan.rst``). The channel, the top of release 1.0 and the ECO's
+top each passed their whole sign-off run. The views described here are made
+from the channel's layout and the ECO's top layout by ``make handoff``, and
+the pin tables below were generated from those layouts.
 
 Outline and pins
 ----------------
@@ -110,11 +112,11 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.739 / 1.738 / 1.187
+     - 2.719 / 1.734 / 1.194
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 2.480 / 1.587 / 1.106
+     - 2.482 / 1.589 / 1.107
    * - ``hclk``
      - ``hclk``
      - 20.0
@@ -122,17 +124,17 @@ sign-off parasitics, macros left out):
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 2.850 / 1.805 / 1.235 (shift)
+     - 2.838 / 1.802 / 1.239 (shift)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
      - 0.946 / 0.625 / 0.445
 
 The three functional clocks are asynchronous to each other. Flat timing of
-run 10 gives a core insertion delay of 2.952 ns against a target of 5.1 ns,
-a skew of 0.416 ns across the registers and macros (target 0.7 ns), and
-arrivals at the four channel clock pins of 1.844 to 1.955 ns. The minimum
-clock tree path of ``core_clk`` in the top's Liberty (about 1.9 ns, slow) is
+run 12 on the ECO's layout gives a core insertion delay of 2.931 ns against a
+target of 5.1 ns, a skew of 0.416 ns across the registers and macros (target
+0.7 ns), and arrivals at the four channel clock pins of 1.823 to 1.934 ns. The minimum
+clock tree path of ``core_clk`` in the top's Liberty (1.83 ns, slow) is
 about the arrival at those channel clock pins, which are the earliest core
 clock sinks that the model sees. The registers inside the channels are
 clocked about 0.9 ns later, behind the channel's own tree and in step with
@@ -275,9 +277,9 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the shift mode +0.315 ns
-of setup slack and +0.045 ns of hold slack (run 10), and ``make scan-shift``
-shifts through every chain of both routed netlists.
+8.0 ns of each period on every port. Sign-off gave the ECO's top +0.315 ns
+of setup slack and +0.039 ns of hold slack in shift mode (run 12), and
+``make scan-shift`` shifts through every chain of the routed netlists.
 
 Software bring-up
 -----------------
@@ -339,8 +341,10 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
    * - Timing models
      - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - ``write_timing_model``, one corner a session on the flow's extraction
-       of the final layout, from the ``func`` constraints without driving
-       cells, and at the top with the channel's models as its blocks
+       of the final layout, without driving cells; the channel's from its
+       ``func`` constraints, the top's from the ECO's layout with every clock
+       at once (``constraints/handoff/aegirine_cal.views.sdc``, below) and the
+       channel's models as its blocks
    * - Netlist
      - ``LEVEL.v``
      - ``write_verilog`` of the final database with the fill cells left out,
@@ -350,13 +354,14 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
      - copied from the level's sign-off run, which extracted them from the
        final DEF and scaled the capacitance by 1.12, 1.0 and 0.88
    * - Constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, and at the top
+       ``aegirine_cal.views.sdc``
      - ``write_sdc`` after reading the project's constraints on the final
        database with the three SPEF files loaded, so that port delays name
        one register clock pin near the mean arrival at all three corners
-       (``-reference_pin``)
+       (``-reference_pin``); the views' constraints set no port delay
 
-Sizes on the signed-off layouts (``make handoff``, bytes):
+Sizes on the signed-off layouts (``make handoff`` in run 12, bytes):
 
 .. list-table::
    :header-rows: 1
@@ -369,19 +374,69 @@ Sizes on the signed-off layouts (``make handoff``, bytes):
      - SPEF, each corner
      - SDC, each mode
    * - ``aegirine_cal``
-     - 82,260,774
-     - 169,362
-     - 3,224,947
-     - 1.08 to 1.13 M
-     - 32.65 M
-     - 146,321 / 145,677
+     - 74,900,910
+     - 171,031
+     - 3,173,761
+     - 2.01 to 2.09 M
+     - 27.24 M
+     - 146,321 / 145,001 / 33,980 (views)
    * - ``cal_channel``
-     - 43,260,970
-     - 214,646
-     - 4,172,541
-     - 1.56 to 1.58 M
-     - 36.15 M
+     - 42,949,568
+     - 222,413
+     - 4,173,358
+     - 1.57 to 1.58 M
+     - 36.09 M
      - 214,207 / 214,208
+
+Clocks in the top's timing models
+---------------------------------
+
+The top's models are written from ``aegirine_cal.views.sdc``, which defines
+``core``, ``seq``, ``hclk`` and ``scan`` at once and leaves ``test_mode`` and
+``scan_en`` free. Each model therefore has a clock pin for ``core_clk``,
+``seq_clk``, ``hclk`` and ``scan_clk``, with the minimum and maximum clock
+tree paths of each, and the setup, hold and clock-to-output arcs of every port
+against each clock that reaches it: the functional ports against their own
+clock and against ``scan_clk``, and ``scan_in`` and ``scan_out`` against
+``scan_clk`` and ``core_clk``. The chip can time the scan clock from the models
+with its own budgets for the test controller.
+
+A Liberty model holds arcs for each clock pin; it cannot say how the clocks
+relate, nor hold an exception on a port. What it leaves out, and where the
+handoff SDCs give it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Relation
+     - In the models
+     - Where it is given
+   * - ``scan_clk`` never runs with the functional clocks: the root muxes
+       pass one or the other, by ``test_mode``
+     - arcs to all four clock pins, as if all could run
+     - ``aegirine_cal.views.sdc`` (``set_clock_groups -physically_exclusive``);
+       ``func.sdc`` and ``shift.sdc`` define only their mode's clocks and hold
+       ``test_mode`` by case analysis
+   * - ``core``, ``seq`` and ``hclk`` are asynchronous
+     - none; every crossing lies inside the block and was signed off there
+     - ``aegirine_cal.views.sdc`` (``-asynchronous``); ``func.sdc`` bounds each
+       crossing to one core period without clock latency and with no hold
+       check (``set_max_delay -ignore_clock_latency``, ``set_false_path
+       -hold``), for timing with the netlist and SPEF
+   * - The reset ports are asynchronous: one core period at most, no hold
+       check
+     - plain setup and hold arcs from ``core_rst_n``, ``seq_rst_n`` and
+       ``hresetn`` to the clocks
+     - ``func.sdc`` and ``shift.sdc`` (``set_max_delay 6.4516
+       -ignore_clock_latency``, ``set_false_path -hold``); the chip gives the
+       same to the nets that drive these ports
+   * - ``test_mode`` and ``scan_en`` are static in each mode
+     - setup and hold arcs to the clocks, since they were left free
+     - ``func.sdc`` (both 0) and ``shift.sdc`` (both 1), by
+       ``set_case_analysis``
+   * - Port budgets, counted from the mean register arrival
+     - none; the arcs they are checked against
+     - ``func.sdc`` and ``shift.sdc`` (``-reference_pin``)
 
 What was not checked
 --------------------
@@ -390,11 +445,11 @@ What was not checked
   its reference pin for each corner in a session of its own, whereas these
   files name one pin for all three, so a slack timed with them can differ
   slightly from sign-off's.
-- The top's timing models leave out the crossing exceptions between
-  ``core``, ``seq`` and ``hclk``, which have ``-to`` clauses (the model
-  writer warns that they may be too tight). The models are written in
-  ``func`` mode only, so they carry no scan clock, and shift timing at chip
-  level needs the netlist, SPEF and shift SDC.
+- The top's models were not used to time anything here. Their arcs against
+  ``scan_clk`` with ``scan_en`` low belong to capture mode, which was never
+  timed inside the block either (below).
+- The channel's models are written in ``func`` mode only; the channel shifts
+  on its one clock ``clk``, so they need no other clock.
 - The top's minimum clock tree path of ``core_clk`` stops at the channel
   clock pins (see Clocks) and understates the earliest register arrival by
   about 0.9 ns.

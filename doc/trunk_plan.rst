@@ -8,7 +8,9 @@ test mode. From the mux a chain of ``sg13g2_buf_16`` runs east along the strip
 at the south edge to the foot of the south arm and then north up the arm to
 the centre of the cross. The clock script spaces the buffers evenly along that
 path, at most 300 um apart, and puts the last one at the centre, where it
-drives the five regional gates and the delay chain of the ungated tree.
+drives the five regional gates and the delay chain of the ungated tree. Since
+release 1.1 the mux drives only ``core_trunk_0``, an ``sg13g2_buf_16`` in the
+row above it, which drives the first leg (ECO 1, below).
 
 The gates are ``sg13g2_slgcp_1`` cells. Each channel gate stands 10 um from
 the centre toward its channel, and an ``sg13g2_buf_8`` placed at the channel's
@@ -34,11 +36,12 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables were generated at the release commit b20195c (tag ``v1.0``) from
-the layout of its release run (run 11), and ``make trunk-plan`` rebuilds them
-from whatever layout and parasitics the latest sign-off runs left. They are
-the same as at commit 104a9d5 (run 10), which has the same design and flow
-files.
+The tables come from the layout of release 1.1, the top after ECO 1, and the
+parasitics that its sign-off run (``aegirine_cal-eco1``) extracted, with the
+channel's sign-off run. ``make trunk-plan`` rebuilds them, and the comparison
+with release 1.0 below, from whatever layouts and parasitics the latest
+sign-off runs left; the first paragraph of each generated file names the
+layout and the commit.
 
 Length to the far channel
 -------------------------
@@ -60,9 +63,10 @@ three ways:
   derates cancel in reconvergence pessimism removal, so the trunk costs
   insertion delay but neither skew nor slack.
 - Each leg is at most 300 um on the wide rule, mostly on Metal4 and Metal5,
-  and all but the first are driven by an ``sg13g2_buf_16``. That keeps every
-  later buffer's input slew near 50 ps at the slow corner and each stage near 0.13 ns, so the insertion delay
-  at the registers stays well inside its target.
+  and each is driven by an ``sg13g2_buf_16`` (the first one since ECO 1).
+  That keeps every trunk buffer's input slew near 50 ps at the slow corner
+  and each stage near 0.13 ns, so the insertion delay at the registers stays
+  well inside its target.
 
 The root mux also feeds the scan clock into the same trunk in shift mode, and
 the hclk and sequencer trees are held back to its arrival, so one clock point
@@ -93,6 +97,71 @@ this as follows:
   second time with every exception of the mode taken back and fails if a slack
   changes or if case analysis holds any pin of an enable path.
 
+ECO 1: the first leg
+--------------------
+
+In release 1.0 the root mux drove the first leg, about 300 um of wire on the
+trunk rule to ``core_trunk_1``, itself. An ``sg13g2_mux2_2`` is a weak driver
+for that load: its output delay was 0.29 ns at the slow corner and the slew
+at ``core_trunk_1`` 0.18 ns, against about 50 ps at every later trunk buffer.
+Release 1.1 mends this on the routed top of release 1.0, as an ECO, with
+``eco/trunk_first_leg.tcl`` (``make eco1``), which leaves the database of
+release 1.0 as it is and writes its own. It puts one ``sg13g2_buf_16``,
+``core_trunk_0``, in the row above the mux, its input over the mux's output,
+and moves ``core_trunk_1``'s input onto it. The new buffer drives the leg on
+the trunk rule, as each trunk buffer drives a leg of about 300 um and one
+``sg13g2_buf_16``, so it has the same size as they. Every cell of release
+1.0 stays locked while the new cell is legalized, the fill is put back round
+it, and only the two nets whose pins changed (the mux's output and the new
+leg) are routed again.
+
+Worked through before the change:
+
+- Functional mode. Every core sink (the channels' registers, the top's
+  gated and ungated trees and the capture SRAMs) lies behind the root mux,
+  so a change of the first leg moves them all by the same time. No path
+  from core to core, no regional gate's enable and no spread of the four
+  channel ports moves by more than the rerouting of two nets can bring. The
+  port budgets count from the mean register arrival, so they move with it.
+  The ``seq`` and ``hclk`` trees are not touched, and their crossings with
+  ``core`` are bounded without clock latency. The mux then drives 16 fF a
+  few microns away, about 0.1 ns; the new buffer drives the leg as every
+  trunk stage does, about 0.12 ns; and ``core_trunk_1`` with a 50 ps input
+  slew is about 0.05 ns faster. At the slow corner that is about what the
+  mux lost on the long leg, so the core arrival should stay within a few
+  tens of ps; at the fast corner, where the mux was quick even on the long
+  leg, the added stage may make it a little later.
+- Shift mode. ``scan_clk`` passes all three root muxes, and the shift stage
+  held the ``hclk`` and ``seq`` trees back to the mean arrival of the core
+  tree. The core tree now moves against them by the same few tens of ps.
+  The chains cross trees only through lockup latches, which hold each bit
+  for half a scan period (20 ns), so that shift does not matter there. What
+  does is a functional ``D`` pin timed in shift mode from one tree to
+  another: the worst hold of release 1.0 in shift mode, +0.045 ns at the fast
+  corner, runs from the FIFO's write pointer (``seq``) into its pointer
+  synchronizer (``core``). A later core clock at the fast corner takes hold
+  slack from it one for one. The figure to watch is therefore shift-mode hold
+  at the fast corner, and the trees are balanced again only if it fails.
+
+Measured on the ECO's layout (run 12), against release 1.0:
+
+- The slew at ``core_trunk_1`` fell from 0.181 to 0.046 ns at the slow
+  corner, within the 0.039 to 0.053 ns of the later trunk buffers (the
+  first-leg target of the clock-target script). The new buffer's own input
+  slew is 0.080 ns: the mux's drive into a 16 fF input.
+- The core insertion delay went from 2.952 to 2.931 ns at the slow corner
+  and from 1.305 to 1.312 ns at the fast corner, the skew and the channel
+  port spread did not change (0.416 and 0.111 ns, slow), and no enable slack
+  of a regional gate moved at all, since each gate and its enable register
+  moved together.
+- Shift-mode hold at the fast corner went from +0.045 to +0.039 ns, on the
+  same path, as worked out. It still holds, so the trees were not balanced
+  again. The lockup latches lost 1 ps of setup onward in functional mode
+  (0.775 to 0.774 ns, flat timing) and none borrows in either mode; in shift
+  mode the least slack onward from a lockup latch is 17.4 ns.
+
+.. include:: trunk_eco1.rst
+
 Open points
 -----------
 
@@ -101,7 +170,11 @@ buffer, between the trunk buffers, and from each gate across the centre to
 its branch buffer (the ``GCLK`` nets in the gate table). Only the branch
 buffers' few microns to the channel clock pins stay on the default rule.
 
-The root mux (``sg13g2_mux2_2``) still drives the first leg of about 300 um
-itself, so the slew at the first trunk buffer is about 0.18 ns at the slow
-corner, against about 50 ps at the others. No target is broken. A buffer
-beside the mux would bring that leg in line with the rest.
+Since ECO 1 the first leg is driven like the others. The root mux now sees
+0.080 ns of slew at the new buffer's input, set by the ``sg13g2_mux2_2``
+driving 16 fF; the library has no stronger two-input mux, and a smaller first
+buffer would not drive the 300 um leg as the others do.
+
+In shift mode the hold of the FIFO's write pointer into its synchronizer
+(``seq`` to ``core``, a functional ``D`` pin that sign-off times in shift mode
+too) is the least margin of the top: +0.039 ns at the fast corner.
