@@ -15,6 +15,22 @@ aegirine_cal,setup_slack_ns,0.315373
 aegirine_cal,synth_cells,16382
 aegirine_cal,timed_endpoints,25830
 aegirine_cal,wire_length_um,1.94502e+06
+aegirine_cal-eco1,bench_latency_cycles,8
+aegirine_cal-eco1,bench_update_interval_cycles,32
+aegirine_cal-eco1,bench_word_interval_cycles,32
+aegirine_cal-eco1,cell_area_um2,434623
+aegirine_cal-eco1,core_area_um2,5.65184e+06
+aegirine_cal-eco1,die_area_um2,5.68813e+06
+aegirine_cal-eco1,excepted_endpoints,7440
+aegirine_cal-eco1,exceptions,17
+aegirine_cal-eco1,hold_slack_ns,0.039181
+aegirine_cal-eco1,max_delays_ns,6.4516
+aegirine_cal-eco1,period_ns,6.4516
+aegirine_cal-eco1,power_mw,256.119
+aegirine_cal-eco1,setup_slack_ns,0.315372
+aegirine_cal-eco1,synth_cells,16382
+aegirine_cal-eco1,timed_endpoints,25830
+aegirine_cal-eco1,wire_length_um,1.94503e+06
 cal_channel,bench_latency_cycles,8
 cal_channel,bench_update_interval_cycles,32
 cal_channel,bench_word_interval_cycles,32
