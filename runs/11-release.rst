@@ -2,7 +2,7 @@ Run 11: release 1.0
 ===================
 
 The release run is ``make signoff THREADS=8`` from a clean clone of commit
-b20195c (tag ``v1.0``), with an empty ``build/`` and an empty ``HOME``. It
+b20195c (release 1.0), with an empty ``build/`` and an empty ``HOME``. It
 synthesized both levels, ran the whole flow with the ECO stage, the whole
 sign-off of the channel and then of the top, and then flat timing, the clock
 targets, the scan shift through every chain and the four-state run. It took
@@ -19,7 +19,7 @@ targets, the scan shift through every chain and the four-state run. It took
 
 Both sign-off runs compared their figures with ``runs/signoff.csv`` and
 passed the ``record`` check. Every figure of both reports is the same as in
-the runs of record 10 at commit 104a9d5, whose design and flow files v1.0
+the runs of record 10 at commit 104a9d5, whose design and flow files release 1.0
 holds unchanged, so the README's targets table stands for this run as well.
 The time of the RTL simulation is the only figure that differs.
 

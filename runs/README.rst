@@ -210,3 +210,14 @@ core area.
      - 0 (DRC deck clean)
      - 937,087 (cross)
      - 67.5%
+   * - `12 <12-eco1.rst>`_
+     - a266f68
+     - aegirine_cal, ECO 1
+     - ECO on release 1.0's routed top and whole sign-off run, SIGNOFF PASS
+     - 0 (setup +0.315 shift, +0.377 func, sign-off)
+     - 0
+     - +0.039 (sign-off, shift fast)
+     - not run again (two nets rerouted by the ECO)
+     - 0 (DRC deck clean)
+     - 937,087 (cross)
+     - 67.5%
