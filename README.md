@@ -36,7 +36,7 @@ at 8.
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
 | 1.0 | b20195c | both levels as the flow builds them | run 11 |
-| 1.1 | RELEASE_1_1 | the channel of 1.0; the top of 1.0 with ECO 1 (`eco/trunk_first_leg.tcl`), a buffer on the core trunk's first leg | run 13 |
+| 1.1 | the commit of run 13 | the channel of 1.0; the top of 1.0 with ECO 1 (`eco/trunk_first_leg.tcl`), a buffer on the core trunk's first leg | run 13 |
 
 A checkout of 1.1 still builds the databases of 1.0 exactly, since the ECO
 starts from them: `make route eco final gds` gives release 1.0's layouts,
