@@ -178,6 +178,17 @@ Checks seen to fail
   low. The netlist run now leaves ``scan_out`` out (``+netlist``), and judges
   every other output: 2,000 corrected words, 0 errors.
 
+Also run
+--------
+
+- The stricter antenna deck of the sign-off help (diodes counted only where
+  they join the gate's own net below the checked layer), outside the
+  project, on the ECO's merged GDS, channels included: no marker in any of
+  its 31 categories, as on release 1.0 in run 11.
+- CI (``.ci/run``) on a clean clone of 2abb16b with no ``HOME``: 13 passed,
+  0 failed, in about 10 minutes; its three final DEFs (channel, release 1.0's
+  top, the ECO's top) equal this tree's byte for byte.
+
 Not run here
 ------------
 
