@@ -115,7 +115,8 @@ the trunk rule, as each trunk buffer drives a leg of about 300 um and one
 it, and only the two nets whose pins changed (the mux's output and the new
 leg) are routed again.
 
-Worked through before the change:
+Worked through on paper, from the cells' Liberty and the trunk tables of
+release 1.0:
 
 - Functional mode. Every core sink (the channels' registers, the top's
   gated and ungated trees and the capture SRAMs) lies behind the root mux,

@@ -5,8 +5,9 @@ The first change after release 1.0. In release 1.0 the core root mux
 (``u_clock_control.u_core_root_mux.u_cell``, an ``sg13g2_mux2_2``) drove the
 trunk's first leg of about 300 um itself. ECO 1 puts one ``sg13g2_buf_16``
 beside the mux to drive that leg, on the routed top of release 1.0, and
-leaves everything else as it was. The reasoning for both modes, written
-before the change, is in the trunk plan (ECO 1: the first leg).
+leaves everything else as it was. The reasoning for both modes on paper,
+and what the timing then showed, is in the trunk plan (ECO 1: the first
+leg).
 
 What was run
 ------------
