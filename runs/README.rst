@@ -221,3 +221,14 @@ core area.
      - 0 (DRC deck clean)
      - 937,087 (cross)
      - 67.5%
+   * - `13 <13-release-1.1.rst>`_
+     - e3e453f
+     - cal_channel, aegirine_cal, aegirine_cal-eco1
+     - release run (``make signoff``) and ``--release``, SIGNOFF PASS at all three
+     - 0 (top: setup +0.315 shift, +0.377 func, sign-off)
+     - 0
+     - +0.039 (sign-off, shift fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 937,087 (cross)
+     - 67.5%

@@ -18,8 +18,10 @@ leg. Its sign-off runs give `SIGNOFF PASS` at `cal_channel`, at
 `aegirine_cal-eco1` (the ECO's top), in both modes, and the project's own
 scripts pass on the ECO's layout: flat timing across the hierarchy in both
 modes, the clock targets, the scan shift through every chain and the
-four-state reset run on the RTL and on the routed netlists (run 12). Nothing
-is listed in `signoff/pending`.
+four-state reset run on the RTL and on the routed netlists. Its release run,
+`make signoff` from a clean checkout of commit e3e453f, passed all of these,
+and `signoff run --release` passed on all three configurations (run 13).
+Nothing is listed in `signoff/pending`.
 
 **RTL freeze.** The RTL froze at commit dbd1a09 (run 06). One change
 followed, with its reason named: commit 7e6b983 keeps each configuration
@@ -36,7 +38,7 @@ at 8.
 | Release | Commit | Contents | Release run |
 |---|---|---|---|
 | 1.0 | b20195c | both levels as the flow builds them | run 11 |
-| 1.1 | the commit of run 13 | the channel of 1.0; the top of 1.0 with ECO 1 (`eco/trunk_first_leg.tcl`), a buffer on the core trunk's first leg | run 13 |
+| 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1 (`eco/trunk_first_leg.tcl`), a buffer on the core trunk's first leg | run 13 |
 
 A checkout of 1.1 still builds the databases of 1.0 exactly, since the ECO
 starts from them: `make route eco final gds` gives release 1.0's layouts,
@@ -44,9 +46,10 @@ starts from them: `make route eco final gds` gives release 1.0's layouts,
 
 ## Targets and results
 
-Every figure comes from run 12, the sign-off runs of the channel, of release
-1.0's top and of the ECO's top at commit a266f68, flat timing and the clock
-targets on their netlists and parasitics, and the flow's and the ECO's logs.
+Every figure comes from the release run of 1.1 (run 13, commit e3e453f):
+the sign-off runs of the channel, of release 1.0's top and of the ECO's top,
+flat timing and the clock targets on their netlists and parasitics, and the
+flow's and the ECO's logs. Run 12, at a266f68, gave the same figures.
 Slack is at the slow corner for setup and the fast corner for hold, with 5%
 OCV. The top's figures are those of the ECO's layout.
 
@@ -165,7 +168,9 @@ Open, and not sign-off items:
 
 The tools are listed in `tools/README.rst`. The sign-off command `signoff`
 must be installed, and it is the project's sign-off: only `SIGNOFF PASS`
-counts.
+counts. `HOME` must name a folder (an empty one serves): with `HOME` unset,
+the layout extractor that sign-off runs for LVS crashes (run 13). `.ci/run`
+sets one when it is missing.
 
 | Command | What it does |
 |---|---|
