@@ -387,6 +387,96 @@ TopMetal1 straps every 75.6 um, since its SRAM grid needs them, and takes
 the same two-column stacks; its drop was 0.21% of its 2% share in the same
 partial run.
 
+Power recovery
+--------------
+
+Release 1.1 draws 256.1 mW in the sustained workload (sign-off run 13, typical
+corner, functional mode), 56.2 mW in each channel and 31.2 mW in the top's own
+logic. The power table (doc/power_table.rst, generated from run 13's sign-off
+folders and an RTL run of the same workload, run 14) splits it by level, group,
+unit and register bank; the labels below are its bank labels. Most of the
+power is in registers that hold their value through a mux and in the clock
+tree that feeds them:
+
+- A channel spends 28.1 mW in flops and 15.7 mW in its clock tree, of which
+  12.3 mW in the leaf buffers. Combinational logic takes 10.7 mW and the four
+  SRAMs 1.8 mW.
+- The hold muxes themselves draw almost nothing (0.017 mW over all entries of
+  B1), because their inputs rarely change. What a rarely loaded bank costs is
+  its flops' clock pins and the leaves that drive them.
+- Each reference delay entry (B1, 18 x 26 bits a tone) loads once in 18
+  frames, and its flops draw 9.5 mW a channel, 37.9 mW over the block.
+- The top's active configuration copies (B3, 237 bits a channel) load once
+  per commit, 0.001 times a frame, and draw 6.3 mW. Their shadow frequency and
+  scale fields (B19, B35) load on their own AHB writes and draw 1.7 mW.
+- The channel's frequencies and loop delay (B8) load once after reset and
+  draw 3.4 mW over the block.
+- The dispatcher's held words (B11) and the FIFO's storage words (B12) load
+  0.95 times a frame each and draw 2.6 and 2.1 mW. The envelope registers
+  (B24) load at the four release slots of their channel, 3.9 times a frame.
+- The host access words of the channel (B28) and of the top (B54, B63, B65)
+  load only on host accesses, none in the workload.
+- The cmac issues in 36.9% of the cycles, and in 34.5% of the idle cycles its
+  operands still change. Its registers load every cycle (B14 to B17, B23, B27,
+  B29 to B34) and draw 10.9 mW over the block.
+- Each table SRAM is enabled in 10.1% of the cycles, exactly its reads and
+  writes, so the SRAMs need no change.
+- Registers that load every cycle with new data (NCO phase B2, mixers,
+  integrators, input and output registers) are left as they are.
+
+We gate each bank of useful size that loads rarely, with one
+``cal_clock_gate`` a bank, and take out its hold mux: B1 (one gate an entry),
+B3, B8, B11, B12, B19, B24, B28, B35, B54, B63 and B65. The FIFO's head word
+(B46) loads in 47% of the cycles and keeps its hold mux. The cmac's three
+stages get a gate each, opened by the valid bit of the operation entering the
+stage, which also holds the multiplier operands in idle cycles. Every new gate
+takes ``scan_en`` on its test input, and every gated bank asserts in the RTL
+that its gate is open whenever it loaded before, so the locked testbench
+checks the gating in each run. Its enable is timed by the gate's
+clock-gating check in both modes at the three corners.
+
+Planned savings, from the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Banks
+     - Release 1.1 (mW)
+     - Planned saving (mW)
+   * - Reference delay entries
+     - B1
+     - 37.9 flops, plus their share of the leaves
+     - 35 in the flops, about 20 in the leaves
+   * - Configuration banks
+     - B3, B19, B35
+     - 8.0
+     - 7
+   * - Frequencies and loop delay
+     - B8
+     - 3.4
+     - 3
+   * - Held words, FIFO words, envelope registers
+     - B11, B12, B24
+     - 5.5
+     - 5
+   * - Host access words
+     - B28, B54, B63, B65
+     - 1.2
+     - 1
+   * - cmac stages, idle operands
+     - B14 to B17, B23, B27, B29 to B34
+     - 10.9 flops
+     - 6 in the flops, and the multipliers' idle switching
+   * - Total
+     -
+     - 256.1 for the block
+     - about 77, to about 179
+
+The goal is 217.7 mW, 15% below release 1.1, as a goal of the top's own
+sign-off configuration. The gates add a sub-tree behind each gate, so the
+clock stages must balance the gated branches against the rest of each tree.
+
 Scan
 ----
 

@@ -232,3 +232,14 @@ core area.
      - 0 (DRC deck clean)
      - 937,087 (cross)
      - 67.5%
+   * - `14 <14-power-analysis.rst>`_
+     - e3e453f
+     - cal_channel, aegirine_cal-eco1
+     - power analysis of run 13's sign-off folders, no change
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
