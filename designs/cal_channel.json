@@ -15,6 +15,7 @@
     "rtl/cal_ch_sine.v",
     "rtl/cal_ch_sine_rom.v",
     "rtl/cal_ch_table_port.v",
+    "rtl/cal_clock_gate.v",
     "rtl/cal_sram_256x32.v"
   ],
   "inc": [],
@@ -44,7 +45,6 @@
       "rtl/top_dds_out.v",
       "rtl/top_dispatcher.v",
       "rtl/top_seq_fifo.v",
-      "rtl/cal_clock_gate.v",
       "rtl/cal_clock_mux.v",
       "rtl/cal_reset_sync.v",
       "rtl/cal_sync.v",

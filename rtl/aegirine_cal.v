@@ -110,6 +110,7 @@ module aegirine_cal #(
     wire [63:0] env_phase;
 
     top_seq_fifo u_seq_fifo (
+        .scan_en     (scan_en),
         .seq_clk     (seq_root_clk),
         .write_rst_n (fifo_write_rst_n),
         .seq_valid   (seq_valid),
@@ -125,6 +126,7 @@ module aegirine_cal #(
     top_dispatcher #(
         .TONES (TONES)
     ) u_dispatcher (
+        .scan_en       (scan_en),
         .clk           (core_root_clk),
         .rst_n         (core_rst_sync_n),
         .frame_count   (frame_count),
@@ -227,6 +229,7 @@ module aegirine_cal #(
         .TONES   (TONES),
         .CHANNEL (4)
     ) u_bank_global (
+        .scan_en       (scan_en),
         .hclk          (hclk_root),
         .hclk_rst_n    (shadow_rst_n),
         .write_enable  (bus_write_enable),
@@ -247,6 +250,7 @@ module aegirine_cal #(
                 .TONES   (TONES),
                 .CHANNEL (c)
             ) u_bank (
+                .scan_en       (scan_en),
                 .hclk          (hclk_root),
                 .hclk_rst_n    (shadow_rst_n),
                 .write_enable  (bus_write_enable),
@@ -282,6 +286,7 @@ module aegirine_cal #(
     wire [31:0]  capture_read_data;
 
     top_core_access u_core_access (
+        .scan_en              (scan_en),
         .hclk                 (hclk_root),
         .hclk_rst_n           (hresetn),
         .core_ready           (core_ready),

@@ -4,6 +4,7 @@ module cal_ch_host #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire                request,
     input  wire                write,
     input  wire [2:0]          tone,
@@ -48,16 +49,41 @@ module cal_ch_host #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
+        end else if (request && !busy) begin
+            pending <= 1'b1;
+        end else if (serve) begin
+            pending <= 1'b0;
+        end
+    end
+
+    // REQUEST WORD
+    // Taken on a host request only, so its clock is gated
+    wire request_load = request && !busy;
+    wire request_clk;
+
+    cal_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_bin <= 8'd0;
             access_data <= 32'd0;
-        end else if (request && !busy) begin
-            pending <= 1'b1;
+        end else begin
             access_write <= write;
             access_bin <= bin;
             access_data <= write_data;
-        end else if (serve) begin
-            pending <= 1'b0;
+        end
+    end
+
+    // GATE CHECK
+    always @(posedge clk) begin
+        if (rst_n && request && !busy) begin
+            assert (request_load);
         end
     end
 

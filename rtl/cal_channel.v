@@ -32,8 +32,8 @@ module cal_channel #(
     input  wire                tbl_fill,
     output reg                 stat_idle,
     output wire                stat_filling,
-    // verilator lint_off UNUSEDSIGNAL
     input  wire                scan_en,
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [7:0]          scan_in,
     // verilator lint_on UNUSEDSIGNAL
     output wire [7:0]          scan_out
@@ -71,18 +71,40 @@ module cal_channel #(
         end
     end
 
-    // Frequencies and loop delay are held while the channel runs, so no window ever mixes two settings
+    // Frequencies and loop delay are held while the channel runs, so no window ever mixes two settings.
+    // They load in the first cycle after reset only, behind a clock gate instead of a hold mux.
+    wire setting_load = !started;
+    wire setting_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started <= 1'b0;
+        end else begin
+            started <= 1'b1;
+        end
+    end
+
+    cal_clock_gate u_setting_gate (
+        .clk         (clk),
+        .enable      (setting_load),
+        .test_enable (scan_en),
+        .gated_clk   (setting_clk)
+    );
+
+    always @(posedge setting_clk or negedge rst_n) begin
+        if (!rst_n) begin
             frequency <= {32*TONES{1'b0}};
             loop_delay <= 9'd0;
         end else begin
-            started <= 1'b1;
-            if (!started) begin
-                frequency <= cfg_frequency;
-                loop_delay <= cfg_loop_delay;
-            end
+            frequency <= cfg_frequency;
+            loop_delay <= cfg_loop_delay;
+        end
+    end
+
+    // GATE CHECK
+    always @(posedge clk) begin
+        if (rst_n && !started) begin
+            assert (setting_load);
         end
     end
 
@@ -180,6 +202,7 @@ module cal_channel #(
     ) u_host (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .request         (tbl_request),
         .write           (tbl_write),
         .tone            (tbl_tone),
@@ -252,6 +275,7 @@ module cal_channel #(
             cal_ch_ref_delay u_ref_delay (
                 .clk             (clk),
                 .rst_n           (rst_n),
+                .scan_en         (scan_en),
                 .write           (write_strobe[t]),
                 .write_index     (frame_index),
                 .write_valid     (word_valid && word_tone == t),
@@ -359,6 +383,7 @@ module cal_channel #(
     cal_ch_cmac u_cmac (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .issue        (predistort_issue || lms_issue),
         .issue_tag    (predistort_issue ? 5'd0 : lms_tag),
         .operand_a    (predistort_issue ? {3'd0, predistort_amplitude} : lms_a),

@@ -4,6 +4,7 @@ module top_config_bank #(
     parameter CHANNEL = 0,                  // 4 for the global bank
     parameter BITS    = (CHANNEL == 4) ? 4 : 9 + 57 * TONES
 ) (
+    input  wire            scan_en,
     input  wire            hclk,
     input  wire            hclk_rst_n,
     input  wire            write_enable,
@@ -24,7 +25,7 @@ module top_config_bank #(
     localparam GAIN_STEP  = SCALE + 16 * TONES;
     localparam PHASE_STEP = GAIN_STEP + 4 * TONES;
 
-    reg [BITS-1:0] shadow;
+    wire [BITS-1:0] shadow;
 
     // The read word is kept as a net, so that synthesis builds each bank's read mux beside its own
     // shadows. Merged across the banks, it drew about 170 wires through each foot of the arm.
@@ -39,13 +40,17 @@ module top_config_bank #(
         if (CHANNEL == 4) begin : g_global
 
             // SHADOW WRITE
+            reg [3:0] shadow_enable;
+
             always @(posedge hclk or negedge hclk_rst_n) begin
                 if (!hclk_rst_n) begin
-                    shadow <= {BITS{1'b0}};
+                    shadow_enable <= 4'd0;
                 end else if (write_enable && write_byte == 12'h004) begin
-                    shadow <= write_data[3:0];
+                    shadow_enable <= write_data[3:0];
                 end
             end
+
+            assign shadow = shadow_enable;
 
             // READ BACK
             always @(*) begin
@@ -81,30 +86,91 @@ module top_config_bank #(
             end
 
             // SHADOW WRITE
+            // The frequency and scale words of a tone load on their own AHB writes only, so each has
+            // a clock gate instead of a hold mux; the narrow fields keep theirs.
+            reg [8:0]          shadow_delay;
+            reg [TONES-1:0]    shadow_enable;
+            reg [4*TONES-1:0]  shadow_gain_step;
+            reg [4*TONES-1:0]  shadow_phase_step;
+            reg [31:0]         shadow_frequency [0:TONES-1];
+            reg [15:0]         shadow_scale [0:TONES-1];
+
             always @(posedge hclk or negedge hclk_rst_n) begin
                 if (!hclk_rst_n) begin
-                    shadow <= {BITS{1'b0}};
+                    shadow_delay <= 9'd0;
+                    shadow_enable <= {TONES{1'b0}};
+                    shadow_gain_step <= {4*TONES{1'b0}};
+                    shadow_phase_step <= {4*TONES{1'b0}};
                 end else if (write_hit) begin
                     if (write_byte[7:0] == 8'h00) begin
-                        shadow[8:0] <= write_data[8:0];
+                        shadow_delay <= write_data[8:0];
                     end
                     if (write_byte[7:0] == 8'h04) begin
-                        shadow[9 +: TONES] <= write_data[TONES-1:0];
+                        shadow_enable <= write_data[TONES-1:0];
                     end
                     for (t = 0; t < TONES; t = t + 1) begin
-                        if (write_frequency[t]) begin
-                            shadow[FREQUENCY + 32 * t +: 32] <= write_data;
-                        end
-                        if (write_scale[t]) begin
-                            shadow[SCALE + 16 * t +: 16] <= write_data[15:0];
-                        end
                         if (write_step[t]) begin
-                            shadow[GAIN_STEP + 4 * t +: 4]  <= write_data[3:0];
-                            shadow[PHASE_STEP + 4 * t +: 4] <= write_data[7:4];
+                            shadow_gain_step[4 * t +: 4]  <= write_data[3:0];
+                            shadow_phase_step[4 * t +: 4] <= write_data[7:4];
                         end
                     end
                 end
             end
+
+            for (g = 0; g < TONES; g = g + 1) begin : g_word
+                wire frequency_load = write_hit && write_frequency[g];
+                wire scale_load     = write_hit && write_scale[g];
+                wire frequency_clk;
+                wire scale_clk;
+
+                cal_clock_gate u_frequency_gate (
+                    .clk         (hclk),
+                    .enable      (frequency_load),
+                    .test_enable (scan_en),
+                    .gated_clk   (frequency_clk)
+                );
+
+                cal_clock_gate u_scale_gate (
+                    .clk         (hclk),
+                    .enable      (scale_load),
+                    .test_enable (scan_en),
+                    .gated_clk   (scale_clk)
+                );
+
+                always @(posedge frequency_clk or negedge hclk_rst_n) begin
+                    if (!hclk_rst_n) begin
+                        shadow_frequency[g] <= 32'd0;
+                    end else begin
+                        shadow_frequency[g] <= write_data;
+                    end
+                end
+
+                always @(posedge scale_clk or negedge hclk_rst_n) begin
+                    if (!hclk_rst_n) begin
+                        shadow_scale[g] <= 16'd0;
+                    end else begin
+                        shadow_scale[g] <= write_data[15:0];
+                    end
+                end
+
+                assign shadow[FREQUENCY + 32 * g +: 32] = shadow_frequency[g];
+                assign shadow[SCALE + 16 * g +: 16]     = shadow_scale[g];
+                assign shadow[GAIN_STEP + 4 * g +: 4]   = shadow_gain_step[4 * g +: 4];
+                assign shadow[PHASE_STEP + 4 * g +: 4]  = shadow_phase_step[4 * g +: 4];
+
+                // GATE CHECK
+                always @(posedge hclk) begin
+                    if (hclk_rst_n && write_hit && write_frequency[g]) begin
+                        assert (frequency_load);
+                    end
+                    if (hclk_rst_n && write_hit && write_scale[g]) begin
+                        assert (scale_load);
+                    end
+                end
+            end
+
+            assign shadow[8:0]        = shadow_delay;
+            assign shadow[9 +: TONES] = shadow_enable;
 
             // READ BACK
             always @(*) begin
@@ -135,13 +201,43 @@ module top_config_bank #(
     endgenerate
 
     // ACTIVE COPY
-    // Shadows are held still from the commit write until the acknowledge, so one edge copies them
-    always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            active <= {BITS{1'b0}};
-        end else if (apply) begin
-            active <= shadow;
+    // Shadows are held still from the commit write until the acknowledge, so one edge copies them.
+    // A channel bank copies on a commit only, so its clock is gated.
+    generate
+        if (CHANNEL == 4) begin : g_global_active
+            always @(posedge core_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    active <= {BITS{1'b0}};
+                end else if (apply) begin
+                    active <= shadow;
+                end
+            end
+        end else begin : g_channel_active
+            wire active_load = apply;
+            wire active_clk;
+
+            cal_clock_gate u_active_gate (
+                .clk         (core_clk),
+                .enable      (active_load),
+                .test_enable (scan_en),
+                .gated_clk   (active_clk)
+            );
+
+            always @(posedge active_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    active <= {BITS{1'b0}};
+                end else begin
+                    active <= shadow;
+                end
+            end
+
+            // GATE CHECK
+            always @(posedge core_clk) begin
+                if (core_rst_n && apply) begin
+                    assert (active_load);
+                end
+            end
         end
-    end
+    endgenerate
 
 endmodule

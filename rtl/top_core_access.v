@@ -1,5 +1,7 @@
 // Host access to core state: four-phase handshake from hclk, served in core.
 module top_core_access (
+    input  wire         scan_en,
+
     // HCLK SIDE
     input  wire         hclk,
     input  wire         hclk_rst_n,
@@ -60,12 +62,21 @@ module top_core_access (
         end
     end
 
-    always @(posedge hclk) begin
-        if (access_start) begin
-            address    <= access_address;
-            write      <= access_write;
-            write_data <= access_write_data;
-        end
+    // Taken at the start of an access only, so its clock is gated
+    wire request_load = access_start;
+    wire request_clk;
+
+    cal_clock_gate u_request_gate (
+        .clk         (hclk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        address    <= access_address;
+        write      <= access_write;
+        write_data <= access_write_data;
     end
 
     assign access_busy = request | acknowledge_hclk;
@@ -220,17 +231,42 @@ module top_core_access (
         end
     end
 
-    // Fields shared by the four channels, held until the next request
+    // Fields shared by the four channels, held until the next request. The table fields load on a
+    // table access only, so their clock is gated.
+    wire table_load = state == IDLE && request_core && region == 2'd1;
+    wire table_clk;
+
+    cal_clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (table_load),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+    );
+
+    always @(posedge table_clk) begin
+        tbl_write      <= write;
+        tbl_tone       <= address[12:10];
+        tbl_bin        <= address[9:2];
+        tbl_write_data <= write_data;
+    end
+
     always @(posedge clk) begin
-        if (state == IDLE && request_core && region == 2'd1) begin
-            tbl_write      <= write;
-            tbl_tone       <= address[12:10];
-            tbl_bin        <= address[9:2];
-            tbl_write_data <= write_data;
-        end
         if (state == IDLE && request_core && region == 2'd2) begin
             capture_read_channel <= address[11:10];
             capture_read_index   <= address[9:2];
+        end
+    end
+
+    // GATE CHECK
+    always @(posedge hclk) begin
+        if (hclk_rst_n && access_start) begin
+            assert (request_load);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && state == IDLE && request_core && region == 2'd1) begin
+            assert (table_load);
         end
     end
 

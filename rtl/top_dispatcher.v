@@ -2,6 +2,7 @@
 module top_dispatcher #(
     parameter TONES = 4
 ) (
+    input  wire                scan_en,
     input  wire                clk,
     input  wire                rst_n,
     input  wire [4:0]          frame_count,
@@ -97,10 +98,26 @@ module top_dispatcher #(
                     end
                 end
 
+                // A held word changes at most once a frame, so it has a clock gate instead of a hold mux
+                wire word_clk;
+
+                cal_clock_gate u_word_gate (
+                    .clk         (clk),
+                    .enable      (move[W]),
+                    .test_enable (scan_en),
+                    .gated_clk   (word_clk)
+                );
+
+                always @(posedge word_clk) begin
+                    held_amplitude[W] <= head_amplitude;
+                    held_phase[W]     <= head_phase;
+                end
+
+                // GATE CHECK
                 always @(posedge clk) begin
-                    if (move[W]) begin
-                        held_amplitude[W] <= head_amplitude;
-                        held_phase[W]     <= head_phase;
+                    if (rst_n && head_valid && running[c] && head_channel == c && head_tone == t
+                        && (!held_valid[W] || held_released[W] || fill_hold[c])) begin
+                        assert (move[W]);
                     end
                 end
             end
@@ -133,11 +150,26 @@ module top_dispatcher #(
                 end
             end
 
+            // Loaded at the channel's release slots only, four cycles in 32
+            wire envelope_clk;
+
+            cal_clock_gate u_envelope_gate (
+                .clk         (clk),
+                .enable      (release_channel),
+                .test_enable (scan_en),
+                .gated_clk   (envelope_clk)
+            );
+
+            always @(posedge envelope_clk) begin
+                env_tone[3*c +: 3]       <= release_tone;
+                env_amplitude[15*c +: 15] <= release_amplitude;
+                env_phase[16*c +: 16]     <= release_phase;
+            end
+
+            // GATE CHECK
             always @(posedge clk) begin
-                if (release_channel) begin
-                    env_tone[3*c +: 3]       <= release_tone;
-                    env_amplitude[15*c +: 15] <= release_amplitude;
-                    env_phase[16*c +: 16]     <= release_phase;
+                if (rst_n && |release_word[c*TONES +: TONES]) begin
+                    assert (release_channel);
                 end
             end
         end

@@ -1,5 +1,6 @@
 // Sixteen-word asynchronous envelope FIFO with Gray pointers and a registered head.
 module top_seq_fifo (
+    input  wire        scan_en,
     input  wire        seq_clk,
     input  wire        write_rst_n,
     input  wire        seq_valid,
@@ -59,11 +60,31 @@ module top_seq_fifo (
         end
     end
 
-    always @(posedge seq_clk) begin
-        if (write_take) begin
-            storage[write_bin[3:0]] <= seq_word;
+    // A word is written once in sixteen pushes, so each has a clock gate instead of a hold mux
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : g_word
+            wire word_load = write_take && write_bin[3:0] == i;
+            wire word_clk;
+
+            cal_clock_gate u_word_gate (
+                .clk         (seq_clk),
+                .enable      (word_load),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                storage[i] <= seq_word;
+            end
+
+            // GATE CHECK
+            always @(posedge seq_clk) begin
+                if (write_rst_n && write_take && write_bin[3:0] == i) begin
+                    assert (word_load);
+                end
+            end
         end
-    end
+    endgenerate
 
     // READ SIDE
     wire [4:0] write_gray_core;
