@@ -4,15 +4,14 @@ set skew_limit 0.7
 set port_spread_limit 0.3
 set modes {func shift}
 set corners {slow typ fast}
-# The top's sign-off run whose layout and parasitics are read (aegirine_cal for release 1.0,
-# aegirine_cal-eco1 for ECO 1), and the folder for the tables and figures
+# The top's sign-off run whose layout and parasitics are read, and the folder for the tables and
+# figures
 set top_run [expr {[info exists ::env(TOP_RUN)] && $::env(TOP_RUN) ne "" ? $::env(TOP_RUN) : "aegirine_cal"}]
 set out_dir [expr {[info exists ::env(CLOCK_OUT)] && $::env(CLOCK_OUT) ne "" ? $::env(CLOCK_OUT) : "build/clock-targets"}]
 set tables $out_dir/trunk_tables.rst
 set figures_file $out_dir/figures.tsv
 # The first leg: the input slew of the first trunk buffer at the slow corner may be no higher than
-# that of any later trunk buffer. FIRST_LEG=report prints it unjudged, for the layout of release 1.0
-# that ECO 1 mends.
+# that of any later trunk buffer. FIRST_LEG=report prints it unjudged.
 set trunk_pattern {^core_trunk_(\d+)$}
 set first_leg_judged [expr {!([info exists ::env(FIRST_LEG)] && $::env(FIRST_LEG) eq "report")}]
 
@@ -214,6 +213,7 @@ read_def $top_def
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set gate_master sg13g2_slgcp_1
+set regional_gate_pattern {u_clock_control.*}
 
 proc plain {name} {
     string map {\\ {}} $name
@@ -304,7 +304,7 @@ proc macro_sinks {net} {
 set gates [dict create]
 set failed 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {[[$inst getMaster] getName] ne $gate_master} {
+    if {[[$inst getMaster] getName] ne $gate_master || ![string match $regional_gate_pattern [plain [$inst getName]]]} {
         continue
     }
     set name [plain [$inst getName]]

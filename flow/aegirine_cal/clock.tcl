@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # ROOT
 # The regional gates share the core root net, whose driver is the root mux; it goes to the
 # southwest corner, beside the clock ports.
-set gates [instances_of $gate_master]
+set gates [regional_gates]
 set root_net [[[lindex $gates 0] findITerm CLK] getNet]
 set root_mux [[$root_net getFirstOutput] getInst]
 set root_x [expr {[$core xMin] + [ord::microns_to_dbu $root_reach]}]
@@ -47,14 +47,19 @@ foreach port {hclk seq_clk} {
 }
 
 # TRUNK
-# East along the south strip to the foot of the south arm, then north to the centre, with a buffer
-# at every equal share of the way; the last one stands at the centre and drives the gates.
+# A first buffer in the row above the root mux drives the first leg, since the mux itself left the
+# first trunk buffer a slew of 0.18 ns. From there east along the south strip to the foot of the
+# south arm, then north to the centre, with a buffer at every equal share of the way; the last one
+# stands at the centre and drives the gates.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mux_output [[$root_mux getFirstOutput] getBBox]
+set first_x [expr {[$mux_output xCenter] - [[[ord::get_db] findMaster $trunk_buffer] getWidth] / 2}]
+set net [insert_clock_buffer $root_net $trunk_buffer core_trunk_0 $first_x [expr {$strip_y + $row_height}]]
+set trunk_nets [list $net]
 set east [expr {$centre_x - $root_x}]
 set north [expr {$centre_y - $strip_y}]
 set stages [expr {int(ceil(($east + $north) / double([ord::microns_to_dbu $trunk_spacing])))}]
 set step [expr {($east + $north) / double($stages)}]
-set trunk_nets {}
-set net $root_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$stage * $step}]
     if {$along <= $east} {
@@ -112,11 +117,13 @@ foreach gate $gates {
 }
 
 # TREES
-# The tree of the registers that no gate holds starts at the centre too, behind a buffer of its own,
-# and so does the capture branch behind its gate. The other clocks get trees from their roots.
+# The tree of the registers that no regional gate holds starts at the centre too, behind a buffer of
+# its own, and so does the capture branch behind its gate. The other clocks get trees from their
+# roots. The register banks' gates get their trees first, so that each parent tree is balanced
+# against the delay behind its gates; built together, the banks' registers came 0.8 ns late.
 set tree_loads {}
 foreach load [clock_loads $centre_net] {
-    if {[[$load getInst] getMaster] ne [[ord::get_db] findMaster $gate_master]} {
+    if {[$load getInst] ni $gates} {
         lappend tree_loads $load
     }
 }
@@ -125,6 +132,12 @@ set tree_nets [concat [list [$tree_net getName]] [lmap net $lockup_nets {$net ge
 foreach gate $gates {
     if {$gate ni $branch_gates} {
         lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+set bank_nets {}
+foreach gate [instances_of $gate_master] {
+    if {$gate ni $gates} {
+        lappend bank_nets [[[$gate findITerm GCLK] getNet] getName]
     }
 }
 foreach clock [all_clocks] {
@@ -143,6 +156,7 @@ foreach net $trunk_nets {
     set driver [[$net getFirstOutput] getInst]
     $driver setPlacementStatus FIRM
 }
+clock_tree_synthesis -clk_nets $bank_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 foreach inst $kept {
     $inst setDoNotTouch 1
@@ -152,8 +166,10 @@ report_clock_tree_figures cts
 
 # BALANCE
 # The channels' registers sit behind their gates, branch buffers and the views' own trees. The tree
-# of the registers that no gate holds, and the capture tree behind its gate, are held back at their
-# roots a buffer at a time, until they are within half a buffer of the channels' registers.
+# of the registers that no gate holds, the capture tree behind its gate and the trees of the scan
+# lockup latches are held back at their roots a buffer at a time, until they are within half a
+# buffer of the channels' registers. A lockup latch clocked earlier than the channel flop that
+# feeds it opened before the bit arrived and borrowed time in functional mode.
 set arrivals {}
 foreach channel [block_instances] {
     set pin [$channel findITerm $block_clock_pin]
@@ -166,6 +182,12 @@ foreach gate $gates {
         set gated [[$gate findITerm GCLK] getNet]
         hold_back $gated [clock_loads $gated] $target capture_tree_delay $centre_x $centre_y
     }
+}
+foreach net $lockup_nets {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [$buffer getFirstInput]
+    lassign [$buffer getLocation] x y
+    hold_back [$input getNet] [list $input] $target [$buffer getName]_delay $x $y
 }
 detailed_placement
 

@@ -121,14 +121,12 @@ odb::dbBox_create $centre [ord::microns_to_dbu [expr {$centre_x - $centre_size /
     [ord::microns_to_dbu [expr {$centre_x + $centre_size / 2}]] \
     [ord::microns_to_dbu [expr {$centre_y + $centre_size / 2}]]
 set centre_group [odb::dbGroup_create $centre centre]
-foreach master $centre_masters {
-    foreach gate [instances_of $master] {
-        $centre_group addInst $gate
-        set enable [[$gate findITerm GATE] getNet]
-        foreach iterm [$enable getITerms] {
-            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-                $centre_group addInst [$iterm getInst]
-            }
+foreach gate [regional_gates] {
+    $centre_group addInst $gate
+    set enable [[$gate findITerm GATE] getNet]
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            $centre_group addInst [$iterm getInst]
         }
     }
 }
@@ -142,77 +140,6 @@ foreach inst [$block getInsts] {
 puts "FLOW floorplan: [llength [$centre_group getInsts]] instances kept in the centre"
 
 # GUIDE REGIONS
-# Boxes that steer global placement alone: place.tcl drops them, since a region stays closed to
-# the clock and repair buffers and to the diodes at the block pins. Only registers keep their
-# module's name, so each box also takes the logic that feeds its registers and nothing else.
-proc fanin_logic {registers} {
-    set members [dict create]
-    foreach register $registers {
-        dict set members $register 1
-    }
-    set front $registers
-    while {$front ne {}} {
-        set next {}
-        foreach member $front {
-            foreach input [$member getITerms] {
-                set net [$input getNet]
-                if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-                    || [$net getBTermCount] > 0 || [$net getFirstOutput] eq "NULL"} {
-                    continue
-                }
-                set cell [[$net getFirstOutput] getInst]
-                if {[dict exists $members $cell] || [[$cell getMaster] isSequential]
-                    || [[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} {
-                    continue
-                }
-                set own 1
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-                        set own 0
-                        break
-                    }
-                }
-                if {$own} {
-                    dict set members $cell 1
-                    lappend next $cell
-                }
-            }
-        }
-        set front $next
-    }
-    dict keys $members
-}
-
-proc cells_area {cells} {
-    tcl::mathop::+ 0.0 {*}[lmap inst $cells {instance_area $inst}]
-}
-
-proc registers_named {prefix} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string first $prefix [$inst getName]] == 0} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-
-proc guide_region {name boxes cells} {
-    set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    set room 0.0
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-        set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
-    }
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    puts [format "FLOW floorplan: %s, %d cells, %.0f um2 in %.0f um2" $name [llength $cells] [cells_area $cells] $room]
-}
-
 # The dispatcher's held words and envelope registers take one box for each channel, in the half of
 # the spine beside its envelope pins. Left free, they spread along the capture SRAMs, where their
 # wires filled the strip above them.

@@ -12,7 +12,6 @@ set core_margin {3.78 3.84}                  ;# y, x: keeps the rails off the di
 set south_strip 22.68                        ;# room for the clock trunk's first leg, six rows
 set sram_channel 30.24                       ;# capture SRAM pin edge to the spine's far side, at least
 set channel_pin_clearance 244.0              ;# spine length beside each channel's inner corner kept free of SRAMs; the SRAMs then reach the ends
-set centre_masters {sg13g2_slgcp_1}          ;# regional clock gates; their enable registers follow them
 set centre_patterns {u_clock_control.frame_count* u_clock_control.frame_serial* u_clock_control.u_core_rst_sync.* u_clock_control.u_host_up_sync.* u_commit.apply_pulse*}
 set centre_size 45.36                        ;# side of the box that holds them, twelve rows
 set corner_size 28.8                         ;# thin logic beside each channel's inner corner
@@ -42,6 +41,7 @@ set timing_corners {slow fast}
 # arm to the centre, where the regional gates stand
 set tree_clock core
 set gate_master sg13g2_slgcp_1
+set regional_gate_pattern {u_clock_control.*} ;# the register banks' gates stand with their registers
 set block_clock_pin clk
 set root_reach 40.0                          ;# root mux from the core's southwest corner, beside the clock ports
 set root_mux_spacing 12.0                    ;# hclk and sequencer root muxes east of it

@@ -56,6 +56,22 @@ set column_right [expr {$margin_x + $sram_width}]
 create_blockage -region [list $column_right $margin_y [expr {$column_right + $edge_width}] $y] \
     -max_density $edge_density
 
+# TABLE PORTS
+# The table ports' registers and the logic that feeds them take a box beside the column's thin
+# edge, between the SRAM pins and the logic that reads the tables. Left free once the reference
+# delay lost its hold muxes, they drifted north of the column and the table read wires ran round
+# the SRAMs' far side, 1.7 mm each.
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_tone\\?\[[0-9]+\\?\]\.u_table_port\.} [$inst getName]]} {
+        lappend registers $inst
+    }
+}
+set members [fanin_logic $registers]
+set table_left [expr {$column_right + $edge_width}]
+set table_width [expr {[cells_area $members] / ($guide_fill * ($y - $margin_y))}]
+guide_region table_ports [list [list $table_left $margin_y [expr {$table_left + $table_width}] $y]] $members
+
 # PINS
 # Interface pins on the two sides that face the arms, near the northeast corner, and the clock
 # at the corner itself; mirrored copies at the top bring them to their own inner corners.

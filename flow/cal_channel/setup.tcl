@@ -27,6 +27,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.70
+set guide_fill 0.55                          ;# cell area over box area, for the table ports' box
+set guide_regions {table_ports}              ;# dropped after global placement
 
 # SCAN
 set scan_chains 8

@@ -11,6 +11,7 @@ set ::scan_buffer_master sg13g2_buf_2
 set ::scan_tie_pattern {^sg13g2_tie(hi|lo)$}
 set ::scan_buffer_pattern {^sg13g2_(buf|dlygate4sd[1-3])_}
 set ::scan_inverter_pattern {^sg13g2_inv_}
+set ::scan_gate_pattern {^sg13g2_slgcp_}
 set ::scan_register_pattern {^sg13g2_(s?df|dl[hl])}
 
 # NETLIST EDITS
@@ -122,7 +123,8 @@ proc scan_distance {a b} {
 }
 
 # Clock trees are told apart by the first cell on the clock path that is no buffer or inverter
-# (a root mux, a clock gate, a port); an odd count of inverters makes a tree of its own.
+# (a root mux, a regional gate, a port); an odd count of inverters makes a tree of its own. A
+# register bank's gate is looked through, since the clock tree balances it into its parent tree.
 proc scan_clock_tree {net} {
     set inverted 0
     while {![scan_is_null $net]} {
@@ -141,6 +143,9 @@ proc scan_clock_tree {net} {
         } elseif {[regexp $::scan_inverter_pattern $master_name]} {
             set net [[$inst getFirstInput] getNet]
             set inverted [expr {1 - $inverted}]
+        } elseif {[regexp $::scan_gate_pattern $master_name] && !([info exists ::regional_gate_pattern]
+                  && [string match $::regional_gate_pattern [$inst getName]])} {
+            set net [[$inst findITerm CLK] getNet]
         } else {
             return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
         }
