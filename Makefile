@@ -1,13 +1,13 @@
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include flow/handoff.mk
 -include tb/bench.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
 .PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal \
-	signoff-aegirine_cal-eco1 clean FORCE
+	clean FORCE
 
 LEVELS := cal_channel aegirine_cal
 
@@ -92,9 +92,8 @@ early: $(addprefix early-,$(LEVELS))
 early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $<
 
-# Release 1.1: the sign-off of release 1.0 at both levels, then that of ECO 1 on the top, and the
-# project's own checks on the released layout, which is the ECO's
-signoff: signoff-cal_channel signoff-aegirine_cal signoff-aegirine_cal-eco1
+# Both levels, then the project's own checks on the layouts that they signed off
+signoff: signoff-cal_channel signoff-aegirine_cal
 	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist THREADS=$(THREADS)
 
 signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
@@ -108,19 +107,14 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 		build/cal_channel/views/cal_channel_fast.lib
 	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
 
-# ECO 1 on the top, after release 1.0 has passed on the layout that it starts from
-signoff-aegirine_cal-eco1: signoff-aegirine_cal $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds
-	$(SIGNOFF) run signoff/aegirine_cal-eco1.toml -j $(THREADS)
-
 # FLAT TIMING AND CLOCK TARGETS
 # Across the hierarchy, from the routed netlists and parasitics that the sign-off runs of the channel
-# and of the released top wrote; each corner and mode is timed in its own session, setup at the slow
-# corner and hold at the fast one. RELEASE_TOP_RUN
-# names the top's sign-off run: that of ECO 1 since release 1.1.
-RELEASE_TOP_RUN ?= aegirine_cal-eco1
+# and of the top wrote; each corner and mode is timed in its own session, setup at the slow corner
+# and hold at the fast one
+RELEASE_TOP_RUN ?= aegirine_cal
 CLOCK_OUT := build/clock-targets
 
-.PHONY: flat-timing clock-targets clock-targets-1.0 signoff-scripts
+.PHONY: flat-timing clock-targets signoff-scripts
 flat-timing:
 	mkdir -p build/flat-timing
 	@status=0; for mode in func shift; do for corner in slow fast; do \
@@ -137,48 +131,45 @@ clock-targets:
 	  sed -n '/^Clock/,$$p' $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; \
 	  grep "^FAIL\|first leg" $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; exit $$status
 
-# The same figures on the layout of release 1.0, for the comparison; its first leg is reported, not
-# judged, since that is what ECO 1 mends
-clock-targets-1.0:
-	mkdir -p $(CLOCK_OUT)/aegirine_cal
-	TOP_RUN=aegirine_cal FIRST_LEG=report CLOCK_OUT=$(CLOCK_OUT)/aegirine_cal $(PNR) scripts/clock_targets.tcl \
-	  > $(CLOCK_OUT)/aegirine_cal/report.log 2>&1; status=$$?; \
-	  grep "^FAIL\|first leg" $(CLOCK_OUT)/aegirine_cal/report.log; exit $$status
-
 signoff-scripts: flat-timing clock-targets
 
-# The trunk plan includes the clock-target tables of the released top and the comparison with
-# release 1.0, which are committed
+# The trunk plan includes the clock-target tables of the signed-off top, which are committed
 .PHONY: trunk-plan
-trunk-plan: clock-targets clock-targets-1.0 scripts/trunk_compare.py
-	python3 scripts/trunk_compare.py $(CLOCK_OUT)/aegirine_cal/figures.tsv $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/figures.tsv \
-	  > doc/trunk_eco1.rst.new
-	mv doc/trunk_eco1.rst.new doc/trunk_eco1.rst
+trunk-plan: clock-targets
 	cp $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/trunk_tables.rst doc/trunk_tables.rst
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow at full size through detailed routing, the ECO and GDS,
+# The function checks, the flow at full size through detailed routing and GDS,
 # the floorplan check, the early constraint check on each placed layout and
 # equivalence of each level's last netlist with the RTL
 .PHONY: ci ci-flow
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-ci-flow: synth route eco gds views pictures eco1 $(ECO1_DIR)/final.png
+ci-flow: synth route eco gds views pictures
 
 include tools/equiv.mk
 
 # SCAN SHIFT
-# Every chain of the routed netlists, the channel alone and the top with its channels, the top as
-# release 1.0 and as ECO 1 left it
+# Every chain of the routed netlists, the channel alone and the top with its channels
 .PHONY: scan-shift
-scan-shift: build/cal_channel/final.v build/aegirine_cal/final.v $(ECO1_DIR)/final.v
+scan-shift: build/cal_channel/final.v build/aegirine_cal/final.v
 	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh cal_channel build/cal_channel/scan_chains.txt \
 		build/scan-shift/cal_channel build/cal_channel/final.v
 	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh aegirine_cal build/aegirine_cal/scan_chains.txt \
 		build/scan-shift/aegirine_cal build/aegirine_cal/final.v build/cal_channel/final.v
-	SIMULATOR="$(SCAN_SIMULATOR)" scripts/scan_shift_check.sh aegirine_cal build/aegirine_cal/scan_chains.txt \
-		build/scan-shift/aegirine_cal-eco1 $(ECO1_DIR)/final.v build/cal_channel/final.v
+
+# GATE CHECKS SEEN TO FAIL
+# Each register bank behind a clock gate asserts that its gate is open whenever the bank loaded
+# before it was gated. Two copies of the RTL with an enable that misses loads must stop the workload.
+.PHONY: gate-check
+gate-check:
+	@status=0; \
+	scripts/gate_check_fails.sh reference_delay rtl/cal_ch_ref_delay.v \
+	  's/wire load = write \&\& write_index == i;/wire load = write \&\& write_index == i \&\& write_valid;/' || status=1; \
+	scripts/gate_check_fails.sh active_bank rtl/top_config_bank.v \
+	  "s/wire active_load = apply;/wire active_load = 1'b0;/" || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -97,16 +97,21 @@ this as follows:
   second time with every exception of the mode taken back and fails if a slack
   changes or if case analysis holds any pin of an enable path.
 
-ECO 1: the first leg
---------------------
+The first leg
+-------------
+
+Since release 1.2 the clock stage builds ``core_trunk_0`` with the rest of
+the trunk, in the row above the root mux, and ECO 1 is no longer part of the
+flow. The rest of this section is the reasoning of release 1.1, which added
+the buffer as ECO 1 on release 1.0's routed top; commit e3e453f rebuilds
+release 1.0, the ECO and its comparison tables (``make eco1 trunk-plan``).
 
 In release 1.0 the root mux drove the first leg, about 300 um of wire on the
 trunk rule to ``core_trunk_1``, itself. An ``sg13g2_mux2_2`` is a weak driver
 for that load: its output delay was 0.29 ns at the slow corner and the slew
 at ``core_trunk_1`` 0.18 ns, against about 50 ps at every later trunk buffer.
-Release 1.1 mends this on the routed top of release 1.0, as an ECO, with
-``eco/trunk_first_leg.tcl`` (``make eco1``), which leaves the database of
-release 1.0 as it is and writes its own. It puts one ``sg13g2_buf_16``,
+Release 1.1 mended this on the routed top of release 1.0, as an ECO, which
+left the database of release 1.0 as it was and wrote its own. It put one ``sg13g2_buf_16``,
 ``core_trunk_0``, in the row above the mux, its input over the mux's output,
 and moves ``core_trunk_1``'s input onto it. The new buffer drives the leg on
 the trunk rule, as each trunk buffer drives a leg of about 300 um and one
@@ -160,8 +165,6 @@ Measured on the ECO's layout (run 12), against release 1.0:
   again. The lockup latches lost 1 ps of setup onward in functional mode
   (0.775 to 0.774 ns, flat timing) and none borrows in either mode; in shift
   mode the least slack onward from a lockup latch is 17.4 ns.
-
-.. include:: trunk_eco1.rst
 
 Open points
 -----------

@@ -15,12 +15,11 @@ signoff_corner_fast := fast_1p32V_m40C
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # THE LAYOUTS HANDED OFF
-# Release 1.1: the channel as the flow builds it, and the top as ECO 1 left it (eco/eco.mk), with
-# the sign-off run of each of those layouts.
+# Each level as the flow builds it, with its sign-off run
 HANDOFF_LAYOUT_cal_channel := build/cal_channel
-HANDOFF_LAYOUT_aegirine_cal := $(ECO1_DIR)
+HANDOFF_LAYOUT_aegirine_cal := build/aegirine_cal
 HANDOFF_RUN_cal_channel := cal_channel
-HANDOFF_RUN_aegirine_cal := aegirine_cal-eco1
+HANDOFF_RUN_aegirine_cal := aegirine_cal
 HANDOFF_MODES_cal_channel := func shift
 HANDOFF_MODES_aegirine_cal := func shift views
 HANDOFF_SDC_func = constraints/$(1).func.sdc
@@ -28,40 +27,28 @@ HANDOFF_SDC_shift = constraints/$(1).shift.sdc
 HANDOFF_SDC_views = constraints/handoff/$(1).views.sdc
 
 # TOP VIEWS
-# From the ECO's layout, one corner a session, the abstract with the slow corner, the channel's
-# views as its block, and every clock at once: the functional clocks and the scan clock
+# One corner a session, the abstract with the slow corner, the channel's views as its block, and
+# every clock at once: the functional clocks and the scan clock
 # (constraints/handoff/aegirine_cal.views.sdc).
-TOP_VIEWS := $(ECO1_DIR)/views/aegirine_cal.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(ECO1_DIR)/views/aegirine_cal_$(corner).lib)
+TOP_VIEWS_DIR := build/aegirine_cal/views
+TOP_VIEWS := $(TOP_VIEWS_DIR)/aegirine_cal.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/aegirine_cal_$(corner).lib)
 
 aegirine_cal-views: $(TOP_VIEWS)
 
-$(ECO1_DIR)/views.sum: STAMP_INPUTS = flow/lib/common.tcl flow/aegirine_cal/setup.tcl eco/views.tcl \
-	$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(TOP_BLOCK_VIEWS) constraints/handoff/aegirine_cal.views.sdc \
+build/aegirine_cal/views.sum: STAMP_INPUTS = flow/lib/common.tcl flow/aegirine_cal/setup.tcl flow/aegirine_cal/views.tcl \
+	build/aegirine_cal/final.odb build/aegirine_cal/final.spef $(TOP_BLOCK_VIEWS) constraints/handoff/aegirine_cal.views.sdc \
 	constraints/aegirine_cal.common.tcl
-$(ECO1_DIR)/views.sum: $(ECO1_DIR)/final.odb $(TOP_BLOCK_VIEWS)
+build/aegirine_cal/views.sum: build/aegirine_cal/final.odb $(TOP_BLOCK_VIEWS)
 
-# $(call top_view,CORNER)
-define top_view
-	@mkdir -p $(ECO1_DIR)/logs
-	@start=$$(date +%s); \
-	LEVEL=aegirine_cal ECO_DIR=$(ECO1_DIR) CORNER=$(1) FLOW_THREADS=$(THREADS) \
-		$(PNR) eco/views.tcl > $(ECO1_DIR)/logs/views_$(1).log 2>&1 || { tail -20 $(ECO1_DIR)/logs/views_$(1).log; exit 1; }; \
-	grep "^FLOW" $(ECO1_DIR)/logs/views_$(1).log || true; \
-	echo "FLOW aegirine_cal eco1 views_$(1): $$(($$(date +%s) - start)) s"
-endef
+$(TOP_VIEWS_DIR)/aegirine_cal.lef $(TOP_VIEWS_DIR)/aegirine_cal_slow.lib &: build/aegirine_cal/views.sum
+	$(call flow_run,aegirine_cal,views_slow,flow/aegirine_cal/views.tcl,CORNER=slow)
 
-$(ECO1_DIR)/views/aegirine_cal.lef $(ECO1_DIR)/views/aegirine_cal_slow.lib &: $(ECO1_DIR)/views.sum
-	$(call top_view,slow)
+$(TOP_VIEWS_DIR)/aegirine_cal_typ.lib: $(TOP_VIEWS_DIR)/aegirine_cal_slow.lib
+$(TOP_VIEWS_DIR)/aegirine_cal_fast.lib: $(TOP_VIEWS_DIR)/aegirine_cal_typ.lib
 
-$(ECO1_DIR)/views/aegirine_cal_typ.lib: $(ECO1_DIR)/views/aegirine_cal_slow.lib
-$(ECO1_DIR)/views/aegirine_cal_fast.lib: $(ECO1_DIR)/views/aegirine_cal_typ.lib
-
-$(ECO1_DIR)/views/aegirine_cal_typ.lib: $(ECO1_DIR)/views.sum
-	$(call top_view,typ)
-
-$(ECO1_DIR)/views/aegirine_cal_fast.lib: $(ECO1_DIR)/views.sum
-	$(call top_view,fast)
+$(TOP_VIEWS_DIR)/aegirine_cal_%.lib: build/aegirine_cal/views.sum
+	$(call flow_run,aegirine_cal,views_$*,flow/aegirine_cal/views.tcl,CORNER=$*)
 
 # PER LEVEL
 handoff_views = $(HANDOFF_LAYOUT_$(1))/views/$(1).lef \

@@ -1,44 +1,12 @@
 #!/bin/bash
 # Holds each level's ECO and final flow logs to zero router violations, and the
 # final log to no negative slack unless signoff/pending lists the level's slack
-# as open. A name whose folder holds an ECO on a released layout (eco1.log, as
-# eco/eco.mk writes it) is held the same way, from that log alone.
+# as open.
 set -u
 cd "$(dirname "$0")/.."
 
 status=0
 for level in "$@"; do
-    if [ -e "build/$level/logs/eco1.log" ]; then
-        log=build/$level/logs/eco1.log
-        violations=$(sed -n 's/^FLOW eco1: \([0-9]*\) router violations with fill$/\1/p' "$log")
-        antennas=$(sed -n 's/^FLOW eco1: \([0-9]*\) nets over the antenna rules$/\1/p' "$log")
-        grep -E "^FLOW eco1: (cells|nets rerouted)" "$log" | sed "s/^FLOW eco1:/INFO $level:/"
-        if [ -z "$violations" ] || [ -z "$antennas" ]; then
-            echo "FAIL $level: no router violation or antenna count in $log"
-            status=1
-        elif [ "$violations" -ne 0 ] || [ "$antennas" -ne 0 ]; then
-            echo "FAIL $level: $violations router violations and $antennas nets over the antenna rules after the ECO"
-            status=1
-        else
-            echo "PASS $level: 0 router violations with fill, 0 nets over the antenna rules"
-        fi
-        slacks=$(sed -n 's/^FLOW eco1: worst \(setup\|hold\) slack \(-\{0,1\}[0-9.]*\) ns.*(\(.*\) corner)/\1 \3 \2/p' "$log")
-        if [ -z "$slacks" ]; then
-            echo "FAIL $level: no slack lines in $log"
-            status=1
-        fi
-        while read -r kind corner value; do
-            [ -z "$kind" ] && continue
-            if awk -v v="$value" 'BEGIN { exit !(v + 0 < 0) }'; then
-                echo "FAIL $level: $kind slack $value ns at the $corner corner"
-                status=1
-            else
-                echo "PASS $level: $kind slack $value ns at the $corner corner"
-            fi
-        done <<< "$slacks"
-        continue
-    fi
-
     eco_log=build/$level/logs/eco.log
     if [ ! -s "$eco_log" ]; then
         echo "FAIL $level: no ECO log at $eco_log"

@@ -38,7 +38,7 @@ done
 
 # FLOW AT FULL SIZE
 step flow make ci-flow THREADS=$threads
-step route-check scripts/check_route.sh cal_channel aegirine_cal aegirine_cal-eco1
+step route-check scripts/check_route.sh cal_channel aegirine_cal
 for level in cal_channel aegirine_cal; do
     step "global-route-$level" scripts/check_global_route.sh $level
 done
@@ -47,7 +47,7 @@ step floorplan-check make floorplan-check THREADS=$threads
 for level in cal_channel aegirine_cal; do
     step "early-$level" make early-$level THREADS=$threads
 done
-for level in cal_channel aegirine_cal aegirine_cal-eco1; do
+for level in cal_channel aegirine_cal; do
     step "equiv-$level" make equiv-$level THREADS=$threads
 done
 

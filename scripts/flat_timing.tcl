@@ -31,7 +31,7 @@ proc must {what args} {
 
 # INPUTS
 set signoff_dir build/signoff
-# The top's sign-off run: aegirine_cal for release 1.0, aegirine_cal-eco1 for the layout of ECO 1
+# The top's sign-off run whose netlist and parasitics are read
 set top_run [expr {[info exists ::env(TOP_RUN)] && $::env(TOP_RUN) ne "" ? $::env(TOP_RUN) : "aegirine_cal"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The flow platform's cell views, which the layout was repaired against and sign-off times with

@@ -49,10 +49,10 @@ bench-4state:
 	  status=$$?; tail -5 $(BENCH_DIR)/four_state/run.log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^$$' $(BENCH_DIR)/four_state/run.log | tail -1)" = "BENCH PASS" ]
 
-# The same check on routed netlists, with the kit's cell models and no timing: by default the top as
-# ECO 1 left it, with the channel's. The bench then leaves scan_out unjudged (+netlist): in functional
-# mode it carries each chain's last flop.
-BENCH_4STATE_NETLISTS ?= $(ECO1_DIR)/final.v build/cal_channel/final.v
+# The same check on routed netlists, with the kit's cell models and no timing: by default the top's,
+# with the channel's. The bench then leaves scan_out unjudged (+netlist): in functional mode it
+# carries each chain's last flop.
+BENCH_4STATE_NETLISTS ?= build/aegirine_cal/final.v build/cal_channel/final.v
 
 bench-4state-netlist: $(BENCH_4STATE_NETLISTS)
 	$(if $(value four_state_sim),,$(error four_state_sim is not defined))

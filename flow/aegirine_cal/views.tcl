@@ -1,19 +1,15 @@
-# Timing views and abstract of the top's ECO layout for chip integration, one corner a session
-#
-# As the flow's views (flow/lib/views.tcl), but from the ECO's folder and with the constraints of
-# every mode at once (constraints/handoff/aegirine_cal.views.sdc), so that the models carry the scan
-# clock beside the functional clocks.
 source flow/lib/common.tcl
 source flow/aegirine_cal/setup.tcl
 
 # One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
+# Unlike the channel's views, these carry the constraints of every mode at once, so that the models
+# hold the scan clock beside the functional clocks.
 set corner $::env(CORNER)
-set layout_dir $::env(ECO_DIR)
-set views_dir $layout_dir/views
+set views_dir $build_dir/views
 set views_sdc [setting VIEWS_SDC constraints/handoff/aegirine_cal.views.sdc]
 file mkdir $views_dir
 read_platform $corner
-read_db $layout_dir/final.odb
+read_db $build_dir/final.odb
 
 # ABSTRACT
 if {$corner eq "slow"} {
@@ -32,5 +28,5 @@ foreach clock [all_clocks] {
 }
 
 # TIMING MODEL
-read_corner_wires $layout_dir/final.spef $corner
+read_corner_wires $build_dir/final.spef $corner
 write_timing_model -library_name ${level}_$corner $views_dir/${level}_$corner.lib
