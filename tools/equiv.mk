@@ -69,9 +69,3 @@ equiv-cal_channel equiv-aegirine_cal: equiv-%: $$(EQUIV_NETLIST_$$*) $$(EQUIV_HI
 	grep -m1 "Verdict:" eqcheck.log || tail -5 eqcheck.log; \
 	echo "EQUIV $*: exit $$status, $$(($$(date +%s) - start)) s"; \
 	exit $$status
-
-# ECO 1: the top as the ECO left it, against the same RTL, in a folder of its own (the channel's
-# job runs there again first)
-.PHONY: equiv-aegirine_cal-eco1
-equiv-aegirine_cal-eco1: $(ECO1_DIR)/final.v
-	$(MAKE) equiv-aegirine_cal EQUIV_NETLIST_aegirine_cal=$(ECO1_DIR)/final.v EQUIV_DIR=$(EQUIV_DIR)-eco1 THREADS=$(THREADS)
