@@ -22,6 +22,10 @@ endef
 # One session runs one flow script and exits
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# Options of the router's hold repair for the rounds on the routed layout: it mends only the ends
+# that miss the margin given, where it would otherwise also pad ends that meet it narrowly
+export REPAIR_HOLD_OPTIONS := -hold_missed_only
+
 # LINT
 # The kit's cell and SRAM models are trusted and left out of the rules
 LINT_MODELS := \
