@@ -1,5 +1,6 @@
 #!/bin/bash
-# Holds each level's ECO and final flow logs to zero router violations, and the
+# Holds each level's logs of the rounds on the routed layout (ECO, shift-mode hold, power
+# recovery) and its final log to zero router violations, and the
 # final log to no negative slack unless signoff/pending lists the level's slack
 # as open.
 set -u
@@ -7,23 +8,26 @@ cd "$(dirname "$0")/.."
 
 status=0
 for level in "$@"; do
-    eco_log=build/$level/logs/eco.log
-    if [ ! -s "$eco_log" ]; then
-        echo "FAIL $level: no ECO log at $eco_log"
-        status=1
-    else
-        grep -E "^FLOW eco: ([0-9]+ cells added|nothing changed|[0-9]+ nets rerouted)" "$eco_log" | sed "s/^FLOW eco:/INFO $level ECO:/"
-        violations=$(sed -n 's/^FLOW eco: \([0-9]*\) router violations$/\1/p' "$eco_log")
+    for stage in eco eco_shift recover; do
+        eco_log=build/$level/logs/$stage.log
+        if [ ! -s "$eco_log" ]; then
+            echo "FAIL $level: no $stage log at $eco_log"
+            status=1
+            continue
+        fi
+        grep -E "^FLOW $stage: ([0-9]+ cells added|nothing changed|[0-9]+ nets rerouted)" "$eco_log" \
+            | sed "s/^FLOW $stage:/INFO $level $stage:/"
+        violations=$(sed -n "s/^FLOW $stage: \([0-9]*\) router violations\$/\1/p" "$eco_log")
         if [ -z "$violations" ]; then
             echo "FAIL $level: no router violation count in $eco_log"
             status=1
         elif [ "$violations" -ne 0 ]; then
-            echo "FAIL $level: $violations router violations after the ECO"
+            echo "FAIL $level: $violations router violations after the $stage round"
             status=1
         else
-            echo "PASS $level: 0 router violations after the ECO"
+            echo "PASS $level: 0 router violations after the $stage round"
         fi
-    fi
+    done
 
     log=build/$level/logs/final.log
     if [ ! -s "$log" ]; then

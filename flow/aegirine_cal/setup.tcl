@@ -67,3 +67,11 @@ set scan_block_summary build/cal_channel/scan_chains.txt
 set antenna_margin 10
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
+
+# ROUNDS ON THE ROUTED LAYOUT
+# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns. The
+# power recovery keeps 50 ps above the setup bar of +0.20 ns on the flow's own extraction.
+set shift_hold_margin 0.06
+set recover_setup_margin 0.25
+set recover_hold_margin 0.02
+set recover_kept_ports {core_rst_n seq_rst_n hresetn}  ;# test mode bounds them to one core period

@@ -51,3 +51,11 @@ set hold_margin 0.1
 set antenna_margin 10
 set routed_hold_margin 0.05
 set routed_setup_margin 0.1
+
+# ROUNDS ON THE ROUTED LAYOUT
+# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns. The
+# power recovery keeps 50 ps above the setup bar of +0.20 ns on the flow's own extraction.
+set shift_hold_margin 0.06
+set recover_setup_margin 0.25
+set recover_hold_margin 0.02
+set recover_kept_ports {}                    ;# shift mode bounds no port more tightly

@@ -416,6 +416,123 @@ proc hold_back {net loads target name x y} {
     puts [format "FLOW %s: %d buffers, %.3f ns short of %.3f ns" $name $count $gap $target]
 }
 
+# Registers and macro clock pins behind a clock net, through its buffers and inverters and through
+# the register banks' own gates (not the regional gates, whose trees are others' concern)
+proc tree_registers {net} {
+    global gate_master regional_gate_pattern
+    set sinks {}
+    foreach iterm [tree_sinks $net] {
+        set inst [$iterm getInst]
+        if {[info exists gate_master] && [[$inst getMaster] getName] eq $gate_master
+                && ![string match $regional_gate_pattern [$inst getName]]} {
+            lappend sinks {*}[tree_registers [[$inst getFirstOutput] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# The roots of the clocks' trees: the first cells behind each clock source that are no register
+proc clock_roots {} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            foreach sink [tree_sinks [[$block findBTerm [get_full_name $source]] getNet]] {
+                set cell [$sink getInst]
+                if {![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock] && $cell ni $roots} {
+                    lappend roots $cell
+                }
+            }
+        }
+    }
+    return $roots
+}
+
+# On routed wires: each tree but the largest is held back by whole delay buffers at its root, so
+# that the mean late arrival of its registers comes within half a buffer of the largest tree's.
+# A buffer's delay is read off the tree's own delay chain where it has one. Returns the buffers added.
+proc step_routed_trees {suffix} {
+    global delay_buffer
+    set roots [clock_roots]
+    if {[llength $roots] < 2} {
+        puts "FLOW trees in step: one tree, nothing to hold back"
+        return {}
+    }
+    set trees {}
+    foreach root $roots {
+        set net [[$root getFirstOutput] getNet]
+        lappend trees [list $root $net [tree_registers $net]]
+    }
+    set trees [lsort -integer -decreasing -command {apply {{a b} {
+        expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $trees]
+    set target [mean_of [lmap sink [lindex $trees 0 2] {late_arrival $sink}]]
+    set added {}
+    foreach tree [lrange $trees 1 end] {
+        lassign $tree root net sinks
+        set mean [mean_of [lmap sink $sinks {late_arrival $sink}]]
+        # One delay buffer's late delay, from the first buffer that the root drives
+        set step {}
+        foreach load [clock_loads $net] {
+            set inst [$load getInst]
+            if {[[$inst getMaster] getName] eq $delay_buffer} {
+                set step [expr {[late_arrival [$inst getFirstOutput]] - [late_arrival $load]}]
+                break
+            }
+        }
+        if {$step eq {}} {
+            error "step_routed_trees: the tree of [$root getName] has no $delay_buffer at its root"
+        }
+        set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+        lassign [$root getLocation] x y
+        regsub -all {[^A-Za-z0-9]+} [$root getName] _ name
+        set loads [clock_loads $net]
+        for {set i 1} {$i <= $count} {incr i} {
+            set output [insert_clock_buffer $net $delay_buffer ${name}_${suffix}_$i $x $y $loads]
+            set loads [list [[[$output getFirstOutput] getInst] getFirstInput]]
+            lappend added [[$output getFirstOutput] getInst]
+        }
+        puts [format "FLOW trees in step: %s registers %.3f ns against %.3f ns, %d buffers of %.3f ns added" \
+            [$root getName] $mean $target $count $step]
+    }
+    return $added
+}
+
+# Cells between the given ports and the registers, macros and ports that they reach, through
+# combinational cells only
+proc cells_behind_ports {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "cells_behind_ports: no port $port"
+        }
+        lappend nets [$bterm getNet]
+    }
+    while {$nets ne {}} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]
+                    || [dict exists $found [$inst getName]]} {
+                continue
+            }
+            dict set found [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 # CLOCK PLAN
 proc late_arrival {iterm} {
     get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise

@@ -1,6 +1,18 @@
+# A stage that sources this script names itself, its input and the constraints of the mode that it
+# repairs (eco_stage, eco_input, eco_sdc) and defines eco_repair, the changes that it makes; the rest
+# of the round is the same for every such stage.
+foreach name {eco_stage eco_input eco_sdc} {
+    if {![info exists $name]} {
+        error "$name is not set by the stage that sources flow/lib/eco.tcl"
+    }
+}
+if {[info procs eco_repair] eq {}} {
+    error "eco_repair is not defined by the stage that sources flow/lib/eco.tcl"
+}
+
 read_platform $timing_corners
-read_db $build_dir/route.odb
-read_constraints $sdc 1
+read_db $build_dir/$eco_input.odb
+read_constraints $eco_sdc 1
 set_level_layers
 set_dont_use $dont_use_cells
 set route_args [list -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1]
@@ -31,6 +43,7 @@ proc limit_violations {scene} {
 }
 
 proc report_eco_timing {when} {
+    global eco_stage
     set found {}
     foreach scene [sta::scenes] {
         dict set found [$scene name] [limit_violations [$scene name]]
@@ -44,16 +57,16 @@ proc report_eco_timing {when} {
     }
     foreach scene [sta::scenes] {
         set name [$scene name]
-        puts [format "FLOW eco: %s, %s corner: setup slack %.3f ns, TNS %.3f ns, hold slack %.3f ns, TNS %.3f ns" \
+        puts [format "FLOW $eco_stage: %s, %s corner: setup slack %.3f ns, TNS %.3f ns, hold slack %.3f ns, TNS %.3f ns" \
             $when $name \
             [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-        puts [format "FLOW eco: %s, %s corner: %d slew, %d capacitance and %d fanout violations" $when $name \
+        puts [format "FLOW $eco_stage: %s, %s corner: %d slew, %d capacitance and %d fanout violations" $when $name \
             {*}[lmap kind {slew capacitance fanout} {dict get $found $name $kind}]]
     }
-    puts [format "FLOW eco: %s: %d endpoints under zero setup slack, %d under zero hold slack" $when \
+    puts [format "FLOW $eco_stage: %s: %d endpoints under zero setup slack, %d under zero hold slack" $when \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
@@ -96,8 +109,8 @@ proc net_wires {} {
 }
 
 # TIMING ON THE ROUTED WIRES
-extract_wires $build_dir/eco_before.spef
-read_corner_wires $build_dir/eco_before.spef $timing_corners
+extract_wires $build_dir/${eco_stage}_before.spef
+read_corner_wires $build_dir/${eco_stage}_before.spef $timing_corners
 report_eco_timing "before repair"
 
 # REPAIR
@@ -105,9 +118,7 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 set wires_before [net_wires]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+eco_repair
 
 # CHANGED CELLS
 set cells_after [cell_states]
@@ -149,7 +160,7 @@ if {[dict size $changed] > 0} {
     }
 }
 set kinds [dict values $changed]
-puts [format "FLOW eco: %d cells added, %d resized, %d removed, %d moved" \
+puts [format "FLOW $eco_stage: %d cells added, %d resized, %d removed, %d moved" \
     [llength [lsearch -all $kinds added]] [llength [lsearch -all $kinds resized]] $removed \
     [llength [lsearch -all $kinds moved]]]
 
@@ -189,7 +200,7 @@ foreach net [$block getNets] {
 # ROUTING OF THE TOUCHED NETS
 global_route -end_incremental
 if {[dict size $changed] + $removed + [dict size $unwired] == 0} {
-    puts "FLOW eco: nothing changed"
+    puts "FLOW $eco_stage: nothing changed"
 } else {
     detailed_route {*}$route_args
     set shifted 0
@@ -203,26 +214,28 @@ if {[dict size $changed] + $removed + [dict size $unwired] == 0} {
             incr shifted
         }
     }
-    puts "FLOW eco: [dict size $unwired] nets rerouted, $shifted other nets' wires changed by the router"
+    puts "FLOW $eco_stage: [dict size $unwired] nets rerouted, $shifted other nets' wires changed by the router"
 }
 
 # ROUTER CHECK
 # The report is written even when it is empty, so a missing one means that the check did not run.
 file mkdir $build_dir/reports
-file delete -force $build_dir/reports/eco.drc
-drt::check_drc -output_file $build_dir/reports/eco.drc
-if {![file exists $build_dir/reports/eco.drc]} {
+file delete -force $build_dir/reports/$eco_stage.drc
+drt::check_drc -output_file $build_dir/reports/$eco_stage.drc
+if {![file exists $build_dir/reports/$eco_stage.drc]} {
     error "the router check wrote no report"
 }
-puts "FLOW eco: [count_violations $build_dir/reports/eco.drc] router violations"
-set antenna_nets [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
-puts "FLOW eco: $antenna_nets nets over the antenna rules"
-save_stage eco
+puts "FLOW $eco_stage: [count_violations $build_dir/reports/$eco_stage.drc] router violations"
+set antenna_nets [check_antennas -report_file $build_dir/reports/$eco_stage.antenna.rpt]
+puts "FLOW $eco_stage: $antenna_nets nets over the antenna rules"
+save_stage $eco_stage
 
 # TIMING ON EXTRACTED WIRES
-extract_wires $build_dir/eco.spef
-read_corner_wires $build_dir/eco.spef $timing_corners
+extract_wires $build_dir/$eco_stage.spef
+read_corner_wires $build_dir/$eco_stage.spef $timing_corners
 report_eco_timing "after repair"
-report_clock_tree_figures eco
-report_clock_plan eco
-report_stage eco
+report_clock_tree_figures $eco_stage
+if {$eco_sdc eq $sdc} {
+    report_clock_plan $eco_stage
+}
+report_stage $eco_stage

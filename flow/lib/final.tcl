@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 read_platform $timing_corners
-read_db $build_dir/eco.odb
+read_db $build_dir/recover.odb
 read_constraints $sdc 1
 
 # FILL

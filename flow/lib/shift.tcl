@@ -15,17 +15,7 @@ report_stage shift_before_repair
 # are held back to the mean arrival of the largest tree's registers, so that the chains and the paths
 # between functional domains hold without padding; the functional domains are asynchronous, so this
 # costs them nothing.
-set roots {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        foreach sink [tree_sinks [[$block findBTerm [get_full_name $source]] getNet]] {
-            set cell [$sink getInst]
-            if {![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock] && $cell ni $roots} {
-                lappend roots $cell
-            }
-        }
-    }
-}
+set roots [clock_roots]
 if {[llength $roots] > 1} {
     set trees {}
     foreach root $roots {

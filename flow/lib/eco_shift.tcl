@@ -1,0 +1,32 @@
+source flow/lib/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+# SHIFT-MODE HOLD
+# The shift stage sets the trees in step and repairs hold in shift mode on placement estimates,
+# before routing. On the routed wires the trees can drift apart again, and the paths between the
+# functional domains, which shift times as one scan clock, fall short of hold: in run 15 the host
+# clock's registers came 0.13 ns before the core clock's, and 475 paths into the core's gated banks
+# missed a margin of 0.06 ns. This round first holds the early trees back by whole buffers at their
+# roots on the extracted wires, then repairs the hold misses that remain, with the shift
+# constraints and only where they miss the margin (REPAIR_HOLD_OPTIONS, from the tools' settings).
+# Its cells sit on clock roots, on paths that the functional mode times only by the asynchronous
+# domains' maximum delay, or on scan paths; the power recovery round after it reads the functional
+# constraints again and reports that mode's slack before it changes anything.
+set eco_stage eco_shift
+set eco_input eco
+set eco_sdc $shift_sdc
+# Its hold cells serve shift alone, so they are kept from the functional repair of the next round.
+proc eco_repair {} {
+    global shift_hold_margin
+    set block [ord::get_db_block]
+    set cells [$block getInsts]
+    step_routed_trees routed
+    repair_timing -hold -hold_margin $shift_hold_margin {*}[setting REPAIR_HOLD_OPTIONS {}]
+    foreach inst [$block getInsts] {
+        if {$inst ni $cells} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+source flow/lib/eco.tcl
