@@ -182,6 +182,12 @@ class Netlist:
 
 # SIGN-OFF RUN
 
+def channels_note(release):
+    if not release.channels_added:
+        return ""
+    return (" That top run had no passing levels check, through which sign-off adds the channels into the"
+            " top's total and macro figures, so they are added here from the channel run.")
+
 def read_figures(folder):
     report = json.loads(read_text(os.path.join(folder, "report.json")))
     figures = report.get("figures")
@@ -190,6 +196,15 @@ def read_figures(folder):
     if not figures or any(key not in figures for key in needed):
         fail(f"{folder}/report.json lacks a power figure")
     return figures
+
+
+def read_levels_passed(folder):
+    report = json.loads(read_text(os.path.join(folder, "report.json")))
+    checks = report.get("checks")
+    if not isinstance(checks, dict):
+        fail(f"{folder}/report.json has no table of checks")
+    levels = checks.get("levels")
+    return isinstance(levels, dict) and levels.get("status") == "pass"
 
 
 def read_power(folder):
@@ -248,6 +263,7 @@ class Level:
         self.role = role
         self.folder = folder
         self.figures = read_figures(folder)
+        self.levels_passed = read_levels_passed(folder)
         self.power = read_power(folder)
         self.groups = read_groups(folder)
         self.activity = read_activity(folder)
@@ -698,6 +714,14 @@ class Release:
         if not self.copies:
             fail(f"{top_netlist} holds no {self.channel.netlist.name}")
         self.channel_mw = self.channel.figures["power_mw"]
+        # A top run whose levels check did not pass (left out, or with no whole channel run beside it)
+        # counts no channel in its total and macro figures; the channels are then added here from the
+        # channel run, as a passing levels check adds them.
+        self.channels_added = not self.top.levels_passed
+        if self.channels_added:
+            for key in ("power_mw", "macro_power_mw"):
+                self.top.figures[key] += self.copies * self.channel_mw
+        self.after_eco1 = os.path.basename(os.path.normpath(top_folder)).endswith("-eco1")
         self.checks = []
         self.depth = {}
         self.group_table()
@@ -943,10 +967,10 @@ class Document:
             top = release.top
             self.say(f"""
 The figures of release {release.name} come from {release.run}. The channel figures are those of the
-channel's own sign-off run and the top's are those of the released top after ECO 1, both at the typical
+channel's own sign-off run and the top's are those of the released top{" after ECO 1" if release.after_eco1 else ""}, both at the typical
 corner, with the activity of a gate-level run of the routed netlists over the sustained workload
 ({top.figures['workload_ns'] / 1000:.1f} us at a core clock period of {top.period} ns). The top counts each of its
-{words(release.copies)} channels with the channel run's {mw(release.channel_mw)} mW. Bank loads come
+{words(release.copies)} channels with the channel run's {mw(release.channel_mw)} mW.{channels_note(release)} Bank loads come
 from an RTL run of the same workload: {release.loads.source}.""")
         self.say(f"""
 A frame is 32 cycles of a level's core clock. For the channel this is its own clock, which the top
