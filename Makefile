@@ -6,7 +6,7 @@ include scripts/power.mk
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
-.PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal \
+.PHONY: synth synth-channel synth-top synth-size lint bench signoff-quick early signoff signoff-cal_channel signoff-aegirine_cal path-pictures \
 	clean FORCE
 
 LEVELS := cal_channel aegirine_cal
@@ -135,6 +135,24 @@ signoff-scripts: flat-timing clock-targets
 
 # The trunk plan includes the clock-target tables of the signed-off top, which are committed
 .PHONY: trunk-plan
+# WORST PATHS
+# Pictures of each level's worst setup path (slow corner) and worst hold path (fast corner) over both
+# modes, from the latest sign-off runs' reports and the final layouts
+path-pictures: $(foreach level,$(LEVELS),build/$(level)/worst_setup.png build/$(level)/worst_hold.png)
+
+build/%/worst_setup.txt: FORCE
+	python3 scripts/worst_path.py build/signoff/$*/timing/*/slow_1p08V_125C/setup.rpt > $@
+
+build/%/worst_hold.txt: FORCE
+	python3 scripts/worst_path.py build/signoff/$*/timing/*/fast_1p32V_m40C/hold.rpt > $@
+
+build/cal_channel/worst_%.png: PATH_LEFS =
+build/aegirine_cal/worst_%.png: PATH_LEFS = build/cal_channel/views/cal_channel.lef
+build/%.png: build/%.txt scripts/path_picture.tcl
+	PICTURE_DEF=$(dir $@)final.def PICTURE_PNG=$@ PATH_CELLS=$< PICTURE_LEFS="$(PATH_LEFS)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -gui -exit scripts/path_picture.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	@grep "^PICTURE" $(basename $@).log
+
 trunk-plan: clock-targets
 	cp $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/trunk_tables.rst doc/trunk_tables.rst
 
