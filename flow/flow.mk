@@ -61,7 +61,7 @@ endef
 
 # $(call flow_level,LEVEL,BLOCK_VIEWS,PLACE_INPUTS,GDS_INPUTS)
 define flow_level
-$(call flow_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,flow/lib/pdn.tcl flow/lib/scan.tcl $(FLOW_NETLIST_$(1)) $(2))
+$(call flow_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(1)/pins.tcl $(FLOW_NETLIST_$(1)) $(2))
 $(call flow_stage,$(1),place,flow/lib/place.tcl,flow/lib/scan.tcl build/$(1)/floorplan.odb $(2) $(3))
 $(call flow_stage,$(1),cts,flow/$(1)/clock.tcl,build/$(1)/place.odb $(2))
 $(call flow_stage,$(1),shift,flow/lib/shift.tcl,build/$(1)/cts.odb constraints/$(1).shift.sdc $(2))

@@ -217,7 +217,14 @@ set loose [lmap port [get_ports *] {
 if {[llength $loose]} {
     error "ports without an edge: $loose"
 }
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0
+# A release after the first keeps its pins where the first release put them (frozen_pins, generated
+# from that layout), so that the block drops into the chip floorplan unchanged; the constraints above
+# then only check that every port has an edge.
+if {[info exists frozen_pins]} {
+    source $frozen_pins
+} else {
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0
+}
 
 # POWER GRID
 # TopMetal2 straps cross the channels' TopMetal1 supply pins, which a macro grid joins with

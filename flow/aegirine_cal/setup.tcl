@@ -18,6 +18,10 @@ set corner_size 28.8                         ;# thin logic beside each channel's
 set corner_density 50                        ;# percent
 set guide_fill 0.72                          ;# cell area over box area, for the dispatcher and FIFO boxes
 
+# PINS
+# Where release 1.1 has them (scripts/pin_freeze.py on its final layout)
+set frozen_pins flow/$level/pins.tcl
+
 # LAYERS
 # The top is wires more than cells: the channel's heavier layer adjustments left it 23,000
 # tracks over at global route, these about 1,100.
@@ -29,7 +33,7 @@ set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each sup
 set supply_strap_offset 13.6
 
 # PLACEMENT
-set place_density 0.72
+set place_density 0.68                        ;# 0.72 left the north stretch 5 tracks over with the gated banks and release 1.1's pins (run 15)
 set guide_regions {dispatcher fifo}          ;# dropped after global placement
 
 # TIMING CORNERS
@@ -69,9 +73,11 @@ set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 
 # ROUNDS ON THE ROUTED LAYOUT
-# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns. The
-# power recovery keeps 50 ps above the setup bar of +0.20 ns on the flow's own extraction.
+# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns, and
+# shift-mode setup and the power recovery keep 50 ps above the setup bar of +0.20 ns on the flow's
+# own extraction.
 set shift_hold_margin 0.06
+set shift_setup_margin 0.25
 set recover_setup_margin 0.25
 set recover_hold_margin 0.02
 set recover_kept_ports {core_rst_n seq_rst_n hresetn}  ;# test mode bounds them to one core period

@@ -126,8 +126,15 @@ if {$left ne {}} {
     error "east ports in no stretch: $left"
 }
 
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
-    -min_distance 3 -min_distance_in_tracks
+# A release after the first keeps its pins where the first release put them (frozen_pins, generated
+# from that layout), so that the block drops into the chip floorplan unchanged; the constraints above
+# then only check that every port has an edge.
+if {[info exists frozen_pins]} {
+    source $frozen_pins
+} else {
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
+        -min_distance 3 -min_distance_in_tracks
+}
 
 # POWER GRID
 connect_supplies

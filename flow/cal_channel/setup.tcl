@@ -17,6 +17,10 @@ set clock_pin_reach 12.0
 set east_pin_start 60.0                      ;# from the inner corner, clear of the foot of the top's arm
 set east_pin_order {stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
 
+# PINS
+# Where release 1.1 has them (scripts/pin_freeze.py on its final layout)
+set frozen_pins flow/$level/pins.tcl
+
 # LAYERS
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
@@ -27,7 +31,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.70
-set guide_fill 0.55                          ;# cell area over box area, for the table ports' box
+set guide_fill 0.5                           ;# cell area over box area, for the table ports' box; 0.55 left one track over with release 1.1's pins (run 15)
 set guide_regions {table_ports}              ;# dropped after global placement
 
 # SCAN
@@ -53,9 +57,11 @@ set routed_hold_margin 0.05
 set routed_setup_margin 0.1
 
 # ROUNDS ON THE ROUTED LAYOUT
-# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns. The
-# power recovery keeps 50 ps above the setup bar of +0.20 ns on the flow's own extraction.
+# Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns, and
+# shift-mode setup and the power recovery keep 50 ps above the setup bar of +0.20 ns on the flow's
+# own extraction.
 set shift_hold_margin 0.06
+set shift_setup_margin 0.25
 set recover_setup_margin 0.25
 set recover_hold_margin 0.02
 set recover_kept_ports {}                    ;# shift mode bounds no port more tightly
