@@ -17,7 +17,7 @@ def paths(text, report):
         slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
         if not slack:
             raise SystemExit(f"worst_path: a path without a slack line in {report}")
-        start = block.split("\n", 1)[0].split(": ", 1)[1].strip()
+        start = re.sub(r" \(.*$", "", block.split("\n", 1)[0].split(": ", 1)[1].strip())
         end = re.search(r"^Endpoint: (\S+)", block, re.M).group(1)
         yield float(slack.group(1)), start, end, block, report
 
