@@ -76,7 +76,7 @@ set routed_hold_margin 0.05
 # Shift-mode hold is repaired on the routed wires to 20 ps above the hold bar of +0.039 ns, and
 # shift-mode setup and the power recovery keep 50 ps above the setup bar of +0.20 ns on the flow's
 # own extraction.
-set shift_hold_margin 0.06
+set shift_hold_margin 0.10                   ;# at 0.06, sign-off read +0.017 ns where the flow read +0.06 (run 15)
 set shift_setup_margin 0.25
 set recover_setup_margin 0.25
 set recover_hold_margin 0.02
