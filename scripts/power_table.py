@@ -325,7 +325,7 @@ CHANNEL_UNITS = [
 ]
 
 TOP_UNITS = [
-    (r"(g_bank\[\d+\]\.u_bank|u_bank_global)\.shadow", "config banks, shadow", "g_bank[*], u_bank_global"),
+    (r"(g_bank\[\d+\]\.u_bank|u_bank_global)(\.g_channel|\.g_global)?\.shadow", "config banks, shadow", "g_bank[*], u_bank_global"),
     (r"(g_bank\[\d+\]\.u_bank|u_bank_global)\.active", "config banks, active", "g_bank[*], u_bank_global"),
     (r"u_seq_fifo\.storage", "sequencer FIFO, storage", "u_seq_fifo.storage"),
     (r"u_seq_fifo\.", "sequencer FIFO, pointers and head", "u_seq_fifo"),
@@ -616,6 +616,7 @@ def find_banks(level, combinational):
             fail(f"{level.netlist.path}: the flops of {key} have clocks {sorted(roots)}")
         row["clock"] = roots.pop()
         row["gates"] = len(gates)
+        row["gate_names"] = sorted(gates)
         row["load"] = ("enable" if any(kind.endswith("E") for kind in row["kinds"])
                        else "clock gate" if gates else "every cycle")
         row["every_cycle"] = row["load"] == "every cycle"
@@ -696,8 +697,9 @@ GROUPS = ["power", "clock", "sequential", "combinational", "macro", "internal", 
 
 
 class Release:
-    def __init__(self, name, run, channel_folder, top_folder, channel_netlist, top_netlist, loads, kit):
+    def __init__(self, name, run, channel_folder, top_folder, channel_netlist, top_netlist, loads, kit, later=False):
         self.name = name
+        self.later = later
         self.run = run
         self.inputs = [channel_folder, top_folder, channel_netlist, top_netlist, loads]
         self.kit = kit
@@ -815,10 +817,24 @@ class Release:
                 elif row["every_cycle"]:
                     per_entry.append(self.cycles(row["clock"], prefix) / frame_count)
                     row["counted_by_clock"] = True
+                elif row["load"] == "clock gate":
+                    # A bank that the RTL run has no monitor for, behind gates of its own: its loads are
+                    # its gates' enabled cycles in the gate-level run of the same workload
+                    share = level.running_share()
+                    per_entry.append(sum(level.rate(f"{gate}.GATE")[1] / share * 32 for gate in row["gate_names"])
+                                     / len(row["gate_names"]))
+                    row["counted_by_gate"] = True
+                elif self.later:
+                    # The RTL run's monitors follow release 1.1's registers; a bank of a later release
+                    # that none of them counts shows as not counted, never as zero
+                    row["not_counted"] = True
                 else:
                     self.loads.get(where, bank)
-        row["entry_loads"] = sum(per_entry) / len(per_entry)
-        row["bank_loads"] = row["entry_loads"] * len(row["entries"])
+        if row.get("not_counted"):
+            row["entry_loads"] = row["bank_loads"] = None
+        else:
+            row["entry_loads"] = sum(per_entry) / len(per_entry)
+            row["bank_loads"] = row["entry_loads"] * len(row["entries"])
         row["frames"] = sum(frames) / len(frames)
         row["block_copies"] = len(row["copies"]) * (self.copies if level.role == "channel" else 1)
         scale = self.copies if level.role == "channel" else 1
@@ -1087,6 +1103,8 @@ channel's figures by four. Labels follow the block power of release {name} and s
             return f"{name} through {row['gates']} gates" if row["gates"] else name
 
         def loads(row):
+            if row["bank_loads"] is None:
+                return "not counted"
             if len(row["entries"]) > 1:
                 return f"{rate(row['entry_loads'])} / {rate(row['bank_loads'])}"
             return rate(row["bank_loads"])
@@ -1302,7 +1320,7 @@ def main():
         fail("PDK_ROOT is not set")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     given = [arguments.release] if arguments.release else [arguments.before, arguments.after]
-    releases = [Release(*values, kit) for values in given]
+    releases = [Release(*values, kit, later=index > 0) for index, values in enumerate(given)]
     sys.stdout.write(Document(releases).render())
 
 
