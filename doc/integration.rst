@@ -6,13 +6,24 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.1: the
-channel of release 1.0 (commit b20195c, run 11), and the top of release 1.0
-with ECO 1, one clock buffer on the core trunk's first leg (run 12 and
-``doc/trunk_plan.rst``). The channel, the top of release 1.0 and the ECO's
-top each passed their whole sign-off run. The views described here are made
-from the channel's layout and the ECO's top layout by ``make handoff``, and
-the pin tables below were generated from those layouts.
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.2, the
+power recovery of release 1.1 (run 15). The views described here are made
+from the final layouts of both levels by ``make handoff``, and the pin tables
+below were generated from those layouts.
+
+Release 1.2 drops in where release 1.1 stood:
+
+- Unchanged: function and latency, every port, the outlines, the pin
+  positions, layers, sizes and order at both levels (the floorplans place
+  each pin from release 1.1's layout; the generated pin tables equal release
+  1.1's), the supply pins and straps, the port budgets, the modes and the
+  scan chains' ports.
+- Changed: the power in the sustained workload (Power, below), the timing
+  views (Liberty models and SPEF of both levels, whose clock tree paths and
+  arcs follow the new trees; see the clock insertion table of the pin
+  tables), the routed netlists, and the GDS. The mean register arrivals
+  under Clocks moved by up to 0.76 ns, and the port budgets count
+  from them as before.
 
 Outline and pins
 ----------------
@@ -80,14 +91,14 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.60% (7.24 mV), run 10
-     - 256.1 mW, the four channels included
+     - 0.59% (7.05 mV), run 15
+     - 158.5 mW, the four channels included (256.1 mW in release 1.1)
    * - ``cal_channel``
      - 2%
-     - 0.23% (2.76 mV), run 10
-     - 56.2 mW
+     - 0.22% (2.66 mV), run 15
+     - 35.75 mW (56.2 mW in release 1.1)
 
-The block as a whole therefore uses 0.83% of its 3% share. The top's
+The block as a whole therefore uses 0.81% of its 3% share. The top's
 TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
 (implementation plan, Power).
 
@@ -112,34 +123,40 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.719 / 1.734 / 1.194
+     - 3.214 / 2.041 / 1.396
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 2.482 / 1.589 / 1.107
+     - 3.241 / 2.064 / 1.416
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 2.652 / 1.678 / 1.153
+     - 3.223 / 2.059 / 1.417
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 2.838 / 1.802 / 1.239 (shift)
+     - 3.393 / 2.153 / 1.473 (shift)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
-     - 0.946 / 0.625 / 0.445
+     - 1.361 / 0.855 / 0.571
 
-The three functional clocks are asynchronous to each other. Flat timing of
-run 12 on the ECO's layout gives a core insertion delay of 2.931 ns against a
-target of 5.1 ns, a skew of 0.416 ns across the registers and macros (target
-0.7 ns), and arrivals at the four channel clock pins of 1.823 to 1.934 ns. The minimum
-clock tree path of ``core_clk`` in the top's Liberty (1.83 ns, slow) is
-about the arrival at those channel clock pins, which are the earliest core
-clock sinks that the model sees. The registers inside the channels are
-clocked about 0.9 ns later, behind the channel's own tree and in step with
-the top's registers, so the mean arrival above is the figure to balance the
-chip's tree against.
+The three functional clocks are asynchronous to each other. In release 1.1
+the mean arrivals were 2.719 / 1.734 / 1.194 ns (core), 2.482 / 1.589 /
+1.107 ns (seq), 2.652 / 1.678 / 1.153 ns (hclk), 2.838 / 1.802 / 1.239 ns
+(scan) and 0.946 / 0.625 / 0.445 ns (channel): release 1.2 clocks its registers 0.50 ns later at the slow corner in the
+core domain (0.76 ns in the sequencer's, 0.57 ns in the host's, 0.42 ns
+inside a channel), since each gated bank adds its gate and a tree behind it
+and the trees above are balanced to them. The port budgets keep their
+figures and count from these arrivals, so the chip's registers on each
+interface must be clocked that much later than for release 1.1, or the
+budgets re-derived. Flat timing of
+run 15 gives a core insertion delay of 3.477 ns against a target of 5.1 ns,
+a skew of 0.379 ns across the registers and macros, those behind the bank gates
+included (target 0.7 ns), and arrivals at the four channel clock pins
+0.046 ns apart. The registers inside the channels are clocked behind the
+channel's own tree and in step with the top's registers, so the mean arrival
+above is the figure to balance the chip's tree against.
 
 Port budgets
 ------------
@@ -277,8 +294,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the ECO's top +0.315 ns
-of setup slack and +0.039 ns of hold slack in shift mode (run 12), and
+8.0 ns of each period on every port. Sign-off gave the top +0.148 ns
+of setup slack and +0.052 ns of hold slack in shift mode (run 15), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Software bring-up
@@ -342,7 +359,7 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
      - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - ``write_timing_model``, one corner a session on the flow's extraction
        of the final layout, without driving cells; the channel's from its
-       ``func`` constraints, the top's from the ECO's layout with every clock
+       ``func`` constraints, the top's from its final layout with every clock
        at once (``constraints/handoff/aegirine_cal.views.sdc``, below) and the
        channel's models as its blocks
    * - Netlist
@@ -361,7 +378,7 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
        one register clock pin near the mean arrival at all three corners
        (``-reference_pin``); the views' constraints set no port delay
 
-Sizes on the signed-off layouts (``make handoff`` in run 12, bytes):
+Sizes on the signed-off layouts (``make handoff`` in run 15, bytes):
 
 .. list-table::
    :header-rows: 1
@@ -374,19 +391,19 @@ Sizes on the signed-off layouts (``make handoff`` in run 12, bytes):
      - SPEF, each corner
      - SDC, each mode
    * - ``aegirine_cal``
-     - 74,900,910
-     - 171,031
-     - 3,173,761
-     - 2.01 to 2.09 M
-     - 27.24 M
-     - 146,321 / 145,001 / 33,980 (views)
+     - 68,604,440
+     - 187,301
+     - 2,622,090
+     - 1.94 to 2.01 M
+     - 23.47 M
+     - 146,017 / 140,269 / 33,980 (views)
    * - ``cal_channel``
-     - 42,949,568
-     - 222,413
-     - 4,173,358
-     - 1.57 to 1.58 M
-     - 36.09 M
-     - 214,207 / 214,208
+     - 40,738,516
+     - 227,892
+     - 3,877,755
+     - 1.59 M
+     - 33.72 M
+     - 211,495 / 211,496
 
 Clocks in the top's timing models
 ---------------------------------
@@ -450,9 +467,9 @@ What was not checked
   timed inside the block either (below).
 - The channel's models are written in ``func`` mode only; the channel shifts
   on its one clock ``clk``, so they need no other clock.
-- The top's minimum clock tree path of ``core_clk`` stops at the channel
-  clock pins (see Clocks) and understates the earliest register arrival by
-  about 0.9 ns.
+- The clock tree paths of the top's models (``core_clk`` 2.968 to 3.350 ns at
+  the slow corner in release 1.2, against 1.827 to 2.837 ns in release 1.1)
+  were not compared with the flat arrivals at the channels' registers.
 - Capture with the scan clock (``test_mode`` high, ``scan_en`` low) has no
   constraints and was never timed, and no test patterns exist.
 - The chip grid's drop up to the TopMetal2 straps, and electromigration in

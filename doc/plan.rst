@@ -267,10 +267,15 @@ at the centre, while the gate captures on the same trunk point, so the path
 is short in both time and distance and is timed with no exception.
 
 The trunk is built by script: the root mux at the southwest corner, then
-eight ``sg13g2_buf_16`` about 292 um apart along the 22.68 um strip at the
-south edge and up the south arm, 2,339 um in all, on a double-width rule. It
-reaches the centre at 1.385 ns at the slow corner. The tree builder then
-grows each gated branch and the ungated tree below it. The channels' own
+``core_trunk_0``, an ``sg13g2_buf_16`` in the row above the mux that drives
+the first leg (ECO 1 of release 1.1, built by the clock stage since release
+1.2), and eight more ``sg13g2_buf_16`` about 292 um apart along the 22.68 um
+strip at the south edge and up the south arm, 2,339 um in all, on a
+double-width rule. It reaches the centre at about 1.35 ns at the slow
+corner. Since release 1.2 the tree builder first grows the trees behind the
+register banks' own gates, leaves sized from their load, and then each
+regional branch and the ungated tree above them, so that the banks' trees
+count in the balance of their parent. The channels' own
 trees add about 0.8 ns behind their clock ports, so the top's ungated tree
 is held back by five buffers and the capture branch by two to meet them.
 
@@ -476,6 +481,49 @@ Planned savings, from the table:
 The goal is 217.7 mW, 15% below release 1.1, as a goal of the top's own
 sign-off configuration. The gates add a sub-tree behind each gate, so the
 clock stages must balance the gated branches against the rest of each tree.
+
+Measured in run 15 (the power table compares both releases by level, group,
+unit and bank):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.1 (run 13)
+     - Release 1.2 (run 15)
+   * - Whole block
+     - 256.1
+     - 158.5
+   * - One channel
+     - 56.2
+     - 35.75
+   * - Top's own logic
+     - 31.2
+     - 15.48
+   * - Clock, whole block
+     - 70.8
+     - 33.0
+   * - Sequential, whole block
+     - 133.2
+     - 76.2
+   * - Combinational, whole block
+     - 45.0
+     - 42.1
+
+The saving is 97.6 mW, 38.1%, against the 77 mW planned: the reference
+delay entries (B1) fell from 37.9 to 2.9 mW of flops, the active copies (B3)
+from 6.3 mW to almost nothing, and the clock trees from 70.8 to 33.0 mW, as
+their leaves now drive gates and gated banks sized from their load. The
+sign-off's power goal of the top (at most 217.7 mW) passes.
+
+Two more causes were found on the way and are mended in the flow rather than
+the RTL: in shift mode the gated banks' trees came late against the host
+clock's, which the ``eco_shift`` round sets in step again on the routed
+wires, and the pin placer moved the pins with the new netlist, which the
+floorplans now prevent by placing each pin from release 1.1's layout. The
+planned cell-sizing recovery runs as the ``recover`` round; it kept about
+200 gates sized down at the top and none in the channel, where the repair
+took each attempt back.
 
 Scan
 ----

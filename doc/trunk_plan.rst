@@ -36,12 +36,32 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables come from the layout of release 1.1, the top after ECO 1, and the
-parasitics that its sign-off run (``aegirine_cal-eco1``) extracted, with the
-channel's sign-off run. ``make trunk-plan`` rebuilds them, and the comparison
-with release 1.0 below, from whatever layouts and parasitics the latest
-sign-off runs left; the first paragraph of each generated file names the
+The tables come from the layout of release 1.2 and the parasitics that its
+sign-off runs of the top and the channel extracted (run 15). ``make
+trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
+sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the rarely loaded banks, so the top's core, host and
+sequencer trees now run through 74 bank gates besides the five regional
+ones, and each channel's through 77. The clock stage builds the trees behind
+the bank gates first, with leaves sized from their load (in the channel
+mostly ``sg13g2_buf_2`` and ``sg13g2_buf_4``, where release 1.1 had
+``sg13g2_buf_16`` and ``sg13g2_buf_8``), then the trees above them, which
+take each gate as a sink of known delay. ``core_trunk_0`` is built by the
+clock stage. On the routed top the shift round holds the host clock's tree
+back by two more ``sg13g2_buf_2`` at its root, so that in shift mode its
+registers arrive with the core's again. Against release 1.1 (run 13, flat):
+insertion delay 3.477 ns at the slow corner (2.931 ns), skew over the
+registers and macros 0.379 ns (0.416 ns), the four channel clock ports 0.046
+ns apart (0.111 ns), the first leg's slew at ``core_trunk_1`` 0.044 ns
+against 0.040 to 0.051 ns at the later trunk buffers, and every regional
+gate's enable at least +3.483 ns of setup and +0.861 ns of hold in both
+modes at three corners. The insertion delay grew by the gates and the trees
+behind them, within the 5.1 ns target.
 
 Length to the far channel
 -------------------------
@@ -179,6 +199,7 @@ Since ECO 1 the first leg is driven like the others. The root mux now sees
 driving 16 fF; the library has no stronger two-input mux, and a smaller first
 buffer would not drive the 300 um leg as the others do.
 
-In shift mode the hold of the FIFO's write pointer into its synchronizer
-(``seq`` to ``core``, a functional ``D`` pin that sign-off times in shift mode
-too) is the least margin of the top: +0.039 ns at the fast corner.
+In release 1.2 the least hold margin of the top is in shift mode at the fast
+corner, 0.052 ns, on a path from a host-clock shadow register into
+a core-clock active copy (a functional ``D`` pin that sign-off times in
+shift mode too).

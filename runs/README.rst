@@ -243,3 +243,14 @@ core area.
      - as run 13
      - as run 13
      - as run 13
+   * - `15 <15-release-1.2.rst>`_
+     - bbaf228
+     - cal_channel, aegirine_cal
+     - release 1.2 (power recovery): whole sign-off runs, channel SIGNOFF PASS, top SIGNOFF OPEN
+     - 0 (channel setup +0.298, top +0.326 func, +0.148 shift, sign-off)
+     - 0
+     - +0.052 (sign-off, shift fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 1,140,942 and 937,087 (cross)
+     - 63.4% (channel)

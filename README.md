@@ -9,119 +9,123 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level after routing (run 10)](runs/pictures/10-aegirine_cal-small.png)
+![Top level of release 1.2 after routing (run 15)](runs/pictures/15-aegirine_cal-final.png)
 
-**Status: signed off.** Release 1.1 is the channel of release 1.0 and the
-top of release 1.0 with ECO 1, one clock buffer on the core trunk's first
-leg. Its sign-off runs give `SIGNOFF PASS` at `cal_channel`, at
-`aegirine_cal` (release 1.0's top, from which the ECO starts) and at
-`aegirine_cal-eco1` (the ECO's top), in both modes, and the project's own
-scripts pass on the ECO's layout: flat timing across the hierarchy in both
-modes, the clock targets, the scan shift through every chain and the
-four-state reset run on the RTL and on the routed netlists. Its release run,
-`make signoff` from a clean checkout of commit e3e453f, passed all of these,
-and `signoff run --release` passed on all three configurations (run 13).
-Nothing is listed in `signoff/pending`.
+**Status: release 1.2, open at the top on one item.** Release 1.2 is the
+power recovery of release 1.1: the rarely loaded register banks of both
+levels are clocked through clock gates instead of holding through muxes,
+the clock trees are built through those gates, and the block draws
+158.5 mW in the sustained workload against 256.1 mW (38.1% less; the
+goal is at most 217.7 mW). Pins, outlines, ports, function and latency are
+those of release 1.1. Its sign-off runs (run 15, in the working tree at
+commit bbaf228) give `SIGNOFF PASS` at `cal_channel` and `SIGNOFF OPEN` at
+`aegirine_cal`: every check of the top passes but `mutants`, which catches
+22 of 30 mutants of its draw against a bar of 85%, with the testbench held
+equal to release 1.1's for this release (`signoff/pending` gives each
+survivor's reason). No release run from a clean checkout was made for 1.2,
+and `signoff run --release` was not run, since it allows nothing open.
 
-**RTL freeze.** The RTL froze at commit dbd1a09 (run 06). One change
-followed, with its reason named: commit 7e6b983 keeps each configuration
-bank's read word inside the bank, after the top's congestion report of run
-08, and changes no port, register or wait state. ECO 1 changes no RTL.
+**RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
+Commit 7e6b983 keeps each configuration bank's read word inside the bank,
+after the top's congestion report of run 08. Commit 5fb8432 gates the banks
+that the power table of run 14 names (doc/power_table.rst), with the table's
+bank labels in its message; it changes no port, register or wait state.
 
 ## Releases
 
 Each release is a commit; `make signoff THREADS=8` on a clean checkout of it
 rebuilds every result from the committed files and signs it off. The flow's
-results repeat exactly at a fixed thread count, and both releases were built
+results repeat exactly at a fixed thread count, and every release was built
 at 8.
 
-| Release | Commit | Contents | Release run |
+| Release | Commit | Contents | Runs |
 |---|---|---|---|
-| 1.0 | b20195c | both levels as the flow builds them | run 11 |
-| 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1 (`eco/trunk_first_leg.tcl`), a buffer on the core trunk's first leg | run 13 |
+| 1.0 | b20195c | both levels as the flow builds them | run 11 (release run) |
+| 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1, a buffer on the core trunk's first leg | run 13 (release run) |
+| 1.2 | bbaf228 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's | run 15 (sign-off runs in the working tree; no release run) |
 
-A checkout of 1.1 still builds the databases of 1.0 exactly, since the ECO
-starts from them: `make route eco final gds` gives release 1.0's layouts,
-`make eco1` the top of 1.1, and `make handoff` the views of 1.1.
+A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
+1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
+so for the figures of 1.1 in run 15.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.1 (run 13, commit e3e453f):
-the sign-off runs of the channel, of release 1.0's top and of the ECO's top,
-flat timing and the clock targets on their netlists and parasitics, and the
-flow's and the ECO's logs. Run 12, at a266f68, gave the same figures.
-Slack is at the slow corner for setup and the fast corner for hold, with 5%
-OCV. The top's figures are those of the ECO's layout.
+Every figure of 1.2 comes from run 15: the sign-off runs of the channel and
+of the top, flat timing and the clock targets on their netlists and
+parasitics, and the flow's logs. Slack is at the slow corner for setup and
+the fast corner for hold, with 5% OCV. Release 1.1's figures are those of run
+13.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, setup | 155 MHz at the slow corner, 5% OCV | channel +0.301 ns, top +0.377 ns func and +0.315 ns shift |
-| Hold | no negative slack, slow and fast | channel +0.095 ns, top +0.084 ns func and +0.039 ns shift |
-| Flat timing across the hierarchy | no negative slack | func: setup into / out of the channels +0.774 / +0.383 ns, hold +0.209 / +0.246 ns; shift: setup +0.111 ns, hold +0.040 ns; no lockup latch borrows |
-| Starting utilization | 62% | 61.8% of the channel's core and 61.6% of the top's cross at the floorplan; 65.6% and 67.5% after routing |
-| Outline | held at RTL freeze | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um (goals pass) |
-| Size | about 136,000 cells, 20 SRAMs | 134,634 cells at synthesis (4 x 29,563 + 16,382), 20 SRAMs |
-| Latency, envelope word to DDS word | at most 9 core cycles | 8 |
-| Corrected word and table update per tone | every 32 core cycles | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 2.931 ns (flat, sign-off parasitics) |
-| Core skew across the block | at most 0.7 ns | 0.416 ns over registers and macros (flat) |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.111 ns apart (flat) |
-| Regional gate enables | setup and hold met, no exception | setup at least +3.818 ns, hold at least +0.697 ns, both modes, three corners |
-| First leg of the core trunk (ECO 1) | slew at the first trunk buffer no higher than at the later ones, slow | 0.046 ns, against 0.039 to 0.053 ns (0.181 ns in release 1.0) |
-| ECO 1 on release 1.0's top | ports, logic, pins, pin order, outline and placement kept | 1 cell added, 0 removed, resized or moved, 2 nets rerouted (`[frozen]`) |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.23%, top 0.60% |
-| Power in the sustained workload | measured | 256.1 mW, 56.2 mW a channel |
-| Global route | no overflow | 0 at both levels, by the congestion report and the router |
-| Coverage | 90% of lines and branches | channel 99.7% / 99.5%, top 99.3% / 98.6% |
-| Mutants | every survivor answered | channel 28 of 30 and 18 of 20, top 27 of 30 and 18 of 20; survivors below |
-| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels and on the ECO's top |
-| Sign-off | SIGNOFF PASS | at `cal_channel`, `aegirine_cal` and `aegirine_cal-eco1` |
+| Target | Specification | Release 1.2 (run 15) | Release 1.1 (run 13) |
+|---|---|---|---|
+| Power in the sustained workload | at most 217.7 mW (goal of this release) | 158.5 mW, 35.75 mW a channel, 15.48 mW in the top's own logic | 256.1 mW, 56.2 mW a channel, 31.2 mW |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.298 ns, top +0.326 ns func and +0.148 ns shift | channel +0.301 ns, top +0.377 / +0.315 ns |
+| Hold | no lower than +0.039 ns | channel +0.097 ns, top +0.098 ns func and +0.052 ns shift | +0.095, +0.084 / +0.039 ns |
+| Flat timing across the hierarchy | no negative slack | func setup +0.298 ns (into / out of the channels +0.306 / +0.358 ns), hold +0.086 ns; shift setup +0.162 ns, hold +0.080 ns; no lockup latch borrows | func +0.383 / +0.774 ns, shift +0.111 ns; hold +0.209, shift +0.040 ns |
+| Outline | held at RTL freeze | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um (goals pass) | the same |
+| Pins | those of release 1.1 | every signal pin at 1.1's centre, layer and size at both levels; pin tables equal to 1.1's | |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,682 (4 x 31,187 + 16,934) placed without fill, 20 SRAMs | 134,634 at synthesis, 156,416 placed |
+| Cell area | does not grow | channel 525,057 um2, top 403,597 um2 | 550,725 and 434,578 um2 |
+| Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
+| Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
+| Core insertion delay | at most 5.1 ns | 3.477 ns (flat) | 2.931 ns |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.379 ns (flat) | 0.416 ns |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.046 ns apart (flat) | 0.111 ns |
+| Regional gate enables | setup and hold met, no exception | setup at least +3.483 ns, hold at least +0.861 ns, both modes, three corners | +3.818 / +0.697 ns |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.040 to 0.051 ns | 0.046 against 0.039 to 0.053 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.59% | 0.23%, 0.60% |
+| Global route | no overflow | 0 at both levels | 0 |
+| Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.6% | 99.7 / 99.5%, 99.3 / 98.6% |
+| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 22 of 30 and 18 of 20 (open) | 28 of 30, 27 of 30 |
+| Scan shift, four-state runs | pass | every chain of both levels shifts (8 and 8); four-state runs pass on the RTL and the routed netlists | pass |
+| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | clean |
+| Sign-off | SIGNOFF PASS | channel PASS, top SIGNOFF OPEN | PASS at all three |
 
-The sign-off figures also stand in `runs/signoff.csv`. The trunk as built,
-with ECO 1 before and after, is in `doc/trunk_plan.rst`, and what chip
-integration needs in `doc/integration.rst`; `make handoff` builds the views.
+The sign-off figures also stand in `runs/signoff.csv`, the power by level,
+group, unit and bank before and after in `doc/power_table.rst`, the trunk as
+built in `doc/trunk_plan.rst`, and what chip integration needs in
+`doc/integration.rst`; `make handoff` builds the views.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The first leg of the core trunk has its own `sg13g2_buf_16`, put into the
-  routed top as ECO 1 with its own sign-off configuration
-  (`signoff/aegirine_cal-eco1.toml`, whose `[frozen]` table starts from
-  release 1.0's top). The slew at the first trunk buffer is that of the
-  others (run 12).
-- The top's timing views carry the scan clock beside the functional clocks,
-  one corner a session, and `doc/integration.rst` lists the relations
-  between clocks that a Liberty model cannot carry and the handoff SDCs
-  that give them.
-- The four-state reset run also runs on the routed netlists, and flat timing
-  covers shift mode.
+- Power: the gates, their enables and their assertions, as the plan's Power
+  recovery section lists them (run 15 for the figures).
+- The first-leg buffer of ECO 1 is built by the top's clock stage.
+- Shift-mode timing is repaired on the routed layouts (`eco_shift` round),
+  and power is recovered by cell sizing where functional slack allows
+  (`recover` round).
 
 Open, and not sign-off items:
 
+- The top's mutant draw (`signoff/pending`): 8 survivors that the testbench
+  of release 1.1, held fixed for this release, cannot catch. They need bench
+  cases in the next bench revision.
+- Shift-mode setup at the top is +0.148 ns at sign-off, under the +0.20 ns
+  that this release was to keep (release 1.1: +0.315 ns). The path runs in
+  test mode from `hresetn` through the reset bypass and 26 buffers to the
+  reset pins of a host-clock bank of `u_ch3`, within one core period. The
+  shift round's setup repair found no change that gained, with or without
+  the shift stage's cells opened to it (run 15); the reset tree needs to be
+  rebuilt as a tree from the bypass mux rather than mended.
+- No release run from a clean checkout, and no `signoff run --release`, for
+  release 1.2; CI (`.ci/run`) was not run on this commit.
 - Scan capture mode has no constraints and was never timed, and no test
   patterns exist.
-- The new buffer's own input slew is 0.080 ns at the slow corner, set by the
-  `sg13g2_mux2_2` root mux driving a 16 fF input; the library has no
-  stronger two-input mux.
-- The least timing margin of the top is shift-mode hold at the fast corner,
-  +0.039 ns, on the FIFO's write pointer into its synchronizer (a functional
-  `D` pin that sign-off times in shift mode too); ECO 1 took 6 ps of it.
+- The repair's power recovery sized down a few hundred gates at the top and
+  none in the channel (each attempt there was taken back); the saving of
+  cell sizing is therefore small (run 15).
 - `signoff run --release` leaves out the kit's extra DRC rules above 10,000
   cells and metal density, since the layouts have no metal fill.
 
 ## Known weaknesses
 
-- Surviving mutants, each shown to have no effect at the ports: the LMS
-  update-wait paths (an update never waits past its first cycle, 118,245
-  updates probed), the request synchronizer's first stage without reset (a
-  reset of at least 100 ns clears the request before release), the scan
-  clock's sense at the core root mux (test mode only, covered by the scan
-  shift simulation), a regional gate left open while its channel is held in
-  reset (power only), the reference-valid flag's sense in the channel (one
-  extra rotation of zero sums in the preload frame, masked at the top) and
-  two terms of the predistortion busy flag (a stop may assert the channel
-  reset a few cycles early, on words already masked).
+- Surviving mutants of the channel (16, 90, 92) and of the top (the eight of
+  `signoff/pending`); the reasons given there come from reading the RTL, not
+  from a proof.
+- The sign-off's DRC of the top took from 20 minutes to over two hours on
+  layouts of this release that differ by a few hundred cells (run 15).
 - The simulator never re-evaluates a gate whose inputs only class code of
   the testbench writes. The sign-off mutant model places such a gate
   (`core_rst_n` or the mutant select) before the reset pin of the core
@@ -131,14 +135,9 @@ Open, and not sign-off items:
   process. Any later testbench code that drives a port from class code
   alone could be misjudged the same way.
 - In a routed netlist, `scan_out` in functional mode carries the last flop
-  of each chain, and `scan_out[2]` (chain 2 ends on
-  `u_ch3/u_lms.u_reference_sine.minus_sine[8]`) is unknown after a reset in
-  four-state simulation until that flop takes known data. The RTL ties
-  `scan_out` low; the four-state run on the netlists leaves it out (run 12).
-- The top's final global route is within capacity with little to spare at
-  the north channels' inner corners. Before the channels' east pins moved
-  off the corner, a small change of the channel alone took the top from 0 to
-  10 tracks over (run 10).
+  of each chain and is unknown after a reset in four-state simulation until
+  that flop takes known data. The RTL ties `scan_out` low; the four-state
+  run on the netlists leaves it out.
 - The frame number wraps after 2^27 frames (about 28 s); no run reaches the
   wrap.
 - A channel takes `FREQUENCY_t` and `LOOP_DELAY` only at its start, so
@@ -156,8 +155,7 @@ Open, and not sign-off items:
 | `rtl/` | Verilog of both levels, one module per file, with wrappers for the SRAMs, clock gates, clock muxes and synchronizers |
 | `tb/` | self-checking top-level testbench, reference model, behavioural AOM, scan shift bench |
 | `constraints/` | SDC per level and mode (`func`, `shift`), and in `handoff/` the constraints of the top's timing views |
-| `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan and clock files per level |
-| `eco/` | ECOs on released layouts: ECO 1 on the top (`trunk_first_leg.tcl`), the views of its layout, and their make rules |
+| `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan, clock and frozen-pin files per level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | plan, interface specification, design review, chip integration note with its generated pin tables |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -174,20 +172,22 @@ sets one when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS with ECO 1, the route (ECO included), global-route, scan-shift and floorplan checks, the early constraint check and equivalence (ECO included) |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check and equivalence |
 | `make synth` | synthesis of both levels |
-| `make route gds views` | floorplan, power grid, scan, placement, clock trees, routing, the ECO round and GDS of both levels (release 1.0), and the channel's abstract and timing views from its routed layout |
-| `make eco1` | ECO 1 on release 1.0's routed top, into `build/aegirine_cal-eco1/` with its GDS; `reports/changes.txt` lists every cell and net it changed |
-| `make eco` | one repair round on each routed layout, on extracted wires at the slow and fast corners, with only the touched nets routed again; its log (`FLOW eco:` lines) lists what changed |
-| `make equiv` | equivalence of each level's routed netlist with the RTL; `make equiv-aegirine_cal-eco1` for the ECO's top |
-| `make scan-shift` | shift simulation through every scan chain of the routed netlists: the channel, release 1.0's top and the ECO's top |
+| `make route gds views` | floorplan (pins where release 1.1 has them), power grid, scan, placement, clock trees, routing, the three rounds on the routed layout (ECO, shift-mode hold, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make eco eco_shift recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW recover:` lines) list what changed |
+| `make equiv` | equivalence of each level's routed netlist with the RTL |
+| `make scan-shift` | shift simulation through every scan chain of the routed netlists of both levels |
 | `make bench-4state` | four-state reset run on the RTL: no control output unknown after reset |
-| `make bench-4state-netlist` | the same on the ECO's top and the channel as routed netlists, `scan_out` left out |
+| `make bench-4state-netlist` | the same on the routed netlists of both levels, `scan_out` left out |
+| `make gate-check` | shows two of the clock-gate assertions failing on an enable that misses loads |
 | `make bench` | every testbench run in the simulator |
-| `make signoff` | the whole sign-off of the channel, of release 1.0's top and of the ECO's top, then on the ECO's layout flat timing, clock targets, scan shift and the four-state runs |
-| `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics of the released top (`RELEASE_TOP_RUN`, the ECO's) |
-| `make trunk-plan` | the clock-target tables of the released top into `doc/trunk_tables.rst`, and the comparison with release 1.0 into `doc/trunk_eco1.rst` |
+| `make signoff` | the whole sign-off of the channel and of the top, then flat timing, clock targets, scan shift and the four-state runs |
+| `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
+| `make trunk-plan` | the clock-target tables of the signed-off top into `doc/trunk_tables.rst` |
+| `make path-pictures` | each level's worst setup and hold path drawn on its final layout |
+| `make power-loads` | register bank loads in the sustained workload from an RTL run (`POWER_COMMIT=` for another commit's RTL), for `scripts/power_table.py` |
 | `make pin-tables` | the pin, supply and clock tables of `doc/integration_pins.rst`, from the final layouts and the handoff views |
-| `make handoff` | the integration views of release 1.1 in `build/handoff/`: for the channel and for the ECO's top, GDS, abstract, Liberty and sign-off parasitics at three corners, routed netlist and a flat SDC per mode (at the top also the views' SDC), checked by `scripts/check_handoff.sh` |
+| `make handoff` | the integration views in `build/handoff/`: for the channel and the top, GDS, abstract, Liberty and sign-off parasitics at three corners, routed netlist and a flat SDC per mode (at the top also the views' SDC), checked by `scripts/check_handoff.sh` |
 
 `build/` holds all results and is never committed.
