@@ -91,7 +91,7 @@ build/$(1)/%.png: build/$(1)/%.def scripts/layout_picture.tcl
 endef
 
 $(eval $(call flow_level,cal_channel,,,))
-$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS),build/cal_channel/scan_chains.txt,build/cal_channel/final.gds))
+$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS),build/cal_channel/scan_chains.txt flow/lib/reset_tree.tcl,build/cal_channel/final.gds))
 
 # By-products of stages: the channel's chain lengths, which the top's chains count with, and the
 # extracted wires of the final stage
@@ -118,15 +118,13 @@ build/cal_channel/views/cal_channel_%.lib: build/cal_channel/views.sum
 # Each level's floorplan and latest stage against the floorplan targets.
 floorplan-check: build/cal_channel/floorplan.def build/cal_channel/place.def \
 		build/aegirine_cal/floorplan.def build/aegirine_cal/place.def
-	@for level in cal_channel aegirine_cal; do \
+	@failed=0; for level in cal_channel aegirine_cal; do \
 		latest=$$(for stage in $(FLOW_STAGES); do [ -f build/$$level/$$stage.def ] && echo $$stage; done | tail -1); \
 		for stage in floorplan $$latest; do \
 			log=build/$$level/logs/check_$$stage.log; \
 			echo "== $$level $$stage"; \
 			LEVEL=$$level CHECK_DEF=build/$$level/$$stage.def $(OPENROAD) -no_splash -exit \
-				scripts/check_floorplan.tcl > $$log 2>&1; \
-			status=$$?; \
-			grep -E "^(FAIL|[0-9]+ passed)" $$log; \
-			[ $$status -eq 0 ] || exit 1; \
+				scripts/check_floorplan.tcl > $$log 2>&1 || failed=1; \
+			grep -E "^(FAIL|[0-9]+ passed)" $$log || { echo "FAIL no verdict in $$log"; failed=1; }; \
 		done; \
-	done
+	done; exit $$failed

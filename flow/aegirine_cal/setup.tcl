@@ -34,7 +34,17 @@ set supply_strap_offset 13.6
 
 # PLACEMENT
 set place_density 0.68                        ;# 0.72 left the north stretch 5 tracks over with the gated banks and release 1.1's pins (run 15)
+set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
 set guide_regions {dispatcher fifo}          ;# dropped after global placement
+
+# RESET TREES
+# The reset ports, and each driver with this many asynchronous reset pins behind it, get balanced
+# trees (flow/lib/reset_tree.tcl): test mode gives a port's path to its registers one core period
+set reset_tree_ports {core_rst_n seq_rst_n hresetn}
+set reset_tree_min_loads 64
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_spacing 300.0
 
 # TIMING CORNERS
 # Hold is repaired at both ends of the range

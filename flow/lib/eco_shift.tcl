@@ -8,9 +8,10 @@ source flow/$::env(LEVEL)/setup.tcl
 # clock's registers came 0.13 ns before the core clock's, and 475 paths into the core's gated banks
 # missed a margin of 0.06 ns. This round first holds the early trees back by whole buffers at their
 # roots on the extracted wires, repairs setup in shift mode toward its margin (the resets' paths,
-# +0.16 ns on the routed top of run 15, under the bar of +0.20 ns; the repair found no change that
-# gained there), then repairs the hold misses that remain, with the shift constraints and only
-# where they miss the margin (REPAIR_HOLD_OPTIONS, from the tools' settings).
+# +0.16 ns on the routed top of run 15, where the repair found no change that gained; the reset
+# trees of the placement stage then took them to about +2 ns in run 16), then repairs the hold
+# misses that remain, with the shift constraints and only where they miss the margin
+# (REPAIR_HOLD_OPTIONS, from the tools' settings).
 # Its cells sit on clock roots, on paths that the functional mode times only by the asynchronous
 # domains' maximum delay, or on scan paths; the power recovery round after it reads the functional
 # constraints again and reports that mode's slack before it changes anything.

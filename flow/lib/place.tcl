@@ -133,7 +133,11 @@ foreach macro [[ord::get_db_block] getInsts] {
 puts "FLOW place: [llength $held] registers held beside macro pins"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+    lappend place_options -routability_driven
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 foreach flop $held {
     $flop setPlacementStatus PLACED
 }
@@ -167,6 +171,11 @@ global_connect
 estimate_parasitics -placement
 buffer_ports
 repair_design
+if {[info exists reset_tree_min_loads]} {
+    source flow/lib/reset_tree.tcl
+    build_reset_trees
+    estimate_parasitics -placement
+}
 set enable_loads [llength [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
 puts "FLOW place: scan_en drives $enable_loads pins after repair"
 repair_timing -setup
