@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 lassign [utilization] share free_area
 set ceiling [expr {$placed_cells ? 0.72 : 0.64}]
 verdict [expr {$share >= 0.60 && $share <= $ceiling}] utilization \
-    [format "%.1f%% of %.0f um2 (%s, at most %.0f%%)" [expr {100 * $share}] $free_area \
+    [format "%.1f%% of %.0f um2 (%s, 60%% to %.0f%%)" [expr {100 * $share}] $free_area \
         [expr {$placed_cells ? "placed" : "floorplan"}] [expr {100 * $ceiling}]]
 
 # MACROS
