@@ -191,6 +191,57 @@ proc reset_tree_build {root_net driver name} {
         $name [llength $loads] [llength $buffers] $count $level $repeaters]
 }
 
+# A register without a reset has its reset pin tied high. The load repair strung such a tie's pins on
+# buffers too (one tie behind 357 buffers held 1,942 pins in run 16's first build); they get a tie cell
+# of their own for each group instead, and no buffer.
+proc reset_tree_ties {root_net driver name} {
+    global reset_tree_fanout
+    set block [ord::get_db_block]
+    set tie [$driver getInst]
+    set master [$tie getMaster]
+    lassign [reset_tree_walk $root_net] loads buffers
+    foreach buffer $buffers {
+        set output [[$buffer getFirstOutput] getNet]
+        foreach iterm [list {*}[$buffer getITerms]] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $buffer
+        if {[$output getITermCount] == 0 && [$output getBTermCount] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    set nodes {}
+    foreach load $loads {
+        $load disconnect
+        lappend nodes [list {*}[reset_tree_point $load] $load]
+    }
+    set index 0
+    foreach group [reset_tree_split $nodes $reset_tree_fanout] {
+        set xs [lmap node $group {lindex $node 0}]
+        set ys [lmap node $group {lindex $node 1}]
+        set cell [odb::dbInst_create $block $master ${name}_tie_$index]
+        set net [odb::dbNet_create $block ${name}_tie_${index}_out]
+        [$cell getFirstOutput] connect $net
+        foreach node $group {
+            [lindex $node 2] connect $net
+        }
+        $cell setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2)}] \
+            [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2)}]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr index
+    }
+    if {[$root_net getITermCount] <= 1 && [$root_net getBTermCount] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $root_net
+    }
+    puts [format "FLOW place: reset ties %s, %d loads, %d buffers before, %d tie cells" \
+        $name [llength $loads] [llength $buffers] $index]
+}
+
 proc build_reset_trees {} {
     global reset_tree_min_loads reset_tree_ports
     set block [ord::get_db_block]
@@ -217,10 +268,14 @@ proc build_reset_trees {} {
         }
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            set driver {}
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            reset_tree_ties $net $driver reset_tie_$index
+        } else {
+            if {$driver eq "NULL"} {
+                set driver {}
+            }
+            reset_tree_build $net $driver reset_tree_$index
         }
-        reset_tree_build $net $driver reset_tree_$index
         incr index
     }
 }
