@@ -96,8 +96,11 @@ early-%: $$(EARLY_$$*)
 signoff: signoff-cal_channel signoff-aegirine_cal
 	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist THREADS=$(THREADS)
 
+# A level with no open item in signoff/pending is judged by the release bars too
+release_bars = $(if $(shell grep -E '^$(1)(-[^: ]*)?:' signoff/pending),,--release)
+
 signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
-	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS) $(call release_bars,cal_channel)
 
 # The top's run needs the channel's to have passed on the same layout
 signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/final.def build/aegirine_cal/final.gds \
@@ -105,7 +108,7 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 		build/cal_channel/views/cal_channel_slow.lib \
 		build/cal_channel/views/cal_channel_typ.lib \
 		build/cal_channel/views/cal_channel_fast.lib
-	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS) $(call release_bars,aegirine_cal)
 
 # FLAT TIMING AND CLOCK TARGETS
 # Across the hierarchy, from the routed netlists and parasitics that the sign-off runs of the channel
