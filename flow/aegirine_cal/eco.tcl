@@ -55,12 +55,44 @@ proc buffer_block_pins {pins master} {
     puts "FLOW eco: $count buffers at block pins"
 }
 
+# INPUT PORT HOLD
+# The port budgets count from the mean clock arrival at the registers. Timed alone, the top sees only
+# its own registers, which the tree brings later than the channels'; flat timing of the whole block
+# counts the channels' registers too, so its inputs arrive earlier against the same clocks: the ADC
+# inputs read +0.089 ns of hold at the fast corner here and +0.035 ns flat (run 16). The inputs are
+# held to the margin with their early arrival brought forward by that gap, and the cells added for
+# it are kept from the power recovery, which times the top alone.
+proc repair_port_hold {} {
+    global port_hold_inputs port_hold_offset port_hold_margin
+    set block [ord::get_db_block]
+    set cells [$block getInsts]
+    foreach {reference ports} $port_hold_inputs {
+        if {![info exists ::$reference]} {
+            error "repair_port_hold: the constraints set no $reference"
+        }
+        set_input_delay {*}[set ::$reference] -min [expr {-$port_hold_offset}] [get_ports $ports]
+    }
+    repair_timing -hold -hold_margin $port_hold_margin {*}[setting REPAIR_HOLD_OPTIONS {}]
+    foreach {reference ports} $port_hold_inputs {
+        set_input_delay {*}[set ::$reference] -min 0.0 [get_ports $ports]
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {$inst ni $cells} {
+            $inst setDoNotTouch 1
+            incr added
+        }
+    }
+    puts "FLOW eco: $added cells for input port hold"
+}
+
 proc eco_repair {} {
     global eco_setup_margin eco_hold_margin eco_block_pin_buffers eco_block_pin_buffer
     buffer_block_pins $eco_block_pin_buffers $eco_block_pin_buffer
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    repair_port_hold
 }
 
 source flow/lib/eco.tcl

@@ -77,6 +77,12 @@ set scan_chains 8
 set scan_synchronizer {*stage1*}
 set scan_block_summary build/cal_channel/scan_chains.txt
 
+# INPUT PORT HOLD (flow/aegirine_cal/eco.tcl)
+# Input ports and the variables of the functional constraints that hold their clock reference
+set port_hold_inputs {core_at {adc_sample*} seq_at {seq_valid seq_word*} hclk_at {hsel haddr* htrans* hwrite hsize* hready hwdata*}}
+set port_hold_offset 0.06                     ;# flat timing's inputs against the top's, 0.054 ns earlier at the fast corner (run 16)
+set port_hold_margin 0.1
+
 # ROUTING
 set antenna_margin 10
 set routed_setup_margin 0.1
