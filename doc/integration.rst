@@ -7,7 +7,7 @@ in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
 1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.2, the
-power recovery of release 1.1 (run 15). The views described here are made
+power recovery of release 1.1 (runs 15 and 16). The views described here are made
 from the final layouts of both levels by ``make handoff``, and the pin tables
 below were generated from those layouts.
 
@@ -22,7 +22,7 @@ Release 1.2 drops in where release 1.1 stood:
   views (Liberty models and SPEF of both levels, whose clock tree paths and
   arcs follow the new trees; see the clock insertion table of the pin
   tables), the routed netlists, and the GDS. The mean register arrivals
-  under Clocks moved by up to 0.76 ns, and the port budgets count
+  under Clocks moved by up to 0.82 ns, and the port budgets count
   from them as before.
 
 Outline and pins
@@ -91,11 +91,11 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.59% (7.05 mV), run 15
-     - 158.5 mW, the four channels included (256.1 mW in release 1.1)
+     - 0.56% (6.70 mV), run 16
+     - 158.3 mW, the four channels included (256.1 mW in release 1.1)
    * - ``cal_channel``
      - 2%
-     - 0.22% (2.66 mV), run 15
+     - 0.22% (2.66 mV), run 16 (layout of run 15)
      - 35.75 mW (56.2 mW in release 1.1)
 
 The block as a whole therefore uses 0.81% of its 3% share. The top's
@@ -123,19 +123,19 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 3.214 / 2.041 / 1.396
+     - 3.242 / 2.057 / 1.405
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 3.241 / 2.064 / 1.416
+     - 3.299 / 2.106 / 1.449
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 3.223 / 2.059 / 1.417
+     - 3.274 / 2.088 / 1.436
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.393 / 2.153 / 1.473 (shift)
+     - 3.500 / 2.216 / 1.509 (shift)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
@@ -144,17 +144,17 @@ sign-off parasitics, macros left out):
 The three functional clocks are asynchronous to each other. In release 1.1
 the mean arrivals were 2.719 / 1.734 / 1.194 ns (core), 2.482 / 1.589 /
 1.107 ns (seq), 2.652 / 1.678 / 1.153 ns (hclk), 2.838 / 1.802 / 1.239 ns
-(scan) and 0.946 / 0.625 / 0.445 ns (channel): release 1.2 clocks its registers 0.50 ns later at the slow corner in the
-core domain (0.76 ns in the sequencer's, 0.57 ns in the host's, 0.42 ns
+(scan) and 0.946 / 0.625 / 0.445 ns (channel): release 1.2 clocks its registers 0.52 ns later at the slow corner in the
+core domain (0.82 ns in the sequencer's, 0.62 ns in the host's, 0.42 ns
 inside a channel), since each gated bank adds its gate and a tree behind it
 and the trees above are balanced to them. The port budgets keep their
 figures and count from these arrivals, so the chip's registers on each
 interface must be clocked that much later than for release 1.1, or the
 budgets re-derived. Flat timing of
-run 15 gives a core insertion delay of 3.477 ns against a target of 5.1 ns,
-a skew of 0.379 ns across the registers and macros, those behind the bank gates
+run 16 gives a core insertion delay of 3.489 ns against a target of 5.1 ns,
+a skew of 0.508 ns across the registers and macros, those behind the bank gates
 included (target 0.7 ns), and arrivals at the four channel clock pins
-0.046 ns apart. The registers inside the channels are clocked behind the
+0.079 ns apart. The registers inside the channels are clocked behind the
 channel's own tree and in step with the top's registers, so the mean arrival
 above is the figure to balance the chip's tree against.
 
@@ -294,8 +294,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +0.148 ns
-of setup slack and +0.052 ns of hold slack in shift mode (run 15), and
+8.0 ns of each period on every port. Sign-off gave the top +2.159 ns
+of setup slack and +0.085 ns of hold slack in shift mode (run 16), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Software bring-up
@@ -378,7 +378,7 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
        one register clock pin near the mean arrival at all three corners
        (``-reference_pin``); the views' constraints set no port delay
 
-Sizes on the signed-off layouts (``make handoff`` in run 15, bytes):
+Sizes on the signed-off layouts (``make handoff`` in run 16, bytes):
 
 .. list-table::
    :header-rows: 1
@@ -391,12 +391,12 @@ Sizes on the signed-off layouts (``make handoff`` in run 15, bytes):
      - SPEF, each corner
      - SDC, each mode
    * - ``aegirine_cal``
-     - 68,604,440
-     - 187,301
-     - 2,622,090
-     - 1.94 to 2.01 M
-     - 23.47 M
-     - 146,017 / 140,269 / 33,980 (views)
+     - 68,342,908
+     - 181,545
+     - 2,693,808
+     - 1.95 to 2.04 M
+     - 22.54 M
+     - 149,249 / 141,621 / 33,980 (views)
    * - ``cal_channel``
      - 40,738,516
      - 227,892

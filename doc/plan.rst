@@ -482,37 +482,37 @@ The goal is 217.7 mW, 15% below release 1.1, as a goal of the top's own
 sign-off configuration. The gates add a sub-tree behind each gate, so the
 clock stages must balance the gated branches against the rest of each tree.
 
-Measured in run 15 (the power table compares both releases by level, group,
-unit and bank):
+Measured in run 16, whose channel is run 15's layout (the power table
+compares both releases by level, group, unit and bank):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (mW)
      - Release 1.1 (run 13)
-     - Release 1.2 (run 15)
+     - Release 1.2 (run 16)
    * - Whole block
      - 256.1
-     - 158.5
+     - 158.3
    * - One channel
      - 56.2
      - 35.75
    * - Top's own logic
      - 31.2
-     - 15.48
+     - 15.26
    * - Clock, whole block
      - 70.8
-     - 33.0
+     - 32.8
    * - Sequential, whole block
      - 133.2
-     - 76.2
+     - 76.1
    * - Combinational, whole block
      - 45.0
-     - 42.1
+     - 42.2
 
-The saving is 97.6 mW, 38.1%, against the 77 mW planned: the reference
+The saving is 97.9 mW, 38.2%, against the 77 mW planned: the reference
 delay entries (B1) fell from 37.9 to 2.9 mW of flops, the active copies (B3)
-from 6.3 mW to almost nothing, and the clock trees from 70.8 to 33.0 mW, as
+from 6.3 mW to almost nothing, and the clock trees from 70.8 to 32.8 mW, as
 their leaves now drive gates and gated banks sized from their load. The
 sign-off's power goal of the top (at most 217.7 mW) passes.
 
@@ -523,7 +523,11 @@ wires, and the pin placer moved the pins with the new netlist, which the
 floorplans now prevent by placing each pin from release 1.1's layout. The
 planned cell-sizing recovery runs as the ``recover`` round; it kept about
 200 gates sized down at the top and none in the channel, where the repair
-took each attempt back.
+took each attempt back. In test mode the resets run from their ports to the
+registers within one core period; the load repair had strung the host
+reset's 952 pins on chains up to 16 buffers deep (+0.148 ns of shift-mode
+setup at sign-off in run 15), and the top now builds balanced reset trees
+after placement (run 16, +2.159 ns).
 
 Scan
 ----

@@ -37,7 +37,7 @@ corner.
 .. include:: trunk_tables.rst
 
 The tables come from the layout of release 1.2 and the parasitics that its
-sign-off runs of the top and the channel extracted (run 15). ``make
+sign-off runs of the top and the channel extracted (run 16). ``make
 trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
 sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
@@ -55,13 +55,17 @@ take each gate as a sink of known delay. ``core_trunk_0`` is built by the
 clock stage. On the routed top the shift round holds the host clock's tree
 back by two more ``sg13g2_buf_2`` at its root, so that in shift mode its
 registers arrive with the core's again. Against release 1.1 (run 13, flat):
-insertion delay 3.477 ns at the slow corner (2.931 ns), skew over the
-registers and macros 0.379 ns (0.416 ns), the four channel clock ports 0.046
-ns apart (0.111 ns), the first leg's slew at ``core_trunk_1`` 0.044 ns
-against 0.040 to 0.051 ns at the later trunk buffers, and every regional
-gate's enable at least +3.483 ns of setup and +0.861 ns of hold in both
-modes at three corners. The insertion delay grew by the gates and the trees
-behind them, within the 5.1 ns target.
+insertion delay 3.489 ns at the slow corner (2.931 ns), skew over the
+registers and macros 0.508 ns (0.416 ns), the four channel clock ports 0.079
+ns apart (0.111 ns), the first leg's slew at ``core_trunk_1`` 0.045 ns
+against 0.039 to 0.051 ns at the later trunk buffers, and every regional
+gate's enable at least +3.326 ns of setup and +0.916 ns of hold in both
+modes at three corners (run 16). The insertion delay grew by the gates and
+the trees behind them, within the 5.1 ns target. The skew was 0.379 ns on
+run 15's layout; with the routability-driven placement of run 16 the top's
+cells spread further and the skew grew to 0.508 ns, between the capture
+SRAMs' clock pins (earliest) and a top register at the centre (latest),
+within the 0.7 ns target.
 
 Length to the far channel
 -------------------------

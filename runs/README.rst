@@ -250,7 +250,18 @@ core area.
      - 0 (channel setup +0.298, top +0.326 func, +0.148 shift, sign-off)
      - 0
      - +0.052 (sign-off, shift fast)
-     - 0 (0 gcells, router 0)
+     - 0 gcells; router 14 edges at the top (found by CI after the run, see run 16; the record had given 0)
      - 0 (DRC deck clean)
      - 1,140,942 and 937,087 (cross)
      - 63.4% (channel)
+   * - `16 <16-release-1.2-closure.rst>`_
+     - 968fe57
+     - cal_channel, aegirine_cal
+     - release 1.2: reset trees, routability-driven placement and input hold at the top; whole sign-off runs, channel SIGNOFF PASS, top SIGNOFF OPEN (mutants)
+     - 0 (channel setup +0.298, top +0.435 func, +2.159 shift, sign-off)
+     - 0
+     - +0.085 (sign-off, shift fast)
+     - 0 (0 gcells, router 0)
+     - 0 (DRC deck clean)
+     - 1,140,942 and 937,087 (cross)
+     - 59.2% and 55.5% at the floorplan (open), 63.4% (channel placed)

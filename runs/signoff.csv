@@ -2,19 +2,19 @@ name,figure,value
 aegirine_cal,bench_latency_cycles,8
 aegirine_cal,bench_update_interval_cycles,32
 aegirine_cal,bench_word_interval_cycles,32
-aegirine_cal,cell_area_um2,403597
+aegirine_cal,cell_area_um2,402057
 aegirine_cal,core_area_um2,5.65184e+06
 aegirine_cal,die_area_um2,5.68813e+06
 aegirine_cal,excepted_endpoints,7442
 aegirine_cal,exceptions,17
-aegirine_cal,hold_slack_ns,0.051895
+aegirine_cal,hold_slack_ns,0.0852
 aegirine_cal,max_delays_ns,6.4516
 aegirine_cal,period_ns,6.4516
-aegirine_cal,power_mw,158.48
-aegirine_cal,setup_slack_ns,0.147483
+aegirine_cal,power_mw,158.265
+aegirine_cal,setup_slack_ns,0.434883
 aegirine_cal,synth_cells,9136
 aegirine_cal,timed_endpoints,25970
-aegirine_cal,wire_length_um,1.78286e+06
+aegirine_cal,wire_length_um,1.75808e+06
 cal_channel,bench_latency_cycles,8
 cal_channel,bench_update_interval_cycles,32
 cal_channel,bench_word_interval_cycles,32

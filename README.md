@@ -9,21 +9,23 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.2 after routing (run 15)](runs/pictures/15-aegirine_cal-final.png)
+![Top level of release 1.2 after routing (run 16)](runs/pictures/16-aegirine_cal-final.png)
 
 **Status: release 1.2, open at the top on one item.** Release 1.2 is the
 power recovery of release 1.1: the rarely loaded register banks of both
 levels are clocked through clock gates instead of holding through muxes,
 the clock trees are built through those gates, and the block draws
-158.5 mW in the sustained workload against 256.1 mW (38.1% less; the
+158.3 mW in the sustained workload against 256.1 mW (38.2% less; the
 goal is at most 217.7 mW). Pins, outlines, ports, function and latency are
-those of release 1.1. Its sign-off runs (run 15, in the working tree at
-commit bbaf228) give `SIGNOFF PASS` at `cal_channel` and `SIGNOFF OPEN` at
+those of release 1.1. Its sign-off runs (run 16, in the working tree at
+commit 968fe57) give `SIGNOFF PASS` at `cal_channel` and `SIGNOFF OPEN` at
 `aegirine_cal`: every check of the top passes but `mutants`, which catches
 22 of 30 mutants of its draw against a bar of 85%, with the testbench held
 equal to release 1.1's for this release (`signoff/pending` gives each
-survivor's reason). No release run from a clean checkout was made for 1.2,
-and `signoff run --release` was not run, since it allows nothing open.
+survivor's reason). The project's own floorplan check also stands open: the
+outlines of release 1.1 hold the smaller netlists of 1.2 at a floorplan
+utilization under its 60% floor. `signoff run --release` allows nothing
+open, so `make signoff` gives it to the channel only.
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
@@ -42,43 +44,45 @@ at 8.
 |---|---|---|---|
 | 1.0 | b20195c | both levels as the flow builds them | run 11 (release run) |
 | 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1, a buffer on the core trunk's first leg | run 13 (release run) |
-| 1.2 | bbaf228 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's | run 15 (sign-off runs in the working tree; no release run) |
+| 1.2 | 968fe57 (layouts) | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top | runs 15 and 16 (sign-off runs in the working tree) |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
-so for the figures of 1.1 in run 15.
+so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.2 comes from run 15: the sign-off runs of the channel and
-of the top, flat timing and the clock targets on their netlists and
-parasitics, and the flow's logs. Slack is at the slow corner for setup and
+Every figure of 1.2 comes from run 16: the sign-off runs of the channel and
+of the top at commit 968fe57, flat timing and the clock targets on their
+netlists and parasitics, and the flow's logs. The channel's layout is run
+15's, byte for byte. Slack is at the slow corner for setup and
 the fast corner for hold, with 5% OCV. Release 1.1's figures are those of run
 13.
 
-| Target | Specification | Release 1.2 (run 15) | Release 1.1 (run 13) |
+| Target | Specification | Release 1.2 (run 16) | Release 1.1 (run 13) |
 |---|---|---|---|
-| Power in the sustained workload | at most 217.7 mW (goal of this release) | 158.5 mW, 35.75 mW a channel, 15.48 mW in the top's own logic | 256.1 mW, 56.2 mW a channel, 31.2 mW |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.298 ns, top +0.326 ns func and +0.148 ns shift | channel +0.301 ns, top +0.377 / +0.315 ns |
-| Hold | no lower than +0.039 ns | channel +0.097 ns, top +0.098 ns func and +0.052 ns shift | +0.095, +0.084 / +0.039 ns |
-| Flat timing across the hierarchy | no negative slack | func setup +0.298 ns (into / out of the channels +0.306 / +0.358 ns), hold +0.086 ns; shift setup +0.162 ns, hold +0.080 ns; no lockup latch borrows | func +0.383 / +0.774 ns, shift +0.111 ns; hold +0.209, shift +0.040 ns |
+| Power in the sustained workload | at most 217.7 mW (goal of this release) | 158.3 mW, 35.75 mW a channel, 15.26 mW in the top's own logic | 256.1 mW, 56.2 mW a channel, 31.2 mW |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.298 ns, top +0.435 ns func and +2.159 ns shift | channel +0.301 ns, top +0.377 / +0.315 ns |
+| Hold | no lower than +0.039 ns | channel +0.097 ns, top +0.092 ns func and +0.085 ns shift | +0.095, +0.084 / +0.039 ns |
+| Flat timing across the hierarchy | no negative slack | func setup +0.298 ns (into / out of the channels +0.651 / +0.439 ns), hold +0.085 ns; shift setup +0.938 ns, hold +0.083 ns; no lockup latch borrows | func +0.383 / +0.774 ns, shift +0.111 ns; hold +0.209, shift +0.040 ns |
 | Outline | held at RTL freeze | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um (goals pass) | the same |
 | Pins | those of release 1.1 | every signal pin at 1.1's centre, layer and size at both levels; pin tables equal to 1.1's | |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,682 (4 x 31,187 + 16,934) placed without fill, 20 SRAMs | 134,634 at synthesis, 156,416 placed |
-| Cell area | does not grow | channel 525,057 um2, top 403,597 um2 | 550,725 and 434,578 um2 |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,225 (4 x 31,187 + 16,477) placed without fill, 20 SRAMs | 134,634 at synthesis, 156,416 placed |
+| Cell area | does not grow | channel 525,057 um2, top 402,057 um2 | 550,725 and 434,578 um2 |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.477 ns (flat) | 2.931 ns |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.379 ns (flat) | 0.416 ns |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.046 ns apart (flat) | 0.111 ns |
-| Regional gate enables | setup and hold met, no exception | setup at least +3.483 ns, hold at least +0.861 ns, both modes, three corners | +3.818 / +0.697 ns |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.040 to 0.051 ns | 0.046 against 0.039 to 0.053 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.59% | 0.23%, 0.60% |
-| Global route | no overflow | 0 at both levels | 0 |
+| Core insertion delay | at most 5.1 ns | 3.489 ns (flat) | 2.931 ns |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.508 ns (flat) | 0.416 ns |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.079 ns apart (flat) | 0.111 ns |
+| Regional gate enables | setup and hold met, no exception | setup at least +3.326 ns, hold at least +0.916 ns, both modes, three corners | +3.818 / +0.697 ns |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.045 ns at `core_trunk_1`, against 0.039 to 0.051 ns | 0.046 against 0.039 to 0.053 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.56% | 0.23%, 0.60% |
+| Global route | no overflow | 0 at both levels, congestion report and router's count (run 15's top had 14 edges over by the router's count) | 0 |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.6% | 99.7 / 99.5%, 99.3 / 98.6% |
 | Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 22 of 30 and 18 of 20 (open) | 28 of 30, 27 of 30 |
 | Scan shift, four-state runs | pass | every chain of both levels shifts (8 and 8); four-state runs pass on the RTL and the routed netlists | pass |
 | Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | clean |
+| Floorplan utilization | starts at 62% | 59.2% of the channel's core and 55.5% of the top's cross at the floorplan, under the check's 60% (open: release 1.1's outlines held) | about 62% |
 | Sign-off | SIGNOFF PASS | channel PASS, top SIGNOFF OPEN | PASS at all three |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
@@ -91,26 +95,28 @@ built in `doc/trunk_plan.rst`, and what chip integration needs in
 Closed in release 1.2:
 
 - Power: the gates, their enables and their assertions, as the plan's Power
-  recovery section lists them (run 15 for the figures).
+  recovery section lists them (runs 15 and 16 for the figures).
 - The first-leg buffer of ECO 1 is built by the top's clock stage.
 - Shift-mode timing is repaired on the routed layouts (`eco_shift` round),
   and power is recovered by cell sizing where functional slack allows
   (`recover` round).
+- Shift-mode setup at the top: balanced reset trees built after placement
+  take it from +0.148 ns (run 15) to +2.159 ns (run 16).
+- The top's final global route ends with no gcell edge over capacity by the
+  router's own count (routability-driven placement, run 16).
+- Hold at the top's input ports is repaired for flat timing of the whole
+  block too (+0.085 ns flat, run 16).
 
 Open, and not sign-off items:
 
 - The top's mutant draw (`signoff/pending`): 8 survivors that the testbench
   of release 1.1, held fixed for this release, cannot catch. They need bench
   cases in the next bench revision.
-- Shift-mode setup at the top is +0.148 ns at sign-off, under the +0.20 ns
-  that this release was to keep (release 1.1: +0.315 ns). The path runs in
-  test mode from `hresetn` through the reset bypass and 26 buffers to the
-  reset pins of a host-clock bank of `u_ch3`, within one core period. The
-  shift round's setup repair found no change that gained, with or without
-  the shift stage's cells opened to it (run 15); the reset tree needs to be
-  rebuilt as a tree from the bypass mux rather than mended.
-- No release run from a clean checkout, and no `signoff run --release`, for
-  release 1.2; CI (`.ci/run`) was not run on this commit.
+- The floorplan utilization (`signoff/pending`, row `floorplan-check`):
+  59.2% and 55.5% at the floorplan, under the check's floor of 60%, since
+  release 1.2 keeps release 1.1's outlines over netlists without the hold
+  muxes. The placed and routed layouts pass every floorplan target.
+- `signoff run --release` was not run on the top, which has an open item.
 - Scan capture mode has no constraints and was never timed, and no test
   patterns exist.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -125,7 +131,16 @@ Open, and not sign-off items:
   `signoff/pending`); the reasons given there come from reading the RTL, not
   from a proof.
 - The sign-off's DRC of the top took from 20 minutes to over two hours on
-  layouts of this release that differ by a few hundred cells (run 15).
+  layouts of this release that differ by a few hundred cells (run 15); the
+  three whole runs of run 16 took 11 to 12 minutes in it. The cause is not
+  known.
+- The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
+  (run 16) with the routability-driven placement, within the 0.7 ns target.
+- Flat timing of the whole block reads the top's input ports about 0.054 ns
+  earlier at the fast corner than the top's own sign-off, since the port
+  budgets count from the mean register arrival and the channels' registers
+  are clocked earlier than the top's. The ECO round allows 0.06 ns for it
+  (run 16); the gap follows the trees and is not measured by the flow.
 - The simulator never re-evaluates a gate whose inputs only class code of
   the testbench writes. The sign-off mutant model places such a gate
   (`core_rst_n` or the mutant select) before the reset pin of the core
@@ -182,7 +197,7 @@ sets one when it is missing.
 | `make bench-4state-netlist` | the same on the routed netlists of both levels, `scan_out` left out |
 | `make gate-check` | shows two of the clock-gate assertions failing on an enable that misses loads |
 | `make bench` | every testbench run in the simulator |
-| `make signoff` | the whole sign-off of the channel and of the top, then flat timing, clock targets, scan shift and the four-state runs |
+| `make signoff` | the whole sign-off of the channel and of the top, each with `--release` when `signoff/pending` holds no row of its level, then flat timing, clock targets, scan shift and the four-state runs |
 | `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
 | `make trunk-plan` | the clock-target tables of the signed-off top into `doc/trunk_tables.rst` |
 | `make path-pictures` | each level's worst setup and hold path drawn on its final layout |
