@@ -265,3 +265,14 @@ core area.
      - 0 (DRC deck clean)
      - 1,140,942 and 937,087 (cross)
      - 59.2% and 55.5% at the floorplan (open), 63.4% (channel placed)
+   * - `17 <17-release-1.2-run.rst>`_
+     - 4175aa5
+     - cal_channel, aegirine_cal
+     - release run of 1.2 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants)
+     - as run 16 (same layouts)
+     - 0
+     - as run 16
+     - as run 16
+     - 0 (DRC deck clean)
+     - as run 16
+     - as run 16

@@ -11,15 +11,15 @@ controller and four residual-capture SRAMs, and places the hardened channel
 
 ![Top level of release 1.2 after routing (run 16)](runs/pictures/16-aegirine_cal-final.png)
 
-**Status: release 1.2, open at the top on one item.** Release 1.2 is the
+**Status: release 1.2, open at the top on one sign-off item and on one check of the project's own.** Release 1.2 is the
 power recovery of release 1.1: the rarely loaded register banks of both
 levels are clocked through clock gates instead of holding through muxes,
 the clock trees are built through those gates, and the block draws
 158.3 mW in the sustained workload against 256.1 mW (38.2% less; the
 goal is at most 217.7 mW). Pins, outlines, ports, function and latency are
-those of release 1.1. Its sign-off runs (run 16, in the working tree at
-commit 968fe57) give `SIGNOFF PASS` at `cal_channel` and `SIGNOFF OPEN` at
-`aegirine_cal`: every check of the top passes but `mutants`, which catches
+those of release 1.1. Its release run (run 17: `make signoff` on a clean
+checkout of commit 4175aa5) gives `SIGNOFF PASS` at `cal_channel`, with
+`--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every check of the top passes but `mutants`, which catches
 22 of 30 mutants of its draw against a bar of 85%, with the testbench held
 equal to release 1.1's for this release (`signoff/pending` gives each
 survivor's reason). The project's own floorplan check also stands open: the
@@ -44,7 +44,7 @@ at 8.
 |---|---|---|---|
 | 1.0 | b20195c | both levels as the flow builds them | run 11 (release run) |
 | 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1, a buffer on the core trunk's first leg | run 13 (release run) |
-| 1.2 | 968fe57 (layouts) | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top | runs 15 and 16 (sign-off runs in the working tree) |
+| 1.2 | 4175aa5 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top | run 17 (release run; channel PASS, top OPEN on its mutant draw), after runs 15 and 16 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -52,14 +52,16 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.2 comes from run 16: the sign-off runs of the channel and
-of the top at commit 968fe57, flat timing and the clock targets on their
-netlists and parasitics, and the flow's logs. The channel's layout is run
-15's, byte for byte. Slack is at the slow corner for setup and
+Every figure of 1.2 comes from the release run, run 17 at commit 4175aa5:
+the sign-off runs of the channel and of the top, flat timing and the clock
+targets on their netlists and parasitics, and the flow's logs. Run 16 made
+the same layouts (the final DEFs are equal) and gave the same figures, and
+its record explains them; the channel's layout is run 15's, byte for
+byte. Slack is at the slow corner for setup and
 the fast corner for hold, with 5% OCV. Release 1.1's figures are those of run
 13.
 
-| Target | Specification | Release 1.2 (run 16) | Release 1.1 (run 13) |
+| Target | Specification | Release 1.2 (run 17) | Release 1.1 (run 13) |
 |---|---|---|---|
 | Power in the sustained workload | at most 217.7 mW (goal of this release) | 158.3 mW, 35.75 mW a channel, 15.26 mW in the top's own logic | 256.1 mW, 56.2 mW a channel, 31.2 mW |
 | Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.298 ns, top +0.435 ns func and +2.159 ns shift | channel +0.301 ns, top +0.377 / +0.315 ns |
@@ -116,7 +118,8 @@ Open, and not sign-off items:
   59.2% and 55.5% at the floorplan, under the check's floor of 60%, since
   release 1.2 keeps release 1.1's outlines over netlists without the hold
   muxes. The placed and routed layouts pass every floorplan target.
-- `signoff run --release` was not run on the top, which has an open item.
+- `signoff run --release` was not run on the top, which has an open item;
+  the release run gave it to the channel, which passed (run 17).
 - Scan capture mode has no constraints and was never timed, and no test
   patterns exist.
 - The repair's power recovery sized down a few hundred gates at the top and
