@@ -55,6 +55,16 @@ borrowing; clock targets, insertion 3.489 ns, skew 0.508 ns, channel ports
 0.079 ns apart, first leg PASS; scan shift 8 and 8 chains passed; the
 four-state runs on the RTL and on the routed netlists ``BENCH PASS``.
 
+CI
+--
+
+``.ci/run`` on a clean checkout of 4175aa5, with an empty ``HOME``, took 6
+minutes 41 seconds and ended ``11 passed, 0 failed`` with one step listed
+open: ``floorplan-check`` (``signoff/pending``), which fails the floorplan
+utilization at both levels (59.2% and 55.5%) and passes the final layouts
+(18 and 26 checks). The global-route checks that failed on run 15's commit
+pass at both levels.
+
 Not done
 --------
 
