@@ -109,6 +109,26 @@ path of every scan flop and forces every clock gate on. A top scan chain
 chain ``k`` of channels 0 to 3, to ``scan_out[k]``. Chains are stitched after
 synthesis. In the RTL, ``scan_out`` is driven low and ``scan_in`` is unread.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), every flop takes its
+functional input and every clock gate its functional enable, clocked from
+``scan_clk``: the three functional domains run in step on that one clock,
+and ``core_clk``, ``seq_clk`` and ``hclk`` are not used. A domain is in reset
+while its reset port is low and leaves reset at the first rising edge of
+``scan_clk`` after the port rises, since the synchronizers are bypassed; the
+shadow registers follow ``hresetn`` directly. In capture mode the AHB-Lite
+slave works as in ``func``, with ``scan_clk`` in place of ``hclk``: its
+address and data phases are sampled at rising edges of ``scan_clk``, ``ID``
+and the shadow registers read back as in ``func``, ``COMMIT`` applies the
+shadows through its handshake, and the core registers (``STATUS``,
+``DROP_COUNT``, ``CAPTURE_COUNT_c``) are read and written through the core
+handshake, so that a core register access ends only if the core runs on
+``scan_clk``. The bus outputs keep the AHB-Lite rules of ``func``. With
+``CHANNEL_ENABLE`` at 0 no channel runs, and ``dds_valid`` stays low. Each
+channel reset follows ``core_rst_n``, so a channel that is started in
+capture mode has no preload frame; the channels' data path and the
+sequencer port are not specified in capture mode, which serves scan test
+and these register accesses only.
+
 Top-level ports
 ---------------
 
@@ -251,8 +271,12 @@ slots 0, 8, 16 and 24 at four tones.
 Sequencer words and the dispatcher
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Words taken at the sequencer port enter a 16-deep asynchronous FIFO. The
-dispatcher in ``core`` looks at the word at the FIFO head in every cycle:
+Words taken at the sequencer port enter a 16-deep asynchronous FIFO. Out of
+reset, ``seq_ready`` is low only while the FIFO is full as its write side
+sees it, with the read pointer brought over by a two-flop synchronizer: it is
+high from the end of the reset (above) at least until the 16th word after
+that reset has been taken, whatever the core does. The dispatcher in
+``core`` looks at the word at the FIFO head in every cycle:
 
 - A word for a channel that is not running, or with a tone index of ``TONES``
   or more, is removed and counted in ``DROP_COUNT``.
