@@ -7,6 +7,7 @@ module aegirine_cal_tb;
 
   localparam int CHANNELS = 4;
   localparam int AHB_PATIENCE = 600;           // hclk cycles before a transfer counts as hung
+  localparam int FIFO_DEPTH = 16;
   localparam real RESET_NS = 100.0;
   localparam real WATCHDOG_NS = 2_500_000.0;
   localparam int STATED_LATENCY = 8;
@@ -218,6 +219,12 @@ module aegirine_cal_tb;
   bit [2:0]    request_size;
   bit [1:0]    request_trans;
   ahb_result_t ahb_answer;
+
+  // outputs after a reset
+  int        fifo_words;                        // taken at the port since the FIFO last left reset
+  bit        fifo_unknown;                      // FIFO state unspecified until its next reset
+  bit        commit_since_reset;                // a COMMIT address phase since the last core reset
+  bit        tone_heard[CHANNELS][TONES];       // a word for the tone taken since that commit
 
   bit        give_up;
   longint    arm_low[CHANNELS];
@@ -567,6 +574,8 @@ module aegirine_cal_tb;
       core_up = 0;
       commit_in_flight = 0;
       core_reset_cycle = cyc;
+      commit_since_reset = 0;
+      tone_heard = '{default: '{default: 0}};
       for (int c = 0; c < CHANNELS; c++) begin
         foreach (models[c][i]) models[c][i].forget_tables();
         chan_active[c] = 0;
@@ -643,6 +652,13 @@ module aegirine_cal_tb;
     function bit fifo_in_reset(longint t);
       return low_within(core_fall_ps, core_rise_ps, t, 4 * SEQ_HALF_PS) ||
              low_within(seq_fall_ps, seq_rise_ps, t, 4 * SEQ_HALF_PS);
+    endfunction
+
+    // The write side sees the read side leave reset through a two-flop synchronizer, as it sees the read pointer, so
+    // seq_ready may rise up to two seq_clk edges after the write side is out of reset
+    function bit fifo_leaving_reset(longint t);
+      return low_within(core_fall_ps, core_rise_ps, t, 8 * SEQ_HALF_PS) ||
+             low_within(seq_fall_ps, seq_rise_ps, t, 8 * SEQ_HALF_PS);
     endfunction
 
     function bit core_reset_unsettled(longint t);
@@ -3100,6 +3116,44 @@ module aegirine_cal_tb;
     if (random_pins) adc_sample = {$urandom, $urandom};
   end
 
+  // OUTPUTS AFTER A RESET
+
+  // Once the FIFO is out of reset, seq_ready stays high until 16 words have been taken, whatever the core does
+  always @(posedge seq_clk) begin
+    bit in_reset;
+    in_reset = env.fifo_in_reset(env.now_ps());
+    if (judged && !random_pins && !fifo_unknown && !env.fifo_leaving_reset(env.now_ps()) && fifo_words < FIFO_DEPTH &&
+        seq_ready !== 1'b1)
+      env.fail($sformatf("seq_ready is low after %0d words since the FIFO left reset", fifo_words));
+    if (in_reset) begin
+      fifo_words = 0;
+      fifo_unknown = 0;
+    end else if (seq_valid && seq_ready === 1'b1) begin
+      fifo_words++;
+      if (commit_since_reset && seq_word[33:31] < TONES) tone_heard[seq_word[35:34]][seq_word[33:31]] = 1;
+    end
+  end
+
+  // No channel runs from a core reset until a commit, and a word for a stopped channel is dropped, so a tone stays
+  // silent until a word for it is taken after the first commit
+  always @(negedge core_clk) begin
+    if (judged && !random_pins && !env.core_reset_unsettled(env.now_ps()))
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit [2:0] tone;
+        tone = dds_tone[3 * c +: 3];
+        if (dds_valid[c] === 1'b1 && tone < TONES && !tone_heard[c][tone])
+          env.fail($sformatf("channel %0d tone %0d has a dds word, %08h, with no word for it taken since the core reset",
+                             c, tone, dds_word[32 * c +: 32]));
+      end
+  end
+
+  // The response registers clear at the first hclk edge in hresetn, so from the next edge on no data and no ERROR
+  always @(posedge hclk) begin
+    if (judged && !random_pins && env.host_in_reset(env.now_ps() - 2 * HCLK_HALF_PS) && (hrdata !== 32'h0 || hresp !== 1'b0))
+      env.fail($sformatf("hrdata %08h and hresp %b during hresetn", hrdata, hresp));
+    if (hsel && htrans[1] && hwrite && haddr == A_COMMIT) commit_since_reset = 1;
+  end
+
   // MAIN
 
   initial begin
@@ -3148,6 +3202,9 @@ module aegirine_cal_tb;
     watch_channel = 0;
     capture_lasts.delete();
     seq_queue.delete();
+    fifo_words = 0;
+    fifo_unknown = 1;
+    commit_since_reset = 0;
     core_rst_n_level = 0;
     seq_rst_n_level = 0;
     hresetn_level = 0;
