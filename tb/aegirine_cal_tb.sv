@@ -2289,6 +2289,67 @@ module aegirine_cal_tb;
       refill(4'hF);
       cycles(16 * FRAME);
       drain_words();
+      case_reset_in_traffic();
+    endtask
+
+    // CASE: core reset in mid-traffic, a second time, with words streaming, core accesses in flight across the fall
+    // and the release, and the LMS on in every channel. The fall moves across the frame from round to round, and the
+    // last round takes all three resets. Every other fall comes in the first half of a core cycle, so that the dds
+    // outputs are judged before any clock edge has followed the asynchronous assertion. The words left queued go to
+    // stopped channels and are dropped.
+    task case_reset_in_traffic();
+      int offsets[4] = '{5, 12, 19, 27};
+      int worked = 0;
+      int dropped = 0;
+      for (int round = 0; round < 4; round++) begin
+        bit all = round == 3;
+        bit in_flight = 1;
+        bit [31:0] status;
+        bit [31:0] drops;
+        streaming = 1;
+        cycles(6 * FRAME);
+        fork
+          for (int n = 0; in_flight; n++) begin
+            ahb_result_t result;
+            ahb_read(n % 2 ? A_STATUS : table_address(n % CHANNELS, n % TONES, 64 + n % 32), result);
+          end
+          begin
+            wait_cycle(next_count(cyc + 2, offsets[round]));
+            if (round % 2 == 0) @(posedge core_clk);
+            #0.7;
+            reset_pulse(1, all, all, RESET_NS + 7.3 * real'(round));
+            hcycles(4);
+            in_flight = 0;
+          end
+        join
+
+        // state right after it
+        if (all) restore_shadows(4'hF);
+        else for (int c = 0; c < CHANNELS; c++) read_expect(delay_address(c), 32'(shadow_delay[c]), "LOOP_DELAY after a core reset");
+        read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after a core reset in mid-traffic");
+        read_status(status);
+        if (status[15:0] !== 16'h0) fail($sformatf("STATUS %08h after a core reset in mid-traffic", status));
+        for (int c = 0; c < CHANNELS; c++)
+          read_expect(18'h00020 + 18'(4 * c), 32'h0, "CAPTURE_COUNT after a core reset in mid-traffic");
+        for (int i = 0; i < 100 && seq_queue.size() > 0; i++) cycles(FRAME);
+        cycles(4 * FRAME);
+        read_ok(A_DROP, drops);
+        if (drops != 32'(fifo_words))
+          fail($sformatf("DROP_COUNT reads %0d after a core reset, with %0d words taken since for stopped channels", drops, fifo_words));
+        dropped += int'(drops);
+
+        // back to work, with the first residuals after the restart captured
+        start_channels(4'hF);
+        refill(4'hF);
+        arm(4'(1 << round));
+        wait_capture(4'(1 << round), 400);
+        capture_and_check(round);
+        cycles(4 * FRAME);
+        if (!chan_failed[round]) worked++;
+      end
+      $display("CASE core reset in mid-traffic at frame counts 5, 12, 19 and 27: %0d of 4 channels restarted and captured their first residuals as the model has them; %0d words dropped in all",
+               worked, dropped);
+      drain_words();
     endtask
 
     // CASE: COMMIT whose address phase is at the first rising edge of hclk after core_rst_n falls, with the fall
