@@ -21,6 +21,7 @@ module aegirine_cal_tb;
   localparam longint HCLK_HALF_PS = 10000;
   localparam longint RESET_CLEAR_PS = 400;
   localparam longint RESET_SETTLE_PS = 300;           // a reset counts as seen at an edge only this long after it
+  localparam longint SCAN_PERIOD_PS = 40000;
 
   localparam bit [17:0] A_ID = 18'h00000;
   localparam bit [17:0] A_ENABLE = 18'h00004;
@@ -226,6 +227,21 @@ module aegirine_cal_tb;
   bit        commit_since_reset;                // a COMMIT address phase since the last core reset
   bit        tone_heard[CHANNELS][TONES];       // a word for the tone taken since that commit
 
+  // capture mode
+  bit          clocks_held;                     // core_clk, seq_clk and hclk stand still
+  bit          capture_mode;
+  bit          scan_request;
+  bit          scan_done;
+  ahb_result_t scan_answer;
+  bit          scan_data_phase;                 // bus monitor on scan_clk
+  bit          scan_read;
+  bit          scan_error_first;
+  bit          scan_bus_hsel;
+  bit [1:0]    scan_bus_htrans;
+  bit          scan_bus_hwrite;
+  logic        scan_bus_hreadyout;
+  logic        scan_bus_hresp;
+
   bit        give_up;
   longint    arm_low[CHANNELS];
   longint    arm_high[CHANNELS];
@@ -394,6 +410,37 @@ module aegirine_cal_tb;
       bit [31:0] data;
       read_ok(address, data);
       if (data !== expected) fail($sformatf("%s at %05h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    // AHB-LITE MASTER ON SCAN_CLK
+
+    task scan_access(bit write, bit [17:0] address, bit [31:0] data, output ahb_result_t result);
+      while (ahb_busy) #1;
+      ahb_busy = 1;
+      request_write = write;
+      request_address = address;
+      request_data = data;
+      request_size = 3'd2;
+      request_trans = 2'b10;
+      scan_request = 1;
+      wait (scan_done);
+      scan_done = 0;
+      result = scan_answer;
+      ahb_busy = 0;
+    endtask
+
+    task scan_write_ok(bit [17:0] address, bit [31:0] data, string what);
+      ahb_result_t result;
+      scan_access(1, address, data, result);
+      if (result.error || result.aborted) fail($sformatf("capture mode: %s write of %08h to %05h ended ERROR", what, data, address));
+    endtask
+
+    task scan_read_expect(bit [17:0] address, bit [31:0] expected, string what);
+      ahb_result_t result;
+      scan_access(0, address, 32'h0, result);
+      if (result.error || result.aborted) fail($sformatf("capture mode: %s read at %05h ended ERROR", what, address));
+      else if (result.data !== expected)
+        fail($sformatf("capture mode: %s at %05h reads %08h, expected %08h", what, address, result.data, expected));
     endtask
 
     // SEQUENCER PORT
@@ -2290,6 +2337,7 @@ module aegirine_cal_tb;
       cycles(16 * FRAME);
       drain_words();
       case_reset_in_traffic();
+      case_capture_mode();
     endtask
 
     // CASE: core reset in mid-traffic, a second time, with words streaming, core accesses in flight across the fall
@@ -2350,6 +2398,102 @@ module aegirine_cal_tb;
       $display("CASE core reset in mid-traffic at frame counts 5, 12, 19 and 27: %0d of 4 channels restarted and captured their first residuals as the model has them; %0d words dropped in all",
                worked, dropped);
       drain_words();
+    endtask
+
+    // All three resets in capture mode. They are released just after a rising edge of scan_clk, as an AHB-Lite system
+    // releases hresetn, and every domain leaves reset at the next one.
+    task capture_reset();
+      @(negedge scan_clk);
+      #10.0;
+      core_rst_n_level = 0;
+      seq_rst_n_level = 0;
+      hresetn_level = 0;
+      core_fall_ps = now_ps();
+      seq_fall_ps = core_fall_ps;
+      host_fall_ps = core_fall_ps;
+      core_down();
+      seq_down();
+      host_down();
+      #(RESET_NS);
+      @(posedge scan_clk);
+      #2.0;
+      core_rst_n_level = 1;
+      seq_rst_n_level = 1;
+      hresetn_level = 1;
+      core_rise_ps = now_ps();
+      seq_rise_ps = core_rise_ps;
+      host_rise_ps = core_rise_ps;
+      core_up = 1;
+    endtask
+
+    // CASE: capture mode. core_clk, seq_clk and hclk stand still, so the bus answers and the core registers are
+    // reached only if every domain runs on scan_clk.
+    task case_capture_mode();
+      ahb_result_t result;
+      bit [31:0] pending;
+      bit [31:0] status;
+      seq_driver_on = 0;
+      seq_valid = 0;
+      seq_word = 0;
+      clocks_held = 1;
+      #30.0;
+      test_mode_level = 1;
+      scan_en_level = 0;
+      capture_mode = 1;
+      fifo_unknown = 1;
+      scan_running = 1;
+      capture_reset();
+
+      // hclk registers
+      scan_access(0, A_ID, 32'h0, result);
+      if (result.aborted || result.error || result.data !== 32'h4143_0104 || result.address_waits != 0)
+        fail($sformatf("capture mode: ID read in the first cycle after the resets %s with %08h after %0d cycles in its address phase",
+                       choose(result.aborted, "did not end", choose(result.error, "ended ERROR", "ended OKAY")), result.data,
+                       result.address_waits));
+      scan_read_expect(delay_address(2), 32'h0, "LOOP_DELAY_2 after hresetn");
+      scan_write_ok(delay_address(2), 32'hFFFF_FF5A, "LOOP_DELAY_2");
+      scan_read_expect(delay_address(2), 32'h15A, "LOOP_DELAY_2");
+      scan_write_ok(scale_address(1, 3), 32'h1234_BEEF, "SCALE_1_3");
+      scan_read_expect(scale_address(1, 3), 32'h0000_BEEF, "SCALE_1_3");
+
+      // core registers through the core handshake
+      scan_read_expect(A_STATUS, 32'h0, "STATUS");
+      scan_write_ok(A_DROP, 32'hFFFF_FFFF, "DROP_COUNT");
+      scan_read_expect(A_DROP, 32'h0, "DROP_COUNT after a write");
+      scan_read_expect(18'h00024, 32'h0, "CAPTURE_COUNT_1");
+
+      // COMMIT applies the shadows and COMMIT_STATUS returns to 0
+      scan_write_ok(A_COMMIT, $urandom, "COMMIT");
+      pending = 1;
+      result.aborted = 0;
+      for (int poll = 0; poll < 40 && pending != 0 && !result.aborted; poll++) begin
+        scan_access(0, A_COMMIT_STATUS, 32'h0, result);
+        pending = result.error ? 32'h1 : result.data;
+      end
+      if (pending !== 32'h0) fail($sformatf("capture mode: COMMIT_STATUS reads %08h, the commit did not complete", pending));
+      scan_read_expect(A_STATUS, 32'h0, "STATUS after a commit with CHANNEL_ENABLE 0");
+
+      // two-cycle ERROR for a write to ID and for a fill of a channel that is not running
+      scan_access(1, A_ID, 32'h0, result);
+      if (result.aborted || !result.error) fail("capture mode: write to ID did not end ERROR");
+      scan_access(1, A_FILL, 32'h1, result);
+      if (result.aborted || !result.error) fail("capture mode: FILL of a stopped channel did not end ERROR");
+
+      // back to func with the clocks running and every domain reset
+      scan_running = 0;
+      #80.0;
+      test_mode_level = 0;
+      capture_mode = 0;
+      #5.0;
+      clocks_held = 0;
+      reset_pulse(1, 1, 1, RESET_NS);
+      seq_driver_on = 1;
+      hcycles(4);
+      read_expect(A_ID, 32'h4143_0104, "ID after capture mode");
+      read_expect(delay_address(2), 32'h0, "LOOP_DELAY_2 after capture mode");
+      read_status(status);
+      if (status !== 32'h0) fail($sformatf("STATUS %08h after capture mode", status));
+      $display("CASE capture mode: registers, commit and core handshake on scan_clk alone, then back to func");
     endtask
 
     // CASE: COMMIT whose address phase is at the first rising edge of hclk after core_rst_n falls, with the fall
@@ -2963,24 +3107,41 @@ module aegirine_cal_tb;
 
   // CLOCKS
 
+  // Each functional clock keeps its phase while held low, so its edges stay where the reset timing expects them
+  bit core_phase = 0;
+  bit seq_phase = 0;
+  bit hclk_phase = 0;
+
   initial begin
     core_period = 6.4516;
     void'($value$plusargs("period_ns=%f", core_period));
     core_half_ps = longint'(core_period * 500.0);
     core_clk = 0;
-    forever #(real'(core_half_ps) / 1000.0) core_clk = ~core_clk;
+    forever begin
+      #(real'(core_half_ps) / 1000.0);
+      core_phase = ~core_phase;
+      core_clk = core_phase && !clocks_held;
+    end
   end
 
   initial begin
     seq_clk = 0;
     #(real'(SEQ_START_PS) / 1000.0);
-    forever #(real'(SEQ_HALF_PS) / 1000.0) seq_clk = ~seq_clk;
+    forever begin
+      #(real'(SEQ_HALF_PS) / 1000.0);
+      seq_phase = ~seq_phase;
+      seq_clk = seq_phase && !clocks_held;
+    end
   end
 
   initial begin
     hclk = 0;
     #(real'(HCLK_START_PS) / 1000.0);
-    forever #(real'(HCLK_HALF_PS) / 1000.0) hclk = ~hclk;
+    forever begin
+      #(real'(HCLK_HALF_PS) / 1000.0);
+      hclk_phase = ~hclk_phase;
+      hclk = hclk_phase && !clocks_held;
+    end
   end
 
   initial begin
@@ -3111,6 +3272,107 @@ module aegirine_cal_tb;
     bus_hwrite = hwrite;
     bus_hreadyout = hreadyout;
     bus_hresp = hresp;
+  end
+
+  // CAPTURE MODE
+
+  // Capture mode clocks the slave from scan_clk, so this driver runs a transfer as the one above does, on scan_clk
+  initial begin
+    scan_request = 0;
+    scan_done = 0;
+    forever begin
+      ahb_result_t result;
+      bit taken;
+      bit ended;
+      wait (scan_request);
+      scan_request = 0;
+      result.data = 0;
+      result.error = 0;
+      result.aborted = 0;
+      result.start = 0;
+      result.finish = 0;
+      result.waits = 0;
+      result.address_waits = 0;
+      @(negedge scan_clk);
+      hsel = 1;
+      htrans = request_trans;
+      hwrite = request_write;
+      hsize = request_size;
+      haddr = request_address;
+      taken = 0;
+      while (!taken && !result.aborted) begin
+        @(posedge scan_clk);
+        taken = !env.host_in_reset(env.now_ps()) && hreadyout;
+        if (!taken) result.address_waits++;
+        if (result.address_waits > AHB_PATIENCE) begin
+          env.fail($sformatf("AHB on scan_clk: hreadyout stayed low before the transfer to %05h", request_address));
+          result.aborted = 1;
+        end
+      end
+      @(negedge scan_clk);
+      hsel = 0;
+      htrans = 2'b00;
+      hwrite = 0;
+      haddr = 0;
+      hsize = 3'd2;
+      hwdata = request_write ? request_data : 32'h0;
+      ended = 0;
+      while (!ended && !result.aborted) begin
+        @(posedge scan_clk);
+        if (env.host_in_reset(env.now_ps())) result.aborted = 1;
+        else if (hreadyout) ended = 1;
+        else begin
+          result.waits++;
+          if (result.waits > AHB_PATIENCE) begin
+            env.fail($sformatf("AHB on scan_clk: %s of %05h hung", env.choose(request_write, "write", "read"), request_address));
+            result.aborted = 1;
+          end
+        end
+      end
+      result.data = hrdata;
+      result.error = hresp;
+      scan_answer = result;
+      scan_done = 1;
+    end
+  end
+
+  // The bus monitor above, on scan_clk, with hrdata and hresp also zero during hresetn
+  always @(posedge scan_clk) begin
+    bit reset_before;
+    if (capture_mode) begin
+      reset_before = env.host_in_reset(env.now_ps() - SCAN_PERIOD_PS);
+      scan_error_first = !reset_before && scan_data_phase && scan_bus_hresp === 1'b1 && scan_bus_hreadyout === 1'b0;
+      if (reset_before) begin
+        scan_data_phase = 0;
+        scan_error_first = 0;
+      end else if (scan_bus_hreadyout === 1'b1) begin
+        scan_data_phase = scan_bus_hsel && scan_bus_htrans[1];
+        scan_read = !scan_bus_hwrite;
+      end
+      if (reset_before) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+          env.fail($sformatf("capture mode: hreadyout %b, hresp %b, hrdata %08h during hresetn", hreadyout, hresp, hrdata));
+      end else begin
+        if (!(scan_data_phase && scan_read && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
+          env.fail($sformatf("capture mode: hrdata is %08h outside an OKAY read", hrdata));
+        if (!scan_data_phase && hresp !== 1'b0) env.fail("capture mode: hresp is high with no transfer");
+        if (scan_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+          env.fail("capture mode: the ERROR response did not take its second cycle");
+        if (scan_data_phase && hresp === 1'b1 && hreadyout === 1'b1 && !scan_error_first)
+          env.fail("capture mode: ERROR ended without its first cycle");
+      end
+    end
+    scan_bus_hsel = hsel;
+    scan_bus_htrans = htrans;
+    scan_bus_hwrite = hwrite;
+    scan_bus_hreadyout = hreadyout;
+    scan_bus_hresp = hresp;
+  end
+
+  // No channel runs, so the dds outputs stay zero
+  always @(negedge scan_clk) begin
+    if (capture_mode && (dds_valid !== 4'h0 || dds_tone !== 12'h0 || dds_word !== 128'h0))
+      env.fail($sformatf("capture mode: dds_valid %04b, dds_tone %03h, dds_word %032h", dds_valid, dds_tone, dds_word));
   end
 
   // SEQUENCER PORT
@@ -3266,6 +3528,16 @@ module aegirine_cal_tb;
     fifo_words = 0;
     fifo_unknown = 1;
     commit_since_reset = 0;
+    clocks_held = 0;
+    capture_mode = 0;
+    scan_data_phase = 0;
+    scan_read = 0;
+    scan_error_first = 0;
+    scan_bus_hsel = 0;
+    scan_bus_htrans = 0;
+    scan_bus_hwrite = 0;
+    scan_bus_hreadyout = 1;
+    scan_bus_hresp = 0;
     core_rst_n_level = 0;
     seq_rst_n_level = 0;
     hresetn_level = 0;
