@@ -2343,15 +2343,19 @@ module aegirine_cal_tb;
     // CASE: core reset in mid-traffic, a second time, with words streaming, core accesses in flight across the fall
     // and the release, and the LMS on in every channel. The fall moves across the frame from round to round, and the
     // last round takes all three resets. Every other fall comes in the first half of a core cycle, so that the dds
-    // outputs are judged before any clock edge has followed the asynchronous assertion. The words left queued go to
+    // outputs are judged before any clock edge has followed the asynchronous assertion. Writes to CAPTURE_ARM and
+    // DROP_COUNT are in flight up to the fall and reads after it: a write cut short by the reset may have acted
+    // before it, but one that acted after it would show in STATUS or in DROP_COUNT. The words left queued go to
     // stopped channels and are dropped.
     task case_reset_in_traffic();
       int offsets[4] = '{5, 12, 19, 27};
       int worked = 0;
       int dropped = 0;
+      int cut = 0;
       for (int round = 0; round < 4; round++) begin
         bit all = round == 3;
         bit in_flight = 1;
+        bit fell = 0;
         bit [31:0] status;
         bit [31:0] drops;
         streaming = 1;
@@ -2359,7 +2363,14 @@ module aegirine_cal_tb;
         fork
           for (int n = 0; in_flight; n++) begin
             ahb_result_t result;
-            ahb_read(n % 2 ? A_STATUS : table_address(n % CHANNELS, n % TONES, 64 + n % 32), result);
+            fell |= !core_up;
+            case (fell ? n % 2 : 2 + n % 2)
+              0: ahb_read(A_STATUS, result);
+              1: ahb_read(table_address(n % CHANNELS, n % TONES, 64 + n % 32), result);
+              2: ahb_write(A_ARM, 32'hF, result);
+              default: ahb_write(A_DROP, 32'h0, result);
+            endcase
+            if (!fell && (result.error || result.aborted)) cut++;
           end
           begin
             wait_cycle(next_count(cyc + 2, offsets[round]));
@@ -2395,8 +2406,8 @@ module aegirine_cal_tb;
         cycles(4 * FRAME);
         if (!chan_failed[round]) worked++;
       end
-      $display("CASE core reset in mid-traffic at frame counts 5, 12, 19 and 27: %0d of 4 channels restarted and captured their first residuals as the model has them; %0d words dropped in all",
-               worked, dropped);
+      $display("CASE core reset in mid-traffic at frame counts 5, 12, 19 and 27: %0d of 4 channels restarted and captured their first residuals as the model has them; %0d words dropped in all, %0d writes cut short by the reset",
+               worked, dropped, cut);
       drain_words();
     endtask
 
