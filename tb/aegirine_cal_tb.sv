@@ -2411,35 +2411,41 @@ module aegirine_cal_tb;
       drain_words();
     endtask
 
-    // All three resets in capture mode. They are released just after a rising edge of scan_clk, as an AHB-Lite system
-    // releases hresetn, and every domain leaves reset at the next one.
-    task capture_reset();
+    // Resets in capture mode, the core's alone or all three. They are released just after a rising edge of scan_clk,
+    // as an AHB-Lite system releases hresetn, and every domain leaves reset at the next one.
+    task capture_reset(bit all, real length);
       @(negedge scan_clk);
       #10.0;
       core_rst_n_level = 0;
-      seq_rst_n_level = 0;
-      hresetn_level = 0;
       core_fall_ps = now_ps();
-      seq_fall_ps = core_fall_ps;
-      host_fall_ps = core_fall_ps;
       core_down();
-      seq_down();
-      host_down();
-      #(RESET_NS);
+      if (all) begin
+        seq_rst_n_level = 0;
+        hresetn_level = 0;
+        seq_fall_ps = core_fall_ps;
+        host_fall_ps = core_fall_ps;
+        seq_down();
+        host_down();
+      end
+      #(length);
       @(posedge scan_clk);
       #2.0;
       core_rst_n_level = 1;
-      seq_rst_n_level = 1;
-      hresetn_level = 1;
       core_rise_ps = now_ps();
-      seq_rise_ps = core_rise_ps;
-      host_rise_ps = core_rise_ps;
       core_up = 1;
+      if (all) begin
+        seq_rst_n_level = 1;
+        hresetn_level = 1;
+        seq_rise_ps = core_rise_ps;
+        host_rise_ps = core_rise_ps;
+      end
     endtask
 
     // CASE: capture mode. core_clk, seq_clk and hclk stand still, so the bus answers and the core registers are
     // reached only if every domain runs on scan_clk.
     task case_capture_mode();
+      int arm_steps[3] = '{1, 2, 4};
+      int cut = 0;
       ahb_result_t result;
       bit [31:0] pending;
       bit [31:0] status;
@@ -2453,7 +2459,7 @@ module aegirine_cal_tb;
       capture_mode = 1;
       fifo_unknown = 1;
       scan_running = 1;
-      capture_reset();
+      capture_reset(1, RESET_NS);
 
       // hclk registers
       scan_access(0, A_ID, 32'h0, result);
@@ -2490,6 +2496,30 @@ module aegirine_cal_tb;
       scan_access(1, A_FILL, 32'h1, result);
       if (result.aborted || !result.error) fail("capture mode: FILL of a stopped channel did not end ERROR");
 
+      // core reset alone with a CAPTURE_ARM write in flight at its fall: a STATUS read during it ends with ERROR, and
+      // after it no capture is active, whether the write acted before the reset or not at all
+      foreach (arm_steps[k]) begin
+        ahb_result_t during;
+        fork
+          begin
+            scan_access(1, A_ARM, 32'hF, result);
+            wait (!core_up);
+            repeat (4) @(posedge scan_clk);
+            scan_access(0, A_STATUS, 32'h0, during);
+          end
+          begin
+            repeat (arm_steps[k]) @(posedge scan_clk);
+            capture_reset(0, 10.0 * RESET_NS);
+          end
+        join
+        if (result.error) cut++;
+        if (during.aborted || !during.error)
+          fail($sformatf("capture mode: STATUS read during a core reset %s", choose(during.aborted, "did not end", "ended OKAY")));
+        repeat (2) @(posedge scan_clk);
+        scan_read_expect(A_STATUS, 32'h0, $sformatf("STATUS after a core reset %0d scan_clk cycles into a CAPTURE_ARM write",
+                                                    arm_steps[k]));
+      end
+
       // back to func with the clocks running and every domain reset
       scan_running = 0;
       #80.0;
@@ -2504,7 +2534,8 @@ module aegirine_cal_tb;
       read_expect(delay_address(2), 32'h0, "LOOP_DELAY_2 after capture mode");
       read_status(status);
       if (status !== 32'h0) fail($sformatf("STATUS %08h after capture mode", status));
-      $display("CASE capture mode: registers, commit and core handshake on scan_clk alone, then back to func");
+      $display("CASE capture mode: registers, commit and core handshake on scan_clk alone; %0d of 3 CAPTURE_ARM writes cut short by a core reset; then back to func",
+               cut);
     endtask
 
     // CASE: COMMIT whose address phase is at the first rising edge of hclk after core_rst_n falls, with the fall
