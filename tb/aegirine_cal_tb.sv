@@ -7,6 +7,7 @@ module aegirine_cal_tb;
 
   localparam int CHANNELS = 4;
   localparam int AHB_PATIENCE = 600;           // hclk cycles before a transfer counts as hung
+  localparam int FIFO_DEPTH = 16;
   localparam real RESET_NS = 100.0;
   localparam real WATCHDOG_NS = 2_500_000.0;
   localparam int STATED_LATENCY = 8;
@@ -20,6 +21,7 @@ module aegirine_cal_tb;
   localparam longint HCLK_HALF_PS = 10000;
   localparam longint RESET_CLEAR_PS = 400;
   localparam longint RESET_SETTLE_PS = 300;           // a reset counts as seen at an edge only this long after it
+  localparam longint SCAN_PERIOD_PS = 40000;
 
   localparam bit [17:0] A_ID = 18'h00000;
   localparam bit [17:0] A_ENABLE = 18'h00004;
@@ -219,6 +221,27 @@ module aegirine_cal_tb;
   bit [1:0]    request_trans;
   ahb_result_t ahb_answer;
 
+  // outputs after a reset
+  int        fifo_words;                        // taken at the port since the FIFO last left reset
+  bit        fifo_unknown;                      // FIFO state unspecified until its next reset
+  bit        commit_since_reset;                // a COMMIT address phase since the last core reset
+  bit        tone_heard[CHANNELS][TONES];       // a word for the tone taken since that commit
+
+  // capture mode
+  bit          clocks_held;                     // core_clk, seq_clk and hclk stand still
+  bit          capture_mode;
+  bit          scan_request;
+  bit          scan_done;
+  ahb_result_t scan_answer;
+  bit          scan_data_phase;                 // bus monitor on scan_clk
+  bit          scan_read;
+  bit          scan_error_first;
+  bit          scan_bus_hsel;
+  bit [1:0]    scan_bus_htrans;
+  bit          scan_bus_hwrite;
+  logic        scan_bus_hreadyout;
+  logic        scan_bus_hresp;
+
   bit        give_up;
   longint    arm_low[CHANNELS];
   longint    arm_high[CHANNELS];
@@ -387,6 +410,37 @@ module aegirine_cal_tb;
       bit [31:0] data;
       read_ok(address, data);
       if (data !== expected) fail($sformatf("%s at %05h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    // AHB-LITE MASTER ON SCAN_CLK
+
+    task scan_access(bit write, bit [17:0] address, bit [31:0] data, output ahb_result_t result);
+      while (ahb_busy) #1;
+      ahb_busy = 1;
+      request_write = write;
+      request_address = address;
+      request_data = data;
+      request_size = 3'd2;
+      request_trans = 2'b10;
+      scan_request = 1;
+      wait (scan_done);
+      scan_done = 0;
+      result = scan_answer;
+      ahb_busy = 0;
+    endtask
+
+    task scan_write_ok(bit [17:0] address, bit [31:0] data, string what);
+      ahb_result_t result;
+      scan_access(1, address, data, result);
+      if (result.error || result.aborted) fail($sformatf("capture mode: %s write of %08h to %05h ended ERROR", what, data, address));
+    endtask
+
+    task scan_read_expect(bit [17:0] address, bit [31:0] expected, string what);
+      ahb_result_t result;
+      scan_access(0, address, 32'h0, result);
+      if (result.error || result.aborted) fail($sformatf("capture mode: %s read at %05h ended ERROR", what, address));
+      else if (result.data !== expected)
+        fail($sformatf("capture mode: %s at %05h reads %08h, expected %08h", what, address, result.data, expected));
     endtask
 
     // SEQUENCER PORT
@@ -567,6 +621,8 @@ module aegirine_cal_tb;
       core_up = 0;
       commit_in_flight = 0;
       core_reset_cycle = cyc;
+      commit_since_reset = 0;
+      tone_heard = '{default: '{default: 0}};
       for (int c = 0; c < CHANNELS; c++) begin
         foreach (models[c][i]) models[c][i].forget_tables();
         chan_active[c] = 0;
@@ -643,6 +699,13 @@ module aegirine_cal_tb;
     function bit fifo_in_reset(longint t);
       return low_within(core_fall_ps, core_rise_ps, t, 4 * SEQ_HALF_PS) ||
              low_within(seq_fall_ps, seq_rise_ps, t, 4 * SEQ_HALF_PS);
+    endfunction
+
+    // The write side sees the read side leave reset through a two-flop synchronizer, as it sees the read pointer, so
+    // seq_ready may rise up to two seq_clk edges after the write side is out of reset
+    function bit fifo_leaving_reset(longint t);
+      return low_within(core_fall_ps, core_rise_ps, t, 8 * SEQ_HALF_PS) ||
+             low_within(seq_fall_ps, seq_rise_ps, t, 8 * SEQ_HALF_PS);
     endfunction
 
     function bit core_reset_unsettled(longint t);
@@ -2273,6 +2336,206 @@ module aegirine_cal_tb;
       refill(4'hF);
       cycles(16 * FRAME);
       drain_words();
+      case_reset_in_traffic();
+      case_capture_mode();
+    endtask
+
+    // CASE: core reset in mid-traffic, a second time, with words streaming, core accesses in flight across the fall
+    // and the release, and the LMS on in every channel. The fall moves across the frame from round to round, and the
+    // last round takes all three resets. Every other fall comes in the first half of a core cycle, so that the dds
+    // outputs are judged before any clock edge has followed the asynchronous assertion. Writes to CAPTURE_ARM and
+    // DROP_COUNT are in flight up to the fall and reads after it: a write cut short by the reset may have acted
+    // before it, but one that acted after it would show in STATUS or in DROP_COUNT. The words left queued go to
+    // stopped channels and are dropped.
+    task case_reset_in_traffic();
+      int offsets[4] = '{5, 12, 19, 27};
+      int worked = 0;
+      int dropped = 0;
+      int cut = 0;
+      for (int round = 0; round < 4; round++) begin
+        bit all = round == 3;
+        bit in_flight = 1;
+        bit fell = 0;
+        bit [31:0] status;
+        bit [31:0] drops;
+        streaming = 1;
+        cycles(6 * FRAME);
+        fork
+          for (int n = 0; in_flight; n++) begin
+            ahb_result_t result;
+            fell |= !core_up;
+            case (fell ? n % 2 : 2 + n % 2)
+              0: ahb_read(A_STATUS, result);
+              1: ahb_read(table_address(n % CHANNELS, n % TONES, 64 + n % 32), result);
+              2: ahb_write(A_ARM, 32'hF, result);
+              default: ahb_write(A_DROP, 32'h0, result);
+            endcase
+            if (!fell && (result.error || result.aborted)) cut++;
+          end
+          begin
+            wait_cycle(next_count(cyc + 2, offsets[round]));
+            if (round % 2 == 0) @(posedge core_clk);
+            #0.7;
+            reset_pulse(1, all, all, RESET_NS + 7.3 * real'(round));
+            hcycles(4);
+            in_flight = 0;
+          end
+        join
+
+        // state right after it
+        if (all) restore_shadows(4'hF);
+        else for (int c = 0; c < CHANNELS; c++) read_expect(delay_address(c), 32'(shadow_delay[c]), "LOOP_DELAY after a core reset");
+        read_expect(A_COMMIT_STATUS, 32'h0, "COMMIT_STATUS after a core reset in mid-traffic");
+        read_status(status);
+        if (status[15:0] !== 16'h0) fail($sformatf("STATUS %08h after a core reset in mid-traffic", status));
+        for (int c = 0; c < CHANNELS; c++)
+          read_expect(18'h00020 + 18'(4 * c), 32'h0, "CAPTURE_COUNT after a core reset in mid-traffic");
+        for (int i = 0; i < 100 && seq_queue.size() > 0; i++) cycles(FRAME);
+        cycles(4 * FRAME);
+        read_ok(A_DROP, drops);
+        if (drops != 32'(fifo_words))
+          fail($sformatf("DROP_COUNT reads %0d after a core reset, with %0d words taken since for stopped channels", drops, fifo_words));
+        dropped += int'(drops);
+
+        // back to work, with the first residuals after the restart captured
+        start_channels(4'hF);
+        refill(4'hF);
+        arm(4'(1 << round));
+        wait_capture(4'(1 << round), 400);
+        capture_and_check(round);
+        cycles(4 * FRAME);
+        if (!chan_failed[round]) worked++;
+      end
+      $display("CASE core reset in mid-traffic at frame counts 5, 12, 19 and 27: %0d of 4 channels restarted and captured their first residuals as the model has them; %0d words dropped in all, %0d writes cut short by the reset",
+               worked, dropped, cut);
+      drain_words();
+    endtask
+
+    // Resets in capture mode, the core's alone or all three. They are released just after a rising edge of scan_clk,
+    // as an AHB-Lite system releases hresetn, and every domain leaves reset at the next one.
+    task capture_reset(bit all, real length);
+      @(negedge scan_clk);
+      #10.0;
+      core_rst_n_level = 0;
+      core_fall_ps = now_ps();
+      core_down();
+      if (all) begin
+        seq_rst_n_level = 0;
+        hresetn_level = 0;
+        seq_fall_ps = core_fall_ps;
+        host_fall_ps = core_fall_ps;
+        seq_down();
+        host_down();
+      end
+      #(length);
+      @(posedge scan_clk);
+      #2.0;
+      core_rst_n_level = 1;
+      core_rise_ps = now_ps();
+      core_up = 1;
+      if (all) begin
+        seq_rst_n_level = 1;
+        hresetn_level = 1;
+        seq_rise_ps = core_rise_ps;
+        host_rise_ps = core_rise_ps;
+      end
+    endtask
+
+    // CASE: capture mode. core_clk, seq_clk and hclk stand still, so the bus answers and the core registers are
+    // reached only if every domain runs on scan_clk.
+    task case_capture_mode();
+      int arm_steps[3] = '{1, 2, 4};
+      int cut = 0;
+      ahb_result_t result;
+      bit [31:0] pending;
+      bit [31:0] status;
+      seq_driver_on = 0;
+      seq_valid = 0;
+      seq_word = 0;
+      clocks_held = 1;
+      #30.0;
+      test_mode_level = 1;
+      scan_en_level = 0;
+      capture_mode = 1;
+      fifo_unknown = 1;
+      scan_running = 1;
+      capture_reset(1, RESET_NS);
+
+      // hclk registers
+      scan_access(0, A_ID, 32'h0, result);
+      if (result.aborted || result.error || result.data !== 32'h4143_0104 || result.address_waits != 0)
+        fail($sformatf("capture mode: ID read in the first cycle after the resets %s with %08h after %0d cycles in its address phase",
+                       choose(result.aborted, "did not end", choose(result.error, "ended ERROR", "ended OKAY")), result.data,
+                       result.address_waits));
+      scan_read_expect(delay_address(2), 32'h0, "LOOP_DELAY_2 after hresetn");
+      scan_write_ok(delay_address(2), 32'hFFFF_FF5A, "LOOP_DELAY_2");
+      scan_read_expect(delay_address(2), 32'h15A, "LOOP_DELAY_2");
+      scan_write_ok(scale_address(1, 3), 32'h1234_BEEF, "SCALE_1_3");
+      scan_read_expect(scale_address(1, 3), 32'h0000_BEEF, "SCALE_1_3");
+
+      // core registers through the core handshake
+      scan_read_expect(A_STATUS, 32'h0, "STATUS");
+      scan_write_ok(A_DROP, 32'hFFFF_FFFF, "DROP_COUNT");
+      scan_read_expect(A_DROP, 32'h0, "DROP_COUNT after a write");
+      scan_read_expect(18'h00024, 32'h0, "CAPTURE_COUNT_1");
+
+      // COMMIT applies the shadows and COMMIT_STATUS returns to 0
+      scan_write_ok(A_COMMIT, $urandom, "COMMIT");
+      pending = 1;
+      result.aborted = 0;
+      for (int poll = 0; poll < 40 && pending != 0 && !result.aborted; poll++) begin
+        scan_access(0, A_COMMIT_STATUS, 32'h0, result);
+        pending = result.error ? 32'h1 : result.data;
+      end
+      if (pending !== 32'h0) fail($sformatf("capture mode: COMMIT_STATUS reads %08h, the commit did not complete", pending));
+      scan_read_expect(A_STATUS, 32'h0, "STATUS after a commit with CHANNEL_ENABLE 0");
+
+      // two-cycle ERROR for a write to ID and for a fill of a channel that is not running
+      scan_access(1, A_ID, 32'h0, result);
+      if (result.aborted || !result.error) fail("capture mode: write to ID did not end ERROR");
+      scan_access(1, A_FILL, 32'h1, result);
+      if (result.aborted || !result.error) fail("capture mode: FILL of a stopped channel did not end ERROR");
+
+      // core reset alone with a CAPTURE_ARM write in flight at its fall: a STATUS read during it ends with ERROR, and
+      // after it no capture is active, whether the write acted before the reset or not at all
+      foreach (arm_steps[k]) begin
+        ahb_result_t during;
+        fork
+          begin
+            scan_access(1, A_ARM, 32'hF, result);
+            wait (!core_up);
+            repeat (4) @(posedge scan_clk);
+            scan_access(0, A_STATUS, 32'h0, during);
+          end
+          begin
+            repeat (arm_steps[k]) @(posedge scan_clk);
+            capture_reset(0, 10.0 * RESET_NS);
+          end
+        join
+        if (result.error) cut++;
+        if (during.aborted || !during.error)
+          fail($sformatf("capture mode: STATUS read during a core reset %s", choose(during.aborted, "did not end", "ended OKAY")));
+        repeat (2) @(posedge scan_clk);
+        scan_read_expect(A_STATUS, 32'h0, $sformatf("STATUS after a core reset %0d scan_clk cycles into a CAPTURE_ARM write",
+                                                    arm_steps[k]));
+      end
+
+      // back to func with the clocks running and every domain reset
+      scan_running = 0;
+      #80.0;
+      test_mode_level = 0;
+      capture_mode = 0;
+      #5.0;
+      clocks_held = 0;
+      reset_pulse(1, 1, 1, RESET_NS);
+      seq_driver_on = 1;
+      hcycles(4);
+      read_expect(A_ID, 32'h4143_0104, "ID after capture mode");
+      read_expect(delay_address(2), 32'h0, "LOOP_DELAY_2 after capture mode");
+      read_status(status);
+      if (status !== 32'h0) fail($sformatf("STATUS %08h after capture mode", status));
+      $display("CASE capture mode: registers, commit and core handshake on scan_clk alone; %0d of 3 CAPTURE_ARM writes cut short by a core reset; then back to func",
+               cut);
     endtask
 
     // CASE: COMMIT whose address phase is at the first rising edge of hclk after core_rst_n falls, with the fall
@@ -2886,24 +3149,41 @@ module aegirine_cal_tb;
 
   // CLOCKS
 
+  // Each functional clock keeps its phase while held low, so its edges stay where the reset timing expects them
+  bit core_phase = 0;
+  bit seq_phase = 0;
+  bit hclk_phase = 0;
+
   initial begin
     core_period = 6.4516;
     void'($value$plusargs("period_ns=%f", core_period));
     core_half_ps = longint'(core_period * 500.0);
     core_clk = 0;
-    forever #(real'(core_half_ps) / 1000.0) core_clk = ~core_clk;
+    forever begin
+      #(real'(core_half_ps) / 1000.0);
+      core_phase = ~core_phase;
+      core_clk = core_phase && !clocks_held;
+    end
   end
 
   initial begin
     seq_clk = 0;
     #(real'(SEQ_START_PS) / 1000.0);
-    forever #(real'(SEQ_HALF_PS) / 1000.0) seq_clk = ~seq_clk;
+    forever begin
+      #(real'(SEQ_HALF_PS) / 1000.0);
+      seq_phase = ~seq_phase;
+      seq_clk = seq_phase && !clocks_held;
+    end
   end
 
   initial begin
     hclk = 0;
     #(real'(HCLK_START_PS) / 1000.0);
-    forever #(real'(HCLK_HALF_PS) / 1000.0) hclk = ~hclk;
+    forever begin
+      #(real'(HCLK_HALF_PS) / 1000.0);
+      hclk_phase = ~hclk_phase;
+      hclk = hclk_phase && !clocks_held;
+    end
   end
 
   initial begin
@@ -3036,6 +3316,107 @@ module aegirine_cal_tb;
     bus_hresp = hresp;
   end
 
+  // CAPTURE MODE
+
+  // Capture mode clocks the slave from scan_clk, so this driver runs a transfer as the one above does, on scan_clk
+  initial begin
+    scan_request = 0;
+    scan_done = 0;
+    forever begin
+      ahb_result_t result;
+      bit taken;
+      bit ended;
+      wait (scan_request);
+      scan_request = 0;
+      result.data = 0;
+      result.error = 0;
+      result.aborted = 0;
+      result.start = 0;
+      result.finish = 0;
+      result.waits = 0;
+      result.address_waits = 0;
+      @(negedge scan_clk);
+      hsel = 1;
+      htrans = request_trans;
+      hwrite = request_write;
+      hsize = request_size;
+      haddr = request_address;
+      taken = 0;
+      while (!taken && !result.aborted) begin
+        @(posedge scan_clk);
+        taken = !env.host_in_reset(env.now_ps()) && hreadyout;
+        if (!taken) result.address_waits++;
+        if (result.address_waits > AHB_PATIENCE) begin
+          env.fail($sformatf("AHB on scan_clk: hreadyout stayed low before the transfer to %05h", request_address));
+          result.aborted = 1;
+        end
+      end
+      @(negedge scan_clk);
+      hsel = 0;
+      htrans = 2'b00;
+      hwrite = 0;
+      haddr = 0;
+      hsize = 3'd2;
+      hwdata = request_write ? request_data : 32'h0;
+      ended = 0;
+      while (!ended && !result.aborted) begin
+        @(posedge scan_clk);
+        if (env.host_in_reset(env.now_ps())) result.aborted = 1;
+        else if (hreadyout) ended = 1;
+        else begin
+          result.waits++;
+          if (result.waits > AHB_PATIENCE) begin
+            env.fail($sformatf("AHB on scan_clk: %s of %05h hung", env.choose(request_write, "write", "read"), request_address));
+            result.aborted = 1;
+          end
+        end
+      end
+      result.data = hrdata;
+      result.error = hresp;
+      scan_answer = result;
+      scan_done = 1;
+    end
+  end
+
+  // The bus monitor above, on scan_clk, with hrdata and hresp also zero during hresetn
+  always @(posedge scan_clk) begin
+    bit reset_before;
+    if (capture_mode) begin
+      reset_before = env.host_in_reset(env.now_ps() - SCAN_PERIOD_PS);
+      scan_error_first = !reset_before && scan_data_phase && scan_bus_hresp === 1'b1 && scan_bus_hreadyout === 1'b0;
+      if (reset_before) begin
+        scan_data_phase = 0;
+        scan_error_first = 0;
+      end else if (scan_bus_hreadyout === 1'b1) begin
+        scan_data_phase = scan_bus_hsel && scan_bus_htrans[1];
+        scan_read = !scan_bus_hwrite;
+      end
+      if (reset_before) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+          env.fail($sformatf("capture mode: hreadyout %b, hresp %b, hrdata %08h during hresetn", hreadyout, hresp, hrdata));
+      end else begin
+        if (!(scan_data_phase && scan_read && hreadyout === 1'b1 && hresp === 1'b0) && hrdata !== 32'h0)
+          env.fail($sformatf("capture mode: hrdata is %08h outside an OKAY read", hrdata));
+        if (!scan_data_phase && hresp !== 1'b0) env.fail("capture mode: hresp is high with no transfer");
+        if (scan_error_first && !(hresp === 1'b1 && hreadyout === 1'b1))
+          env.fail("capture mode: the ERROR response did not take its second cycle");
+        if (scan_data_phase && hresp === 1'b1 && hreadyout === 1'b1 && !scan_error_first)
+          env.fail("capture mode: ERROR ended without its first cycle");
+      end
+    end
+    scan_bus_hsel = hsel;
+    scan_bus_htrans = htrans;
+    scan_bus_hwrite = hwrite;
+    scan_bus_hreadyout = hreadyout;
+    scan_bus_hresp = hresp;
+  end
+
+  // No channel runs, so the dds outputs stay zero
+  always @(negedge scan_clk) begin
+    if (capture_mode && (dds_valid !== 4'h0 || dds_tone !== 12'h0 || dds_word !== 128'h0))
+      env.fail($sformatf("capture mode: dds_valid %04b, dds_tone %03h, dds_word %032h", dds_valid, dds_tone, dds_word));
+  end
+
   // SEQUENCER PORT
 
   // A word is taken as the FIFO sees it at the edge. A FIFO reset is judged by when the bench drove its port, so
@@ -3100,6 +3481,44 @@ module aegirine_cal_tb;
     if (random_pins) adc_sample = {$urandom, $urandom};
   end
 
+  // OUTPUTS AFTER A RESET
+
+  // Once the FIFO is out of reset, seq_ready stays high until 16 words have been taken, whatever the core does
+  always @(posedge seq_clk) begin
+    bit in_reset;
+    in_reset = env.fifo_in_reset(env.now_ps());
+    if (judged && !random_pins && !fifo_unknown && !env.fifo_leaving_reset(env.now_ps()) && fifo_words < FIFO_DEPTH &&
+        seq_ready !== 1'b1)
+      env.fail($sformatf("seq_ready is low after %0d words since the FIFO left reset", fifo_words));
+    if (in_reset) begin
+      fifo_words = 0;
+      fifo_unknown = 0;
+    end else if (seq_valid && seq_ready === 1'b1) begin
+      fifo_words++;
+      if (commit_since_reset && seq_word[33:31] < TONES) tone_heard[seq_word[35:34]][seq_word[33:31]] = 1;
+    end
+  end
+
+  // No channel runs from a core reset until a commit, and a word for a stopped channel is dropped, so a tone stays
+  // silent until a word for it is taken after the first commit
+  always @(negedge core_clk) begin
+    if (judged && !random_pins && !env.core_reset_unsettled(env.now_ps()))
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit [2:0] tone;
+        tone = dds_tone[3 * c +: 3];
+        if (dds_valid[c] === 1'b1 && tone < TONES && !tone_heard[c][tone])
+          env.fail($sformatf("channel %0d tone %0d has a dds word, %08h, with no word for it taken since the core reset",
+                             c, tone, dds_word[32 * c +: 32]));
+      end
+  end
+
+  // The response registers clear at the first hclk edge in hresetn, so from the next edge on no data and no ERROR
+  always @(posedge hclk) begin
+    if (judged && !random_pins && env.host_in_reset(env.now_ps() - 2 * HCLK_HALF_PS) && (hrdata !== 32'h0 || hresp !== 1'b0))
+      env.fail($sformatf("hrdata %08h and hresp %b during hresetn", hrdata, hresp));
+    if (hsel && htrans[1] && hwrite && haddr == A_COMMIT) commit_since_reset = 1;
+  end
+
   // MAIN
 
   initial begin
@@ -3148,6 +3567,19 @@ module aegirine_cal_tb;
     watch_channel = 0;
     capture_lasts.delete();
     seq_queue.delete();
+    fifo_words = 0;
+    fifo_unknown = 1;
+    commit_since_reset = 0;
+    clocks_held = 0;
+    capture_mode = 0;
+    scan_data_phase = 0;
+    scan_read = 0;
+    scan_error_first = 0;
+    scan_bus_hsel = 0;
+    scan_bus_htrans = 0;
+    scan_bus_hwrite = 0;
+    scan_bus_hreadyout = 1;
+    scan_bus_hresp = 0;
     core_rst_n_level = 0;
     seq_rst_n_level = 0;
     hresetn_level = 0;
