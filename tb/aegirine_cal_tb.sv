@@ -1583,6 +1583,110 @@ module aegirine_cal_tb;
         if (status[7:4] !== 4'h0) fail($sformatf("STATUS %08h: a refused fill started", status));
       end
       cycles(8 * FRAME);
+      case_write_at_release();
+    endtask
+
+    // CASE: host writes and reads of the bin that each tone's held word reads, swept across that tone's release
+    // slot so that some meet its predistortion read in one core cycle. LMS is off on channel 2, so every entry holds
+    // the value last written, and a word read in the cycle of a write must show the entry before it. Each write is
+    // followed by a write of the next bin and a read of the first, so that the read too crosses the slot while the
+    // last data written differs from the entry the word needs.
+    task case_write_at_release();
+      int c = 2;
+      int read_bins[TONES];
+      int amplitudes[TONES];
+      int phases[TONES];
+      bit [31:0] entries[TONES];
+      bit [31:0] neighbours[TONES];
+      bit [31:0] covered[TONES];
+      longint write_low[$];
+      longint write_high[$];
+      int write_tone[$];
+      bit [31:0] write_before[$];
+      bit [31:0] write_after[$];
+      int read_backs = 0;
+      int before_words = 0;
+      int after_words = 0;
+      int outside_words = 0;
+      longint anchor;
+      shadow_lms[c] = 4'h0;
+      write_ok(lms_address(c), 32'h0);
+      commit_ok();
+      for (int t = 0; t < TONES; t++) begin
+        read_bins[t] = 9 + 61 * t;
+        amplitudes[t] = (read_bins[t] << 7) | int'($urandom_range(127, 0));
+        phases[t] = fresh_phase(c, t);
+        entries[t] = away_from_unity();
+        neighbours[t] = away_from_unity();
+        table_write_ok(c, t, read_bins[t], entries[t]);
+        table_write_ok(c, t, read_bins[t] + 1, neighbours[t]);
+        push_word(c, t, amplitudes[t], phases[t]);
+      end
+      cycles(6 * FRAME);
+
+      // 41 hclk periods are 127.1 core cycles, so each step starts about one frame offset earlier
+      watch(c);
+      for (int t = 0; t < TONES; t++) begin
+        covered[t] = 0;
+        anchor = hcyc;
+        for (int k = 0; k < 36; k++) begin
+          ahb_result_t result;
+          bit [31:0] entry = away_from_unity();
+          while (hcyc < anchor + 41 * k) @(negedge hclk);
+          table_write(c, t, read_bins[t], entry, result);
+          if (result.error || result.aborted) begin
+            fail($sformatf("table write of channel %0d tone %0d bin %0d at its release slot ended ERROR", c, t, read_bins[t]));
+          end else begin
+            covered[t][frame_count(result.start)] = 1;
+            write_low.push_back(result.start);
+            write_high.push_back(result.finish);
+            write_tone.push_back(t);
+            write_before.push_back(entries[t]);
+            write_after.push_back(entry);
+            entries[t] = entry;
+          end
+          neighbours[t] = away_from_unity();
+          table_write_ok(c, t, read_bins[t] + 1, neighbours[t]);
+          table_read(c, t, read_bins[t], result);
+          if (result.error || result.aborted)
+            fail($sformatf("table read of channel %0d tone %0d bin %0d beside its release slot ended ERROR", c, t, read_bins[t]));
+          else if (result.data !== entries[t])
+            fail($sformatf("channel %0d tone %0d bin %0d reads %08h after writing %08h beside its release slot",
+                           c, t, read_bins[t], result.data, entries[t]));
+          else read_backs++;
+        end
+      end
+      cycles(2 * FRAME);
+      watch_on = 0;
+      for (int t = 0; t < TONES; t++) begin
+        bit [31:0] data;
+        table_read_ok(c, t, read_bins[t] + 1, data);
+        if (data !== neighbours[t])
+          fail($sformatf("channel %0d tone %0d bin %0d reads %08h, written %08h", c, t, read_bins[t] + 1, data, neighbours[t]));
+        else read_backs++;
+      end
+
+      // words whose read cycle fell during a write to their bin
+      foreach (log_cycle[i]) begin
+        longint read_cycle = log_cycle[i] - latency_seen + 1;
+        int t = log_tone[i];
+        bit during = 0;
+        foreach (write_low[w])
+          if (write_tone[w] == t && read_cycle >= write_low[w] && read_cycle <= write_high[w]) begin
+            during = 1;
+            if (log_word[i] === predistort(amplitudes[t], write_before[w], phases[t])) before_words++;
+            else if (log_word[i] === predistort(amplitudes[t], write_after[w], phases[t])) after_words++;
+            else fail($sformatf("tone %0d word %08h in cycle %0d, read during the write of %08h over %08h, is neither",
+                                t, log_word[i], log_cycle[i], write_after[w], write_before[w]));
+          end
+        if (!during) outside_words++;
+      end
+      $display("CASE host writes at the release slot of the bin read: %0d writes and %0d read-backs as written; of %0d words of channel %0d, %0d were read during a write to their bin (%0d with the entry before it, %0d with the one written), %0d outside any write",
+               write_low.size(), read_backs, log_cycle.size(), c, before_words + after_words, before_words, after_words, outside_words);
+      for (int t = 0; t < TONES; t++)
+        if (covered[t] != 32'hFFFF_FFFF)
+          fail($sformatf("writes to the bin read by tone %0d began at only %0d of the 32 frame offsets", t, $countones(covered[t])));
+      if (before_words == 0) fail("no word was read during a write to its bin");
     endtask
 
     // TEST: CAPTURE
