@@ -1364,6 +1364,106 @@ module aegirine_cal_tb;
       table_read_ok(1, 0, 8'h02, entry);
       if (entry[31:16] !== 16'h0000) fail($sformatf("gain against a strong signal reads %04h, expected the floor 0000", entry[31:16]));
       drain_words();
+      case_large_updates();
+    endtask
+
+    // CASE: LMS updates of full size. Tone 0 of channels 2 and 3 hears a strong open-loop beat with SCALE 0, so that
+    // each update adds E and subtracts Im almost whole: channel 2 takes steps of 0 against a clean beat, with Im up
+    // to about 31000, and channel 3 steps of 1 against a beat clipped nearly square, with Im beyond 32768, so that
+    // bit 14 of its update comes from bit 15 of Im. The word's phase turns by about a third of a turn every three
+    // frames, so Im changes sign and the correction runs around the whole turn. LMS is turned on before the words
+    // come and each tone moves to another bin at the end, so that no update of the bin may have read settings of
+    // either set and the model ends with one value for it.
+    task case_large_updates();
+      int bin = 181;
+      int amplitude = (bin << 7) | 37;
+      real beat[2] = '{1950.0, 4000.0};
+      int phase[2];
+      bit [31:0] entry[2];
+      bit [31:0] again;
+      bit [3:0] quarters[2];
+      int reads = 0;
+      int updates[2];
+      int beyond[2];
+      longint largest_correction[2];
+      longint largest_gain[2];
+      longint first_cycle;
+      for (int n = 0; n < 2; n++) begin
+        int c = 2 + n;
+        adc_mode[c] = 1;
+        aom[c].closed_loop = 0;
+        aom[c].noise = 3;
+        for (int t = 0; t < TONES; t++) aom[c].open_amplitude[t] = 0.0;
+        aom[c].open_amplitude[0] = beat[n];
+        aom[c].open_phase[0] = 2.0 * PI * real'($urandom_range(1023, 0)) / 1024.0;
+        table_write_ok(c, 0, bin, {16'h8000, 16'($urandom)});
+        shadow_lms[c] = 4'h1;
+        shadow_scale[c][0] = 16'h0000;
+        shadow_step[c][0] = n == 0 ? 8'h00 : 8'h11;
+        write_ok(lms_address(c), 32'h1);
+        write_ok(scale_address(c, 0), 32'h0);
+        write_ok(step_address(c, 0), 32'(shadow_step[c][0]));
+        quarters[n] = 0;
+        updates[n] = 0;
+        beyond[n] = 0;
+        largest_correction[n] = 0;
+        largest_gain[n] = 0;
+      end
+      commit_ok();
+      cycles(2 * FRAME);
+      first_cycle = cyc;
+      for (int n = 0; n < 2; n++) begin
+        phase[n] = fresh_phase(2 + n, 0);
+        push_word(2 + n, 0, amplitude, phase[n]);
+      end
+      cycles(3 * FRAME);
+
+      // the entries read back while they move
+      for (int k = 0; k < 24; k++) begin
+        for (int n = 0; n < 2; n++) begin
+          phase[n] = (phase[n] + 16'h5400 + int'($urandom_range(2047, 0))) & 16'hFFFF;
+          last_phase[2 + n][0] = phase[n];
+          push_word(2 + n, 0, amplitude, phase[n]);
+        end
+        cycles(3 * FRAME);
+        for (int n = 0; n < 2; n++) begin
+          table_read_ok(2 + n, 0, bin, entry[n]);
+          quarters[n][entry[n][15:14]] = 1;
+        end
+        reads++;
+      end
+
+      // another bin for each tone: the entry holds the model's one value
+      for (int n = 0; n < 2; n++) push_word(2 + n, 0, 30 << 7, fresh_phase(2 + n, 0));
+      cycles(4 * FRAME);
+      for (int n = 0; n < 2; n++) begin
+        int c = 2 + n;
+        int shift = int'(shadow_step[c][0][7:4]);
+        table_read_ok(c, 0, bin, entry[n]);
+        cycles(2 * FRAME);
+        table_read_ok(c, 0, bin, again);
+        if (again !== entry[n]) fail($sformatf("channel %0d tone 0 bin %0d reads %08h and then %08h after its word moved", c, bin, entry[n], again));
+        if (!chan_failed[c] && models[c].size() > 0) begin
+          channel_model model = models[c][0];
+          if (model.count[0][bin] != 1 || model.value[0][bin][0] !== entry[n])
+            fail($sformatf("channel %0d tone 0 bin %0d reads %08h after the updates; the model holds %0d values, first %08h",
+                           c, bin, entry[n], model.count[0][bin], model.value[0][bin][0]));
+          foreach (model.residuals[i]) begin
+            residual_t window = model.residuals[i];
+            if (window.tone == 0 && window.amplitude == amplitude && window.last >= first_cycle) begin
+              longint step = window.imaginary >>> shift;
+              updates[n]++;
+              if (magnitude(step) > real'(largest_correction[n])) largest_correction[n] = longint'(magnitude(step));
+              if (magnitude(window.error >>> shift) > real'(largest_gain[n])) largest_gain[n] = longint'(magnitude(window.error >>> shift));
+              if (step >= 16384 || step < -16384) beyond[n]++;
+            end
+          end
+        end
+        $display("CASE full-size LMS updates, steps of %0d: %0d updates of channel %0d tone 0 bin %0d, largest correction step %0d and gain step %0d, %0d correction steps beyond +-16384; bits 15:14 of the %0d corrections read back took %0d of 4 values; final entry %08h",
+                 shift, updates[n], c, bin, largest_correction[n], largest_gain[n], beyond[n], reads, $countones(quarters[n]), entry[n]);
+        if (beyond[n] == 0) fail($sformatf("no LMS correction step of channel %0d reached 16384", c));
+        if (quarters[n] != 4'hF) fail($sformatf("the corrections of channel %0d read back did not cover every value of bits 15:14", c));
+      end
     endtask
 
     // TEST: CLOSED LOOP
