@@ -2312,8 +2312,130 @@ module aegirine_cal_tb;
         commit(accepted, low, high);
         wait_running(4'h8, low);
       end
+      case_stop_at_release();
       cycles(20 * FRAME);
       drain_words();
+    endtask
+
+    // Running rises at frame count 0 of the frame after the preload frame, which is the first frame that begins at
+    // least two cycles after the start. With a start applied from low to high, every STATUS read that shows the
+    // channel running must end after the earliest such cycle, and when the start surely came after the stop was done,
+    // every read that begins after the latest must show it running.
+    task wait_restart(int c, longint low, longint high, bit bounded);
+      longint earliest = next_count(low + 2, 0) + FRAME;
+      longint latest = next_count(high + 2, 0) + FRAME;
+      bit started = 0;
+      for (int poll = 0; poll < 80 && !started; poll++) begin
+        ahb_result_t result;
+        ahb_read(A_STATUS, result);
+        if (result.error || result.aborted) begin
+          fail("STATUS read ended ERROR");
+        end else if (result.data[c]) begin
+          if (result.finish < earliest)
+            fail($sformatf("channel %0d runs by cycle %0d, before frame count 0 in cycle %0d that follows the preload frame of a start applied from cycle %0d",
+                           c, result.finish, earliest, low));
+          start_models(c);
+          started = 1;
+        end else if (bounded && result.start >= latest) begin
+          fail($sformatf("channel %0d is not running in a STATUS read from cycle %0d, after frame count 0 in cycle %0d that follows the preload frame of a start applied by cycle %0d",
+                         c, result.start, latest, high));
+        end
+      end
+      if (!started) fail($sformatf("channel %0d did not start", c));
+    endtask
+
+    // Rising core edges in the next span ps. A transfer asked for at a falling hclk edge has its address phase at
+    // the rising edge one and a half hclk periods later.
+    function longint core_rises(longint span);
+      longint now = now_ps();
+      return (now + span + core_half_ps) / (2 * core_half_ps) - (now + core_half_ps) / (2 * core_half_ps);
+    endfunction
+
+    // CASE: stop commits whose apply sweeps across the release slots of channel 0, each followed by a restart. Every
+    // tone of channel 0 holds a word, so while the channel runs a corrected word leaves every 8 cycles: the words
+    // must run without a gap until running falls inside the apply window, and none may follow. The restart must come
+    // at the stated frame, the words after it must match the model, and the bins read at the stop read back as the
+    // model holds them, a window in flight at the stop having updated its bin or not. Every other restart is
+    // committed as soon as the stop's handshake ends, while the stop may still be in progress, so that only its
+    // earliest frame is known. The stream to channel 0 is turned off and each restart gets one word per tone, since
+    // a word taken while the channel was stopped may reach it before the bench has seen it run again.
+    task case_stop_at_release();
+      int c = 0;
+      bit [31:0] offsets = 0;
+      int rounds = 0;
+      int bounded = 0;
+      for (int t = 0; t < TONES; t++) stream_pattern[c][t] = 0;
+      cycles(10 * FRAME);
+      for (int k = 0; k < 40 && offsets != 32'hFFFF_FFFF; k++) begin
+        bit accepted;
+        int target = 0;
+        longint low, high;
+        longint restart_low, restart_high;
+        longint previous = -1;
+        int gaps = 0;
+        int stopped_bins[TONES];
+        bit stopped_held[TONES];
+        bit [31:0] status;
+        bit ready = 0;
+
+        // a word on every tone
+        for (int wait_frames = 0; wait_frames < 24 && !ready; wait_frames++) begin
+          cycles(FRAME);
+          ready = !chan_failed[c] && models[c].size() > 0;
+          for (int t = 0; t < TONES; t++) if (ready && !models[c][0].held_valid[t]) ready = 0;
+        end
+        if (!ready) fail($sformatf("channel %0d: not every tone had a word before the stop", c));
+        shadow_enable = active_enable & ~4'(1 << c);
+        write_ok(A_ENABLE, 32'(shadow_enable));
+        while (offsets[target]) target++;
+        do @(negedge hclk); while (frame_count(cyc + core_rises(3 * HCLK_HALF_PS)) != target);
+        watch(c);
+        commit(accepted, low, high);
+        watch_on = 0;
+        if (!accepted) begin
+          fail("stop COMMIT ended ERROR");
+        end else begin
+          offsets[frame_count(low)] = 1;
+          rounds++;
+        end
+
+        // words up to the stop without a gap, the last one no earlier than a slot before the apply window
+        foreach (log_cycle[i])
+          if (log_cycle[i] >= low - 2 * FRAME) begin
+            if (previous >= 0 && log_cycle[i] - previous != SLOT) gaps++;
+            previous = log_cycle[i];
+          end
+        if (gaps > 0) fail($sformatf("stop %0d: the words of channel %0d left a gap and went on before the stop", k, c));
+        if (previous < low - SLOT || previous >= high)
+          fail($sformatf("stop %0d: the last word of channel %0d came in cycle %0d, for a stop applied from cycle %0d to %0d",
+                         k, c, previous, low, high));
+        read_status(status);
+        if (status[c] !== 1'b0) fail($sformatf("stop %0d: STATUS %08h shows channel %0d running after its stop commit", k, status, c));
+        for (int t = 0; t < TONES; t++) begin
+          stopped_held[t] = models[c].size() > 0 && models[c][0].stopped_valid[t];
+          stopped_bins[t] = models[c].size() > 0 ? models[c][0].stopped_amplitude[t] >> 7 : 0;
+        end
+
+        // restart
+        if (k % 2 == 0) begin
+          hcycles(60);
+          bounded++;
+        end
+        shadow_enable = active_enable | 4'(1 << c);
+        write_ok(A_ENABLE, 32'(shadow_enable));
+        commit(accepted, restart_low, restart_high);
+        if (!accepted) fail("start COMMIT ended ERROR");
+        else wait_restart(c, restart_low, restart_high, k % 2 == 0);
+        for (int t = 0; t < TONES; t++) push_word(c, t, int'($urandom_range(32767, 1)), fresh_phase(c, t));
+        for (int t = 0; t < TONES; t++)
+          if (stopped_held[t]) begin
+            bit [31:0] data;
+            table_read_ok(c, t, stopped_bins[t], data);
+          end
+      end
+      $display("CASE stop commits across the release slots of channel %0d: %0d stop commits began at %0d of 32 frame offsets; words ran without a gap up to each apply window; %0d restarts after the stop was done came within their stated frames, %0d committed at once came no earlier than theirs",
+               c, rounds, $countones(offsets), bounded, rounds - bounded);
+      if (offsets != 32'hFFFF_FFFF) fail($sformatf("stop commits began at only %0d of the 32 frame offsets", $countones(offsets)));
     endtask
 
     // TEST: RESETS
