@@ -1427,6 +1427,106 @@ module aegirine_cal_tb;
       table_read_ok(1, 0, 8'h02, entry);
       if (entry[31:16] !== 16'h0000) fail($sformatf("gain against a strong signal reads %04h, expected the floor 0000", entry[31:16]));
       drain_words();
+      case_large_updates();
+    endtask
+
+    // CASE: LMS updates of full size. Tone 0 of channels 2 and 3 hears a strong open-loop beat with SCALE 0, so that
+    // each update adds E and subtracts Im almost whole: channel 2 takes steps of 0 against a clean beat, with Im up
+    // to about 31000, and channel 3 steps of 1 against a beat clipped nearly square, with Im beyond 32768, so that
+    // bit 14 of its update comes from bit 15 of Im. The word's phase turns by about a third of a turn every three
+    // frames, so Im changes sign and the correction runs around the whole turn. LMS is turned on before the words
+    // come and each tone moves to another bin at the end, so that no update of the bin may have read settings of
+    // either set and the model ends with one value for it.
+    task case_large_updates();
+      int bin = 181;
+      int amplitude = (bin << 7) | 37;
+      real beat[2] = '{1950.0, 4000.0};
+      int phase[2];
+      bit [31:0] entry[2];
+      bit [31:0] again;
+      bit [3:0] quarters[2];
+      int reads = 0;
+      int updates[2];
+      int beyond[2];
+      longint largest_correction[2];
+      longint largest_gain[2];
+      longint first_cycle;
+      for (int n = 0; n < 2; n++) begin
+        int c = 2 + n;
+        adc_mode[c] = 1;
+        aom[c].closed_loop = 0;
+        aom[c].noise = 3;
+        for (int t = 0; t < TONES; t++) aom[c].open_amplitude[t] = 0.0;
+        aom[c].open_amplitude[0] = beat[n];
+        aom[c].open_phase[0] = 2.0 * PI * real'($urandom_range(1023, 0)) / 1024.0;
+        table_write_ok(c, 0, bin, {16'h8000, 16'($urandom)});
+        shadow_lms[c] = 4'h1;
+        shadow_scale[c][0] = 16'h0000;
+        shadow_step[c][0] = n == 0 ? 8'h00 : 8'h11;
+        write_ok(lms_address(c), 32'h1);
+        write_ok(scale_address(c, 0), 32'h0);
+        write_ok(step_address(c, 0), 32'(shadow_step[c][0]));
+        quarters[n] = 0;
+        updates[n] = 0;
+        beyond[n] = 0;
+        largest_correction[n] = 0;
+        largest_gain[n] = 0;
+      end
+      commit_ok();
+      cycles(2 * FRAME);
+      first_cycle = cyc;
+      for (int n = 0; n < 2; n++) begin
+        phase[n] = fresh_phase(2 + n, 0);
+        push_word(2 + n, 0, amplitude, phase[n]);
+      end
+      cycles(3 * FRAME);
+
+      // the entries read back while they move
+      for (int k = 0; k < 24; k++) begin
+        for (int n = 0; n < 2; n++) begin
+          phase[n] = (phase[n] + 16'h5400 + int'($urandom_range(2047, 0))) & 16'hFFFF;
+          last_phase[2 + n][0] = phase[n];
+          push_word(2 + n, 0, amplitude, phase[n]);
+        end
+        cycles(3 * FRAME);
+        for (int n = 0; n < 2; n++) begin
+          table_read_ok(2 + n, 0, bin, entry[n]);
+          quarters[n][entry[n][15:14]] = 1;
+        end
+        reads++;
+      end
+
+      // another bin for each tone: the entry holds the model's one value
+      for (int n = 0; n < 2; n++) push_word(2 + n, 0, 30 << 7, fresh_phase(2 + n, 0));
+      cycles(4 * FRAME);
+      for (int n = 0; n < 2; n++) begin
+        int c = 2 + n;
+        int shift = int'(shadow_step[c][0][7:4]);
+        table_read_ok(c, 0, bin, entry[n]);
+        cycles(2 * FRAME);
+        table_read_ok(c, 0, bin, again);
+        if (again !== entry[n]) fail($sformatf("channel %0d tone 0 bin %0d reads %08h and then %08h after its word moved", c, bin, entry[n], again));
+        if (!chan_failed[c] && models[c].size() > 0) begin
+          channel_model model = models[c][0];
+          if (model.count[0][bin] != 1 || model.value[0][bin][0] !== entry[n])
+            fail($sformatf("channel %0d tone 0 bin %0d reads %08h after the updates; the model holds %0d values, first %08h",
+                           c, bin, entry[n], model.count[0][bin], model.value[0][bin][0]));
+          foreach (model.residuals[i]) begin
+            residual_t window = model.residuals[i];
+            if (window.tone == 0 && window.amplitude == amplitude && window.last >= first_cycle) begin
+              longint step = window.imaginary >>> shift;
+              updates[n]++;
+              if (magnitude(step) > real'(largest_correction[n])) largest_correction[n] = longint'(magnitude(step));
+              if (magnitude(window.error >>> shift) > real'(largest_gain[n])) largest_gain[n] = longint'(magnitude(window.error >>> shift));
+              if (step >= 16384 || step < -16384) beyond[n]++;
+            end
+          end
+        end
+        $display("CASE full-size LMS updates, steps of %0d: %0d updates of channel %0d tone 0 bin %0d, largest correction step %0d and gain step %0d, %0d correction steps beyond +-16384; bits 15:14 of the %0d corrections read back took %0d of 4 values; final entry %08h",
+                 shift, updates[n], c, bin, largest_correction[n], largest_gain[n], beyond[n], reads, $countones(quarters[n]), entry[n]);
+        if (beyond[n] == 0) fail($sformatf("no LMS correction step of channel %0d reached 16384", c));
+        if (quarters[n] != 4'hF) fail($sformatf("the corrections of channel %0d read back did not cover every value of bits 15:14", c));
+      end
     endtask
 
     // TEST: CLOSED LOOP
@@ -1646,6 +1746,110 @@ module aegirine_cal_tb;
         if (status[7:4] !== 4'h0) fail($sformatf("STATUS %08h: a refused fill started", status));
       end
       cycles(8 * FRAME);
+      case_write_at_release();
+    endtask
+
+    // CASE: host writes and reads of the bin that each tone's held word reads, swept across that tone's release
+    // slot so that some meet its predistortion read in one core cycle. LMS is off on channel 2, so every entry holds
+    // the value last written, and a word read in the cycle of a write must show the entry before it. Each write is
+    // followed by a write of the next bin and a read of the first, so that the read too crosses the slot while the
+    // last data written differs from the entry the word needs.
+    task case_write_at_release();
+      int c = 2;
+      int read_bins[TONES];
+      int amplitudes[TONES];
+      int phases[TONES];
+      bit [31:0] entries[TONES];
+      bit [31:0] neighbours[TONES];
+      bit [31:0] covered[TONES];
+      longint write_low[$];
+      longint write_high[$];
+      int write_tone[$];
+      bit [31:0] write_before[$];
+      bit [31:0] write_after[$];
+      int read_backs = 0;
+      int before_words = 0;
+      int after_words = 0;
+      int outside_words = 0;
+      longint anchor;
+      shadow_lms[c] = 4'h0;
+      write_ok(lms_address(c), 32'h0);
+      commit_ok();
+      for (int t = 0; t < TONES; t++) begin
+        read_bins[t] = 9 + 61 * t;
+        amplitudes[t] = (read_bins[t] << 7) | int'($urandom_range(127, 0));
+        phases[t] = fresh_phase(c, t);
+        entries[t] = away_from_unity();
+        neighbours[t] = away_from_unity();
+        table_write_ok(c, t, read_bins[t], entries[t]);
+        table_write_ok(c, t, read_bins[t] + 1, neighbours[t]);
+        push_word(c, t, amplitudes[t], phases[t]);
+      end
+      cycles(6 * FRAME);
+
+      // 41 hclk periods are 127.1 core cycles, so each step starts about one frame offset earlier
+      watch(c);
+      for (int t = 0; t < TONES; t++) begin
+        covered[t] = 0;
+        anchor = hcyc;
+        for (int k = 0; k < 36; k++) begin
+          ahb_result_t result;
+          bit [31:0] entry = away_from_unity();
+          while (hcyc < anchor + 41 * k) @(negedge hclk);
+          table_write(c, t, read_bins[t], entry, result);
+          if (result.error || result.aborted) begin
+            fail($sformatf("table write of channel %0d tone %0d bin %0d at its release slot ended ERROR", c, t, read_bins[t]));
+          end else begin
+            covered[t][frame_count(result.start)] = 1;
+            write_low.push_back(result.start);
+            write_high.push_back(result.finish);
+            write_tone.push_back(t);
+            write_before.push_back(entries[t]);
+            write_after.push_back(entry);
+            entries[t] = entry;
+          end
+          neighbours[t] = away_from_unity();
+          table_write_ok(c, t, read_bins[t] + 1, neighbours[t]);
+          table_read(c, t, read_bins[t], result);
+          if (result.error || result.aborted)
+            fail($sformatf("table read of channel %0d tone %0d bin %0d beside its release slot ended ERROR", c, t, read_bins[t]));
+          else if (result.data !== entries[t])
+            fail($sformatf("channel %0d tone %0d bin %0d reads %08h after writing %08h beside its release slot",
+                           c, t, read_bins[t], result.data, entries[t]));
+          else read_backs++;
+        end
+      end
+      cycles(2 * FRAME);
+      watch_on = 0;
+      for (int t = 0; t < TONES; t++) begin
+        bit [31:0] data;
+        table_read_ok(c, t, read_bins[t] + 1, data);
+        if (data !== neighbours[t])
+          fail($sformatf("channel %0d tone %0d bin %0d reads %08h, written %08h", c, t, read_bins[t] + 1, data, neighbours[t]));
+        else read_backs++;
+      end
+
+      // words whose read cycle fell during a write to their bin
+      foreach (log_cycle[i]) begin
+        longint read_cycle = log_cycle[i] - latency_seen + 1;
+        int t = log_tone[i];
+        bit during = 0;
+        foreach (write_low[w])
+          if (write_tone[w] == t && read_cycle >= write_low[w] && read_cycle <= write_high[w]) begin
+            during = 1;
+            if (log_word[i] === predistort(amplitudes[t], write_before[w], phases[t])) before_words++;
+            else if (log_word[i] === predistort(amplitudes[t], write_after[w], phases[t])) after_words++;
+            else fail($sformatf("tone %0d word %08h in cycle %0d, read during the write of %08h over %08h, is neither",
+                                t, log_word[i], log_cycle[i], write_after[w], write_before[w]));
+          end
+        if (!during) outside_words++;
+      end
+      $display("CASE host writes at the release slot of the bin read: %0d writes and %0d read-backs as written; of %0d words of channel %0d, %0d were read during a write to their bin (%0d with the entry before it, %0d with the one written), %0d outside any write",
+               write_low.size(), read_backs, log_cycle.size(), c, before_words + after_words, before_words, after_words, outside_words);
+      for (int t = 0; t < TONES; t++)
+        if (covered[t] != 32'hFFFF_FFFF)
+          fail($sformatf("writes to the bin read by tone %0d began at only %0d of the 32 frame offsets", t, $countones(covered[t])));
+      if (before_words == 0) fail("no word was read during a write to its bin");
     endtask
 
     // TEST: CAPTURE
@@ -2171,8 +2375,130 @@ module aegirine_cal_tb;
         commit(accepted, low, high);
         wait_running(4'h8, low);
       end
+      case_stop_at_release();
       cycles(20 * FRAME);
       drain_words();
+    endtask
+
+    // Running rises at frame count 0 of the frame after the preload frame, which is the first frame that begins at
+    // least two cycles after the start. With a start applied from low to high, every STATUS read that shows the
+    // channel running must end after the earliest such cycle, and when the start surely came after the stop was done,
+    // every read that begins after the latest must show it running.
+    task wait_restart(int c, longint low, longint high, bit bounded);
+      longint earliest = next_count(low + 2, 0) + FRAME;
+      longint latest = next_count(high + 2, 0) + FRAME;
+      bit started = 0;
+      for (int poll = 0; poll < 80 && !started; poll++) begin
+        ahb_result_t result;
+        ahb_read(A_STATUS, result);
+        if (result.error || result.aborted) begin
+          fail("STATUS read ended ERROR");
+        end else if (result.data[c]) begin
+          if (result.finish < earliest)
+            fail($sformatf("channel %0d runs by cycle %0d, before frame count 0 in cycle %0d that follows the preload frame of a start applied from cycle %0d",
+                           c, result.finish, earliest, low));
+          start_models(c);
+          started = 1;
+        end else if (bounded && result.start >= latest) begin
+          fail($sformatf("channel %0d is not running in a STATUS read from cycle %0d, after frame count 0 in cycle %0d that follows the preload frame of a start applied by cycle %0d",
+                         c, result.start, latest, high));
+        end
+      end
+      if (!started) fail($sformatf("channel %0d did not start", c));
+    endtask
+
+    // Rising core edges in the next span ps. A transfer asked for at a falling hclk edge has its address phase at
+    // the rising edge one and a half hclk periods later.
+    function longint core_rises(longint span);
+      longint now = now_ps();
+      return (now + span + core_half_ps) / (2 * core_half_ps) - (now + core_half_ps) / (2 * core_half_ps);
+    endfunction
+
+    // CASE: stop commits whose apply sweeps across the release slots of channel 0, each followed by a restart. Every
+    // tone of channel 0 holds a word, so while the channel runs a corrected word leaves every 8 cycles: the words
+    // must run without a gap until running falls inside the apply window, and none may follow. The restart must come
+    // at the stated frame, the words after it must match the model, and the bins read at the stop read back as the
+    // model holds them, a window in flight at the stop having updated its bin or not. Every other restart is
+    // committed as soon as the stop's handshake ends, while the stop may still be in progress, so that only its
+    // earliest frame is known. The stream to channel 0 is turned off and each restart gets one word per tone, since
+    // a word taken while the channel was stopped may reach it before the bench has seen it run again.
+    task case_stop_at_release();
+      int c = 0;
+      bit [31:0] offsets = 0;
+      int rounds = 0;
+      int bounded = 0;
+      for (int t = 0; t < TONES; t++) stream_pattern[c][t] = 0;
+      cycles(10 * FRAME);
+      for (int k = 0; k < 40 && offsets != 32'hFFFF_FFFF; k++) begin
+        bit accepted;
+        int target = 0;
+        longint low, high;
+        longint restart_low, restart_high;
+        longint previous = -1;
+        int gaps = 0;
+        int stopped_bins[TONES];
+        bit stopped_held[TONES];
+        bit [31:0] status;
+        bit ready = 0;
+
+        // a word on every tone
+        for (int wait_frames = 0; wait_frames < 24 && !ready; wait_frames++) begin
+          cycles(FRAME);
+          ready = !chan_failed[c] && models[c].size() > 0;
+          for (int t = 0; t < TONES; t++) if (ready && !models[c][0].held_valid[t]) ready = 0;
+        end
+        if (!ready) fail($sformatf("channel %0d: not every tone had a word before the stop", c));
+        shadow_enable = active_enable & ~4'(1 << c);
+        write_ok(A_ENABLE, 32'(shadow_enable));
+        while (offsets[target]) target++;
+        do @(negedge hclk); while (frame_count(cyc + core_rises(3 * HCLK_HALF_PS)) != target);
+        watch(c);
+        commit(accepted, low, high);
+        watch_on = 0;
+        if (!accepted) begin
+          fail("stop COMMIT ended ERROR");
+        end else begin
+          offsets[frame_count(low)] = 1;
+          rounds++;
+        end
+
+        // words up to the stop without a gap, the last one no earlier than a slot before the apply window
+        foreach (log_cycle[i])
+          if (log_cycle[i] >= low - 2 * FRAME) begin
+            if (previous >= 0 && log_cycle[i] - previous != SLOT) gaps++;
+            previous = log_cycle[i];
+          end
+        if (gaps > 0) fail($sformatf("stop %0d: the words of channel %0d left a gap and went on before the stop", k, c));
+        if (previous < low - SLOT || previous >= high)
+          fail($sformatf("stop %0d: the last word of channel %0d came in cycle %0d, for a stop applied from cycle %0d to %0d",
+                         k, c, previous, low, high));
+        read_status(status);
+        if (status[c] !== 1'b0) fail($sformatf("stop %0d: STATUS %08h shows channel %0d running after its stop commit", k, status, c));
+        for (int t = 0; t < TONES; t++) begin
+          stopped_held[t] = models[c].size() > 0 && models[c][0].stopped_valid[t];
+          stopped_bins[t] = models[c].size() > 0 ? models[c][0].stopped_amplitude[t] >> 7 : 0;
+        end
+
+        // restart
+        if (k % 2 == 0) begin
+          hcycles(60);
+          bounded++;
+        end
+        shadow_enable = active_enable | 4'(1 << c);
+        write_ok(A_ENABLE, 32'(shadow_enable));
+        commit(accepted, restart_low, restart_high);
+        if (!accepted) fail("start COMMIT ended ERROR");
+        else wait_restart(c, restart_low, restart_high, k % 2 == 0);
+        for (int t = 0; t < TONES; t++) push_word(c, t, int'($urandom_range(32767, 1)), fresh_phase(c, t));
+        for (int t = 0; t < TONES; t++)
+          if (stopped_held[t]) begin
+            bit [31:0] data;
+            table_read_ok(c, t, stopped_bins[t], data);
+          end
+      end
+      $display("CASE stop commits across the release slots of channel %0d: %0d stop commits began at %0d of 32 frame offsets; words ran without a gap up to each apply window; %0d restarts after the stop was done came within their stated frames, %0d committed at once came no earlier than theirs",
+               c, rounds, $countones(offsets), bounded, rounds - bounded);
+      if (offsets != 32'hFFFF_FFFF) fail($sformatf("stop commits began at only %0d of the 32 frame offsets", $countones(offsets)));
     endtask
 
     // TEST: RESETS
