@@ -134,7 +134,28 @@ clock-targets:
 	  sed -n '/^Clock/,$$p' $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; \
 	  grep "^FAIL\|first leg" $(CLOCK_OUT)/$(RELEASE_TOP_RUN)/report.log; exit $$status
 
-signoff-scripts: flat-timing clock-targets
+signoff-scripts: flat-timing clock-targets mutants-stand-in
+
+# STAND-IN FOR THE TOP'S MUTANT PROOFS
+# The sign-off's prover cannot model a memory whose words have clock gates of their own (the envelope
+# FIFO's words and the dispatcher's held words), so at the top it tries no surviving mutant. This copy
+# of the RTL writes those three arrays as vectors, is proved equal to the top's routed netlist, and
+# takes the same mutant draw with the same testbench, with the top's pending mutant row left out.
+PROVER_COPY ?= build/prover_copy
+PROVER_PATCH ?= scripts/prover_arrays.patch
+
+.PHONY: mutants-stand-in
+mutants-stand-in: build/aegirine_cal/final.v
+	rm -rf $(PROVER_COPY) && mkdir -p $(PROVER_COPY)
+	cp -r rtl tb design.json signoff $(PROVER_COPY)/
+	patch -s -p1 -d $(PROVER_COPY) < $(PROVER_PATCH)
+	grep -v '^aegirine_cal:mutants:' signoff/pending > $(PROVER_COPY)/signoff/pending
+	$(MAKE) equiv-aegirine_cal EQUIV_DIR=build/checks/equiv-$(notdir $(PROVER_COPY)) \
+		EQUIV_RTL_aegirine_cal="$(addprefix $(PROVER_COPY)/,$(TOP_RTL) rtl/cal_channel.v)" THREADS=$(THREADS)
+	cd $(PROVER_COPY) && $(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS) --only mutants \
+		--out $(abspath build/signoff/$(notdir $(PROVER_COPY))) > $(abspath $(PROVER_COPY)).log 2>&1; \
+		grep -A12 '^[A-Z/]* *mutants ' $(abspath $(PROVER_COPY)).log; \
+		grep -q '^PASS  mutants ' $(abspath $(PROVER_COPY)).log
 
 # The trunk plan includes the clock-target tables of the signed-off top, which are committed
 .PHONY: trunk-plan
