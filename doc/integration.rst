@@ -471,7 +471,10 @@ What was not checked
   the slow corner in release 1.2, against 1.827 to 2.837 ns in release 1.1)
   were not compared with the flat arrivals at the channels' registers.
 - Capture with the scan clock (``test_mode`` high, ``scan_en`` low) has no
-  constraints and was never timed, and no test patterns exist.
+  constraints and was never timed, and no test patterns exist. What it does
+  at the ports is specified (interface specification, section Modes), and
+  the testbench runs register accesses in it with a 40 ns scan clock, in
+  zero-delay simulation only.
 - The chip grid's drop up to the TopMetal2 straps, and electromigration in
   the joins, are for chip integration to check.
 - Antenna effects of chip nets that end on the block's pins were not

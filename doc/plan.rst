@@ -436,7 +436,7 @@ B3, B8, B11, B12, B19, B24, B28, B35, B54, B63 and B65. The FIFO's head word
 stages get a gate each, opened by the valid bit of the operation entering the
 stage, which also holds the multiplier operands in idle cycles. Every new gate
 takes ``scan_en`` on its test input, and every gated bank asserts in the RTL
-that its gate is open whenever it loaded before, so the locked testbench
+that its gate is open whenever it loaded before, so the testbench
 checks the gating in each run. Its enable is timed by the gate's
 clock-gating check in both modes at the three corners.
 

@@ -7,8 +7,7 @@ case for each of the eight survivors, runs both draws at the same seed, and
 finds why seven survivors stay: they show at no port, and the sign-off's
 prover, which replaces such mutants in the channel's draw, cannot model the
 top since release 1.2. The RTL, the flow and the layouts are unchanged; the
-layouts rebuilt on this machine are byte for byte run 16's (md5 of both
-final DEFs and GDS).
+final DEFs rebuilt on this machine are byte for byte run 16's (md5).
 
 Specification first
 -------------------
@@ -222,6 +221,27 @@ maps such memories, or the same nine lines in the RTL. That is an RTL change
 with no failing case behind it, which this release's freeze does not allow,
 so it is left to the block's owner.
 
+Specification points found silent
+---------------------------------
+
+Writing the cases from the specification showed these points, which the
+bench now handles as stated and which stay for the next revision of the
+specification:
+
+- No bound in cycles for a channel's stop, nor which cycle is a stop's
+  first relative to a commit's apply or to the end of a fill it waited for;
+  the bench allows 60 ``hclk`` cycles.
+- When a host table access reaches the table port is given only as about
+  two ``hclk`` and three core cycles, so the bench accepts the entry before
+  or after a write for a word read during the transfer.
+- Im is given as 19 bits, although by the stated arithmetic 17 bits hold it.
+- The end of a FIFO reset has no bound for ``seq_ready``'s rise; the bench
+  allows 40 ns after the later reset port rises.
+- In capture mode, whether the functional clocks may run and how
+  ``test_mode`` is switched; the bench holds them low and switches with
+  every clock low.
+- The level of ``hreadyout`` outside transfers, when ``hsel`` is low.
+
 DRC time of the top
 -------------------
 
@@ -243,11 +263,16 @@ DRC time of the top
    * - run 18, whole top at commit 7928d92
      - 654
      - 4.6 to 7.8
+   * - run 19 (release run)
+     - 607
+     - 4.9 to 7.4 (last four minutes only)
 
 The DRC check runs the kit's main deck in a front-end and a back-end part,
 the wells, and six parts of the extra rules, at most eight at a time. In run
-18's log the longest part took 336 s and the others 53 to 195 s. The logs of
-run 15's long runs were not kept, so the cause of the variation is not known.
+18's log the longest part took 336 s and the others 53 to 195 s; in run 19's
+330 s and 49 to 191 s. Every run since run 16 took 10 to 12 minutes with
+the machine's other work running beside it. The logs of run 15's long runs
+were not kept, so the cause of the variation is not known.
 
 Not done
 --------

@@ -276,3 +276,25 @@ core area.
      - 0 (DRC deck clean)
      - as run 16
      - as run 16
+   * - `18 <18-bench-revision.rst>`_
+     - f07c635
+     - aegirine_cal, cal_channel
+     - testbench revision (bench, coverage, mutants, gate-level runs; layouts of run 16): top mutants 23 of 30 (open, tool: prover), stand-in 28 of 30
+     - as run 16 (same layouts)
+     - 0
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+   * - `19 <19-release-1.2-run.rst>`_
+     - dc2ee06
+     - cal_channel, aegirine_cal
+     - release run of 1.2 with the revised testbench (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes)
+     - as run 16 (same layouts)
+     - 0
+     - as run 16
+     - as run 16
+     - 0 (DRC deck clean)
+     - as run 16
+     - as run 16
