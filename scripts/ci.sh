@@ -51,6 +51,9 @@ for level in cal_channel aegirine_cal; do
     step "equiv-$level" make equiv-$level THREADS=$threads
 done
 
+# STAND-IN FOR THE TOP'S MUTANT PROOFS (signoff/pending)
+step mutants-stand-in make mutants-stand-in THREADS=$threads
+
 echo "${opened} failed but listed as open in signoff/pending"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

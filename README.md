@@ -224,7 +224,7 @@ sets one when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check and equivalence |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
 | `make route gds views` | floorplan (pins where release 1.1 has them), power grid, scan, placement, clock trees, routing, the three rounds on the routed layout (ECO, shift-mode hold, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
 | `make eco eco_shift recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW recover:` lines) list what changed |
