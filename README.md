@@ -128,7 +128,7 @@ Open:
   reason), and the sign-off's prover cannot model the envelope FIFO's words
   and the dispatcher's held words, which have clock gates of their own, so
   it tried none of them. The stand-in, `make mutants-stand-in` (in `make
-  signoff`), proves a copy of the RTL with those memories written as
+  signoff` and CI), proves a copy of the RTL with those memories written as
   vectors equal to the routed top and takes the same draw on it: the prover
   then proves five survivors equivalent and the copy catches 28 of 30. The
   item closes in the sign-off itself with a prover that maps such memories,
@@ -162,7 +162,7 @@ Open:
   equivalent only on the stand-in's copy, and 8 and 15 are not proved.
 - The sign-off's DRC of the top took from 20 minutes to over two hours on
   layouts of this release that differ by a few hundred cells (run 15, whose
-  logs were not kept); every whole run since took 11 to 12 minutes in it
+  logs were not kept); every whole run since took 10 to 12 minutes in it
   (run 18 lists them). The cause is not known.
 - The specification states no bound in cycles for how long a channel's stop
   lasts, nor which cycle is a stop's first relative to a commit's apply, and
