@@ -79,6 +79,18 @@ The top's DRC took 607 s, in nine parts at most eight at a time (the
 longest, a part of the extra rules, 330 s), with a load average of 4.9 to
 7.4 over its last minutes.
 
+CI
+--
+
+``.ci/run`` on a clean checkout of dc2ee06, with an empty ``HOME``, took 6
+minutes 55 seconds and ended ``11 passed, 0 failed``, with
+``floorplan-check`` listed open (``signoff/pending``): the floorplan stage
+fails the utilization floor at both levels (59.2% and 55.5%), and the final
+layouts pass (18 and 26 checks). The same on commit e79eee1, which adds the
+mutant stand-in to CI and changes only documents besides, took 13 minutes
+44 seconds and ended ``12 passed, 0 failed`` (``PASS  mutants-stand-in (420
+s)``), with the same step open.
+
 Not done
 --------
 
