@@ -43,12 +43,13 @@ set targets [dict create cal_channel {Metal5 TopMetal1} aegirine_cal {TopMetal2 
 lassign [dict get $targets $level] signal_target supply_target
 lassign $die_size die_width die_height
 verdict [expr {[um [$die xMax]] == [format %.2f $die_width] && [um [$die yMax]] == [format %.2f $die_height]}] \
-    outline "die [um [$die xMax]] x [um [$die yMax]] um, outline of RTL freeze $die_width x $die_height um"
+    outline "die [um [$die xMax]] x [um [$die yMax]] um, the setup's outline $die_width x $die_height um"
 verdict [expr {$top_signal_layer eq $signal_target && [string match *-$signal_target $signal_layers]}] \
     settings/signal_layers "$signal_layers, target up to $signal_target"
 
 # UTILIZATION
-# A floorplan holds the target; repairs add some later.
+# A floorplan starts at the specification's 62%, within half a point; repairs, the trees and scan
+# add some later, up to the ceiling of a placed layout.
 set placed_cells 0
 set macros {}
 foreach inst [$block getInsts] {
@@ -59,10 +60,11 @@ foreach inst [$block getInsts] {
     }
 }
 lassign [utilization] share free_area
-set ceiling [expr {$placed_cells ? 0.72 : 0.64}]
-verdict [expr {$share >= 0.60 && $share <= $ceiling}] utilization \
-    [format "%.1f%% of %.0f um2 (%s, 60%% to %.0f%%)" [expr {100 * $share}] $free_area \
-        [expr {$placed_cells ? "placed" : "floorplan"}] [expr {100 * $ceiling}]]
+set floor 0.615
+set ceiling [expr {$placed_cells ? 0.72 : 0.625}]
+verdict [expr {$share >= $floor && $share <= $ceiling}] utilization \
+    [format "%.1f%% of %.0f um2 (%s, %.1f%% to %.1f%%)" [expr {100 * $share}] $free_area \
+        [expr {$placed_cells ? "placed" : "floorplan"}] [expr {100 * $floor}] [expr {100 * $ceiling}]]
 
 # MACROS
 foreach inst $macros {
