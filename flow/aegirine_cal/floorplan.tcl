@@ -12,9 +12,9 @@ scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
-# Held at the outline of RTL freeze, which chip integration plans with: four channels 2x2 around a
-# cross of two arms, over a strip along the south edge for the clock trunk. The arms take what the
-# channels leave.
+# Fixed numbers, which chip integration plans with, sized by release 1.3 at 62% of the cross (the
+# plan's Size and outline section, scripts/size_outline.py): four channels 2x2 around a cross of two
+# arms, over a strip along the south edge for the clock trunk. The arms take what the channels leave.
 lassign $die_size die_width die_height
 set channels [instances_of $block_master]
 set channel_width [expr {[[[lindex $channels 0] getMaster] getWidth] / 1e3}]

@@ -7,9 +7,11 @@ set block_views {build/cal_channel/views/cal_channel.lef build/cal_channel/views
 set block_master cal_channel
 
 # FLOORPLAN
-set die_size {2369.76 2400.30}               ;# outline of RTL freeze
+set die_size {2355.84 2286.90}               ;# release 1.3: 62% of the cross at the floorplan (scripts/size_outline.py)
 set core_margin {3.78 3.84}                  ;# y, x: keeps the rails off the die edge, rows in step with the channels
-set south_strip 22.68                        ;# room for the clock trunk's first leg, six rows
+set south_strip 26.46                        ;# room for the clock trunk's first leg, seven rows: with six, the capture
+                                             ;# SRAMs' pin edge stood 3.58 um into a 7.2 um gcell of the router, whose
+                                             ;# pin gcells then went over capacity (run 20); with seven, 0.16 um
 set sram_channel 30.24                       ;# capture SRAM pin edge to the spine's far side, at least
 set channel_pin_clearance 244.0              ;# spine length beside each channel's inner corner kept free of SRAMs; the SRAMs then reach the ends
 set centre_patterns {u_clock_control.frame_count* u_clock_control.frame_serial* u_clock_control.u_core_rst_sync.* u_clock_control.u_host_up_sync.* u_commit.apply_pulse*}
@@ -19,7 +21,8 @@ set corner_density 50                        ;# percent
 set guide_fill 0.72                          ;# cell area over box area, for the dispatcher and FIFO boxes
 
 # PINS
-# Where release 1.1 has them (scripts/pin_freeze.py on its final layout)
+# Release 1.2's pins, each band moved onto the same band of the outline of release 1.3, in order
+# (scripts/pin_move.py)
 set frozen_pins flow/$level/pins.tcl
 
 # LAYERS
@@ -33,8 +36,12 @@ set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each sup
 set supply_strap_offset 13.6
 
 # PLACEMENT
-set place_density 0.68                        ;# 0.72 left the north stretch 5 tracks over with the gated banks and release 1.1's pins (run 15)
+set place_density 0.50                       ;# of the cells that global placement moves, a third of the cross being held
+                                             ;# registers at block and macro pins: 0.68 packed the north arm and left the foot
+                                             ;# of the south one empty, an even spread (0.33) sent the banks' shadow words
+                                             ;# to that foot, away from their active words (run 20)
 set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
+set place_routability_target 0.9             ;# routes aimed at 90% of capacity as cells swell; at the default of 1.0, 9 gcell edges stayed over (run 20)
 set guide_regions {dispatcher fifo}          ;# dropped after global placement
 
 # RESET TREES

@@ -12,7 +12,8 @@ scan_swap_flops -scan_en scan_en
 read_constraints $sdc
 
 # OUTLINE
-# Held at the outline of RTL freeze, which chip integration plans with; utilization follows from it
+# Fixed numbers, which chip integration plans with: release 1.3 sized them at 62% of the core from
+# the netlist of release 1.2 (the plan's Size and outline section, scripts/size_outline.py)
 lassign $die_size die_width die_height
 lassign $core_margin margin_y margin_x
 set core_right [expr {$die_width - $margin_x}]

@@ -6,7 +6,7 @@ set shift_sdc constraints/$level.shift.sdc
 set block_views {}
 
 # FLOORPLAN
-set die_size {1081.92 1084.86}               ;# outline of RTL freeze
+set die_size {1081.92 1035.72}               ;# release 1.3: 62% at the floorplan (scripts/size_outline.py)
 set core_margin {7.56 7.68}                  ;# y, x: two rows and sixteen sites
 set sram_channel 68.04                       ;# between facing pin edges, 18 rows
 set edge_width 28.8                          ;# beside the SRAM column's east edge
@@ -18,7 +18,8 @@ set east_pin_start 60.0                      ;# from the inner corner, clear of 
 set east_pin_order {stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
 
 # PINS
-# Where release 1.1 has them (scripts/pin_freeze.py on its final layout)
+# Release 1.2's pins, each at its distance from the inner corner on the outline of release 1.3
+# (scripts/pin_move.py)
 set frozen_pins flow/$level/pins.tcl
 
 # LAYERS

@@ -136,6 +136,9 @@ puts "FLOW place: [llength $held] registers held beside macro pins"
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
     lappend place_options -routability_driven
+    if {[info exists place_routability_target]} {
+        lappend place_options -routability_target_rc_metric $place_routability_target
+    }
 }
 global_placement -timing_driven -density $place_density {*}$place_options
 foreach flop $held {
