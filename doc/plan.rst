@@ -115,20 +115,70 @@ and the core margins, 5.69 mm2 against the 5.5 mm2 estimate. Each SRAM is
 the outline was 1078.08 x 1081.08 um for the channel and 2360.64 x 2388.96 um
 for the top.
 
-Chip integration plans with this outline, so from freeze on the floorplans
-hold it as fixed numbers (``die_size`` in each level's setup) rather than
-computing it from the netlist. The channel's core is the die less two rows
-and sixteen sites on each side, 1066.56 x 1069.74 um. At the top, the arms
-take what the channels leave:
+Chip integration plans with the outline, so the floorplans hold it as fixed
+numbers (``die_size`` in each level's setup) rather than computing it from
+the netlist. From RTL freeze to release 1.2 the channel's core was the die
+less two rows and sixteen sites on each side, 1066.56 x 1069.74 um, and the
+top's arms took what the channels left (205.92 um for the vertical arm and
+207.90 um for the spine). After the read-back change of run 09 the top had
+381,124 um2 of cells after the scan swap, 61.6% of the cross with the
+capture SRAMs, and the channel 61.8% of its core. Release 1.2's clock gates
+took the hold multiplexers out of both netlists, which left those outlines
+at 59.2% and 55.5%.
 
-- vertical arm: 2369.76 - 2 x 1081.92 = 205.92 um wide
-- spine: 2400.30 - 22.68 - 2 x 1084.86 = 207.90 um high
+Release 1.3 outline
+~~~~~~~~~~~~~~~~~~~
 
-Both are whole multiples of the site (0.48 um) and the row (3.78 um), and the
-floorplan stops if a channel of another size would break that. Utilization is
-reported against the fixed outline. After the read-back change of run 09 the
-top has 381,124 um2 of cells after the scan swap, 61.6% of the cross with the
-capture SRAMs, and the channel 61.8% of its core.
+Release 1.3 sizes both outlines at 62% again, from the floorplan figures of
+release 1.2's netlists (run 19: cells after the scan swap 477,693 um2 in a
+channel and 322,305 um2 at the top, four SRAMs of 49,488 um2 at each level).
+``scripts/size_outline.py`` reads the same figures from the two floorplan
+logs and prints the calculation, so a later netlist is sized the same way:
+
+1. The channel keeps its width, 1081.92 um, since the top's spine needs it:
+   the stretch beside each channel holds the two capture SRAMs (833.28 um)
+   and the 244 um kept free beside the channel's inner corner for its north
+   pins, 1081.12 um with the top's core margin.
+2. The channel's core height is the whole number of rows that brings its
+   cells and SRAMs closest to 62%: 675,647 / (0.62 x 1066.56) = 1021.8 um,
+   270 rows of 3.78 um, 1020.60 um (62.07%). The die is 1081.92 x
+   1035.72 um, 1,120,566 um2.
+3. The top's free area over its core, less the channels and the trunk
+   strip, is 2 (W - mx) s + a (2 H + s - my) for a vertical arm a and a
+   spine s, with W x H the channel's die and mx = 3.84, my = 3.78 the top's
+   core margins. For 62% it must be 520,259 / 0.62 = 839,127 um2. Equal
+   arms give 190.11 um; the spine is rounded to 50 rows, 189.00 um, which
+   leaves 70.2 um above the capture SRAMs for the 72 DDS pins of each
+   layer, and the vertical arm solved for 62% is 191.26 um.
+4. The router counts capacity in gcells of 7.2 um from the die's origin.
+   The vertical arm is set to 192.00 um (61.88%), so that its east edge
+   stands 6.72 um into its gcell; at 195.36 um it stood 2.88 um in, and the
+   gcells that hold the channels' Metal3 pins there had one track (run 20).
+   The trunk strip along the south edge grows from six rows to seven,
+   26.46 um, so that the capture SRAMs' pin edge stands 0.16 um into its
+   gcell rather than 3.58 um, where their pin gcells went over capacity.
+5. The top's die is 2 x 1081.92 + 192.00 = 2355.84 um wide and 26.46 + 2 x
+   1035.72 + 189.00 = 2286.90 um high, 5,387,570 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (die, um; area, um2)
+     - Release 1.3 (die, um; area, um2)
+     - Utilization at the floorplan, 1.2 / 1.3
+   * - ``cal_channel``
+     - 1081.92 x 1084.86; 1,173,732
+     - 1081.92 x 1035.72; 1,120,566
+     - 59.2% / 62.1% of the core
+   * - ``aegirine_cal``
+     - 2369.76 x 2400.30; 5,688,135
+     - 2355.84 x 2286.90; 5,387,570
+     - 55.5% / 61.9% of the cross
+
+The die falls by 5.3% to 5.39 mm2, against the specification's total of
+about 5.5 mm2. The floorplan check holds each level to 62% within half a
+point at the floorplan stage.
 
 Schedule
 --------
@@ -269,10 +319,17 @@ is short in both time and distance and is timed with no exception.
 The trunk is built by script: the root mux at the southwest corner, then
 ``core_trunk_0``, an ``sg13g2_buf_16`` in the row above the mux that drives
 the first leg (ECO 1 of release 1.1, built by the clock stage since release
-1.2), and eight more ``sg13g2_buf_16`` about 292 um apart along the 22.68 um
-strip at the south edge and up the south arm, 2,339 um in all, on a
-double-width rule. It reaches the centre at about 1.35 ns at the slow
-corner. Since release 1.2 the tree builder first grows the trees behind the
+1.2), and eight more ``sg13g2_buf_16`` at equal shares of the way along the
+strip at the south edge and up the south arm, on a double-width rule. In
+release 1.2 the way was 2,349 um (buffers about 294 um apart, a strip of
+22.68 um); in release 1.3's smaller die it is 2,287 um (about 286 um apart,
+a strip of 26.46 um), and the trunk reaches the centre at 1.37 ns at the slow
+corner in both (the clock stage's figures). The trunk, the regional gates at
+the centre and the balanced reset trees are built by script from the
+outline, so release 1.3 planned them again with the same rules: the
+trunk's buffers at equal shares of its new length, the gates at the centre
+of the new cross, and the reset trees from their loads' new places
+(``doc/trunk_plan.rst`` and its tables give the trunk as built). Since release 1.2 the tree builder first grows the trees behind the
 register banks' own gates, leaves sized from their load, and then each
 regional branch and the ungated tree above them, so that the banks' trees
 count in the balance of their parent. The channels' own
@@ -314,10 +371,35 @@ Logic is placed by data flow with a few boxes that the floorplan draws:
   turn into the east pins there while the table and envelope wires leave the
   north pins.
 
-The target density of global placement is 0.72, so that the north stretch can
-hold its logic. At 0.62 the banks of ``u_ch1`` and ``u_ch2`` slid through
-the centre into the south arm and pulled their wires across both feet of the
-vertical arm.
+Global placement is routability-driven. Until release 1.2 its target density
+was 0.68 to 0.72, so that the north stretch could hold its logic; at 0.62
+the banks of ``u_ch1`` and ``u_ch2`` slid through the centre into the south
+arm and pulled their wires across both feet of the vertical arm. In release
+1.3's smaller cross that target packed the north arm over its routing
+capacity and left the foot of the south arm empty, while an even spread sent
+the banks' shadow words to that foot, away from their active words at the
+channels' pins, and some 380 of their wires across the arm. The cells that
+global placement moves (about 148,000 um2 outside the guide boxes, in 32% of
+the room left to them) are now spread to a density of 0.50, with routes
+aimed at 90% of capacity as cells swell (run 20).
+
+Macros in release 1.3. The outlines shrank in height only where nothing
+needs the room, so each macro keeps its place relative to the data flow:
+
+- The channel's four table SRAMs stay in their column along the west edge,
+  from the core's southwest corner up (y 7.56, 196.56, 317.52 and
+  506.52 um, in MX, R0, MX and R0), since the column of 618 um is far
+  shorter than the new core (1020.60 um) and its pin channels face the
+  table ports' box and the logic to the east. The 13 rows that the channel
+  lost came off its north end, where the interface pins are, so the pins
+  moved down with the edge and the column stayed where it was.
+- The top's capture SRAMs stay in the spine on its south side, pins up (MX),
+  two in each stretch out at the die's ends (x 4.80 and 421.44 um in the
+  west, 1518.24 and 1934.88 um in the east), 244 um clear of each channel's
+  inner corner for the channel's north pins, since the residual words come
+  from those pins and the ADC and DDS pins enter the spine above them. The
+  spine starts at y 1062.18 um, on the seventh row of the trunk strip, which
+  puts the SRAMs' pin edge 0.16 um into a gcell of the router.
 
 The configuration banks' read-back stays in each bank: each bank's read word
 is a kept net built from its own shadows, and the two banks of each arm are

@@ -36,10 +36,11 @@ set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each sup
 set supply_strap_offset 13.6
 
 # PLACEMENT
-set place_density 0.50                       ;# of the cells that global placement moves, a third of the cross being held
-                                             ;# registers at block and macro pins: 0.68 packed the north arm and left the foot
-                                             ;# of the south one empty, an even spread (0.33) sent the banks' shadow words
-                                             ;# to that foot, away from their active words (run 20)
+set place_density 0.50                       ;# of the cells that global placement spreads outside the guide boxes, 32% of
+                                             ;# the room left to them beside the boxes and the registers held at pins: 0.68
+                                             ;# packed the north arm and left the foot of the south one empty, an even spread
+                                             ;# (0.33) sent the banks' shadow words to that foot, away from their active words
+                                             ;# at the channels' pins (run 20)
 set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
 set place_routability_target 0.9             ;# routes aimed at 90% of capacity as cells swell; at the default of 1.0, 9 gcell edges stayed over (run 20)
 set guide_regions {dispatcher fifo}          ;# dropped after global placement
