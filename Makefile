@@ -149,7 +149,7 @@ mutants-stand-in: build/aegirine_cal/final.v
 	rm -rf $(PROVER_COPY) && mkdir -p $(PROVER_COPY)
 	cp -r rtl tb design.json signoff $(PROVER_COPY)/
 	patch -s -p1 -d $(PROVER_COPY) < $(PROVER_PATCH)
-	grep -v '^aegirine_cal:mutants:' signoff/pending > $(PROVER_COPY)/signoff/pending
+	grep -v '^aegirine_cal:mutants:' signoff/pending > $(PROVER_COPY)/signoff/pending || [ $$? -eq 1 ]
 	$(MAKE) equiv-aegirine_cal EQUIV_DIR=build/checks/equiv-$(notdir $(PROVER_COPY)) \
 		EQUIV_RTL_aegirine_cal="$(addprefix $(PROVER_COPY)/,$(TOP_RTL) rtl/cal_channel.v)" THREADS=$(THREADS)
 	cd $(PROVER_COPY) && $(SIGNOFF) run signoff/aegirine_cal.toml -j $(THREADS) --only mutants \
