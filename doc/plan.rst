@@ -479,7 +479,7 @@ Power recovery
 
 Release 1.1 draws 256.1 mW in the sustained workload (sign-off run 13, typical
 corner, functional mode), 56.2 mW in each channel and 31.2 mW in the top's own
-logic. The power table (doc/power_table.rst, generated from run 13's sign-off
+logic. The power table (doc/power_table_1.2.rst, generated from run 13's sign-off
 folders and an RTL run of the same workload, run 14) splits it by level, group,
 unit and register bank; the labels below are its bank labels. Most of the
 power is in registers that hold their value through a mux and in the clock

@@ -1313,6 +1313,9 @@ def main():
     parser.add_argument("--release", nargs=7, metavar=fields, help="one release")
     parser.add_argument("--before", nargs=7, metavar=fields, help="the earlier of two releases")
     parser.add_argument("--after", nargs=7, metavar=fields, help="the later of two releases")
+    parser.add_argument("--monitors", default="1.1", metavar="NAME",
+                        help="the release whose registers the RTL run's monitors follow (default 1.1); a bank of "
+                             "another release that no monitor counts shows as not counted")
     arguments = parser.parse_args()
     if bool(arguments.release) == bool(arguments.before or arguments.after) or bool(arguments.before) != bool(arguments.after):
         parser.error("give --release, or both --before and --after")
@@ -1320,7 +1323,7 @@ def main():
         fail("PDK_ROOT is not set")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     given = [arguments.release] if arguments.release else [arguments.before, arguments.after]
-    releases = [Release(*values, kit, later=index > 0) for index, values in enumerate(given)]
+    releases = [Release(*values, kit, later=values[0] != arguments.monitors) for values in given]
     sys.stdout.write(Document(releases).render())
 
 
