@@ -6,45 +6,73 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.2, the
-power recovery of release 1.1 (runs 15 and 16). The views described here are made
-from the final layouts of both levels by ``make handoff``, and the pin tables
-below were generated from those layouts.
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.3, which
+lays out release 1.2 again on smaller outlines, sized at the specification's
+starting utilization of 62% (runs 20 and 21). The views described here are
+made from the final layouts of both levels by ``make handoff``, and the pin
+tables below were generated from those layouts.
 
-Release 1.2 drops in where release 1.1 stood:
+Release 1.3 against release 1.2:
 
-- Unchanged: function and latency, every port, the outlines, the pin
-  positions, layers, sizes and order at both levels (the floorplans place
-  each pin from release 1.1's layout; the generated pin tables equal release
-  1.1's), the supply pins and straps, the port budgets, the modes and the
-  scan chains' ports.
-- Changed: the power in the sustained workload (Power, below), the timing
-  views (Liberty models and SPEF of both levels, whose clock tree paths and
-  arcs follow the new trees; see the clock insertion table of the pin
-  tables), the routed netlists, and the GDS. The mean register arrivals
-  under Clocks moved by up to 0.82 ns, and the port budgets count
-  from them as before.
+- Unchanged: function and latency, every port and its edge, the order of the
+  pins along each edge, the pin layers and sizes, the supply pins' layers,
+  widths and pitches, the port budgets, the modes and the scan chains'
+  ports. The RTL is release 1.2's.
+- Changed: the outlines of both levels (below), and so the pin positions,
+  the supply straps' lengths, the timing views (Liberty models and SPEF of
+  both levels), the routed netlists and the GDS. The mean register arrivals
+  under Clocks moved, and the port budgets count from them as before.
+
+What chip integration must take up:
+
+- The block's footprint: 2355.84 x 2286.90 um in place of 2369.76 x
+  2400.30 um, 13.92 um narrower and 113.40 um lower, with its origin at the
+  southwest corner as before.
+- New pin positions on every edge, in the same order (the pin tables below).
+  The clock ports and ``core_rst_n`` keep their positions at the southwest
+  corner. The ADC pins on the west edge now lie 1186.50 to 1244.46 um from
+  the south edge (release 1.2: 1233.54 to 1306.62 um) and the DDS pins on
+  the east edge 1181.46 to 1249.50 um (1226.82 to 1312.50 um), closer
+  together; the sequencer and AHB-Lite pins on the north edge lie 1082.40 to
+  1253.28 um from the west edge (1082.40 to 1264.80 um) and the test pins on
+  the south edge 1082.40 to 1271.04 um (1082.40 to 1284.96 um), over the
+  vertical arm.
+- The top's TopMetal2 supply straps, where the chip grid joins the block,
+  end at the new east edge and stand at the new heights (pin tables,
+  Supplies).
+- New timing views and mean clock arrivals (Clocks, below), against which
+  the chip's registers on each interface are clocked.
+- A channel is 1081.92 x 1035.72 um (1084.86 um high before); its pins keep
+  their distance from its inner corner. The channel is delivered only inside
+  the top.
 
 Outline and pins
 ----------------
 
-The outlines are those fixed at RTL freeze in the implementation plan (Size
-and outline). They will not change.
+The outlines are those of release 1.3, sized in the implementation plan
+(Size and outline, Release 1.3 outline) at 62% of each level's core or cross
+at the floorplan stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Die (um)
-     - Area (um2)
+     - Release 1.2 die (um)
+     - Release 1.2 area (um2)
+     - Release 1.3 die (um)
+     - Release 1.3 area (um2)
      - Layers obstructed in the abstract
    * - ``aegirine_cal``
      - 2369.76 x 2400.30
      - 5,688,135
+     - 2355.84 x 2286.90
+     - 5,387,570 (-5.3%)
      - Metal1 to TopMetal2, whole die
    * - ``cal_channel``
      - 1081.92 x 1084.86
      - 1,173,732
+     - 1081.92 x 1035.72
+     - 1,120,566 (-4.5%)
      - Metal1 to TopMetal1, whole die
 
 The top routes on every layer up to TopMetal2, so the chip can route nothing
@@ -91,14 +119,15 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.56% (6.70 mV), run 16
-     - 158.3 mW, the four channels included (256.1 mW in release 1.1)
+     - 0.47% (5.66 mV), run 21
+     - 154.1 mW, the four channels included (158.3 mW in release 1.2)
    * - ``cal_channel``
      - 2%
-     - 0.22% (2.66 mV), run 16 (layout of run 15)
-     - 35.75 mW (56.2 mW in release 1.1)
+     - 0.22% (2.70 mV), run 21
+     - 34.56 mW (35.75 mW in release 1.2)
 
-The block as a whole therefore uses 0.81% of its 3% share. The top's
+The block as a whole therefore uses 0.69% of its 3% share (release 1.2:
+0.78%). The top's
 TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
 (implementation plan, Power).
 
@@ -123,38 +152,37 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 3.242 / 2.057 / 1.405
+     - 3.021 / 1.927 / 1.322
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 3.299 / 2.106 / 1.449
+     - 3.034 / 1.928 / 1.320
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 3.274 / 2.088 / 1.436
+     - 3.016 / 1.923 / 1.326
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.500 / 2.216 / 1.509 (shift)
+     - 3.191 / 2.029 / 1.391 (shift)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
-     - 1.361 / 0.855 / 0.571
+     - 1.238 / 0.788 / 0.535
 
-The three functional clocks are asynchronous to each other. In release 1.1
-the mean arrivals were 2.719 / 1.734 / 1.194 ns (core), 2.482 / 1.589 /
-1.107 ns (seq), 2.652 / 1.678 / 1.153 ns (hclk), 2.838 / 1.802 / 1.239 ns
-(scan) and 0.946 / 0.625 / 0.445 ns (channel): release 1.2 clocks its registers 0.52 ns later at the slow corner in the
-core domain (0.82 ns in the sequencer's, 0.62 ns in the host's, 0.42 ns
-inside a channel), since each gated bank adds its gate and a tree behind it
-and the trees above are balanced to them. The port budgets keep their
+The three functional clocks are asynchronous to each other. In release 1.2
+the mean arrivals were 3.242 / 2.057 / 1.405 ns (core), 3.299 / 2.106 /
+1.449 ns (seq), 3.274 / 2.088 / 1.436 ns (hclk), 3.500 / 2.216 / 1.509 ns
+(scan) and 1.361 / 0.855 / 0.571 ns (channel): release 1.3 clocks its
+registers 0.22 to 0.31 ns earlier at the slow corner, on the shorter trunk
+and trees of the smaller cross and channel. The port budgets keep their
 figures and count from these arrivals, so the chip's registers on each
-interface must be clocked that much later than for release 1.1, or the
-budgets re-derived. Flat timing of
-run 16 gives a core insertion delay of 3.489 ns against a target of 5.1 ns,
-a skew of 0.508 ns across the registers and macros, those behind the bank gates
-included (target 0.7 ns), and arrivals at the four channel clock pins
-0.079 ns apart. The registers inside the channels are clocked behind the
+interface must be clocked that much earlier than for release 1.2, or the
+budgets re-derived. Flat timing of run 21 gives a core insertion delay of
+3.266 ns against a target of 5.1 ns, a skew of 0.415 ns across the
+registers and macros, those behind the bank gates included (target 0.7 ns),
+and arrivals at the four channel clock pins 0.029 ns apart (release 1.2:
+3.489, 0.508 and 0.079 ns). The registers inside the channels are clocked behind the
 channel's own tree and in step with the top's registers, so the mean arrival
 above is the figure to balance the chip's tree against.
 
@@ -294,8 +322,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +2.159 ns
-of setup slack and +0.085 ns of hold slack in shift mode (run 16), and
+8.0 ns of each period on every port. Sign-off gave the top +1.170 ns
+of setup slack and +0.067 ns of hold slack in shift mode (run 21), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Software bring-up
@@ -378,7 +406,7 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
        one register clock pin near the mean arrival at all three corners
        (``-reference_pin``); the views' constraints set no port delay
 
-Sizes on the signed-off layouts (``make handoff`` in run 16, bytes):
+Sizes on the signed-off layouts (``make handoff`` in run 21, bytes):
 
 .. list-table::
    :header-rows: 1
@@ -391,19 +419,19 @@ Sizes on the signed-off layouts (``make handoff`` in run 16, bytes):
      - SPEF, each corner
      - SDC, each mode
    * - ``aegirine_cal``
-     - 68,342,908
-     - 181,545
-     - 2,693,808
-     - 1.95 to 2.04 M
-     - 22.54 M
-     - 149,249 / 141,621 / 33,980 (views)
+     - 67,484,922
+     - 172,502
+     - 2,688,523
+     - 2.02 to 2.11 M
+     - 21.86 M
+     - 150,081 / 140,945 / 33,980 (views)
    * - ``cal_channel``
-     - 40,738,516
-     - 227,892
-     - 3,877,755
-     - 1.59 M
-     - 33.72 M
-     - 211,495 / 211,496
+     - 40,743,392
+     - 223,953
+     - 3,884,494
+     - 1.58 M
+     - 33.75 M
+     - 213,303 / 213,304
 
 Clocks in the top's timing models
 ---------------------------------
@@ -467,9 +495,8 @@ What was not checked
   timed inside the block either (below).
 - The channel's models are written in ``func`` mode only; the channel shifts
   on its one clock ``clk``, so they need no other clock.
-- The clock tree paths of the top's models (``core_clk`` 2.968 to 3.350 ns at
-  the slow corner in release 1.2, against 1.827 to 2.837 ns in release 1.1)
-  were not compared with the flat arrivals at the channels' registers.
+- The clock tree paths of the top's models were not compared with the flat
+  arrivals at the channels' registers.
 - Capture with the scan clock (``test_mode`` high, ``scan_en`` low) has no
   constraints and was never timed, and no test patterns exist. What it does
   at the ports is specified (interface specification, section Modes), and
