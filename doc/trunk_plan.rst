@@ -36,11 +36,31 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables come from the layout of release 1.2 and the parasitics that its
-sign-off runs of the top and the channel extracted (run 16). ``make
+The tables come from the layout of release 1.3 and the parasitics that its
+sign-off runs of the top and the channel extracted (run 21). ``make
 trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
 sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the top out on a smaller die (2355.84 x 2286.90 um), so the
+clock stage planned the trunk again with the same rules: the root mux and
+``core_trunk_0`` at the southwest corner, and eight ``sg13g2_buf_16`` at
+equal shares of the way east along the trunk strip, now seven rows
+(26.46 um) high, and north up the south arm to the new centre of the cross,
+2,287 um in all (2,349 um in release 1.2), about 286 um apart. The regional
+gates stand round the new centre, each toward its channel, and the balanced
+reset trees are built from their loads' new places. On the routed top (flat
+timing, run 21): insertion delay 3.266 ns at the slow corner (3.489 ns in
+release 1.2), skew over the registers and macros 0.415 ns (0.508 ns), the
+four channel clock ports 0.029 ns apart (0.079 ns), the first leg's slew at
+``core_trunk_1`` 0.044 ns against 0.039 to 0.054 ns at the later trunk
+buffers, and every regional gate's enable at least +3.337 ns of setup and
++0.791 ns of hold in both modes at three corners. The earliest sink is a
+capture SRAM's clock pin and the latest an ADC register at the spine's west
+end.
 
 Release 1.2
 -----------
