@@ -161,7 +161,7 @@ global-route repair.
    * - I
      - 192.00, 189.00, 22.68
      - as E, with a guide box for each configuration bank
-     - global route stopped (GRT-0116)
+     - first global route stopped, over capacity
      - 8,724
      - not reached
    * - J
