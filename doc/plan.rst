@@ -474,6 +474,14 @@ TopMetal1 straps every 75.6 um, since its SRAM grid needs them, and takes
 the same two-column stacks; its drop was 0.21% of its 2% share in the same
 partial run.
 
+Release 1.3 keeps the grids' widths, pitches and offsets, which count from
+each die's southwest corner, so the grids planned themselves again over the
+new outlines: the top's vertical arm of 192 um still has TopMetal1 straps of
+both nets across it (``VDD`` at x 1151.44 and 1269.14 um, ``VSS`` at
+1227.04 um), the TopMetal2 straps span the narrower die, and the channel's
+TopMetal1 straps and SRAM grid are unchanged in x over a core 13 rows
+lower. Sign-off measured 0.47% at the top and 0.22% in a channel (run 21).
+
 Power recovery
 --------------
 

@@ -298,3 +298,47 @@ core area.
      - 0 (DRC deck clean)
      - as run 16
      - as run 16
+   * - `20 <20-release-1.3-outlines.rst>`_
+     - 417fb6a
+     - cal_channel
+     - outline of release 1.3 at 62%, through fill and GDS (flow only)
+     - 0 (worst +0.235, final)
+     - 0
+     - +0.108 (fast, final)
+     - 0 (report and router)
+     - 0 router violations
+     - 1,088,531
+     - 62.1% floorplan, 66.0% final
+   * - `20 <20-release-1.3-outlines.rst>`_
+     - 417fb6a
+     - aegirine_cal
+     - twenty floorplan attempts at global route (A to T, Q taken), Q through fill and GDS (flow only)
+     - 0 (worst +0.273, final)
+     - 0
+     - +0.100 (fast, final)
+     - attempts 0 to 228 tracks by the router; Q 0 (report and router)
+     - 0 router violations
+     - 840,793 (cross)
+     - 61.9% floorplan, 71.5% final
+   * - `21 <21-release-1.3-signoff.rst>`_
+     - 4c61d83
+     - cal_channel, aegirine_cal
+     - sign-off of run 20's layouts with --record: channel SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row)
+     - 0 (sign-off: channel +0.306, top +0.320 func, +1.170 shift)
+     - 0
+     - sign-off: channel +0.103, top +0.097 func, +0.067 shift (fast)
+     - 0 (report and router)
+     - 0 (DRC deck clean)
+     - 1,088,531 and 840,793 (cross)
+     - 66.0% and 71.5% final
+   * - `22 <22-release-1.3-run.rst>`_
+     - f38c15a
+     - cal_channel, aegirine_cal
+     - release run of 1.3 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes)
+     - as run 21 (same layouts)
+     - 0
+     - as run 21
+     - as run 21
+     - 0 (DRC deck clean)
+     - as run 21
+     - as run 21

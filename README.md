@@ -9,47 +9,49 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.2 after routing (run 16)](runs/pictures/16-aegirine_cal-final.png)
+![Top level of release 1.3 after routing (run 21)](runs/pictures/21-aegirine_cal-final.png)
 
-**Status: release 1.2, open at the top on one sign-off item that the sign-off command cannot judge for this design, and on one check of the project's own.** Release 1.2 is the
-power recovery of release 1.1: the rarely loaded register banks of both
-levels are clocked through clock gates instead of holding through muxes,
-the clock trees are built through those gates, and the block draws
-158.3 mW in the sustained workload against 256.1 mW (38.2% less; the
-goal is at most 217.7 mW). Pins, outlines, ports, function and latency are
-those of release 1.1. Its release run (run 19: `make signoff` on a clean
-checkout of commit dc2ee06, with the testbench revised in run 18) gives
-`SIGNOFF PASS` at `cal_channel`, with `--release`, and `SIGNOFF OPEN` at
-`aegirine_cal`: every check of the top passes but `mutants`, which catches
-23 of 30 mutants of its draw against a bar of 26. The seven survivors show at
-no port, and the sign-off's prover, which replaces such mutants in the
-channel's draw, cannot model the top's memories whose words have clock gates
-of their own, so it tried none of them. That row of `signoff/pending` starts
-with `tool:`. The project's stand-in, `make mutants-stand-in`, proves a copy of
-the RTL with those memories written as vectors equal to the routed top and
-runs the same draw on it, which then catches 28 of 30. Release 1.2 is
-therefore not signed off at the top. The project's own floorplan check also
-stands open (below). `signoff run --release` allows nothing open, so `make
-signoff` gives it to the channel only.
+**Status: release 1.3, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.3 is the
+area recovery of release 1.2: both levels are laid out again with release
+1.2's RTL, testbench and function on outlines sized at the specification's
+starting utilization of 62% (run 20), which closes the project's floorplan
+check. The die falls from 5.69 to 5.39 mm2, and the block draws 154.1 mW in
+the sustained workload (158.3 mW in release 1.2). Its release run (run 22:
+`make signoff` on a clean checkout of commit f38c15a) gives `SIGNOFF PASS` at
+`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every
+check of the top passes but `mutants`, which catches 23 of 30 mutants of its
+draw against a bar of 26. The seven survivors show at no port, and the
+sign-off's prover, which replaces such mutants in the channel's draw, cannot
+model the top's memories whose words have clock gates of their own, so it
+tried none of them. That row of `signoff/pending` starts with `tool:`; it was
+tried again in this release with the same result (run 20). The project's
+stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
+memories written as vectors equal to the routed top and runs the same draw
+on it, which then catches 28 of 30. The design's RTL is not changed to suit
+the prover. The top of release 1.3 is therefore not signed off, and `make
+signoff` gives `--release` to the channel only.
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
-that the power table of run 14 names (doc/power_table.rst), with the table's
+that the power table of run 14 names (doc/power_table_1.2.rst), with the table's
 bank labels in its message; it changes no port, register or wait state.
+Release 1.3 changes no RTL.
 
 ## Releases
 
 Each release is a commit; `make signoff THREADS=8` on a clean checkout of it
 rebuilds every result from the committed files and signs it off. The flow's
 results repeat exactly at a fixed thread count, and every release was built
-at 8.
+at 8. A checkout of an earlier release's commit still rebuilds that release:
+dc2ee06 rebuilds release 1.2 on its own outlines.
 
 | Release | Commit | Contents | Runs |
 |---|---|---|---|
 | 1.0 | b20195c | both levels as the flow builds them | run 11 (release run) |
 | 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1, a buffer on the core trunk's first leg | run 13 (release run) |
 | 1.2 | dc2ee06 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top; testbench revised for the top's mutant draw | run 19 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 15 to 18; run 17 is the release run of 4175aa5, with release 1.1's testbench |
+| 1.3 | f38c15a | area recovery: both outlines sized at 62% over release 1.2's netlists (channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um), release 1.2's pins moved onto the new edges in their order, the top's floorplan and placement set for the smaller cross, the floorplan check at 62% within half a point | run 22 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 20 and 21 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -57,69 +59,69 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.2 comes from the release run, run 19 at commit dc2ee06:
+Every figure of 1.3 comes from the release run, run 22 at commit f38c15a:
 the sign-off runs of the channel and of the top, flat timing and the clock
 targets on their netlists and parasitics, the mutant stand-in, and the
-flow's logs. Runs 16 and 17 made the same layouts (the final DEFs are equal)
-and gave the same physical figures, and run 16's record explains them; the
-channel's layout is run 15's, byte for byte. Run 18's record explains the
-testbench, coverage and mutant figures. Slack is at the slow corner for setup and
-the fast corner for hold, with 5% OCV. Release 1.1's figures are those of run
-13.
+flow's logs. Run 21 made the same layouts (the final DEFs are equal) and its
+record explains the figures; run 20's explains the outlines and the
+floorplan. Release 1.2's figures are those of its release run, run 19. Slack
+is at the slow corner for setup and the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.2 (run 19) | Release 1.1 (run 13) |
+| Target | Specification | Release 1.3 (run 22) | Release 1.2 (run 19) |
 |---|---|---|---|
-| Power in the sustained workload | at most 217.7 mW (goal of this release) | 158.3 mW, 35.75 mW a channel, 15.26 mW in the top's own logic | 256.1 mW, 56.2 mW a channel, 31.2 mW |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.298 ns, top +0.435 ns func and +2.159 ns shift | channel +0.301 ns, top +0.377 / +0.315 ns |
-| Hold | no lower than +0.039 ns | channel +0.097 ns, top +0.092 ns func and +0.085 ns shift | +0.095, +0.084 / +0.039 ns |
-| Flat timing across the hierarchy | no negative slack | func setup +0.298 ns (into / out of the channels +0.651 / +0.439 ns), hold +0.085 ns; shift setup +0.938 ns, hold +0.083 ns; no lockup latch borrows | func +0.383 / +0.774 ns, shift +0.111 ns; hold +0.209, shift +0.040 ns |
-| Outline | held at RTL freeze | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um (goals pass) | the same |
-| Pins | those of release 1.1 | every signal pin at 1.1's centre, layer and size at both levels; pin tables equal to 1.1's | |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,225 (4 x 31,187 + 16,477) placed without fill, 20 SRAMs | 134,634 at synthesis, 156,416 placed |
-| Cell area | does not grow | channel 525,057 um2, top 402,057 um2 | 550,725 and 434,578 um2 |
+| Power in the sustained workload | at most 161.5 mW (release 1.2's 158.3 mW and 2%) | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic | 158.3 mW, 35.75 mW a channel, 15.26 mW |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift | channel +0.298 ns, top +0.435 ns func and +2.159 ns shift |
+| Hold | no lower than +0.039 ns | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift | channel +0.097 ns, top +0.092 ns func and +0.085 ns shift |
+| Flat timing across the hierarchy | no negative slack in both modes | func setup +0.305 ns (into / out of the channels +0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; no lockup latch borrows | func setup +0.298 ns, hold +0.085 ns; shift setup +0.938 ns, hold +0.083 ns |
+| Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um, 5.69 mm2 |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.0% and 71.5% placed and routed | 59.2% and 55.5% (open); 63.4% and 64.9% placed and routed |
+| Pins | each interface on its edge, in its order | release 1.2's pins moved onto the new edges in order (`scripts/pin_move.py`); the pin tables are generated again | those of release 1.1 |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,438 (4 x 31,266 + 16,374) placed without fill, 20 SRAMs | 115,456 at synthesis, 141,225 placed |
+| Cell area | at most 1% above release 1.2's | channel 520,920 um2 (-0.79%), top 403,000 um2 (+0.23%) | 525,057 and 402,057 um2 |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.489 ns (flat) | 2.931 ns |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.508 ns (flat) | 0.416 ns |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.079 ns apart (flat) | 0.111 ns |
-| Regional gate enables | setup and hold met, no exception | setup at least +3.326 ns, hold at least +0.916 ns, both modes, three corners | +3.818 / +0.697 ns |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.045 ns at `core_trunk_1`, against 0.039 to 0.051 ns | 0.046 against 0.039 to 0.053 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.56% | 0.23%, 0.60% |
-| Global route | no overflow | 0 at both levels, congestion report and router's count (run 15's top had 14 edges over by the router's count) | 0 |
-| Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% (revised testbench) | 99.7 / 99.5%, 99.3 / 98.6% |
-| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | 28 of 30, 27 of 30 |
+| Core insertion delay | at most 5.1 ns | 3.266 ns (flat) | 3.489 ns |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.415 ns (flat) | 0.508 ns |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.029 ns apart (flat) | 0.079 ns |
+| Regional gate enables | setup and hold met, no exception | setup at least +3.337 ns, hold at least +0.791 ns, both modes, three corners | +3.326 / +0.916 ns |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.039 to 0.054 ns | 0.045 against 0.039 to 0.051 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.47% | 0.22%, 0.56% |
+| Global route | no overflow | 0 at both levels, congestion report and router's count | 0 |
+| Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | the same |
+| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | the same |
 | Scan shift, four-state runs | pass | every chain of both levels shifts (8 and 8); four-state runs pass on the RTL and the routed netlists | pass |
 | Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | clean |
-| Floorplan utilization | starts at 62% | 59.2% of the channel's core and 55.5% of the top's cross at the floorplan (run 16's layouts, unchanged), under the check's 60% (open: release 1.1's outlines held) | about 62% |
-| Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | PASS at all three |
+| Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | the same |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
-group, unit and bank before and after in `doc/power_table.rst`, the trunk as
-built in `doc/trunk_plan.rst`, and what chip integration needs in
-`doc/integration.rst`; `make handoff` builds the views.
+group, unit and bank against release 1.2 in `doc/power_table.rst` (release
+1.2 against 1.1 in `doc/power_table_1.2.rst`), the trunk as built in
+`doc/trunk_plan.rst`, and what chip integration needs, with the outline and
+pins of release 1.3 against 1.2, in `doc/integration.rst`; `make handoff`
+builds the views.
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- Power: the gates, their enables and their assertions, as the plan's Power
-  recovery section lists them (runs 15 and 16 for the figures).
-- The first-leg buffer of ECO 1 is built by the top's clock stage.
-- Shift-mode timing is repaired on the routed layouts (`eco_shift` round),
-  and power is recovered by cell sizing where functional slack allows
-  (`recover` round).
-- Shift-mode setup at the top: balanced reset trees built after placement
-  take it from +0.148 ns (run 15) to +2.159 ns (run 16).
-- The top's final global route ends with no gcell edge over capacity by the
-  router's own count (routability-driven placement, run 16).
-- Hold at the top's input ports is repaired for flat timing of the whole
-  block too (+0.085 ns flat, run 16).
-- The testbench has a case for each survivor of the top's draw in run 17:
-  capture mode, every output judged in every cycle after a reset, a second
-  core reset in mid-traffic, host writes at a release slot, full-size LMS
-  updates and stops across the release slots (run 18). It passes on release
-  1.1's RTL and on this release's. The capture-mode case catches the
-  test-clock leg of the core root mux.
+- The floorplan utilization: both outlines are sized at 62% from release
+  1.2's netlists (`scripts/size_outline.py`, the plan's Size and outline
+  section), and the project's floorplan check holds each floorplan to 62%
+  within half a point (it fails on release 1.2's floorplans at 59.2% and
+  55.5%, run 20). Its `signoff/pending` row is gone.
+- The top's floorplan for the smaller cross: the vertical arm and the trunk
+  strip set against the router's gcells and the capture SRAMs' pin edge, and
+  global placement of the top's free cells at a density of 0.50; the final
+  global route has no overflow (run 20, twenty attempts).
+- Pins, trunk, reset trees, regional gates and the power grid planned again
+  for the new sizes by the flow's scripts, with the trunk, pin, supply and
+  clock tables generated again.
+
+Closed in release 1.2: power recovery by clock gates for the rarely loaded
+banks, the first-leg buffer built by the clock stage, the rounds on the
+routed layouts, balanced reset trees, routability-driven placement, input
+hold for flat timing, and the testbench cases for the top's mutant draw
+(runs 15 to 19).
 
 Open:
 
@@ -127,25 +129,16 @@ Open:
   a bar of 26. The seven survivors show at no port (run 18 gives each
   reason), and the sign-off's prover cannot model the envelope FIFO's words
   and the dispatcher's held words, which have clock gates of their own, so
-  it tried none of them. The stand-in, `make mutants-stand-in` (in `make
-  signoff` and CI), proves a copy of the RTL with those memories written as
-  vectors equal to the routed top and takes the same draw on it: the prover
-  then proves five survivors equivalent and the copy catches 28 of 30. The
-  item closes in the sign-off itself with a prover that maps such memories,
-  or with those nine lines in the RTL, which this release's RTL freeze does
-  not allow.
-- The floorplan utilization, the project's own check (`signoff/pending`, row
-  `floorplan-check`): 59.2% of the channel's core and 55.5% of the top's
-  cross at the floorplan stage (run 16's layouts, which runs 17 to 19
-  rebuild unchanged), under the check's floor of 60%, where the
-  specification starts at 62%. Release 1.2 keeps release 1.1's outlines,
-  which the die-area goals lock and chip integration relies on, over
-  netlists without the hold muxes (115,456 cells at synthesis against
-  134,634). The placed and routed layouts pass every floorplan target. A
-  release that may change the outline closes it by sizing both outlines at
-  62% again.
+  it tried none of them (tried again in run 20, signoff 1.6d, with the same
+  result). The stand-in, `make mutants-stand-in` (in `make signoff` and CI),
+  proves a copy of the RTL with those memories written as vectors equal to
+  the routed top and takes the same draw on it: the prover then proves five
+  survivors equivalent and the copy catches 28 of 30. The design is not
+  changed to remove a survivor or to fit a check, so the row stays open
+  until the sign-off's prover maps memories whose words have clock gates of
+  their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
-  the release run gave it to the channel, which passed (run 19).
+  the release run gave it to the channel, which passed (run 22).
 - Scan capture mode has no constraints and was never timed, and no test
   patterns exist.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -161,16 +154,33 @@ Open:
   from bench cases that show no difference; five of them are proved
   equivalent only on the stand-in's copy, and 8 and 15 are not proved.
 - The sign-off's DRC of the top took from 20 minutes to over two hours on
-  layouts of this release that differ by a few hundred cells (run 15, whose
+  layouts of release 1.2 that differ by a few hundred cells (run 15, whose
   logs were not kept); every whole run since took 10 to 12 minutes in it
-  (run 18 lists them). The cause is not known.
+  (runs 18 and 22 list them). The channel's DRC took 839 s in run 21 and
+  366 s in run 22 on the same layout. The cause of the variation is not
+  known.
 - The specification states no bound in cycles for how long a channel's stop
   lasts, nor which cycle is a stop's first relative to a commit's apply, and
   the capture-mode paragraph leaves open whether the functional clocks may
   run and how `test_mode` is switched; the testbench holds the functional
   clocks low in capture mode and switches `test_mode` with every clock low.
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
-  (run 16) with the routability-driven placement, within the 0.7 ns target.
+  (run 16) with the routability-driven placement, and is 0.415 ns on release
+  1.3's smaller cross (run 21), within the 0.7 ns target.
+- The top's final global route closes only near its placement settings: at a
+  placement density of 0.45 or 0.55 instead of 0.50, or with the placer's
+  default routing aim, 7 to 92 gcell edges stay over capacity by the
+  router's count (run 20). A netlist change must be judged at global route
+  again, with these neighbours.
+- Flat shift-mode setup is +0.075 ns, from `core_rst_n` to a register of
+  `u_ch1` within the one core period that test mode gives a reset port
+  (release 1.2: +0.938 ns); the top's own sign-off, which sees the channel
+  through its timing model, reads +1.170 ns (run 21).
+- The top's routed layout fills 71.5% of its cross, against the floorplan
+  check's ceiling of 72% for a placed layout.
+- The bank registers' shadow words of the south arm stand up to 300 um from
+  their active words; the top's worst hold path (+0.067 ns, shift mode, fast
+  corner) is one of them (run 21).
 - Flat timing of the whole block reads the top's input ports about 0.054 ns
   earlier at the fast corner than the top's own sign-off, since the port
   budgets count from the mean register arrival and the channels' registers
@@ -226,7 +236,7 @@ sets one when it is missing.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
-| `make route gds views` | floorplan (pins where release 1.1 has them), power grid, scan, placement, clock trees, routing, the three rounds on the routed layout (ECO, shift-mode hold, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the three rounds on the routed layout (ECO, shift-mode hold, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
 | `make eco eco_shift recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW recover:` lines) list what changed |
 | `make equiv` | equivalence of each level's routed netlist with the RTL |
 | `make scan-shift` | shift simulation through every scan chain of the routed netlists of both levels |
