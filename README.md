@@ -43,8 +43,10 @@ Release 1.3 changes no RTL.
 Each release is a commit; `make signoff THREADS=8` on a clean checkout of it
 rebuilds every result from the committed files and signs it off. The flow's
 results repeat exactly at a fixed thread count, and every release was built
-at 8. A checkout of an earlier release's commit still rebuilds that release:
-dc2ee06 rebuilds release 1.2 on its own outlines.
+at 8. A checkout of an earlier release's commit still rebuilds that release,
+since every setting, outline and pin file is committed with it: dc2ee06
+rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
+it was not run again for release 1.3).
 
 | Release | Commit | Contents | Runs |
 |---|---|---|---|
