@@ -29,8 +29,8 @@ period_ns = 20.0               # 50 MHz AHB-Lite fabric clock
 
 [[timing.clock]]
 name = "scan"
-modes = ["shift"]
-period_ns = 40.0               # 25 MHz from the test controller
+modes = ["shift", "capture"]
+period_ns = 40.0               # 25 MHz from the test controller, in scan shift and in scan capture
 
 [[timing.clock]]
 name = "*"
@@ -62,8 +62,8 @@ output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 8.0]          # test controller ports, 20% of the scan period
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]          # test controller ports, 20% of the scan period, in scan shift and in scan capture
 output_ns = [0.0, 8.0]
 
 [[timing.port]]
@@ -85,8 +85,9 @@ max = 32
 figure = "bench_latency_cycles"          # envelope word into its channel to corrected word out, no contention
 max = 9
 
-# Outline at RTL freeze: four channels and the cross at 62% starting utilization of the top's cells and SRAMs
+# Outline: four channels and the cross at 62% starting utilization of the top's cells and SRAMs,
+# sized over the netlists of release 1.2
 
 [[goal]]
-figure = "die_area_um2"        # 2369.76 x 2400.30 um
-max = 5688135
+figure = "die_area_um2"        # 2355.84 x 2286.90 um
+max = 5387571

@@ -19,15 +19,16 @@ period_ns = 6.4516             # 155 MHz
 
 [[timing.clock]]
 name = "scan"
-modes = ["shift"]
-period_ns = 40.0               # 25 MHz from the test controller
+modes = ["shift", "capture"]
+period_ns = 40.0               # 25 MHz from the test controller, in scan shift and in scan capture
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.2]   # hold, setup
 
-# Outline at RTL freeze: 62% starting utilization of the cells after the scan swap and the four SRAMs
+# Outline: 62% starting utilization of the cells after the scan swap and the four SRAMs, sized over
+# the netlists of release 1.2
 
 [[goal]]
-figure = "die_area_um2"        # 1081.92 x 1084.86 um
-max = 1173732
+figure = "die_area_um2"        # 1081.92 x 1035.72 um
+max = 1120567
