@@ -14,6 +14,10 @@ sdc = ["constraints/aegirine_cal.func.sdc"]
 name = "shift"
 sdc = ["constraints/aegirine_cal.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/aegirine_cal.capture.sdc"]
+
 # Scan chain ends in functional mode, idle there, held to the ADC and DDS budgets as the SDC writes them
 [[timing.port]]
 name = "scan_*"

@@ -14,6 +14,10 @@ sdc = ["constraints/cal_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/cal_channel.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cal_channel.capture.sdc"]
+
 # Port budgets against the top's registers beside the channel, as the SDC derives them
 [[timing.port]]
 name = "*"
@@ -24,6 +28,13 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Scan capture: against the top's registers and the test controller's ports, as the SDC derives them
+[[timing.port]]
+name = "*"
+modes = ["capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
