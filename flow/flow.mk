@@ -13,9 +13,9 @@ CHANNEL_VIEWS := build/cal_channel/views/cal_channel.lef \
 	$(foreach corner,slow typ fast,build/cal_channel/views/cal_channel_$(corner).lib)
 TOP_BLOCK_VIEWS := $(CHANNEL_VIEWS)
 
-FLOW_STAGES := floorplan place cts shift grt route eco eco_shift recover final
+FLOW_STAGES := floorplan place cts shift grt route eco eco_shift eco_capture recover final
 
-.PHONY: floorplan place cts shift grt route eco eco_shift recover final gds views pictures floorplan-check \
+.PHONY: floorplan place cts shift grt route eco eco_shift eco_capture recover final gds views pictures floorplan-check \
 	$(foreach level,cal_channel aegirine_cal,$(foreach stage,$(FLOW_STAGES) gds,$(level)-$(stage))) \
 	cal_channel-views
 
@@ -27,6 +27,7 @@ grt: cal_channel-grt aegirine_cal-grt
 route: cal_channel-route aegirine_cal-route
 eco: cal_channel-eco aegirine_cal-eco
 eco_shift: cal_channel-eco_shift aegirine_cal-eco_shift
+eco_capture: cal_channel-eco_capture aegirine_cal-eco_capture
 recover: cal_channel-recover aegirine_cal-recover
 final: cal_channel-final aegirine_cal-final
 gds: cal_channel-gds aegirine_cal-gds
@@ -46,7 +47,7 @@ define flow_run
 	echo "FLOW $(1) $(2): $$(($$(date +%s) - start)) s"
 endef
 
-flow_constraints = $(filter-out %.shift.sdc,$(wildcard constraints/$(1).*))
+flow_constraints = $(filter-out %.shift.sdc %.capture.sdc,$(wildcard constraints/$(1).*))
 
 # $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS): a stage that reads the databases and files in INPUTS
 define flow_stage
@@ -69,7 +70,8 @@ $(call flow_stage,$(1),grt,flow/lib/global_route.tcl,build/$(1)/shift.odb $(2))
 $(call flow_stage,$(1),route,flow/lib/detail_route.tcl,build/$(1)/grt.odb $(2))
 $(call flow_stage,$(1),eco,flow/$(1)/eco.tcl,flow/lib/eco.tcl build/$(1)/route.odb $(2))
 $(call flow_stage,$(1),eco_shift,flow/lib/eco_shift.tcl,flow/lib/eco.tcl constraints/$(1).shift.sdc build/$(1)/eco.odb $(2))
-$(call flow_stage,$(1),recover,flow/lib/recover.tcl,flow/lib/eco.tcl build/$(1)/eco_shift.odb $(2))
+$(call flow_stage,$(1),eco_capture,flow/lib/eco_capture.tcl,flow/lib/eco.tcl constraints/$(1).capture.sdc build/$(1)/eco_shift.odb $(2))
+$(call flow_stage,$(1),recover,flow/lib/recover.tcl,flow/lib/eco.tcl build/$(1)/eco_capture.odb $(2))
 $(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/recover.odb $(2))
 
 $(1)-gds: build/$(1)/final.gds

@@ -3,6 +3,7 @@ set build_dir build/$level
 set netlist [setting NETLIST build/$level/synth/$level.v]
 set sdc [setting SDC constraints/$level.func.sdc]
 set shift_sdc constraints/$level.shift.sdc
+set capture_sdc constraints/$level.capture.sdc
 set block_views {build/cal_channel/views/cal_channel.lef build/cal_channel/views/cal_channel_CORNER.lib}
 set block_master cal_channel
 
@@ -102,6 +103,8 @@ set routed_hold_margin 0.05
 # own extraction.
 set shift_hold_margin 0.10                   ;# at 0.06, sign-off read +0.017 ns where the flow read +0.06 (run 15)
 set shift_setup_margin 0.25
+set capture_hold_margin 0.10                 ;# as in shift mode
+set capture_setup_margin 0.25
 set recover_setup_margin 0.25
 set recover_hold_margin 0.02
 set recover_kept_ports {core_rst_n seq_rst_n hresetn}  ;# test mode bounds them to one core period

@@ -3,6 +3,7 @@ set build_dir build/$level
 set netlist [setting NETLIST build/$level/synth/$level.v]
 set sdc [setting SDC constraints/$level.func.sdc]
 set shift_sdc constraints/$level.shift.sdc
+set capture_sdc constraints/$level.capture.sdc
 set block_views {}
 
 # FLOORPLAN
@@ -63,6 +64,8 @@ set routed_setup_margin 0.1
 # own extraction.
 set shift_hold_margin 0.06
 set shift_setup_margin 0.25
+set capture_hold_margin 0.06                 ;# as in shift mode
+set capture_setup_margin 0.25
 set recover_setup_margin 0.25
 set recover_hold_margin 0.02
 set recover_kept_ports {}                    ;# shift mode bounds no port more tightly

@@ -7,13 +7,13 @@ source flow/$::env(LEVEL)/setup.tcl
 # back if it leaves the worst slack under that margin; hold is then mended where it misses its
 # margin (REPAIR_HOLD_OPTIONS, from the tools' settings, keeps the repair from padding ends that meet
 # it). Only the changed cells' nets are routed again. The margins are each level's
-# (recover_setup_margin, recover_hold_margin in its setup). The cells that the shift round added
-# are kept out of it, and so are the cells behind the ports that test mode
+# (recover_setup_margin, recover_hold_margin in its setup). The cells that the shift and capture
+# rounds added are kept out of it, and so are the cells behind the ports that test mode
 # times more tightly than the functional mode (recover_kept_ports): in test mode the resets run from
 # their ports straight to the registers' reset pins within one core period, and a first recovery
 # that sized those cells down on functional slack broke that bound by up to 1.67 ns (run 15).
 set eco_stage recover
-set eco_input eco_shift
+set eco_input eco_capture
 set eco_sdc $sdc
 proc eco_repair {} {
     global recover_setup_margin recover_hold_margin recover_kept_ports
