@@ -113,16 +113,20 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 # FLAT TIMING AND CLOCK TARGETS
 # Across the hierarchy, from the routed netlists and parasitics that the sign-off runs of the channel
 # and of the top wrote; each corner and mode is timed in its own session, setup at the slow corner
-# and hold at the fast one
+# and hold at the fast one. The capture-mode sessions also time scan_en's switch, which the test
+# controller makes within its port budget.
 RELEASE_TOP_RUN ?= aegirine_cal
+SCAN_ENABLE_BUDGET ?= 8.0
 CLOCK_OUT := build/clock-targets
 
 .PHONY: flat-timing clock-targets signoff-scripts
 flat-timing:
 	mkdir -p build/flat-timing
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift capture; do for corner in slow fast; do \
 	  echo "== $$mode $$corner"; \
-	  TOP_RUN=$(RELEASE_TOP_RUN) SDC=constraints/aegirine_cal.$$mode.sdc CORNER=$$corner $(PNR) scripts/flat_timing.tcl \
+	  budget=; [ $$mode = capture ] && budget=$(SCAN_ENABLE_BUDGET); \
+	  TOP_RUN=$(RELEASE_TOP_RUN) SDC=constraints/aegirine_cal.$$mode.sdc CORNER=$$corner SCAN_ENABLE_BUDGET=$$budget \
+	    $(PNR) scripts/flat_timing.tcl \
 	    > build/flat-timing/$$mode-$$corner.log 2>&1 || status=1; \
 	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$mode-$$corner.log; \
 	done; done; exit $$status

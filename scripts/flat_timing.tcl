@@ -265,6 +265,35 @@ if {$check eq "max"} {
     }
 }
 
+# SCAN ENABLE
+# The test controller switches scan_en within its port budget after a rising edge of scan_clk, from
+# the last shift edge to the first capture edge and back. Each mode holds the pin by case analysis,
+# so no mode times its own network, which reaches the far channel's clock gates about 20 ns after
+# the port at the slow corner; its paths to the scan flops and clock gates are timed here, with the
+# pin set free in a test mode's constraints (SCAN_ENABLE_BUDGET, ns after the mean clock arrival).
+if {[info exists ::env(SCAN_ENABLE_BUDGET)] && $::env(SCAN_ENABLE_BUDGET) ne ""} {
+    if {![info exists ::scan_at]} {
+        puts "FAIL scan enable: the constraints set no scan_at, so they are not a test mode's"
+        exit 1
+    }
+    set scan_enable [get_ports scan_en]
+    must "scan enable" unset_case_analysis $scan_enable
+    must "scan enable" set_input_delay {*}$::scan_at -max $::env(SCAN_ENABLE_BUDGET) $scan_enable
+    must "scan enable" set_input_delay {*}$::scan_at -min 0.0 $scan_enable
+    set ends [find_timing_paths -path_delay $check -from $scan_enable -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        puts "FAIL scan enable: no timed path from scan_en"
+        incr failed
+    } else {
+        set worst [lindex [lsort -real -index 0 [lmap path $ends {list [get_property $path slack] $path}]] 0]
+        lassign $worst slack path
+        puts [format "%-4s %-5s %-20s %8.3f ns  scan_en -> %s (%d ends, budget %s ns)" \
+            [expr {$slack < 0 ? "FAIL" : "PASS"}] $check_name "scan enable" $slack \
+            [get_full_name [get_property $path endpoint]] [llength $ends] $::env(SCAN_ENABLE_BUDGET)]
+        incr failed [expr {$slack < 0}]
+    }
+}
+
 foreach pins [list $into $out_of] {
     report_checks -path_delay $check -through $pins -format full_clock_expanded -digits 3
 }
