@@ -1,8 +1,11 @@
-array set mode_clock {func core shift scan}
+array set mode_clock {func core shift scan capture scan}
 set insertion_limit 5.1
 set skew_limit 0.7
 set port_spread_limit 0.3
-set modes {func shift}
+set modes {func shift capture}
+# Modes in which the regional gates follow their enables, the test pin SCE held low
+set enable_modes {func capture}
+set capture_domains {core seq hclk}
 set corners {slow typ fast}
 # The top's sign-off run whose layout and parasitics are read, and the folder for the tables and
 # figures
@@ -97,8 +100,10 @@ if {[info exists ::env(CLOCK_SCENE)]} {
     set latest {}
     set earliest {}
     set count 0
+    set sink_arrivals [dict create]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
+        dict set sink_arrivals [get_full_name $pin] $arrival
         if {$arrival eq ""} {
             continue
         }
@@ -178,6 +183,74 @@ if {[info exists ::env(CLOCK_SCENE)]} {
     dict for {gate facts} [dict get $plan gates] {
         set enable [get_pins $gate/GATE]
         puts "MEASURE bare $gate [number [get_property $enable slack_max]] [number [get_property $enable slack_min]]"
+    }
+
+    # CAPTURE DOMAINS
+    # Each root mux's output gets a generated clock of its own, for this analysis only, so that the
+    # registers can be sorted by the mux that passes scan_clk to them. They are made last, so that no
+    # measurement above and no SDC written above sees them.
+    if {$mode eq "capture"} {
+        proc arrival_figures {arrivals} {
+            set times {}
+            set untimed 0
+            foreach arrival $arrivals {
+                if {[number $arrival] eq "untimed"} {
+                    incr untimed
+                } else {
+                    lappend times $arrival
+                }
+            }
+            if {![llength $times]} {
+                return [list [llength $arrivals] $untimed untimed untimed untimed]
+            }
+            list [llength $arrivals] $untimed [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
+                [format %.3f [tcl::mathfunc::min {*}$times]] [format %.3f [tcl::mathfunc::max {*}$times]]
+        }
+
+        foreach domain $capture_domains {
+            set mux u_clock_control.u_${domain}_root_mux.u_cell
+            if {[llength [get_pins -quiet $mux/X]] != 1} {
+                puts "FAIL capture domains: no root mux output $mux/X"
+                exit 1
+            }
+            create_generated_clock -name scan_$domain -combinational -source [get_ports scan_clk] [get_pins $mux/X]
+            set_propagated_clock [get_clocks scan_$domain]
+        }
+
+        # Each register's arrival must be what it was on scan alone
+        set domain_of [dict create]
+        set twice 0
+        set foreign 0
+        set differing 0
+        foreach domain $capture_domains {
+            set arrivals {}
+            foreach pin [all_registers -rise_clock [get_clocks scan_$domain] -edge_triggered -clock_pins] {
+                set name [get_full_name $pin]
+                set arrival [get_property $pin arrival_max_rise]
+                lappend arrivals $arrival
+                if {[dict exists $domain_of $name]} {
+                    incr twice
+                }
+                dict set domain_of $name $domain
+                if {![dict exists $sink_arrivals $name]} {
+                    incr foreign
+                    continue
+                }
+                set before [dict get $sink_arrivals $name]
+                if {"untimed" in [list [number $before] [number $arrival]]} {
+                    incr differing [expr {[number $before] ne [number $arrival]}]
+                } else {
+                    incr differing [expr {abs($before - $arrival) > 1e-4}]
+                }
+            }
+            puts "MEASURE domain $domain [arrival_figures $arrivals]"
+        }
+        set outside 0
+        foreach name [dict keys $sink_arrivals] {
+            incr outside [expr {![dict exists $domain_of $name]}]
+        }
+        puts "MEASURE domain all [arrival_figures [dict values $sink_arrivals]]"
+        puts "MEASURE sorting $outside $foreign $twice $differing"
     }
     exit 0
 }
@@ -495,6 +568,16 @@ foreach scene $scenes {
         puts "FAIL $mode $corner: $gate_count regional gates timed, 5 expected"
         set failed 1
     }
+    # A gate whose SCE is high passes the clock whatever its enable, so the enable slack means nothing
+    if {$mode in $enable_modes} {
+        foreach values [measures $scene test_pin] {
+            lassign $values name value
+            if {$value ne "0"} {
+                puts "FAIL $mode $corner: $name has SCE at $value, so its enable gates nothing"
+                set failed 1
+            }
+        }
+    }
 }
 set held_pins [lsort -unique $held_pins]
 if {$gate_failures} {
@@ -541,6 +624,86 @@ foreach scene $scenes {
         puts "    ports    $ports"
         puts [format "    targets  insertion <= %.1f, skew <= %.1f, channel ports within %.1f" \
             $insertion_limit $skew_limit $port_spread_limit]
+    }
+}
+
+# CAPTURE DOMAINS
+# Every register on scan_clk must sit behind exactly one root mux and keep its arrival when sorted
+puts ""
+puts "Capture mode, arrival on scan_clk by domain (late arrival at the registers' clock pins, ns)"
+puts [format "%-5s %-6s %9s %7s %7s %8s %7s %7s" corner domain registers untimed mean earliest latest skew]
+set domains [dict create]
+foreach corner $corners {
+    set scene [list capture $corner]
+    set found [dict create]
+    foreach values [measures $scene domain] {
+        dict set found [lindex $values 0] [lrange $values 1 end]
+    }
+    set problems {}
+    foreach domain [concat $capture_domains all] {
+        if {![dict exists $found $domain]} {
+            lappend problems "no arrivals measured for $domain"
+            continue
+        }
+        lassign [dict get $found $domain] count untimed mean earliest latest
+        set skew untimed
+        if {[string is double -strict $latest] && [string is double -strict $earliest]} {
+            set skew [format %.3f [expr {$latest - $earliest}]]
+        }
+        dict set domains $corner $domain [list $count $untimed $mean $earliest $latest $skew]
+        puts [format "%-5s %-6s %9s %7s %7s %8s %7s %7s" $corner $domain $count $untimed $mean $earliest $latest $skew]
+        if {$count == 0 || $skew eq "untimed"} {
+            lappend problems "no timed register in $domain"
+        } elseif {$untimed} {
+            lappend problems "$untimed of $count register clock pins in $domain are untimed"
+        }
+    }
+    if {[dict exists $domains $corner] && [dict size [dict get $domains $corner]] == [llength $capture_domains] + 1} {
+        set sorted [tcl::mathop::+ {*}[lmap domain $capture_domains {lindex [dict get $domains $corner $domain] 0}]]
+        set total [lindex [dict get $domains $corner all] 0]
+        if {$sorted != $total} {
+            lappend problems "the domains hold $sorted registers, scan_clk clocks $total"
+        }
+        lassign [dict get $domains $corner all] total untimed mean all_earliest all_latest
+        set earliests [lmap domain $capture_domains {lindex [dict get $domains $corner $domain] 3}]
+        set latests [lmap domain $capture_domains {lindex [dict get $domains $corner $domain] 4}]
+        if {"untimed" ni [concat $earliests $latests]} {
+            set earliest [tcl::mathfunc::min {*}$earliests]
+            set latest [tcl::mathfunc::max {*}$latests]
+            if {$latest ne $all_latest || $earliest ne $all_earliest} {
+                lappend problems "arrivals $earliest to $latest in the domains, $all_earliest to $all_latest on scan_clk alone"
+            }
+        }
+        lassign [lindex [measures $scene sinks] 0] count latest latest_pin earliest earliest_pin
+        if {$latest ne $all_latest || $earliest ne $all_earliest} {
+            lappend problems "arrivals $all_earliest to $all_latest on scan_clk, the tree's $earliest to $latest"
+        }
+    }
+    set sorting [lindex [measures $scene sorting] 0]
+    if {[llength $sorting] != 4} {
+        lappend problems "no count of the registers sorted into domains"
+    } else {
+        lassign $sorting outside foreign twice differing
+        if {$outside} {
+            lappend problems "$outside registers on scan_clk behind none of the root muxes"
+        }
+        if {$foreign} {
+            lappend problems "$foreign registers behind a root mux that scan_clk alone did not reach"
+        }
+        if {$twice} {
+            lappend problems "$twice registers behind two root muxes"
+        }
+        if {$differing} {
+            lappend problems "$differing register clock pins whose arrival moves with the domain clocks"
+        }
+    }
+    foreach problem $problems {
+        puts "FAIL capture $corner: $problem"
+        set failed 1
+    }
+    if {![llength $problems]} {
+        lassign [dict get $domains $corner all] total untimed mean earliest latest skew
+        puts "PASS capture $corner: the root muxes clock all $total registers on scan_clk, skew across them $skew ns"
     }
 }
 
@@ -699,12 +862,15 @@ if {$changed} {
 if {[llength $held_pins]} {
     append sentence " Case analysis holds [join $held_pins {, }] on an enable path."
 } else {
-    set test_pins [lsort -unique [lmap scene $scenes {
-        set values [lindex [measures $scene test_pin] 0]
-        format "%s in %s" [lindex $values 1] [lindex $scene 0]
-    }]]
+    set levels [dict create]
+    foreach scene $scenes {
+        dict set levels [lindex [measures $scene test_pin] 0 1] [lindex $scene 0] 1
+    }
+    set test_pins [lmap {value seen} [lsort -stride 2 $levels] {
+        format "%s in %s" $value [join [dict keys $seen] " and "]
+    }]
     append sentence " Case analysis holds no pin of an enable path (the register's clock and output, the\
-        gate's GATE and CLK). It holds each gate's test pin SCE through ``scan_en``, at [join $test_pins { and }]."
+        gate's GATE and CLK). It holds each gate's test pin SCE through ``scan_en``, at [join $test_pins {, }]."
 }
 lappend rst $sentence
 lappend rst ""
@@ -720,6 +886,23 @@ lappend rows [list "" "" "" "" "at most $insertion_limit" "at most $skew_limit" 
 lappend rst [list_table "Clock tree at the registers and macros" "8 10 8 12 14 12 16 10" \
     {Mode Corner Clock {Registers and macros} Insertion Skew {Channel port spread} Verdict} $rows]
 lappend rst "The targets are judged in func mode at the slow corner, the other rows are for information."
+lappend rst ""
+
+set rows {}
+foreach corner $corners {
+    if {![dict exists $domains $corner]} {
+        continue
+    }
+    dict for {domain figures} [dict get $domains $corner] {
+        lappend rows [concat [list [dict get $corner_title $corner] $domain] $figures]
+    }
+}
+lappend rst "In capture mode ``scan_clk`` reaches every register through one of the three root muxes, so each\
+    row takes the registers behind one mux (the channels' behind the core mux) and the row *all* takes\
+    every register on ``scan_clk``, whose skew is the skew across the block."
+lappend rst ""
+lappend rst [list_table "Clock arrival at the registers in capture mode, by root mux" "10 8 12 10 10 10 10 10" \
+    {Corner Domain Registers Untimed Mean Earliest Latest Skew} $rows]
 
 # FIGURES
 # One figure a line, for the comparison of two layouts (scripts/trunk_compare.py)
@@ -753,6 +936,13 @@ foreach scene $scenes {
         lappend lines [join [list skew $mode $corner [format %.3f $skew]] "\t"]
         lappend lines [join [list port_spread $mode $corner $spread] "\t"]
         lappend lines [join [list tree_verdict $mode $corner $status] "\t"]
+    }
+    if {$mode eq "capture" && [dict exists $domains $corner]} {
+        dict for {domain figures} [dict get $domains $corner] {
+            foreach kind {registers untimed mean_arrival earliest_arrival latest_arrival skew} value $figures {
+                lappend lines [join [list domain_$kind $domain $mode $corner $value] "\t"]
+            }
+        }
     }
 }
 file mkdir $out_dir
