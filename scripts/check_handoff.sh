@@ -4,8 +4,8 @@ cd "$(dirname "$0")/.."
 
 handoff_dir="$1"
 shift
-# The constraints of each level's views: func and shift, and at the top also the views' own
-modes="${MODES:-func shift}"
+# The constraints of each level's views: func, shift and capture, and at the top also the views' own
+modes="${MODES:-func shift capture}"
 passed=0
 failed=0
 
