@@ -99,11 +99,12 @@ signoff: signoff-cal_channel signoff-aegirine_cal
 # A level with no open item in signoff/pending is judged by the release bars too
 release_bars = $(if $(shell grep -E '^$(1)(-[^: ]*)?:' signoff/pending),,--release)
 
-signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds
+signoff-cal_channel: $(CHANNEL_NETLIST) build/cal_channel/final.def build/cal_channel/final.gds build/cal_channel/modes.log
 	$(SIGNOFF) run signoff/cal_channel.toml -j $(THREADS) $(call release_bars,cal_channel)
 
 # The top's run needs the channel's to have passed on the same layout
 signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/final.def build/aegirine_cal/final.gds \
+		build/aegirine_cal/modes.log \
 		build/cal_channel/views/cal_channel.lef \
 		build/cal_channel/views/cal_channel_slow.lib \
 		build/cal_channel/views/cal_channel_typ.lib \
@@ -192,7 +193,7 @@ trunk-plan: clock-targets
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-ci-flow: synth route eco gds views pictures
+ci-flow: synth route eco gds modes views pictures
 
 include tools/equiv.mk
 

@@ -15,8 +15,8 @@ TOP_BLOCK_VIEWS := $(CHANNEL_VIEWS)
 
 FLOW_STAGES := floorplan place cts shift grt route eco eco_shift eco_capture recover final
 
-.PHONY: floorplan place cts shift grt route eco eco_shift eco_capture recover final gds views pictures floorplan-check \
-	$(foreach level,cal_channel aegirine_cal,$(foreach stage,$(FLOW_STAGES) gds,$(level)-$(stage))) \
+.PHONY: floorplan place cts shift grt route eco eco_shift eco_capture recover final gds modes views pictures floorplan-check \
+	$(foreach level,cal_channel aegirine_cal,$(foreach stage,$(FLOW_STAGES) gds modes,$(level)-$(stage))) \
 	cal_channel-views
 
 floorplan: cal_channel-floorplan aegirine_cal-floorplan
@@ -31,6 +31,7 @@ eco_capture: cal_channel-eco_capture aegirine_cal-eco_capture
 recover: cal_channel-recover aegirine_cal-recover
 final: cal_channel-final aegirine_cal-final
 gds: cal_channel-gds aegirine_cal-gds
+modes: cal_channel-modes aegirine_cal-modes
 views: cal_channel-views
 pictures: $(foreach level,cal_channel aegirine_cal,build/$(level)/place.png build/$(level)/final.png)
 
@@ -75,6 +76,23 @@ $(call flow_stage,$(1),recover,flow/lib/recover.tcl,flow/lib/eco.tcl build/$(1)/
 $(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/recover.odb $(2))
 
 $(1)-gds: build/$(1)/final.gds
+
+# Every mode on the final layout, one session each
+$(1)-modes: build/$(1)/modes.log
+
+build/$(1)/modes.sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl flow/lib/modes.tcl build/$(1)/final.odb \
+	build/$(1)/final.spef $(wildcard constraints/$(1).*) $(2)
+build/$(1)/modes.sum: build/$(1)/final.odb $(2)
+
+build/$(1)/modes.log: build/$(1)/modes.sum
+	@mkdir -p build/$(1)/logs; rm -f $$@.new; \
+	for mode in func shift capture; do \
+		LEVEL=$(1) NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(THREADS) MODE=$$$$mode \
+			$(PNR) flow/lib/modes.tcl > build/$(1)/logs/modes_$$$$mode.log 2>&1 \
+			|| { tail -20 build/$(1)/logs/modes_$$$$mode.log; exit 1; }; \
+		grep "^FLOW modes" build/$(1)/logs/modes_$$$$mode.log | tee -a $$@.new; \
+	done; \
+	mv $$@.new $$@
 
 build/$(1)/gds.sum: STAMP_INPUTS = flow/lib/gds.py build/$(1)/final.def $(filter %.lef,$(2)) $(4)
 build/$(1)/gds.sum: build/$(1)/final.def $(4)
