@@ -129,6 +129,34 @@ capture mode has no preload frame; the channels' data path and the
 sequencer port are not specified in capture mode, which serves scan test
 and these register accesses only.
 
+The test controller drives capture mode as follows. Every step is timed in
+the sign-off's ``capture`` mode or by flat timing of the whole block.
+
+- ``core_clk``, ``seq_clk`` and ``hclk`` stay low for as long as
+  ``test_mode`` is high. The root muxes are plain muxes, so ``test_mode``
+  may switch only while ``scan_clk`` and the three functional clocks are
+  all low, and no clock may rise within 5 ns of the switch.
+  ``test_mode`` is then held for the whole test.
+- ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``, the
+  budget of every test controller input, counted like every port budget
+  from the mean clock arrival at the registers (Chip integration of
+  Aegirine-CAL, section Port budgets). It falls after the last shift
+  edge and rises again after the last capture edge, so that shift and
+  capture edges are one scan period apart.
+- The resets are driven in step with ``scan_clk``, like the controller's
+  other inputs. A reset may be asserted at any time and is released within
+  8 ns after a rising edge of ``scan_clk``. Its domain leaves reset at the
+  next rising edge, and recovery and removal are timed at every clear pin.
+  During scan shift the resets are held high.
+- A pattern takes one capture pulse or any number of them. Each path is
+  timed over one scan period, so a sequence of pulses behaves as
+  functional operation on ``scan_clk``. The regional gates follow their
+  enables, so a pulse reaches a channel only if its gate's enable register
+  holds 1, either shifted in or set by an earlier pulse.
+
+Capture runs at the scan period of 40 ns, so no functional path is tested
+at speed.
+
 Top-level ports
 ---------------
 

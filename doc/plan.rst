@@ -257,6 +257,16 @@ input pin and 3.75 ns to an output pin, within which every channel port
 path has one register and at most a mux or a mask. Minimum delays are 0.
 In shift mode every channel port gets 8.0 ns, as at the top.
 
+In scan capture the channel's inputs come from three kinds of source at the
+top, and each budget covers its own with the test controller's 8.0 ns as the
+least. Top registers reach a channel input pin at most 2.4 ns after the
+mean arrival. ``core_rst_n`` reaches ``rst_n`` 11.0 ns after it (the
+controller's 8.0 ns and 3.0 ns of reset tree and test-mode mux), so ``rst_n``
+gets 12.0 ns. The top's lockup latches open at the falling edge and reach
+``scan_in`` at 21.3 ns, so ``scan_in`` gets 24.0 ns. Every output gets
+8.0 ns, against the 2.5 ns that a top register needs. These arrivals come
+from flat timing of release 1.3's layouts in capture mode (run 23).
+
 Clocks and modes
 ----------------
 
@@ -282,13 +292,17 @@ Clocks and modes
    * - ``scan``
      - 40 ns
      - ``scan_clk``, southwest corner
-     - every flop in ``shift``
+     - every flop in ``shift`` and ``capture``
 
-``func`` and ``shift`` are the modes, in every SDC and sign-off
+``func``, ``shift`` and ``capture`` are the modes, in every SDC and sign-off
 configuration. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with
-5% OCV derates, early and late. Every crossing between the asynchronous
-clocks is bounded by a maximum delay of one core period and has no hold
-check.
+5% OCV derates, early and late. In ``func`` every crossing between the
+asynchronous clocks is bounded by a maximum delay of one core period and has
+no hold check. In ``capture`` the same paths run on the one scan clock and
+are timed with setup and hold, with no exception, and the resets are timed
+as inputs of the test controller with recovery and removal. The test
+controller's protocol for capture mode is in the interface specification
+(section Modes).
 
 Clock trunk
 ~~~~~~~~~~~
