@@ -101,9 +101,9 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "only htrans[1] tells NONSEQ and SEQ from IDLE and BUSY, which both end OKAY with no effect"
 
-# Release 1.3 (outlines at 62%): release 1.2's 158.3 mW in the sustained workload plus 2% for the new
-# trees and repairs, the whole block with each channel at its own run's power. Release 1.2's goal was
-# 217.7 mW, 15% below release 1.1's 256.1 mW.
+# Release 1.4 (scan capture timed): release 1.3's 154.1 mW in the sustained workload plus 1%, the
+# whole block with each channel at its own run's power. Release 1.3's goal was 161.5 mW, release
+# 1.2's 158.3 mW plus 2%.
 [[goal]]
 figure = "power_mw"
-max = 161.5
+max = 155.6
