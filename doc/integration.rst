@@ -6,11 +6,19 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.3, which
-lays out release 1.2 again on smaller outlines, sized at the specification's
-starting utilization of 62% (runs 20 and 21). The views described here are
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.4. Its
+layouts are those of release 1.3, which lays out release 1.2 again on
+smaller outlines, sized at the specification's starting utilization of 62%
+(runs 20 and 21). The views described here are
 made from the final layouts of both levels by ``make handoff``, and the pin
 tables below were generated from those layouts.
+
+Release 1.4 keeps release 1.3's layouts, views and figures. It specifies
+the test controller's protocol for scan capture and times that mode at both
+levels (Test controller, below), so what chip integration takes up from it
+is the protocol and the capture-mode budgets, with no change to the
+footprint, pins or views. The flat constraints of each level now come in a
+third mode, ``capture``.
 
 Release 1.3 against release 1.2:
 
@@ -164,7 +172,7 @@ sign-off parasitics, macros left out):
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.191 / 2.029 / 1.391 (shift)
+     - 3.191 / 2.029 / 1.391 (shift and capture)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
@@ -240,14 +248,23 @@ configuration holds the same figures.
      - ``scan``
      - 8.0
      - 8.0
+   * - Every port in ``capture``
+     - all but clocks, ``test_mode`` and ``scan_en``, the resets included
+     -
+     - ``scan``
+     - 8.0
+     - 8.0
 
-The resets are asynchronous inputs, bounded by a maximum delay of one core
-period (6.4516 ns) with no hold check. ``test_mode`` is static and
-``scan_en`` is held by case analysis in each mode.
+In ``func`` and ``shift`` the resets are asynchronous inputs, bounded by a
+maximum delay of one core period (6.4516 ns) with no hold check. In
+``capture`` they are timed against ``scan`` like the controller's other
+inputs, with recovery and removal. ``test_mode`` is static and ``scan_en``
+is held by case analysis in each mode.
 
 Inside the top, a channel's port budget leaves the top 2.0 ns to launch an
 input and 2.5 ns to capture an output, and the channel gets 8.0 ns in shift
-mode (implementation plan, Channel port budgets).
+mode. In capture mode ``rst_n`` gets 12.0 ns, ``scan_in`` 24.0 ns and every
+other port 8.0 ns (implementation plan, Channel port budgets).
 
 Resets
 ------
@@ -293,7 +310,8 @@ In functional use ``test_mode`` and ``scan_en`` are tied low, and
 synchronizer is bypassed and each channel reset follows ``core_rst_n``.
 ``scan_en`` high selects the scan path of every flop and opens every
 regional gate. The test controller must hold the three resets inactive
-while the chains shift.
+while the chains shift. Scan capture and the test controller's protocol are
+described in the next section.
 
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs
 through the top's segment ``k`` and then chain ``k`` of channels 0 to 3, with
@@ -325,6 +343,69 @@ The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
 8.0 ns of each period on every port. Sign-off gave the top +1.170 ns
 of setup slack and +0.067 ns of hold slack in shift mode (run 21), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
+
+Test controller
+---------------
+
+The test controller drives ``scan_clk``, ``test_mode``, ``scan_en``, the
+resets and every data port in test mode. Its protocol for scan capture is
+part of the interface specification (section Modes) and is timed by the
+sign-off's ``capture`` mode at both levels and by flat timing of the whole
+block (run 23).
+
+- The functional clocks stay low while ``test_mode`` is high.
+  ``test_mode`` switches only while ``scan_clk`` and the three functional
+  clocks are low, with no clock rising within 5 ns of the switch, since
+  the root muxes are plain muxes.
+- ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``,
+  after the last shift edge and after the last capture edge. Its network
+  is timed only in flat timing, where it reaches the far channel's clock
+  gates about 20 ns after the port at the slow corner, with +11.19 ns of
+  setup slack; its hold slack is +0.028 ns at a frame counter flop of the
+  top, at the fast corner.
+- During scan shift the resets are held high. During scan capture they are
+  driven like the other inputs: asserted at any time and released within
+  8 ns after a rising edge of ``scan_clk``, with each domain out of reset at
+  the next rising edge.
+- A pattern may take one capture pulse or several, each one scan period
+  (40 ns) after the last shift pulse or the previous capture pulse. A
+  channel or the capture memories get a pulse only if their regional gate's
+  enable register holds 1.
+
+The budgets are those of the port budgets table: 8.0 ns in and out on every
+port but the clocks, ``test_mode`` and ``scan_en``, counted from the mean
+arrival of ``scan_clk`` at the registers, in shift and capture alike. In
+capture the reset ports count among them.
+
+In test mode ``scan_clk`` reaches every register through one of the three
+root muxes. The flat timing of release 1.3's layouts (run 23, the clock
+targets) gives these late arrivals at the registers' clock pins, the
+channels' registers counted behind the core mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Mean arrival, slow / typical / fast (ns)
+     - Earliest to latest, slow (ns)
+   * - ``core``, through the core root mux
+     - 19,417
+     - 3.334 / 2.119 / 1.443
+     - 3.031 to 3.446
+   * - ``seq``, through the sequencer root mux
+     - 602
+     - 3.360 / 2.129 / 1.456
+     - 3.294 to 3.397
+   * - ``hclk``, through the hclk root mux
+     - 1,111
+     - 3.343 / 2.125 / 1.463
+     - 3.270 to 3.414
+
+The skew across all 21,130 registers on ``scan_clk`` is 0.415 / 0.273 /
+0.220 ns. The port budgets count from the mean arrival over the top's own
+registers, 3.191 / 2.029 / 1.391 ns in capture as in shift (Clocks,
+above).
 
 Software bring-up
 -----------------
@@ -491,17 +572,17 @@ What was not checked
   files name one pin for all three, so a slack timed with them can differ
   slightly from sign-off's.
 - The top's models were not used to time anything here. Their arcs against
-  ``scan_clk`` with ``scan_en`` low belong to capture mode, which was never
-  timed inside the block either (below).
+  ``scan_clk`` with ``scan_en`` low belong to capture mode, which is timed
+  inside the block (run 23).
 - The channel's models are written in ``func`` mode only; the channel shifts
-  on its one clock ``clk``, so they need no other clock.
+  and captures on its one clock ``clk``, so they need no other clock. A
+  model written from the capture constraints gave the same arcs and values,
+  to within 0.00001 ns (run 23).
 - The clock tree paths of the top's models were not compared with the flat
   arrivals at the channels' registers.
-- Capture with the scan clock (``test_mode`` high, ``scan_en`` low) has no
-  constraints and was never timed, and no test patterns exist. What it does
-  at the ports is specified (interface specification, section Modes), and
-  the testbench runs register accesses in it with a 40 ns scan clock, in
-  zero-delay simulation only.
+- No scan test patterns exist, so the chains' fault coverage is not known.
+  Capture mode is timed, and the testbench runs register accesses in it
+  with a 40 ns scan clock, in zero-delay simulation only.
 - The chip grid's drop up to the TopMetal2 straps, and electromigration in
   the joins, are for chip integration to check.
 - Antenna effects of chip nets that end on the block's pins were not

@@ -114,7 +114,14 @@ three ways:
 
 The root mux also feeds the scan clock into the same trunk in shift mode, and
 the hclk and sequencer trees are held back to its arrival, so one clock point
-serves the chains of all four trees.
+serves the chains of all four trees. Scan capture uses the same three paths
+from ``scan_clk``, so the balance made for shift serves it too. On release
+1.3's layout the three domains' mean arrivals on ``scan_clk`` lie within
+0.026 ns of each other at the slow corner (3.334 ns core, 3.360 ns ``seq``,
+3.343 ns ``hclk``), and the worst capture-mode path between two domains,
+from a bank's host-clock shadow word into its core-clock active copy, holds
+by +0.076 ns at the fast corner in flat timing (run 23; the table by domain
+is in the trunk tables).
 
 Gate enables
 ------------
@@ -131,15 +138,16 @@ this as follows:
   the data path is the register's clock-to-output and a few microns of wire.
   The setup slack at the slow corner is still more than half the period.
 - The late launch only helps hold, which is smallest at the fast corner and
-  positive there in both modes.
+  positive there in every mode.
 - The enable paths are timed with no exception. The constraints hold
-  ``scan_en`` at 0 in func and at 1 in shift, which reaches each gate's test
-  pin ``SCE`` and the registers' scan selects but no pin of an enable path.
-  No false path, path delay or multicycle of either mode names a path from
-  core to core. The
-  clock-target script checks this in every session. It times the enables a
-  second time with every exception of the mode taken back and fails if a slack
-  changes or if case analysis holds any pin of an enable path.
+  ``scan_en`` at 0 in func and capture and at 1 in shift, which reaches each
+  gate's test pin ``SCE`` and the registers' scan selects but no pin of an
+  enable path. No false path, path delay or multicycle of any mode names a
+  path from core to core. The clock-target script checks this in every
+  session, and in func and capture it also requires each gate's ``SCE`` at
+  0. It times the enables a second time with every exception of the mode
+  taken back and fails if a slack changes or if case analysis holds any pin
+  of an enable path.
 
 The first leg
 -------------
