@@ -228,8 +228,10 @@ block's hold figures keep; it is judged at zero and listed as a weakness.
 Sign-off with capture mode
 --------------------------
 
-Both levels were signed off in the working tree at commit 463e9de, whose
-flow inputs give the layouts of run 22, with ``--record`` (so without the
+Both levels were signed off in the working tree, the channel at commit
+7de7b17 and the top at 75631a9, which hold the same constraints and sign-off
+configurations and whose flow gives the layouts of run 22, with
+``--record`` (so without the
 release bars, as in run 21), one whole run at a time::
 
     SIGNOFF PASS cal_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -343,7 +343,7 @@ core area.
      - as run 21
      - as run 21
    * - `23 <23-release-1.4-capture.rst>`_
-     - 463e9de
+     - 7de7b17, 75631a9
      - cal_channel, aegirine_cal
      - scan capture timed on release 1.3's layouts: paths read by domain and corner, capture round of the flow (nothing to repair), sign-off with --record: channel SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row)
      - 0 (capture: channel +14.425, top +17.078; func and shift as run 22)
