@@ -357,8 +357,9 @@ block (run 23).
   ``test_mode`` switches only while ``scan_clk`` and the three functional
   clocks are low, with no clock rising within 5 ns of the switch, since
   the root muxes are plain muxes.
-- ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``,
-  after the last shift edge and after the last capture edge. Its network
+- ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``, or
+  while ``scan_clk`` stands low between bursts, after the last shift edge
+  and after the last capture edge. Its network
   is timed only in flat timing, where it reaches the far channel's clock
   gates about 20 ns after the port at the slow corner, with +11.19 ns of
   setup slack; its hold slack is +0.028 ns at a frame counter flop of the

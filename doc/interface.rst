@@ -140,9 +140,10 @@ the sign-off's ``capture`` mode or by flat timing of the whole block.
 - ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``, the
   budget of every test controller input, counted like every port budget
   from the mean clock arrival at the registers (Chip integration of
-  Aegirine-CAL, section Port budgets). It falls after the last shift
-  edge and rises again after the last capture edge, so that shift and
-  capture edges are one scan period apart.
+  Aegirine-CAL, section Port budgets), or while ``scan_clk`` stands low
+  between bursts. It falls after the last shift edge and rises again after
+  the last capture edge, so that a capture edge follows a shift edge, and a
+  shift edge a capture edge, by at least one scan period.
 - The resets are driven in step with ``scan_clk``, like the controller's
   other inputs. A reset may be asserted at any time and is released within
   8 ns after a rising edge of ``scan_clk``. Its domain leaves reset at the

@@ -353,3 +353,14 @@ core area.
      - 0 (DRC deck clean)
      - as run 21
      - as run 21
+   * - `24 <24-release-1.4-run.rst>`_
+     - 8714eb4
+     - cal_channel, aegirine_cal
+     - release run of 1.4 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes); capture mode passes at both levels and flat
+     - as run 23 (same layouts)
+     - 0
+     - as run 23
+     - as run 21
+     - 0 (DRC deck clean)
+     - as run 21
+     - as run 21

@@ -9,34 +9,35 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.3 after routing (run 21)](runs/pictures/21-aegirine_cal-final.png)
+![Top level of releases 1.3 and 1.4 after routing (run 21; release 1.4 keeps the layout)](runs/pictures/21-aegirine_cal-final.png)
 
-**Status: release 1.3, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.3 is the
-area recovery of release 1.2: both levels are laid out again with release
-1.2's RTL, testbench and function on outlines sized at the specification's
-starting utilization of 62% (run 20), which closes the project's floorplan
-check. The die falls from 5.69 to 5.39 mm2, and the block draws 154.1 mW in
-the sustained workload (158.3 mW in release 1.2). Its release run (run 22:
-`make signoff` on a clean checkout of commit f38c15a) gives `SIGNOFF PASS` at
-`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every
-check of the top passes but `mutants`, which catches 23 of 30 mutants of its
-draw against a bar of 26. The seven survivors show at no port, and the
-sign-off's prover, which replaces such mutants in the channel's draw, cannot
-model the top's memories whose words have clock gates of their own, so it
-tried none of them. That row of `signoff/pending` starts with `tool:`; it was
-tried again in this release with the same result (run 20). The project's
-stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
-memories written as vectors equal to the routed top and runs the same draw
-on it, which then catches 28 of 30. The design's RTL is not changed to suit
-the prover. The top of release 1.3 is therefore not signed off, and `make
-signoff` gives `--release` to the channel only.
+**Status: release 1.4, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.4
+specifies and signs off scan capture mode (`test_mode` 1, `scan_en` 0,
+every domain on `scan_clk`) on release 1.3's layouts, which it keeps byte
+for byte. The test controller's protocol in capture mode is now part of the
+specification, both levels have capture constraints, the sign-off times the
+mode at every corner, and flat timing, the clock targets and the flow's own
+repair and mode timing take it too (run 23). Its release run (run 24: `make
+signoff` on a clean checkout of commit 8714eb4) gives `SIGNOFF PASS` at
+`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`:
+every check of the top passes but `mutants`, which catches 23 of 30 mutants
+of its draw against a bar of 26. The seven survivors show at no port, and
+the sign-off's prover, which replaces such mutants in the channel's draw,
+cannot model the top's memories whose words have clock gates of their own,
+so it tried none of them. That row of `signoff/pending` starts with
+`tool:`. The project's stand-in, `make mutants-stand-in`, proves a copy of
+the RTL with those memories written as vectors equal to the routed top and
+runs the same draw on it, which then catches 28 of 30. The design's RTL is
+not changed to suit the prover. The top of release 1.4 is therefore not
+signed off, and `make signoff` gives `--release` to the channel only.
+`.ci/run` passes on 8714eb4 (13 steps, run 24).
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
 that the power table of run 14 names (doc/power_table_1.2.rst), with the table's
 bank labels in its message; it changes no port, register or wait state.
-Release 1.3 changes no RTL.
+Releases 1.3 and 1.4 change no RTL.
 
 ## Releases
 
@@ -46,7 +47,12 @@ results repeat exactly at a fixed thread count, and every release was built
 at 8. A checkout of an earlier release's commit still rebuilds that release,
 since every setting, outline and pin file is committed with it: dc2ee06
 rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
-it was not run again for release 1.3).
+it was not run again for releases 1.3 and 1.4). A checkout of f38c15a still
+rebuilds release 1.3, whose layouts equal release 1.4's (not run again for
+release 1.4, since run 24 made the same layouts), but its `signoff lock` now
+fails: the two limits files of release 1.4 bind the scan clock
+and the test controller's budgets in capture mode, which that checkout has
+no constraints for, and hold the die area goals at release 1.3's outlines.
 
 | Release | Commit | Contents | Runs |
 |---|---|---|---|
@@ -54,6 +60,7 @@ it was not run again for release 1.3).
 | 1.1 | e3e453f | the channel of 1.0; the top of 1.0 with ECO 1, a buffer on the core trunk's first leg | run 13 (release run) |
 | 1.2 | dc2ee06 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top; testbench revised for the top's mutant draw | run 19 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 15 to 18; run 17 is the release run of 4175aa5, with release 1.1's testbench |
 | 1.3 | f38c15a | area recovery: both outlines sized at 62% over release 1.2's netlists (channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um), release 1.2's pins moved onto the new edges in their order, the top's floorplan and placement set for the smaller cross, the floorplan check at 62% within half a point | run 22 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 20 and 21 |
+| 1.4 | 8714eb4 | scan capture specified, constrained and signed off at both levels on release 1.3's layouts: the test controller's protocol, capture SDCs, capture as a sign-off mode, the flow's capture round and its timing of every mode on the final layout, flat timing, clock targets and handoff in capture mode | run 24 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after run 23 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -61,33 +68,36 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.3 comes from the release run, run 22 at commit f38c15a:
-the sign-off runs of the channel and of the top, flat timing and the clock
-targets on their netlists and parasitics, the mutant stand-in, and the
-flow's logs. Run 21 made the same layouts (the final DEFs are equal) and its
-record explains the figures; run 20's explains the outlines and the
-floorplan. Release 1.2's figures are those of its release run, run 19. Slack
-is at the slow corner for setup and the fast corner for hold, with 5% OCV.
+Every figure of 1.4 comes from the release run, run 24 at commit
+8714eb4: the sign-off runs of the channel and of the top, flat timing
+and the clock targets on their netlists and parasitics, the mutant stand-in,
+and the flow's logs. Run 23 explains the capture-mode figures and read them
+first on the same layouts. Release 1.3's figures are those of its release
+run, run 22, on the same layouts; release 1.3 had no capture mode. Slack is
+at the slow corner for setup and the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.3 (run 22) | Release 1.2 (run 19) |
+| Target | Specification | Release 1.4 (run 24) | Release 1.3 (run 22) |
 |---|---|---|---|
-| Power in the sustained workload | at most 161.5 mW (release 1.2's 158.3 mW and 2%) | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic | 158.3 mW, 35.75 mW a channel, 15.26 mW |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift | channel +0.298 ns, top +0.435 ns func and +2.159 ns shift |
-| Hold | no lower than +0.039 ns | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift | channel +0.097 ns, top +0.092 ns func and +0.085 ns shift |
-| Flat timing across the hierarchy | no negative slack in both modes | func setup +0.305 ns (into / out of the channels +0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; no lockup latch borrows | func setup +0.298 ns, hold +0.085 ns; shift setup +0.938 ns, hold +0.083 ns |
-| Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | 1081.92 x 1084.86 um and 2369.76 x 2400.30 um, 5.69 mm2 |
-| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.0% and 71.5% placed and routed | 59.2% and 55.5% (open); 63.4% and 64.9% placed and routed |
-| Pins | each interface on its edge, in its order | release 1.2's pins moved onto the new edges in order (`scripts/pin_move.py`); the pin tables are generated again | those of release 1.1 |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,438 (4 x 31,266 + 16,374) placed without fill, 20 SRAMs | 115,456 at synthesis, 141,225 placed |
-| Cell area | at most 1% above release 1.2's | channel 520,920 um2 (-0.79%), top 403,000 um2 (+0.23%) | 525,057 and 402,057 um2 |
+| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic | 154.1 mW |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift | the same |
+| Hold | no lower than +0.039 ns | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift | the same |
+| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.425 / +0.103 ns, top +17.078 / +0.067 ns | not timed |
+| Flat timing across the hierarchy | no negative slack in any mode | func setup +0.305 ns (into / out of the channels +0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; capture setup +17.078 ns, hold +0.076 ns; no lockup latch borrows | func and shift the same; capture not timed |
+| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | no negative slack | setup +11.192 ns, hold +0.028 ns | not timed |
+| Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | the same |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.0% and 71.5% placed and routed | the same |
+| Pins | each interface on its edge, in its order | release 1.3's | release 1.2's moved in order |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,438 (4 x 31,266 + 16,374) placed without fill, 20 SRAMs | the same |
+| Cell area | at most 1% above release 1.3's | channel 520,920 um2, top 403,000 um2 (no change) | 520,920 and 403,000 um2 |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.266 ns (flat) | 3.489 ns |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.415 ns (flat) | 0.508 ns |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.029 ns apart (flat) | 0.079 ns |
-| Regional gate enables | setup and hold met, no exception | setup at least +3.337 ns, hold at least +0.791 ns, both modes, three corners | +3.326 / +0.916 ns |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.039 to 0.054 ns | 0.045 against 0.039 to 0.051 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.47% | 0.22%, 0.56% |
+| Core insertion delay | at most 5.1 ns | 3.266 ns (flat) | the same |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.415 ns (flat) | the same |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.029 ns apart (flat) | the same |
+| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.334 ns, `seq` 3.360 ns, `hclk` 3.343 ns; skew across all 21,130 registers 0.415 ns (0.273 typical, 0.220 fast) | not measured |
+| Regional gate enables | setup and hold met, no exception, three corners | func and shift: setup at least +3.337 ns, hold at least +0.791 ns; capture: setup at least +36.886 ns, hold at least +0.791 ns, test pins low | func and shift the same |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.039 to 0.054 ns | the same |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.47% | the same |
 | Global route | no overflow | 0 at both levels, congestion report and router's count | 0 |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | the same |
 | Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | the same |
@@ -98,11 +108,26 @@ is at the slow corner for setup and the fast corner for hold, with 5% OCV.
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
 group, unit and bank against release 1.2 in `doc/power_table.rst` (release
 1.2 against 1.1 in `doc/power_table_1.2.rst`), the trunk as built in
-`doc/trunk_plan.rst`, and what chip integration needs, with the outline and
-pins of release 1.3 against 1.2, in `doc/integration.rst`; `make handoff`
-builds the views.
+`doc/trunk_plan.rst`, and what chip integration needs, with the test
+controller's protocol and budgets in capture mode and the outline and pins
+of release 1.3 against 1.2, in `doc/integration.rst`; `make handoff` builds
+the views. Release 1.4's power is release 1.3's, on the same layouts.
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- Scan capture mode: the test controller's protocol is specified (the
+  functional clocks held low and `test_mode` switched with every clock low,
+  `scan_en` within 8 ns after a rising edge of `scan_clk`, the resets driven
+  with `scan_clk` in capture and held in shift, one capture pulse or more),
+  both levels have capture constraints with no exception, and the sign-off,
+  flat timing, the clock targets and the handoff time the mode. No path
+  needed a repair: the domains' trees were already in step on `scan_clk`
+  for shift mode (run 23).
+- The flow sees the capture mode: a round on the routed layout repairs it
+  after the shift round, and every mode is timed on the final layout before
+  sign-off (`make modes`).
 
 Closed in release 1.3:
 
@@ -141,8 +166,8 @@ Open:
   their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
   the release run gave it to the channel, which passed (run 22).
-- Scan capture mode has no constraints and was never timed, and no test
-  patterns exist.
+- No scan test patterns exist, so the fault coverage of the chains and of
+  capture mode is not known.
 - The repair's power recovery sized down a few hundred gates at the top and
   none in the channel (each attempt there was taken back); the saving of
   cell sizing is therefore small (run 15).
@@ -158,14 +183,20 @@ Open:
 - The sign-off's DRC of the top took from 20 minutes to over two hours on
   layouts of release 1.2 that differ by a few hundred cells (run 15, whose
   logs were not kept); every whole run since took 10 to 12 minutes in it
-  (runs 18 and 22 list them). The channel's DRC took 839 s in run 21 and
-  366 s in run 22 on the same layout. The cause of the variation is not
-  known.
+  (runs 18 and 22 list them). The channel's DRC took 839 s in run 21,
+  366 s in run 22 and 935 s in run 23 on the same layout, the last beside
+  other runs. The cause of the variation is not known.
 - The specification states no bound in cycles for how long a channel's stop
-  lasts, nor which cycle is a stop's first relative to a commit's apply, and
-  the capture-mode paragraph leaves open whether the functional clocks may
-  run and how `test_mode` is switched; the testbench holds the functional
-  clocks low in capture mode and switches `test_mode` with every clock low.
+  lasts, nor which cycle is a stop's first relative to a commit's apply.
+- `scan_en` has no tree of its own: since every mode holds it by case
+  analysis, no repair ever timed it, and its network is a chain of some 60
+  buffers that reaches the far channel's clock gates 19.6 ns after the port
+  at the slow corner. Its switch is met within the protocol's 8 ns, but its
+  hold slack at the top's frame counter flops is +0.028 ns at the fast
+  corner, under the +0.039 ns that the modes' paths keep (run 23).
+- Capture runs at the scan period of 40 ns, so no functional path is tested
+  at speed, and the bench's capture-mode case runs in zero-delay simulation
+  only.
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
   (run 16) with the routability-driven placement, and is 0.415 ns on release
   1.3's smaller cross (run 21), within the 0.7 ns target.
@@ -216,7 +247,7 @@ Open:
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file, with wrappers for the SRAMs, clock gates, clock muxes and synchronizers |
 | `tb/` | self-checking top-level testbench, reference model, behavioural AOM, scan shift bench |
-| `constraints/` | SDC per level and mode (`func`, `shift`), and in `handoff/` the constraints of the top's timing views |
+| `constraints/` | SDC per level and mode (`func`, `shift`, `capture`), and in `handoff/` the constraints of the top's timing views |
 | `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan, clock and frozen-pin files per level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | plan, interface specification, design review, chip integration note with its generated pin tables |
@@ -238,8 +269,9 @@ sets one when it is missing.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
-| `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the three rounds on the routed layout (ECO, shift-mode hold, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
-| `make eco eco_shift recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW recover:` lines) list what changed |
+| `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the four rounds on the routed layout (ECO, shift-mode hold, scan capture, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make eco eco_shift eco_capture recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW eco_capture:`, `FLOW recover:` lines) list what changed |
+| `make modes` | every mode (`func`, `shift`, `capture`) timed on each final layout, one session a mode, stopping where one misses; `make signoff` and CI run it first |
 | `make equiv` | equivalence of each level's routed netlist with the RTL |
 | `make scan-shift` | shift simulation through every scan chain of the routed netlists of both levels |
 | `make bench-4state` | four-state reset run on the RTL: no control output unknown after reset |
@@ -248,7 +280,7 @@ sets one when it is missing.
 | `make bench` | every testbench run in the simulator |
 | `make signoff` | the whole sign-off of the channel and of the top, each with `--release` when `signoff/pending` holds no row of its level, then flat timing, clock targets, the mutant stand-in, scan shift and the four-state runs |
 | `make mutants-stand-in` | stands in for the top's mutant proofs, which the sign-off's prover cannot make (`signoff/pending`): a copy of the RTL with the FIFO's and dispatcher's gated memories written as vectors (`scripts/prover_arrays.patch`) is proved equal to the routed top, and the sign-off's mutant check runs on it |
-| `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics |
+| `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics, in every mode, with the switch of `scan_en` timed in capture mode |
 | `make trunk-plan` | the clock-target tables of the signed-off top into `doc/trunk_tables.rst` |
 | `make path-pictures` | each level's worst setup and hold path drawn on its final layout |
 | `make power-loads` | register bank loads in the sustained workload from an RTL run (`POWER_COMMIT=` for another commit's RTL), for `scripts/power_table.py` |
