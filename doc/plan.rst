@@ -644,3 +644,90 @@ moves to another clock tree. No chain ends on a synchronizer's first stage.
 In test mode the reset synchronizers and the per-channel reset registers are
 bypassed, so that every reset pin follows ``core_rst_n`` and no scan flop
 drives a reset during shift.
+
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the scan-enable pin (SCE) of every scan flop and the test
+pin (SCE) of every clock gate. Each mode holds it by case analysis, so no
+mode times its network; the test controller switches it within 8 ns after a
+rising edge of ``scan_clk``, or while ``scan_clk`` stands low (interface
+specification, section Modes), and the switch is timed against the scan
+clock at every endpoint with setup and hold. Up to release 1.4 the load
+repair strung the net as it had strung the resets: 751 buffers and
+inverters up to 26 deep in the channel and 807 up to 53 deep at the top,
+which reached the far channel's clock gates 19.6 ns after the port at the
+slow corner, and the top's frame counter flops with a hold slack of only
++0.028 ns (run 23). From release 1.5 both levels distribute it as a
+planned tree, built after placement beside the reset trees.
+
+Endpoints, counted on release 1.4's routed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops (SCE)
+     - Clock gates (SCE)
+     - Channel pins
+     - Endpoints
+   * - ``cal_channel``
+     - 4,188
+     - 77
+     - 
+     - 4,265
+   * - ``aegirine_cal``
+     - 4,358
+     - 79
+     - 4
+     - 4,441
+
+Levels. The endpoints are split in halves along the longer side of their
+box until each group holds at most 8 (Liberty's fanout limit), as the reset
+trees are, and each group gets a buffer; those buffers are grouped the same
+way, level by level, up to one root buffer. The cells, from the endpoints
+up: ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, then
+``sg13g2_buf_16`` for every higher level and every repeater. With a fanout
+of 8 the channel has five levels of 534, 67, 9, 2 and 1 buffers (613), and
+the top's own registers five levels of 555, 70, 9, 2 and 1 (637).
+
+Places. A buffer stands at the centre of its group's box, among the
+registers it feeds. Where that centre falls inside a macro or a channel
+(a group that spans two arms of the cross, or both sides of an SRAM), it
+stands at the group's member nearest the centre instead. From the port,
+repeaters at most 300 um apart lead to the tree, along the way in, then up
+or down to it, as from the reset ports.
+
+The channel's tree hangs from its ``scan_en`` pin on the east edge, one
+repeater from the root near the middle of its registers. It is built once,
+inside the hardened partition, so the four instances share it.
+
+The top's port stands at the middle of the south edge. Repeaters lead up the
+south arm to a hub buffer at the centre of the cross, beside the regional
+gates. The hub drives the root of the top's own tree and four branches, one
+for each channel: along the arm to the height of the channel's pin, then
+across to a branch buffer beside the pin. The channels are mirror images
+around the centre, so the four branches are equal by construction and
+``scan_en`` reaches the four channel pins in step, as the clock does.
+
+Budgets. The slowest endpoint may see the switch at most 6.0 ns after the
+port at the slow corner, against the clock trees' 3.3 ns to the same
+registers. The top's branches may take 2.0 ns to the channel pins at the
+slow corner and must take at least 0.5 ns at the fast one; the channel's
+tree is timed with that window at its pin (input delays of 10.0 ns and
+0.5 ns after the mean clock arrival), and has the rest, 4.0 ns, to its own
+endpoints. The switch must keep setup of +0.20 ns and hold of +0.039 ns at
+the slow and fast corners, the bars of every other path.
+
+Timing. No constraint declares ``scan_en`` a clock and none adds an
+exception for it. The flow times the switch on the final layout of each
+level, one corner a session, from constraints of its own beside the
+hand-off constraints (``LEVEL.switch.sdc``): scan capture's, with
+``scan_en`` free and given the window above. It stops on a miss of either
+bar or of the level's share of the arrival. Flat timing times it across the
+hierarchy from the port with the test controller's 8 ns, and reports the
+arrivals at the four channel pins and the earliest and latest arrival at
+each level's endpoints.
+
+The tree's buffers and nets are kept from later repairs, which would
+otherwise buffer it again.
