@@ -64,7 +64,7 @@ endef
 # $(call flow_level,LEVEL,BLOCK_VIEWS,PLACE_INPUTS,GDS_INPUTS)
 define flow_level
 $(call flow_stage,$(1),floorplan,flow/$(1)/floorplan.tcl,flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(1)/pins.tcl $(FLOW_NETLIST_$(1)) $(2))
-$(call flow_stage,$(1),place,flow/lib/place.tcl,flow/lib/scan.tcl build/$(1)/floorplan.odb $(2) $(3))
+$(call flow_stage,$(1),place,flow/lib/place.tcl,flow/lib/scan.tcl flow/lib/reset_tree.tcl flow/lib/enable_tree.tcl build/$(1)/floorplan.odb $(2) $(3))
 $(call flow_stage,$(1),cts,flow/$(1)/clock.tcl,build/$(1)/place.odb $(2))
 $(call flow_stage,$(1),shift,flow/lib/shift.tcl,build/$(1)/cts.odb constraints/$(1).shift.sdc $(2))
 $(call flow_stage,$(1),grt,flow/lib/global_route.tcl,build/$(1)/shift.odb $(2))
@@ -111,7 +111,7 @@ build/$(1)/%.png: build/$(1)/%.def scripts/layout_picture.tcl
 endef
 
 $(eval $(call flow_level,cal_channel,,,))
-$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS),build/cal_channel/scan_chains.txt flow/lib/reset_tree.tcl,build/cal_channel/final.gds))
+$(eval $(call flow_level,aegirine_cal,$(TOP_BLOCK_VIEWS),build/cal_channel/scan_chains.txt,build/cal_channel/final.gds))
 
 # By-products of stages: the channel's chain lengths, which the top's chains count with, and the
 # extracted wires of the final stage

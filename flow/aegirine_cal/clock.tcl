@@ -156,6 +156,9 @@ foreach net $trunk_nets {
     set driver [[$net getFirstOutput] getInst]
     $driver setPlacementStatus FIRM
 }
+# Liberty's fanout limit binds every level of the trees: the root of the ungated tree, which also
+# drives the bank gates of the active words, drove 9 once the scan-enable tree moved cells (run 25)
+set_max_fanout $cts_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $bank_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 foreach inst $kept {

@@ -43,7 +43,9 @@ set place_density 0.50                       ;# of the cells that global placeme
                                              ;# (0.33) sent the banks' shadow words to that foot, away from their active words
                                              ;# at the channels' pins (run 20)
 set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
-set place_routability_target 0.9             ;# routes aimed at 90% of capacity as cells swell; at the default of 1.0, 9 gcell edges stayed over (run 20)
+set place_routability_target 0.85            ;# routes aimed at 85% of capacity as cells swell; at the default of 1.0, 9 gcell edges stayed over (run 20);
+                                             ;# at 0.9 the scan-enable tree, built after placement and never seen by it, left 4 edges
+                                             ;# over at the final global route (run 25)
 set guide_regions {dispatcher fifo}          ;# dropped after global placement
 
 # RESET TREES
@@ -54,6 +56,18 @@ set reset_tree_min_loads 64
 set reset_tree_fanout 8
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_spacing 300.0
+
+# SCAN-ENABLE TREE (flow/lib/enable_tree.tcl)
+# Built from the placed endpoints at a fanout of 8, Liberty's limit; repeaters up the south arm from
+# the port to a hub at the centre, and from there one equal branch to each channel's pin
+set enable_tree_port scan_en
+set enable_tree_fanout 8
+set enable_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set enable_tree_spacing 300.0
+set enable_tree_branch_inset 6.0
+set enable_tree_hub_offset {-24.0 0.0}          ;# west of the centre, clear of the trunk's end and the regional gates there
+set enable_arrival_limit 6.0                  ;# ns from the port to the latest endpoint at the slow corner
+set enable_block_window {0.4 2.0}            ;# ns from the port to the channel pins, fast and slow corner, as the channel's switch constraints assume
 
 # TIMING CORNERS
 # Hold is repaired at both ends of the range

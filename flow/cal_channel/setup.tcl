@@ -40,6 +40,15 @@ set guide_regions {table_ports}              ;# dropped after global placement
 set scan_chains 8
 set scan_synchronizer {*stage1*}
 
+# SCAN-ENABLE TREE (flow/lib/enable_tree.tcl)
+# Built from the placed endpoints at a fanout of 8, Liberty's limit; one repeater from the pin on
+# the east edge to the root near the middle of the registers
+set enable_tree_port scan_en
+set enable_tree_fanout 8
+set enable_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set enable_tree_spacing 300.0
+set enable_arrival_limit 4.0                  ;# ns from the pin to the latest endpoint at the slow corner, of the block's 6.0
+
 # TIMING CORNERS
 # Hold is repaired at both ends of the range
 set timing_corners {slow fast}

@@ -39,6 +39,9 @@ foreach inst [block_instances] {
                 }
             }
         }
+        # A net of a tree that later repairs keep (the scan-enable branches) takes its diode too
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach place $places {
             set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
             [$diode findITerm A] connect $net
@@ -46,6 +49,7 @@ foreach inst [block_instances] {
             $diode setPlacementStatus PLACED
             incr diodes
         }
+        $net setDoNotTouch $kept
     }
 }
 if {$diodes > 0} {

@@ -179,6 +179,11 @@ if {[info exists reset_tree_min_loads]} {
     build_reset_trees
     estimate_parasitics -placement
 }
+if {[info exists enable_tree_port]} {
+    source flow/lib/enable_tree.tcl
+    build_enable_tree
+    estimate_parasitics -placement
+}
 set enable_loads [llength [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
 puts "FLOW place: scan_en drives $enable_loads pins after repair"
 repair_timing -setup

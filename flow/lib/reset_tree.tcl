@@ -89,6 +89,51 @@ proc reset_tree_split {nodes size} {
         [reset_tree_split [lrange $sorted $half end] $size]
 }
 
+# Macros and hardened blocks, as boxes
+proc reset_tree_blocked {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc reset_tree_inside {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The place of a group's buffer: the centre of the group's box, or, where that falls inside a macro
+# or a hardened block, the member nearest to it. Legalization had moved a buffer centred in a
+# channel to the nearest row of the cross: the core reset's two loads, one at the south edge and
+# one in the west arm, then hung on a buffer in the west arm, which the port's repeaters reached
+# over 1.3 mm of wire and which drove 1.3 mm back to the south edge, 1.7 ns in all (run 25).
+proc reset_tree_spot {group boxes} {
+    set xs [lmap node $group {lindex $node 0}]
+    set ys [lmap node $group {lindex $node 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    if {![reset_tree_inside $x $y $boxes]} {
+        return [list $x $y]
+    }
+    set best {}
+    foreach node $group {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $node 0] [lindex $node 1]]
+        }
+    }
+    lrange $best 1 2
+}
+
 proc reset_tree_buffer {name master x y loads input_net} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -127,6 +172,7 @@ proc reset_tree_build {root_net driver name} {
         $load connect $root_net
         lappend nodes [list {*}[reset_tree_point $load] $load]
     }
+    set boxes [reset_tree_blocked]
     set level 0
     set count 0
     set built {}
@@ -135,10 +181,7 @@ proc reset_tree_build {root_net driver name} {
         set next {}
         set index 0
         foreach group [reset_tree_split $nodes $reset_tree_fanout] {
-            set xs [lmap node $group {lindex $node 0}]
-            set ys [lmap node $group {lindex $node 1}]
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            lassign [reset_tree_spot $group $boxes] x y
             set buffer [reset_tree_buffer ${name}_l${level}_$index $master $x $y \
                 [lmap node $group {lindex $node 2}] $root_net]
             lappend next [list {*}[reset_tree_point [$buffer getFirstInput]] [$buffer getFirstInput]]
