@@ -33,7 +33,7 @@ final: cal_channel-final aegirine_cal-final
 gds: cal_channel-gds aegirine_cal-gds
 modes: cal_channel-modes aegirine_cal-modes
 views: cal_channel-views
-pictures: $(foreach level,cal_channel aegirine_cal,build/$(level)/place.png build/$(level)/final.png)
+pictures: $(foreach level,cal_channel aegirine_cal,build/$(level)/place.png build/$(level)/final.png build/$(level)/final_scan_en.png)
 
 cal_channel-views: $(CHANNEL_VIEWS)
 
@@ -77,11 +77,11 @@ $(call flow_stage,$(1),final,flow/lib/final.tcl,build/$(1)/recover.odb $(2))
 
 $(1)-gds: build/$(1)/final.gds
 
-# Every mode on the final layout, one session each
+# Every mode on the final layout, one session each, and scan_en's switch, one corner a session
 $(1)-modes: build/$(1)/modes.log
 
-build/$(1)/modes.sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl flow/lib/modes.tcl build/$(1)/final.odb \
-	build/$(1)/final.spef $(wildcard constraints/$(1).*) $(2)
+build/$(1)/modes.sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl flow/lib/modes.tcl flow/lib/switch.tcl \
+	build/$(1)/final.odb build/$(1)/final.spef $(wildcard constraints/$(1).*) constraints/handoff/$(1).switch.sdc $(2)
 build/$(1)/modes.sum: build/$(1)/final.odb $(2)
 
 build/$(1)/modes.log: build/$(1)/modes.sum
@@ -91,6 +91,12 @@ build/$(1)/modes.log: build/$(1)/modes.sum
 			$(PNR) flow/lib/modes.tcl > build/$(1)/logs/modes_$$$$mode.log 2>&1 \
 			|| { tail -20 build/$(1)/logs/modes_$$$$mode.log; exit 1; }; \
 		grep "^FLOW modes" build/$(1)/logs/modes_$$$$mode.log | tee -a $$@.new; \
+	done; \
+	for corner in slow fast; do \
+		LEVEL=$(1) NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(THREADS) CORNER=$$$$corner \
+			$(PNR) flow/lib/switch.tcl > build/$(1)/logs/switch_$$$$corner.log 2>&1 \
+			|| { grep "^FLOW switch" build/$(1)/logs/switch_$$$$corner.log; tail -5 build/$(1)/logs/switch_$$$$corner.log; exit 1; }; \
+		grep "^FLOW switch" build/$(1)/logs/switch_$$$$corner.log | tee -a $$@.new; \
 	done; \
 	mv $$@.new $$@
 
@@ -108,6 +114,13 @@ build/$(1)/final.gds: build/$(1)/gds.sum
 build/$(1)/%.png: build/$(1)/%.def scripts/layout_picture.tcl
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(2))" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > build/$(1)/logs/picture_$$*.log 2>&1
+
+# The final layout with the scan-enable tree drawn over it
+build/$(1)/final_scan_en.png: build/$(1)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(2))" PICTURE_TREE=scan_en QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -gui -exit scripts/layout_picture.tcl > build/$(1)/logs/picture_final_scan_en.log 2>&1 \
+		|| { tail -5 build/$(1)/logs/picture_final_scan_en.log; exit 1; }
+	@grep "^PICTURE" build/$(1)/logs/picture_final_scan_en.log
 endef
 
 $(eval $(call flow_level,cal_channel,,,))

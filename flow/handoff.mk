@@ -20,12 +20,13 @@ HANDOFF_LAYOUT_cal_channel := build/cal_channel
 HANDOFF_LAYOUT_aegirine_cal := build/aegirine_cal
 HANDOFF_RUN_cal_channel := cal_channel
 HANDOFF_RUN_aegirine_cal := aegirine_cal
-HANDOFF_MODES_cal_channel := func shift capture
-HANDOFF_MODES_aegirine_cal := func shift capture views
+HANDOFF_MODES_cal_channel := func shift capture switch
+HANDOFF_MODES_aegirine_cal := func shift capture switch views
 HANDOFF_SDC_func = constraints/$(1).func.sdc
 HANDOFF_SDC_shift = constraints/$(1).shift.sdc
 HANDOFF_SDC_capture = constraints/$(1).capture.sdc
 HANDOFF_SDC_views = constraints/handoff/$(1).views.sdc
+HANDOFF_SDC_switch = constraints/handoff/$(1).switch.sdc
 
 # TOP VIEWS
 # One corner a session, the abstract with the slow corner, the channel's views as its block, and
