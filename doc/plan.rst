@@ -713,10 +713,13 @@ around the centre, so the four branches are equal by construction and
 Budgets. The slowest endpoint may see the switch at most 6.0 ns after the
 port at the slow corner, against the clock trees' 3.3 ns to the same
 registers. The top's branches may take 2.0 ns to the channel pins at the
-slow corner and must take at least 0.5 ns at the fast one; the channel's
+slow corner and must take at least 0.4 ns at the fast one; the channel's
 tree is timed with that window at its pin (input delays of 10.0 ns and
-0.5 ns after the mean clock arrival), and has the rest, 4.0 ns, to its own
-endpoints. The switch must keep setup of +0.20 ns and hold of +0.039 ns at
+0.4 ns after the mean clock arrival), and has the rest, 4.0 ns, to its own
+endpoints. The window's early end was first 0.5 ns; the branches as built
+reach the pins 0.46 ns after the port at the fast corner (run 25), and the
+channel's hold at 0.4 ns keeps more than +0.7 ns, so the window was widened
+rather than slowing the branches with delay cells. The switch must keep setup of +0.20 ns and hold of +0.039 ns at
 the slow and fast corners, the bars of every other path.
 
 Timing. No constraint declares ``scan_en`` a clock and none adds an
