@@ -118,6 +118,7 @@ signoff-aegirine_cal: signoff-cal_channel $(TOP_NETLIST) build/aegirine_cal/fina
 # controller makes within its port budget.
 RELEASE_TOP_RUN ?= aegirine_cal
 SCAN_ENABLE_BUDGET ?= 8.0
+SCAN_ENABLE_LIMIT ?= 6.0
 CLOCK_OUT := build/clock-targets
 
 .PHONY: flat-timing clock-targets signoff-scripts
@@ -126,7 +127,7 @@ flat-timing:
 	@status=0; for mode in func shift capture; do for corner in slow fast; do \
 	  echo "== $$mode $$corner"; \
 	  budget=; [ $$mode = capture ] && budget=$(SCAN_ENABLE_BUDGET); \
-	  TOP_RUN=$(RELEASE_TOP_RUN) SDC=constraints/aegirine_cal.$$mode.sdc CORNER=$$corner SCAN_ENABLE_BUDGET=$$budget \
+	  TOP_RUN=$(RELEASE_TOP_RUN) SDC=constraints/aegirine_cal.$$mode.sdc CORNER=$$corner SCAN_ENABLE_BUDGET=$$budget SCAN_ENABLE_LIMIT=$(SCAN_ENABLE_LIMIT) \
 	    $(PNR) scripts/flat_timing.tcl \
 	    > build/flat-timing/$$mode-$$corner.log 2>&1 || status=1; \
 	  grep "^PASS\|^FAIL\|^NONE\|^info\|^NOTE" build/flat-timing/$$mode-$$corner.log; \

@@ -268,30 +268,94 @@ if {$check eq "max"} {
 # SCAN ENABLE
 # The test controller switches scan_en within its port budget after a rising edge of scan_clk, from
 # the last shift edge to the first capture edge and back. Each mode holds the pin by case analysis,
-# so no mode times its own network, which reaches the far channel's clock gates about 20 ns after
-# the port at the slow corner; its paths to the scan flops and clock gates are timed here, with the
+# so no mode times its tree; its paths to the scan flops and clock gates are timed here, with the
 # pin set free in a test mode's constraints (SCAN_ENABLE_BUDGET, ns after the mean clock arrival).
+# The switch keeps the bars of every other path (setup +0.20 ns, hold +0.039 ns) in both checks at
+# this corner; at the slow corner the latest endpoint sees it at most SCAN_ENABLE_LIMIT ns after
+# the port. Arrivals count from the port: the earliest and latest at each level's endpoints, and at
+# each channel's pin, read at the first cells inside the channel, which the pin's net reaches with
+# no cell between. The slew, load and fanout limits are counted with the tree switching.
 if {[info exists ::env(SCAN_ENABLE_BUDGET)] && $::env(SCAN_ENABLE_BUDGET) ne ""} {
     if {![info exists ::scan_at]} {
         puts "FAIL scan enable: the constraints set no scan_at, so they are not a test mode's"
         exit 1
     }
+    set enable_limit [expr {[info exists ::env(SCAN_ENABLE_LIMIT)] && $::env(SCAN_ENABLE_LIMIT) ne "" ? $::env(SCAN_ENABLE_LIMIT) : 6.0}]
     set scan_enable [get_ports scan_en]
     must "scan enable" unset_case_analysis $scan_enable
     must "scan enable" set_input_delay {*}$::scan_at -max $::env(SCAN_ENABLE_BUDGET) $scan_enable
     must "scan enable" set_input_delay {*}$::scan_at -min 0.0 $scan_enable
-    set ends [find_timing_paths -path_delay $check -from $scan_enable -group_path_count 100000 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        puts "FAIL scan enable: no timed path from scan_en"
-        incr failed
-    } else {
-        set worst [lindex [lsort -real -index 0 [lmap path $ends {list [get_property $path slack] $path}]] 0]
-        lassign $worst slack path
-        puts [format "%-4s %-5s %-20s %8.3f ns  scan_en -> %s (%d ends, budget %s ns)" \
-            [expr {$slack < 0 ? "FAIL" : "PASS"}] $check_name "scan enable" $slack \
-            [get_full_name [get_property $path endpoint]] [llength $ends] $::env(SCAN_ENABLE_BUDGET)]
-        incr failed [expr {$slack < 0}]
+    set port_arrival {}
+    foreach {enable_check enable_name bar} {max setup 0.20 min hold 0.039} {
+        set ends [find_timing_paths -path_delay $enable_check -from $scan_enable -group_path_count 1000000 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            puts "FAIL scan enable: no timed $enable_name path from scan_en"
+            incr failed
+            continue
+        }
+        set worst {}
+        set levels [dict create]
+        # The port's own arrival (the budget after the mean clock arrival), early or late
+        set rise [get_property $scan_enable arrival_${enable_check}_rise]
+        set fall [get_property $scan_enable arrival_${enable_check}_fall]
+        set start [expr {$enable_check eq "max" ? max($rise, $fall) : min($rise, $fall)}]
+        foreach path $ends {
+            set slack [get_property $path slack]
+            set delay [expr {[get_property $path arrival] - $start}]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set level [expr {[regexp {^(u_ch[0-9]+)/} $endpoint -> instance] ? $instance : "top"}]
+            if {![dict exists $levels $level]} {
+                dict set levels $level [list $delay $delay 0]
+            }
+            lassign [dict get $levels $level] early late count
+            dict set levels $level [list [expr {min($early, $delay)}] [expr {max($late, $delay)}] [incr count]]
+            if {$worst eq {} || $slack < [lindex $worst 0]} {
+                set worst [list $slack $endpoint]
+            }
+        }
+        dict set port_arrival $enable_check $start
+        lassign $worst slack endpoint
+        puts [format "%-4s %-5s %-20s %8.3f ns  scan_en -> %s (%d ends, budget %s ns, bar %.3f ns)" \
+            [expr {$slack < $bar ? "FAIL" : "PASS"}] $enable_name "scan enable" $slack \
+            $endpoint [llength $ends] $::env(SCAN_ENABLE_BUDGET) $bar]
+        incr failed [expr {$slack < $bar}]
+        set latest 0.0
+        foreach level [lsort [dict keys $levels]] {
+            lassign [dict get $levels $level] early late count
+            puts [format "info  scan enable %s paths, %s: %d endpoints, arrival %.3f to %.3f ns after the port" \
+                $enable_name $level $count $early $late]
+            set latest [expr {max($latest, $late)}]
+        }
+        if {$corner eq "slow" && $enable_check eq "max"} {
+            puts [format "%-4s arrival %-20s %8.3f ns  latest endpoint after the port (limit %.1f ns)" \
+                [expr {$latest > $enable_limit ? "FAIL" : "PASS"}] "scan enable" $latest $enable_limit]
+            incr failed [expr {$latest > $enable_limit}]
+        }
     }
+    foreach channel $channels {
+        set name [get_full_name $channel]
+        set firsts {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/scan_en] -filter "direction == input"] {
+            if {[string match $name/* [get_full_name $pin]]} {
+                lappend firsts $pin
+            }
+        }
+        if {![llength $firsts] || ![dict exists $port_arrival max] || ![dict exists $port_arrival min]} {
+            puts "FAIL scan enable: no cell inside $name on its scan_en net, or no timed path"
+            incr failed
+            continue
+        }
+        set late [tcl::mathfunc::max {*}[lmap pin $firsts {expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}}]]
+        set early [tcl::mathfunc::min {*}[lmap pin $firsts {expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}}]]
+        puts [format "info  scan enable at %s/scan_en (%s): %.3f to %.3f ns after the port" $name \
+            [join [lmap pin $firsts {get_full_name $pin}] " "] [expr {$early - [dict get $port_arrival min]}] \
+            [expr {$late - [dict get $port_arrival max]}]]
+    }
+    set limits [list slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    set broken [tcl::mathop::+ {*}[dict values $limits]]
+    puts [format "%-4s limits %-20s %s" [expr {$broken ? "FAIL" : "PASS"}] "scan enable" "broken with the tree switching: $limits"]
+    incr failed [expr {$broken > 0}]
 }
 
 foreach pins [list $into $out_of] {
