@@ -40,6 +40,20 @@ set guide_regions {table_ports}              ;# dropped after global placement
 set scan_chains 8
 set scan_synchronizer {*stage1*}
 
+# RESET TREES
+# The reset pin, and each driver with this many asynchronous reset pins behind it, get balanced trees
+# (flow/lib/reset_tree.tcl), as at the top. Until release 1.4 the load repair strung the pin's net
+# as chains, up to 15 buffers and 3.2 ns deep, and the core reset met test mode's one core period
+# across the hierarchy by +0.075 ns; on the first layouts with the scan-enable tree it missed it by
+# 0.426 ns (flat shift timing, run 25). The smallest buffer serves the registers: with sg13g2_buf_2
+# or sg13g2_buf_4 there, the tree's leaf buffers pushed the multiplier logic apart and func setup
+# fell to +0.100 and +0.124 ns in the flow (run 25).
+set reset_tree_ports {rst_n}
+set reset_tree_min_loads 64
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_spacing 300.0
+
 # SCAN-ENABLE TREE (flow/lib/enable_tree.tcl)
 # Built from the placed endpoints at a fanout of 8, Liberty's limit; one repeater from the pin on
 # the east edge to the root near the middle of the registers

@@ -288,12 +288,14 @@ proc reset_tree_ties {root_net driver name} {
 proc build_reset_trees {} {
     global reset_tree_min_loads reset_tree_ports
     set block [ord::get_db_block]
+    set built {}
     foreach port $reset_tree_ports {
         set bterm [$block findBTerm $port]
         if {$bterm eq "NULL"} {
             error "reset tree: no port $port"
         }
         reset_tree_build [$bterm getNet] {} reset_tree_$port
+        lappend built [[$bterm getNet] getName]
     }
     set roots [dict create]
     foreach inst [$block getInsts] {
@@ -306,7 +308,9 @@ proc build_reset_trees {} {
     }
     set index 0
     foreach name [lsort [dict keys $roots]] {
-        if {[llength [dict get $roots $name]] < $reset_tree_min_loads} {
+        # A port's tree, built above, reaches its reset pins through buffers alone (the channel's
+        # reset pin), so its pins lead back to the port's net
+        if {[llength [dict get $roots $name]] < $reset_tree_min_loads || $name in $built} {
             continue
         }
         set net [$block findNet $name]
