@@ -91,6 +91,7 @@ endef
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/sdc_$(3).sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl flow/lib/handoff.tcl \
 	$(HANDOFF_LAYOUT_$(1))/final.odb $(wildcard constraints/$(1).*) $(call HANDOFF_SDC_$(3),$(1)) $(2) \
+	$(if $(filter switch,$(3)),$(HANDOFF_LAYOUT_$(1))/modes.log) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 $(HANDOFF_DIR)/$(1)/sdc_$(3).sum: $(HANDOFF_LAYOUT_$(1))/final.odb $(2) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 

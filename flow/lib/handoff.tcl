@@ -29,6 +29,33 @@ set channel [open $sdc_file]
 set text [read $channel]
 close $channel
 set channel [open $sdc_file w]
+# The written file starts with the comment that heads the project's constraints of the mode, which
+# states what they rely on (the switch's: the test controller's protocol and the window at the pins)
+set source [open [lindex $sdc 0]]
+foreach line [split [read $source] \n] {
+    if {![string match "#*" $line]} {
+        break
+    }
+    puts $channel $line
+}
+close $source
+# The switch's constraints also state the arrivals of scan_en on this layout, as the flow's timing of
+# the switch found them at the slow and fast corners (its modes stage)
+if {$mode eq "switch"} {
+    set log [open $build_dir/modes.log]
+    set found 0
+    puts $channel "# The switch on this layout, as the flow timed it (arrivals count from the port or pin):"
+    foreach line [split [read $log] \n] {
+        if {[string match "FLOW switch: *" $line]} {
+            puts $channel "#   [string range $line 13 end]"
+            incr found
+        }
+    }
+    close $log
+    if {!$found} {
+        error "no timing of the switch in $build_dir/modes.log"
+    }
+}
 puts -nonewline $channel [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
 close $channel
 
