@@ -20,6 +20,14 @@ is the protocol and the capture-mode budgets, with no change to the
 footprint, pins or views. The flat constraints of each level now come in a
 third mode, ``capture``.
 
+The work toward release 1.5 (run 25) keeps the outlines, pins, port
+budgets, modes and protocol, and changes the layouts of both levels:
+``scan_en`` is distributed by a planned tree at each level and the
+channel's reset pin by a balanced tree (Test controller, Scan-enable
+network). The netlists, timing views, parasitics and GDS therefore change;
+the clock tables below are release 1.3's until ``make handoff`` is run on
+the signed-off layouts of 1.5, which run 25 did not reach.
+
 Release 1.3 against release 1.2:
 
 - Unchanged: function and latency, every port and its edge, the order of the
@@ -359,11 +367,9 @@ block (run 23).
   the root muxes are plain muxes.
 - ``scan_en`` switches within 8 ns after a rising edge of ``scan_clk``, or
   while ``scan_clk`` stands low between bursts, after the last shift edge
-  and after the last capture edge. Its network
-  is timed only in flat timing, where it reaches the far channel's clock
-  gates about 20 ns after the port at the slow corner, with +11.19 ns of
-  setup slack; its hold slack is +0.028 ns at a frame counter flop of the
-  top, at the fast corner.
+  and after the last capture edge. From release 1.5 it reaches every scan
+  flop and clock gate through a planned tree at both levels (Scan-enable
+  network, below).
 - During scan shift the resets are held high. During scan capture they are
   driven like the other inputs: asserted at any time and released within
   8 ns after a rising edge of ``scan_clk``, with each domain out of reset at
@@ -407,6 +413,57 @@ The skew across all 21,130 registers on ``scan_clk`` is 0.415 / 0.273 /
 0.220 ns. The port budgets count from the mean arrival over the top's own
 registers, 3.191 / 2.029 / 1.391 ns in capture as in shift (Clocks,
 above).
+
+Scan-enable network
+~~~~~~~~~~~~~~~~~~~
+
+Every mode holds ``scan_en`` by case analysis, so its switch is timed on
+its own: from the constraints ``LEVEL.switch.sdc`` of the hand-off views
+(scan capture's, with ``scan_en`` free), by the flow on each level's final
+layout and by flat timing across the hierarchy. They rely on the protocol
+above: the port switches 0 to 8 ns after the mean arrival of ``scan_clk``
+at the registers. Release 1.4's network was the load repair's chains,
+which reached the far channel's clock gates 19.6 ns after the port at the
+slow corner with a hold slack of +0.028 ns at the fast corner (run 23).
+
+Release 1.5 builds a tree at each level (implementation plan, Scan-enable
+tree): in each channel 614 buffers from its pin on the east edge, at the top
+656 buffers from the port at the middle of the south edge up the south arm
+to a hub at the centre, from which four equal branches reach the channel
+pins and a fifth the top's own registers. Each channel's tree assumes the
+switch at its pin 0.4 to 2.0 ns after the top's port (fast and slow corner),
+which ``cal_channel.switch.sdc`` states as 0.4 to 10.0 ns after the mean
+clock arrival. Arrivals after the port or pin, in ns, from the flow's timing
+of the switch on the final layouts (run 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Slow corner
+     - Fast corner
+   * - The four channel pins
+     - 1.135 to 1.152
+     - 0.443 to 0.452 (earliest)
+   * - The top's own scan flops and clock gates, earliest to latest
+     - 1.740 to 3.260
+     - 0.750 to 1.378
+   * - A channel's endpoints after its pin, earliest to latest
+     - 0.875 to 1.748
+     - 0.368 to 0.735
+
+Flat timing of the whole block from the port, on the flow's parasitics of
+the same layouts (run 25), gives the latest endpoint 3.260 ns after the port
+at the slow corner (a regional gate's test pin at the top; the channels'
+endpoints 2.77 ns at most), the earliest 0.750 ns at the fast corner, the
+channel pins 1.024 to 1.159 ns (slow) and 0.449 to 0.517 ns (fast) after
+the port, setup slack +26.864 ns and hold slack +0.589 ns. The setup slack
+is what a controller may spend by switching ``scan_en`` later than the
+protocol's 8 ns; the hold figures count the earliest switch at the rising
+edge of ``scan_clk`` itself. A switch while ``scan_clk`` stands low is
+safe when the next rising edge comes at least the latest arrival and the
+flops' setup time after it. The sign-off runs of these layouts had not
+ended when this note was written (run 25 says which were run).
 
 Software bring-up
 -----------------
@@ -481,8 +538,9 @@ SPEF stop at the channel instances. Only the GDS holds the channels in full.
      - copied from the level's sign-off run, which extracted them from the
        final DEF and scaled the capacitance by 1.12, 1.0 and 0.88
    * - Constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, and at the top
-       ``aegirine_cal.views.sdc``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``,
+       ``LEVEL.switch.sdc`` (scan capture with ``scan_en`` free, for the
+       switch of ``scan_en``), and at the top ``aegirine_cal.views.sdc``
      - ``write_sdc`` after reading the project's constraints on the final
        database with the three SPEF files loaded, so that port delays name
        one register clock pin near the mean arrival at all three corners

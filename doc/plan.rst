@@ -717,10 +717,11 @@ slow corner and must take at least 0.4 ns at the fast one; the channel's
 tree is timed with that window at its pin (input delays of 10.0 ns and
 0.4 ns after the mean clock arrival), and has the rest, 4.0 ns, to its own
 endpoints. The window's early end was first 0.5 ns; the branches as built
-reach the pins 0.46 ns after the port at the fast corner (run 25), and the
+reach the pins 0.44 to 0.45 ns after the port at the fast corner (run 25), and the
 channel's hold at 0.4 ns keeps more than +0.7 ns, so the window was widened
-rather than slowing the branches with delay cells. The switch must keep setup of +0.20 ns and hold of +0.039 ns at
-the slow and fast corners, the bars of every other path.
+rather than slowing the branches with delay cells. The switch must keep
+setup of +0.20 ns and hold of +0.039 ns at the slow and fast corners, the
+bars of every other path.
 
 Timing. No constraint declares ``scan_en`` a clock and none adds an
 exception for it. The flow times the switch on the final layout of each
@@ -734,3 +735,54 @@ each level's endpoints.
 
 The tree's buffers and nets are kept from later repairs, which would
 otherwise buffer it again.
+
+As built (run 25, the flow's logs and final layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Levels, endpoints up
+     - Other buffers
+     - Buffers in all
+     - Repair's buffers removed
+   * - ``cal_channel``
+     - 534 ``buf_2``, 67 ``buf_4``, 9 ``buf_8``, 2 and 1 ``buf_16``
+     - 1 repeater over 566 um from the pin
+     - 614
+     - 770
+   * - ``aegirine_cal``
+     - 555 ``buf_2``, 70 ``buf_4``, 9 ``buf_8``, 2 and 1 ``buf_16``
+     - 3 repeaters over 1,170 um from the port, the hub, the registers'
+       stub and its repeaters, 3 a branch (721 to 779 um)
+     - 656
+     - 888
+
+At the top, 180 of the buffers stand in the south arm, 251 in the north
+arm, 95 in the west spine, 105 in the east spine and 25 in the centre. The
+flow's timing of the switch on the final layouts (its own extraction) gives
+these arrivals after the level's port or pin, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints, slow: earliest / latest
+     - Endpoints, fast: earliest / latest
+     - Channel pins, slow: latest
+     - Channel pins, fast: earliest
+   * - ``cal_channel`` (from its pin)
+     - 0.875 / 1.748
+     - 0.368 / 0.735
+     -
+     -
+   * - ``aegirine_cal`` (its own registers)
+     - 1.740 / 3.260
+     - 0.750 / 1.378
+     - 1.135 to 1.152
+     - 0.443 to 0.452
+
+The four channel pins see the switch within 0.017 ns of each other at the
+slow corner and 0.009 ns at the fast one, well inside the window that the
+channel assumes (0.4 to 2.0 ns). Flat timing's figures across the hierarchy
+stand in the README and in the record of run 25.

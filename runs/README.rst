@@ -364,3 +364,14 @@ core area.
      - 0 (DRC deck clean)
      - as run 21
      - as run 21
+   * - `25 <25-release-1.5-enable-tree.rst>`_
+     - 19c162d to 4cdd692
+     - cal_channel, aegirine_cal
+     - scan-enable trees at both levels and the channel's reset tree, switch timed by the flow and flat timing; first layouts signed off with --record (channel SIGNOFF PASS, top SIGNOFF OPEN on the tool: row); release run not reached
+     - 0 (flow: channel +0.218, top +0.478 func; flat +0.218 func, +0.288 shift, flow parasitics)
+     - 0
+     - +0.095 channel, +0.099 top (fast, flow)
+     - top 7 gcells / 20 edges at density 0.50 (2 / 5 at 0.45, 1 / 3 at 0.55); channel 0
+     - 0 router violations
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.7% final (cells 522,937 and 404,833 um2)
