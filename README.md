@@ -32,6 +32,26 @@ not changed to suit the prover. The top of release 1.4 is therefore not
 signed off, and `make signoff` gives `--release` to the channel only.
 `.ci/run` passes on 8714eb4 (13 steps, run 24).
 
+**Work toward release 1.5 (run 25), not yet released.** The main branch
+distributes `scan_en` by a planned tree at both levels (614 buffers in the
+channel, 656 at the top, fanout 8, a hub at the centre of the cross with
+four equal branches to the channel pins) and the channel's reset pin by a
+balanced tree, as the top's resets were. The flow times the switch of
+`scan_en` on each final layout and stops on a miss (`make modes`), flat
+timing holds it to +0.20 ns setup, +0.039 ns hold and 6.0 ns from the port,
+and the hand-off views carry its constraints. On the flow's parasitics the
+latest endpoint sees the switch 3.260 ns after the port (release 1.4:
+19.8 ns), the hold slack is +0.589 ns (release 1.4: +0.020 ns), and the
+four channel pins see it within 0.017 ns of each other. Cell area is 0.39%
+and 0.45% above release 1.4's. The top's final global route is over
+capacity at its setting and both neighbours (7 gcells and 20 edges at 0.50),
+which no attempt of run 25 cleared; detailed routing ends with 0 router
+violations. Sign-off of the final layouts, flat timing on their sign-off
+parasitics, the release run and CI on a release commit were not reached in
+run 25; until they are, release 1.4 below is the signed-off state. A
+checkout of 8714eb4 still rebuilds release 1.4: run 25 rebuilt its flow and
+got the same final DEFs (md5 `2f64654d...` and `a469e977...`).
+
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
@@ -188,12 +208,14 @@ Open:
   other runs. The cause of the variation is not known.
 - The specification states no bound in cycles for how long a channel's stop
   lasts, nor which cycle is a stop's first relative to a commit's apply.
-- `scan_en` has no tree of its own: since every mode holds it by case
-  analysis, no repair ever timed it, and its network is a chain of some 60
-  buffers that reaches the far channel's clock gates 19.6 ns after the port
-  at the slow corner. Its switch is met within the protocol's 8 ns, but its
-  hold slack at the top's frame counter flops is +0.028 ns at the fast
-  corner, under the +0.039 ns that the modes' paths keep (run 23).
+- In release 1.4, `scan_en` has no tree of its own: since every mode holds
+  it by case analysis, no repair ever timed it, and its network is a chain
+  of some 60 buffers that reaches the far channel's clock gates 19.6 ns
+  after the port at the slow corner. Its switch is met within the
+  protocol's 8 ns, but its hold slack at the top's frame counter flops is
+  +0.028 ns at the fast corner, under the +0.039 ns that the modes' paths
+  keep (run 23). The main branch builds the trees (run 25, above); the
+  weakness closes with the release that signs them off.
 - Capture runs at the scan period of 40 ns, so no functional path is tested
   at speed, and the bench's capture-mode case runs in zero-delay simulation
   only.
@@ -203,8 +225,14 @@ Open:
 - The top's final global route closes only near its placement settings: at a
   placement density of 0.45 or 0.55 instead of 0.50, or with the placer's
   default routing aim, 7 to 92 gcell edges stay over capacity by the
-  router's count (run 20). A netlist change must be judged at global route
-  again, with these neighbours.
+  router's count (run 20). With the scan-enable trees and the channel's
+  reset tree of run 25 it closes at none of 0.45, 0.50 and 0.55 (2 / 5,
+  7 / 20 and 1 / 3 gcells / edges over), at the west end of the east
+  capture SRAMs' pin band and in the south arm; the routing aim was lowered
+  to 85% on the way, and nine other reworks did not clear it.
+- The flow's own timing of the channel's func setup is +0.218 ns on run 25's
+  layout; the sign-off of the first layouts of that run read +0.300 ns
+  where the flow read +0.225 ns.
 - Flat shift-mode setup is +0.075 ns, from `core_rst_n` to a register of
   `u_ch1` within the one core period that test mode gives a reset port
   (release 1.2: +0.938 ns); the top's own sign-off, which sees the channel
