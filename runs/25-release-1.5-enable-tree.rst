@@ -182,9 +182,28 @@ memories whose words have clock gates of their own). The top's DRC ran from
 passed the scan-enable checks (latest 3.156 ns, hold +0.581 ns) and failed
 shift setup at -0.426 ns, which led to the channel's reset tree.
 
-Sign-off of the final layouts with ``--record`` was started at both levels;
-its result and ``runs/signoff.csv`` are committed only if the runs ended in
-this session.
+The final layouts (with the channel's reset tree) were then signed off with
+``--record``, which wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS cal_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL aegirine_cal (not signed off): 28 passed; failed: goals; open: mutants; ...
+            fail power_mw: 156.72 (at most 155.6)
+
+Channel: setup +0.314 ns, hold +0.075 ns, cell area 522,937 um2, 35.14 mW.
+Top: setup +0.479 ns, hold +0.081 ns, cell area 404,833 um2, 156.72 mW in
+all, over the goal of 155.6 mW by 1.12 mW. Each channel draws 0.58 mW more
+than in release 1.4; the trees' own buffers draw about 1 uW a channel
+(``instances.tsv`` of the power check), since neither ``scan_en`` nor the
+reset switches in the workload, so the rise lies in the logic and clock
+nets of the new channel layout (wire length +1.0%); its cause was not found
+in this run. The power goal is a new row of ``signoff/pending``. The
+channel's DRC ran from 14:34:56 to 14:56:54 (1,318 s, beside the CI run
+below), the top's 1,344 s into its run. The mutant row is the ``tool:``
+row, tried again with the same result.
+
+``.ci/run`` on a clean checkout of add7bb1 (the final layouts, with the
+global-route row listed), with an empty ``HOME``: 12 steps passed, 0 failed,
+1 open (``global-route-aegirine_cal``), the mutant stand-in included.
 
 Pictures: ``pictures/25-cal_channel-scan-en.png`` and
 ``pictures/25-aegirine_cal-scan-en.png``, the final layouts with the
@@ -195,8 +214,11 @@ What stays open
 ---------------
 
 - The release run of 1.5 (``make signoff`` on a clean checkout), the
-  README's 1.5 column, ``make handoff`` on the final layouts and ``.ci/run``
-  on a release commit were not run.
+  README's 1.5 column and ``make handoff`` on the final layouts were not
+  run.
+- The top's power in the sustained workload, 156.72 mW against 155.6 mW.
 - The top's global route is over capacity (above).
 - Flat timing and the clock targets on the sign-off parasitics of the final
-  layouts were not run; the figures above are the flow's parasitics.
+  layouts were not run; the flat figures above are the flow's parasitics.
+- The channel's hold slack at sign-off is +0.075 ns (release 1.4: +0.103
+  ns), above the bar of +0.039 ns.

@@ -367,7 +367,7 @@ core area.
    * - `25 <25-release-1.5-enable-tree.rst>`_
      - 19c162d to 4cdd692
      - cal_channel, aegirine_cal
-     - scan-enable trees at both levels and the channel's reset tree, switch timed by the flow and flat timing; first layouts signed off with --record (channel SIGNOFF PASS, top SIGNOFF OPEN on the tool: row); release run not reached
+     - scan-enable trees at both levels and the channel's reset tree, switch timed by the flow and flat timing; first and final layouts signed off with --record (channel SIGNOFF PASS; top OPEN on the tool: row, then FAIL on power 156.72 mW against 155.6 mW); CI passes on add7bb1; release run not reached
      - 0 (flow: channel +0.218, top +0.478 func; flat +0.218 func, +0.288 shift, flow parasitics)
      - 0
      - +0.095 channel, +0.099 top (fast, flow)

@@ -46,9 +46,14 @@ four channel pins see it within 0.017 ns of each other. Cell area is 0.39%
 and 0.45% above release 1.4's. The top's final global route is over
 capacity at its setting and both neighbours (7 gcells and 20 edges at 0.50),
 which no attempt of run 25 cleared; detailed routing ends with 0 router
-violations. Sign-off of the final layouts, flat timing on their sign-off
-parasitics, the release run and CI on a release commit were not reached in
-run 25; until they are, release 1.4 below is the signed-off state. A
+violations. Sign-off of the final layouts with `--record` gives `SIGNOFF
+PASS` at the channel and `SIGNOFF FAIL` at the top on its power goal: 156.72
+mW against 155.6 mW, each channel 0.58 mW above release 1.4 from its new
+layout (not from the trees' buffers, about 1 uW), with the mutant row open
+as before; both misses stand in `signoff/pending`. `.ci/run` passes on
+add7bb1 (12 steps, one open). Flat timing on the sign-off parasitics, the
+handoff and the release run were not reached in run 25; until they are,
+release 1.4 below is the signed-off state. A
 checkout of 8714eb4 still rebuilds release 1.4: run 25 rebuilt its flow and
 got the same final DEFs (md5 `2f64654d...` and `a469e977...`).
 
