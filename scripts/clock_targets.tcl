@@ -670,7 +670,7 @@ foreach corner $corners {
         if {"untimed" ni [concat $earliests $latests]} {
             set earliest [tcl::mathfunc::min {*}$earliests]
             set latest [tcl::mathfunc::max {*}$latests]
-            if {$latest ne $all_latest || $earliest ne $all_earliest} {
+            if {$latest != $all_latest || $earliest != $all_earliest} {
                 lappend problems "arrivals $earliest to $latest in the domains, $all_earliest to $all_latest on scan_clk alone"
             }
         }
