@@ -462,8 +462,9 @@ is what a controller may spend by switching ``scan_en`` later than the
 protocol's 8 ns; the hold figures count the earliest switch at the rising
 edge of ``scan_clk`` itself. A switch while ``scan_clk`` stands low is
 safe when the next rising edge comes at least the latest arrival and the
-flops' setup time after it. The sign-off runs of these layouts had not
-ended when this note was written (run 25 says which were run).
+flops' setup time after it. On the sign-off parasitics flat timing reads
+the latest endpoint 3.290 ns after the port, setup +26.866 ns and hold
++0.612 ns (run 25).
 
 Software bring-up
 -----------------

@@ -201,6 +201,19 @@ channel's DRC ran from 14:34:56 to 14:56:54 (1,318 s, beside the CI run
 below), the top's 1,344 s into its run. The mutant row is the ``tool:``
 row, tried again with the same result.
 
+Flat timing and the clock targets on the sign-off netlists and parasitics
+of the final layouts (``make flat-timing clock-targets``), every line
+PASS once the clock targets' comparison of equal arrivals written with
+different digits was mended (bb60f6a)::
+
+    func     setup +0.314 ns (u_ch1 cmac), hold +0.096 ns (capture SRAM address)
+    shift    setup +0.303 ns (core_rst_n -> u_ch2 reset pin), hold +0.083 ns
+    capture  setup +17.181 ns, hold +0.083 ns; 56 lockup latches, none borrowing
+    scan_en  setup +26.866 ns, latest endpoint 3.290 ns after the port (limit 6.0),
+             hold +0.612 ns (fast), slew, load and fanout limits 0 at both corners
+    clock    core insertion 3.279 ns, skew 0.328 ns, channel clock ports within
+             0.107 ns, first trunk leg 0.044 ns against 0.039 to 0.053 ns
+
 ``.ci/run`` on a clean checkout of add7bb1 (the final layouts, with the
 global-route row listed), with an empty ``HOME``: 12 steps passed, 0 failed,
 1 open (``global-route-aegirine_cal``), the mutant stand-in included.
@@ -218,7 +231,5 @@ What stays open
   run.
 - The top's power in the sustained workload, 156.72 mW against 155.6 mW.
 - The top's global route is over capacity (above).
-- Flat timing and the clock targets on the sign-off parasitics of the final
-  layouts were not run; the flat figures above are the flow's parasitics.
 - The channel's hold slack at sign-off is +0.075 ns (release 1.4: +0.103
   ns), above the bar of +0.039 ns.

@@ -51,7 +51,10 @@ PASS` at the channel and `SIGNOFF FAIL` at the top on its power goal: 156.72
 mW against 155.6 mW, each channel 0.58 mW above release 1.4 from its new
 layout (not from the trees' buffers, about 1 uW), with the mutant row open
 as before; both misses stand in `signoff/pending`. `.ci/run` passes on
-add7bb1 (12 steps, one open). Flat timing on the sign-off parasitics, the
+add7bb1 (12 steps, one open). Flat timing on the sign-off parasitics
+passes every mode (func +0.314 / +0.096 ns, shift +0.303 / +0.083 ns,
+capture +17.181 / +0.083 ns; `scan_en` latest 3.290 ns, hold +0.612 ns),
+and so do the clock targets (insertion 3.279 ns, skew 0.328 ns). The
 handoff and the release run were not reached in run 25; until they are,
 release 1.4 below is the signed-off state. A
 checkout of 8714eb4 still rebuilds release 1.4: run 25 rebuilt its flow and
