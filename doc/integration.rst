@@ -24,9 +24,15 @@ The work toward release 1.5 (run 25) keeps the outlines, pins, port
 budgets, modes and protocol, and changes the layouts of both levels:
 ``scan_en`` is distributed by a planned tree at each level and the
 channel's reset pin by a balanced tree (Test controller, Scan-enable
-network). The netlists, timing views, parasitics and GDS therefore change;
-the clock tables below are release 1.3's until ``make handoff`` is run on
-the signed-off layouts of 1.5, which run 25 did not reach.
+network). The netlists, timing views, parasitics and GDS therefore change.
+The tables below are release 1.3's. ``make handoff`` on run 25's final
+layouts gives these mean register arrivals (slow / typical / fast, ns):
+``core`` 3.016 / 1.925 / 1.322, ``seq`` 3.050 / 1.958 / 1.352, ``hclk``
+2.960 / 1.889 / 1.302, ``scan`` 3.186 / 2.029 / 1.392, and the channel's
+``core`` 1.272 / 0.802 / 0.535; every hand-off SDC reads back at all three
+corners, ``LEVEL.switch.sdc`` among them, which states the protocol and the
+arrivals of ``scan_en`` in its heading. Those layouts are not a release:
+the top misses its power goal (run 25).
 
 Release 1.3 against release 1.2:
 
