@@ -226,9 +226,10 @@ scan-enable tree's buffers and its nets above the first level drawn
 What stays open
 ---------------
 
-- The release run of 1.5 (``make signoff`` on a clean checkout), the
-  README's 1.5 column and ``make handoff`` on the final layouts were not
-  run.
+- The release run of 1.5 (``make signoff`` on a clean checkout) and the
+  README's 1.5 column were not run, since the top fails its power goal.
+  ``make handoff`` on the final layouts passed its checks (42 and 48
+  items); its figures stand in the integration note.
 - The top's power in the sustained workload, 156.72 mW against 155.6 mW.
 - The top's global route is over capacity (above).
 - The channel's hold slack at sign-off is +0.075 ns (release 1.4: +0.103
