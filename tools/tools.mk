@@ -26,6 +26,11 @@ PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 # that miss the margin given, where it would otherwise also pad ends that meet it narrowly
 export REPAIR_HOLD_OPTIONS := -hold_missed_only
 
+# Options of set_opt_config for a level that prices power (power_priced in its setup.tcl): one
+# percent of power is worth one percent of area, the registers' clock pins are priced by their
+# clocks, and placement lines registers up for their clock
+export POWER_PRICE_OPTIONS := -area_per_power 1
+
 # LINT
 # The kit's cell and SRAM models are trusted and left out of the rules
 LINT_MODELS := \
