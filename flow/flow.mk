@@ -55,6 +55,7 @@ define flow_stage
 $(1)-$(2): build/$(1)/$(2).odb
 
 build/$(1)/$(2).sum: STAMP_INPUTS = flow/lib/common.tcl flow/$(1)/setup.tcl $(3) $(4) $(call flow_constraints,$(1))
+build/$(1)/$(2).sum: STAMP_SETTINGS = $(POWER_PRICE_OPTIONS) $(REPAIR_HOLD_OPTIONS)
 build/$(1)/$(2).sum: $(4)
 
 build/$(1)/$(2).odb build/$(1)/$(2).def &: build/$(1)/$(2).sum

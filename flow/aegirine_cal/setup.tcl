@@ -37,9 +37,12 @@ set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each sup
 set supply_strap_offset 13.6
 
 # PLACEMENT
-set place_density 0.50                       ;# of the cells that global placement spreads outside the guide boxes, 32% of
-                                             ;# the room left to them beside the boxes and the registers held at pins: 0.68
-                                             ;# packed the north arm and left the foot of the south one empty, an even spread
+set place_density 0.55                       ;# of the cells that global placement spreads outside the guide boxes. At 0.50
+                                             ;# (runs 20 to 25), with the scan-enable trees, the channel's reset tree and its
+                                             ;# power-priced placement, the final global route left 16 gcell edges over capacity
+                                             ;# by the router's count, 16 at 0.45 and 100 at 0.60, none at 0.55 (run 26): the
+                                             ;# strip over the east capture SRAMs carries all 128 DDS output bits to their pins.
+                                             ;# 0.68 packed the north arm and left the foot of the south one empty, an even spread
                                              ;# (0.33) sent the banks' shadow words to that foot, away from their active words
                                              ;# at the channels' pins (run 20)
 set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
@@ -93,6 +96,11 @@ set delay_buffer sg13g2_buf_2                ;# of the chains that hold the top'
 
 # REPAIR
 set hold_margin 0.1
+
+# POWER
+# Power is not priced here as it is in the channel: the top draws about a tenth of the block's power,
+# and priced, its final global route went from 23 to 45 gcell edges over capacity (run 26)
+set power_priced 0
 
 # SCAN
 # Chain k of the top runs on through chain k of each channel, whose lengths its own stitch wrote

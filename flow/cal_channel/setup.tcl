@@ -33,6 +33,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PLACEMENT
 set place_density 0.70
+set place_routability 1                      ;# cells swell where global routes crowd, as at the top: with power priced (below), the
+set place_routability_target 0.85            ;# final global route left one gcell of the table read data one track over (run 26)
 set guide_fill 0.5                           ;# cell area over box area, for the table ports' box; 0.55 left one track over with release 1.1's pins (run 15)
 set guide_regions {table_ports}              ;# dropped after global placement
 
@@ -75,6 +77,15 @@ set cts_max_skew 0.15
 # REPAIR
 # Hold into the SRAMs needs this margin to stand after routing
 set hold_margin 0.1
+
+# POWER
+# Placement, the clock tree and the repairs weigh power against area, the registers' clock pins
+# priced by their clock (common.tcl, price_power). The reset and scan-enable trees, built among the
+# registers, had split the clock tree's leaves: 822 clock buffers, 6.42 mW of 35.14 mW in the
+# sustained workload at sign-off (run 25; release 1.4: 761 buffers, 5.92 mW of 34.56 mW). Priced, and
+# with routability-driven placement (above), the tree has 768 buffers and the channel draws 34.76 mW
+# (run 26)
+set power_priced 1
 
 # ROUTING
 set antenna_margin 10

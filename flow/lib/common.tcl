@@ -65,6 +65,22 @@ proc read_constraints {sdc {tree_built 0}} {
     foreach {layer ohms} [lef_cut_resistances] {
         set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
+    price_power
+}
+
+# POWER IN THE PRICE
+# A level that sets power_priced has placement, the clock tree and the repairs weigh power against
+# area, registers' clock pins priced by their clocks, with the options that the tools' settings give
+# (POWER_PRICE_OPTIONS)
+proc price_power {} {
+    if {![info exists ::power_priced] || !$::power_priced} {
+        return
+    }
+    set options [setting POWER_PRICE_OPTIONS {}]
+    if {$options eq {}} {
+        error "power_priced is set, but POWER_PRICE_OPTIONS gives no options"
+    }
+    set_opt_config {*}$options
 }
 
 # TRACKS AND LAYERS
