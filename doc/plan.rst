@@ -394,8 +394,14 @@ capacity and left the foot of the south arm empty, while an even spread sent
 the banks' shadow words to that foot, away from their active words at the
 channels' pins, and some 380 of their wires across the arm. The cells that
 global placement moves (about 148,000 um2 outside the guide boxes, in 32% of
-the room left to them) are now spread to a density of 0.50, with routes
-aimed at 90% of capacity as cells swell (run 20).
+the room left to them) were spread to a density of 0.50, with routes
+aimed at 90% of capacity as cells swell (run 20). With the scan-enable tree
+the aim became 85% (run 25), and with the power-priced channel of release
+1.5 the density 0.55: the strip over the east capture SRAMs, 70 um between
+their pin edge and ``u_ch2``, carries all 128 bits of the DDS output words
+to the output pins on the die's east edge, and only at 0.55 did the final
+global route keep it within capacity (0.45, 0.50 and 0.60 left 16, 16 and
+100 gcell edges over, run 26).
 
 Macros in release 1.3. The outlines shrank in height only where nothing
 needs the room, so each macro keeps its place relative to the data flow:
@@ -632,6 +638,18 @@ registers within one core period; the load repair had strung the host
 reset's 952 pins on chains up to 16 buffers deep (+0.148 ns of shift-mode
 setup at sign-off in run 15), and the top now builds balanced reset trees
 after placement (run 16, +2.159 ns).
+
+In release 1.5 the scan-enable tree and the channel's reset tree put some
+1,200 buffers among the channel's registers, and the clock tree then
+gathered fewer registers under each leaf: 822 buffers instead of 761, and
+6.42 mW instead of 5.92 mW a channel at sign-off (run 25). The channel's
+placement, clock tree and repairs therefore price power against area, with
+the registers' clock pins priced by their clock, so that placement lines
+registers up for their clock; routability-driven placement at an aim of
+85%, as at the top, keeps the table read data within the router's
+capacity. The tree has 768 buffers and the channel draws 34.76 mW (run
+26). The top's own logic is not priced, since its global route crowded
+under the price.
 
 Scan
 ----

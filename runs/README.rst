@@ -375,3 +375,14 @@ core area.
      - 0 router violations
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.7% final (cells 522,937 and 404,833 um2)
+   * - `26 <26-release-1.5-power-route.rst>`_
+     - 4a1914f to 8dacb58
+     - cal_channel, aegirine_cal
+     - the channel's placement, clock tree and repairs price power, with routability-driven placement at 85%; the top's placement density 0.55; both final layouts signed off with --record (channel SIGNOFF PASS, top SIGNOFF OPEN on the tool: row, power 154.62 mW against 155.6 mW)
+     - 0 (sign-off: channel +0.327, top +0.296)
+     - 0
+     - +0.095 channel, +0.079 top (fast, sign-off)
+     - 0 at both levels (top at 0.50: 8 gcells / 16 edges, 0.45: 3 / 16, 0.60: 8 / 100)
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.8% final (cells 522,908 and 405,388 um2)
