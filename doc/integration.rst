@@ -6,12 +6,13 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.4. Its
-layouts are those of release 1.3, which lays out release 1.2 again on
-smaller outlines, sized at the specification's starting utilization of 62%
-(runs 20 and 21). The views described here are
-made from the final layouts of both levels by ``make handoff``, and the pin
-tables below were generated from those layouts.
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.5, on
+the outlines of release 1.3, which laid out release 1.2 again at the
+specification's starting utilization of 62% (runs 20 and 21). The views
+described here are made from the final layouts of both levels by ``make
+handoff``, and the pin tables below were generated from those layouts
+(release 1.5's: ``make handoff`` and ``make pin-tables`` ran on the final
+layouts of run 26, which the release run, run 27, rebuilt byte for byte).
 
 Release 1.4 keeps release 1.3's layouts, views and figures. It specifies
 the test controller's protocol for scan capture and times that mode at both
@@ -20,19 +21,22 @@ is the protocol and the capture-mode budgets, with no change to the
 footprint, pins or views. The flat constraints of each level now come in a
 third mode, ``capture``.
 
-The work toward release 1.5 (run 25) keeps the outlines, pins, port
-budgets, modes and protocol, and changes the layouts of both levels:
-``scan_en`` is distributed by a planned tree at each level and the
-channel's reset pin by a balanced tree (Test controller, Scan-enable
-network). The netlists, timing views, parasitics and GDS therefore change.
-The tables below are release 1.3's. ``make handoff`` on run 25's final
-layouts gives these mean register arrivals (slow / typical / fast, ns):
-``core`` 3.016 / 1.925 / 1.322, ``seq`` 3.050 / 1.958 / 1.352, ``hclk``
-2.960 / 1.889 / 1.302, ``scan`` 3.186 / 2.029 / 1.392, and the channel's
-``core`` 1.272 / 0.802 / 0.535; every hand-off SDC reads back at all three
-corners, ``LEVEL.switch.sdc`` among them, which states the protocol and the
-arrivals of ``scan_en`` in its heading. Those layouts are not a release:
-the top misses its power goal (run 25).
+Release 1.5 against release 1.4:
+
+- Unchanged: the outlines, every pin and its position, the supply pins,
+  the port budgets, the modes, the test controller's protocol, the scan
+  chains' ports, and the RTL.
+- Changed: the layouts of both levels. ``scan_en`` is distributed by a
+  planned tree at each level and the channel's reset pin by a balanced tree
+  (Test controller, Scan-enable network); the channel's placement weighs
+  power, and the top's free cells are spread at a density of 0.55 (runs 25
+  and 26). The netlists, timing views, parasitics and GDS therefore change,
+  and the mean register arrivals under Clocks moved by 0.05 ns at most.
+- What chip integration must take up: the new views and GDS, and the mean
+  arrivals under Clocks, from which the port budgets count as before. The
+  switch of ``scan_en`` stays within the protocol (8 ns after a rising edge
+  of ``scan_clk``); each level's ``LEVEL.switch.sdc`` states it with the
+  arrivals of ``scan_en`` on the layout in its heading.
 
 Release 1.3 against release 1.2:
 
@@ -141,12 +145,12 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.47% (5.66 mV), run 21
-     - 154.1 mW, the four channels included (158.3 mW in release 1.2)
+     - 0.42% (5.04 mV), run 27
+     - 154.62 mW, the four channels included (release 1.4: 154.1 mW)
    * - ``cal_channel``
      - 2%
-     - 0.22% (2.70 mV), run 21
-     - 34.56 mW (35.75 mW in release 1.2)
+     - 0.21% (2.46 mV), run 27
+     - 34.76 mW (release 1.4: 34.56 mW)
 
 The block as a whole therefore uses 0.69% of its 3% share (release 1.2:
 0.78%). The top's
@@ -174,23 +178,32 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 3.021 / 1.927 / 1.322
+     - 2.985 / 1.903 / 1.306
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 3.034 / 1.928 / 1.320
+     - 3.023 / 1.942 / 1.342
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 3.016 / 1.923 / 1.326
+     - 2.968 / 1.891 / 1.300
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.191 / 2.029 / 1.391 (shift and capture)
+     - 3.157 / 2.009 / 1.378 (shift and capture)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
-     - 1.238 / 0.788 / 0.535
+     - 1.208 / 0.769 / 0.525
+
+These are release 1.5's (``make handoff`` on run 26's final layouts, equal
+to run 27's). Release 1.3's and 1.4's were 3.021 / 1.927 / 1.322 ns (core),
+3.034 / 1.928 / 1.320 ns (seq), 3.016 / 1.923 / 1.326 ns (hclk), 3.191 /
+2.029 / 1.391 ns (scan) and 1.238 / 0.788 / 0.535 ns (channel): release 1.5
+clocks its registers 0.01 to 0.05 ns earlier at the slow corner. Flat
+timing of release 1.5 (run 27) gives a core insertion delay of 3.226 ns, a
+skew of 0.379 ns across the registers and macros, and arrivals at the four
+channel clock pins 0.057 ns apart.
 
 The three functional clocks are asynchronous to each other. In release 1.2
 the mean arrivals were 3.242 / 2.057 / 1.405 ns (core), 3.299 / 2.106 /
@@ -354,8 +367,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +1.170 ns
-of setup slack and +0.067 ns of hold slack in shift mode (run 21), and
+8.0 ns of each period on every port. Sign-off gave the top +1.286 ns
+of setup slack and +0.079 ns of hold slack in shift mode (run 27), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Test controller
@@ -391,7 +404,7 @@ arrival of ``scan_clk`` at the registers, in shift and capture alike. In
 capture the reset ports count among them.
 
 In test mode ``scan_clk`` reaches every register through one of the three
-root muxes. The flat timing of release 1.3's layouts (run 23, the clock
+root muxes. The flat timing of release 1.5's layouts (run 27, the clock
 targets) gives these late arrivals at the registers' clock pins, the
 channels' registers counted behind the core mux:
 
@@ -404,21 +417,21 @@ channels' registers counted behind the core mux:
      - Earliest to latest, slow (ns)
    * - ``core``, through the core root mux
      - 19,417
-     - 3.334 / 2.119 / 1.443
-     - 3.031 to 3.446
+     - 3.296 / 2.093 / 1.427
+     - 3.029 to 3.408
    * - ``seq``, through the sequencer root mux
      - 602
-     - 3.360 / 2.129 / 1.456
-     - 3.294 to 3.397
+     - 3.351 / 2.145 / 1.481
+     - 3.266 to 3.395
    * - ``hclk``, through the hclk root mux
      - 1,111
-     - 3.343 / 2.125 / 1.463
-     - 3.270 to 3.414
+     - 3.293 / 2.092 / 1.436
+     - 3.211 to 3.409
 
-The skew across all 21,130 registers on ``scan_clk`` is 0.415 / 0.273 /
-0.220 ns. The port budgets count from the mean arrival over the top's own
-registers, 3.191 / 2.029 / 1.391 ns in capture as in shift (Clocks,
-above).
+The skew across all 21,130 registers on ``scan_clk`` is 0.380 / 0.262 /
+0.199 ns (release 1.4: 0.415 / 0.273 / 0.220 ns). The port budgets count
+from the mean arrival over the top's own registers, 3.157 / 2.009 / 1.378
+ns in capture as in shift (Clocks, above).
 
 Scan-enable network
 ~~~~~~~~~~~~~~~~~~~
@@ -440,7 +453,7 @@ pins and a fifth the top's own registers. Each channel's tree assumes the
 switch at its pin 0.4 to 2.0 ns after the top's port (fast and slow corner),
 which ``cal_channel.switch.sdc`` states as 0.4 to 10.0 ns after the mean
 clock arrival. Arrivals after the port or pin, in ns, from the flow's timing
-of the switch on the final layouts (run 25):
+of the switch on release 1.5's final layouts (``make modes``, run 27):
 
 .. list-table::
    :header-rows: 1
@@ -449,28 +462,27 @@ of the switch on the final layouts (run 25):
      - Slow corner
      - Fast corner
    * - The four channel pins
-     - 1.135 to 1.152
-     - 0.443 to 0.452 (earliest)
+     - 1.070 to 1.210
+     - 0.465 to 0.542
    * - The top's own scan flops and clock gates, earliest to latest
-     - 1.740 to 3.260
-     - 0.750 to 1.378
+     - 1.844 to 2.982
+     - 0.793 to 1.270
    * - A channel's endpoints after its pin, earliest to latest
-     - 0.875 to 1.748
-     - 0.368 to 0.735
+     - 0.872 to 1.997
+     - 0.365 to 0.809
 
-Flat timing of the whole block from the port, on the flow's parasitics of
-the same layouts (run 25), gives the latest endpoint 3.260 ns after the port
-at the slow corner (a regional gate's test pin at the top; the channels'
-endpoints 2.77 ns at most), the earliest 0.750 ns at the fast corner, the
-channel pins 1.024 to 1.159 ns (slow) and 0.449 to 0.517 ns (fast) after
-the port, setup slack +26.864 ns and hold slack +0.589 ns. The setup slack
-is what a controller may spend by switching ``scan_en`` later than the
-protocol's 8 ns; the hold figures count the earliest switch at the rising
-edge of ``scan_clk`` itself. A switch while ``scan_clk`` stands low is
-safe when the next rising edge comes at least the latest arrival and the
-flops' setup time after it. On the sign-off parasitics flat timing reads
-the latest endpoint 3.290 ns after the port, setup +26.866 ns and hold
-+0.612 ns (run 25).
+Flat timing of the whole block from the port, on the sign-off netlists and
+parasitics of the release run (run 27), reads the channel pins 1.094 to
+1.236 ns after the port at the slow corner and 0.479 to 0.557 ns at the fast
+one, every endpoint of the top and the four channels between 1.866 and
+3.126 ns (slow) and 0.804 and 1.324 ns (fast), setup slack +26.911 ns, and
+hold slack +1.660 ns (slow) and +0.646 ns (fast), with no slew, load or
+fanout limit broken. The setup slack is what a controller may spend by
+switching ``scan_en`` later than the protocol's 8 ns; the hold figures count
+the earliest switch at the rising edge of ``scan_clk`` itself. A switch
+while ``scan_clk`` stands low is safe when the next rising edge comes at
+least the latest arrival and the flops' setup time after it. Release 1.4's
+chains gave 19.6 ns and +0.028 ns on the same measure (run 23).
 
 Software bring-up
 -----------------

@@ -36,11 +36,29 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables come from the layout of release 1.3 and the parasitics that its
-sign-off runs of the top and the channel extracted (run 21). ``make
+The tables come from the layout of release 1.5 and the parasitics that its
+release run's sign-off of the top and the channel extracted (run 27). ``make
 trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
 sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the trunk's plan and cells: the root mux,
+``core_trunk_0`` and eight ``sg13g2_buf_16`` along the trunk strip and up
+the south arm. Its layouts change around them, with the scan-enable trees
+and the channel's reset tree among the registers, the channel's placement
+priced for power and the top's free cells spread at a density of 0.55
+(runs 25 and 26). On the routed top (flat timing, release run 27): insertion
+delay 3.226 ns at the slow corner, skew over the registers and macros
+0.379 ns, the four channel clock ports 0.057 ns apart (1.841 to 1.898 ns),
+the first leg's slew at ``core_trunk_1`` 0.043 ns against 0.040 to 0.055 ns
+at the later trunk buffers, and every regional gate's enable at least
++3.480 ns of setup in func and +37.028 ns in shift and capture, with at
+least +0.790 ns of hold, at three corners. The earliest sink is a capture
+SRAM's clock pin and the latest a capture counter register at the spine's
+west end.
 
 Release 1.3
 -----------
