@@ -386,3 +386,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.8% final (cells 522,908 and 405,388 um2)
+   * - `27 <27-release-1.5-run.rst>`_
+     - 5fc1375
+     - cal_channel, aegirine_cal
+     - release run of 1.5 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes), power 154.62 mW; flat timing and clock targets pass; CI 13 passed on 5fc1375; a clean checkout of 8714eb4 rebuilds release 1.4
+     - 0 (sign-off: channel +0.327, top +0.296; flat +0.271 func, +0.211 shift)
+     - 0
+     - +0.095 channel, +0.079 top (fast, sign-off); flat +0.081
+     - 0 at both levels
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.8% final (cells 522,908 and 405,388 um2)

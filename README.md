@@ -9,63 +9,43 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of releases 1.3 and 1.4 after routing (run 21; release 1.4 keeps the layout)](runs/pictures/21-aegirine_cal-final.png)
+![Top level of release 1.5 after routing (runs 26 and 27)](runs/pictures/26-aegirine_cal-final.png)
 
-**Status: release 1.4, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.4
-specifies and signs off scan capture mode (`test_mode` 1, `scan_en` 0,
-every domain on `scan_clk`) on release 1.3's layouts, which it keeps byte
-for byte. The test controller's protocol in capture mode is now part of the
-specification, both levels have capture constraints, the sign-off times the
-mode at every corner, and flat timing, the clock targets and the flow's own
-repair and mode timing take it too (run 23). Its release run (run 24: `make
-signoff` on a clean checkout of commit 8714eb4) gives `SIGNOFF PASS` at
-`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`:
-every check of the top passes but `mutants`, which catches 23 of 30 mutants
-of its draw against a bar of 26. The seven survivors show at no port, and
-the sign-off's prover, which replaces such mutants in the channel's draw,
-cannot model the top's memories whose words have clock gates of their own,
-so it tried none of them. That row of `signoff/pending` starts with
-`tool:`. The project's stand-in, `make mutants-stand-in`, proves a copy of
-the RTL with those memories written as vectors equal to the routed top and
-runs the same draw on it, which then catches 28 of 30. The design's RTL is
-not changed to suit the prover. The top of release 1.4 is therefore not
-signed off, and `make signoff` gives `--release` to the channel only.
-`.ci/run` passes on 8714eb4 (13 steps, run 24).
+**Status: release 1.5, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.5
+distributes `scan_en` by a planned tree at both levels and the channel's
+reset pin by a balanced tree, times the switch of `scan_en` in the flow and
+in flat timing, prices power in the channel's placement, clock tree and
+repairs, and spreads the top's free cells at a density of 0.55 (runs 25
+and 26). Its release run (run 27: `make signoff THREADS=8` on a clean
+checkout of commit 5fc1375, beside the locked files, with an empty build
+folder and an empty `HOME`, 3,521 s) gives `SIGNOFF PASS` at `cal_channel`,
+with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every check of the
+top passes, the power goal (154.62 mW against 155.6 mW) included, but
+`mutants`, which catches 23 of 30 mutants of its draw against a bar of 26.
+The seven survivors show at no port, and the sign-off's prover, which
+replaces such mutants in the channel's draw, cannot model the top's
+memories whose words have clock gates of their own, so it tried none of
+them. That row of `signoff/pending` starts with `tool:`. The project's
+stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
+memories written as vectors equal to the routed top and runs the same draw
+on it, which then catches 28 of 30 (run 27). The design's RTL is not
+changed to suit the prover. The top of release 1.5 is therefore not signed
+off, and `make signoff` gives `--release` to the channel only.
 
-**Work toward release 1.5 (run 25), not yet released.** The main branch
-distributes `scan_en` by a planned tree at both levels (614 buffers in the
-channel, 656 at the top, fanout 8, a hub at the centre of the cross with
-four equal branches to the channel pins) and the channel's reset pin by a
-balanced tree, as the top's resets were. The flow times the switch of
-`scan_en` on each final layout and stops on a miss (`make modes`), flat
-timing holds it to +0.20 ns setup, +0.039 ns hold and 6.0 ns from the port,
-and the hand-off views carry its constraints. On the flow's parasitics the
-latest endpoint sees the switch 3.260 ns after the port (release 1.4:
-19.8 ns), the hold slack is +0.589 ns (release 1.4: +0.020 ns), and the
-four channel pins see it within 0.017 ns of each other. Cell area is 0.39%
-and 0.45% above release 1.4's. The top's final global route is over
-capacity at its setting and both neighbours (7 gcells and 20 edges at 0.50),
-which no attempt of run 25 cleared; detailed routing ends with 0 router
-violations. Sign-off of the final layouts with `--record` gives `SIGNOFF
-PASS` at the channel and `SIGNOFF FAIL` at the top on its power goal: 156.72
-mW against 155.6 mW, each channel 0.58 mW above release 1.4 from its new
-layout (not from the trees' buffers, about 1 uW), with the mutant row open
-as before; both misses stand in `signoff/pending`. `.ci/run` passes on
-add7bb1 (12 steps, one open). Flat timing on the sign-off parasitics
-passes every mode (func +0.314 / +0.096 ns, shift +0.303 / +0.083 ns,
-capture +17.181 / +0.083 ns; `scan_en` latest 3.290 ns, hold +0.612 ns),
-and so do the clock targets (insertion 3.279 ns, skew 0.328 ns). The
-handoff and the release run were not reached in run 25; until they are,
-release 1.4 below is the signed-off state. A
-checkout of 8714eb4 still rebuilds release 1.4: run 25 rebuilt its flow and
-got the same final DEFs (md5 `2f64654d...` and `a469e977...`).
+In release 1.5, flat timing on the sign-off parasitics sees the switch of
+`scan_en` reach the latest endpoint 3.126 ns after the port (release 1.4:
+19.6 ns), with setup +26.911 ns and hold +0.646 ns at the fast corner
+(release 1.4: +0.028 ns), and the four channel pins within 0.022 ns of each
+other. Both levels' final global routes have no gcell or edge over
+capacity. `.ci/run` passes on a clean checkout of 5fc1375 with an empty `HOME`
+(13 steps, none failed or open, run 27).
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
 that the power table of run 14 names (doc/power_table_1.2.rst), with the table's
 bank labels in its message; it changes no port, register or wait state.
-Releases 1.3 and 1.4 change no RTL.
+Releases 1.3, 1.4 and 1.5 change no RTL.
 
 ## Releases
 
@@ -75,9 +55,13 @@ results repeat exactly at a fixed thread count, and every release was built
 at 8. A checkout of an earlier release's commit still rebuilds that release,
 since every setting, outline and pin file is committed with it: dc2ee06
 rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
-it was not run again for releases 1.3 and 1.4). A checkout of f38c15a still
-rebuilds release 1.3, whose layouts equal release 1.4's (not run again for
-release 1.4, since run 24 made the same layouts), but its `signoff lock` now
+it was not run again for releases 1.3 to 1.5). A checkout of 8714eb4 still rebuilds release 1.4: run 27
+rebuilt its flow from a clean checkout at 8 threads and got release 1.4's
+final DEFs byte for byte (md5 `2f64654d...` for the top and `a469e977...`
+for the channel). A checkout of f38c15a still
+rebuilds release 1.3, whose layouts equal release 1.4's (its flow was not run again
+from f38c15a; run 24's release run and run 27's rebuild of 8714eb4 made
+the same layouts), but its `signoff lock` now
 fails: the two limits files of release 1.4 bind the scan clock
 and the test controller's budgets in capture mode, which that checkout has
 no constraints for, and hold the die area goals at release 1.3's outlines.
@@ -89,6 +73,7 @@ no constraints for, and hold the die area goals at release 1.3's outlines.
 | 1.2 | dc2ee06 | power recovery: clock gates for the rarely loaded banks, trees through them, rounds for shift-mode timing and power on the routed layouts, pins frozen at 1.1's, balanced reset trees at the top; testbench revised for the top's mutant draw | run 19 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 15 to 18; run 17 is the release run of 4175aa5, with release 1.1's testbench |
 | 1.3 | f38c15a | area recovery: both outlines sized at 62% over release 1.2's netlists (channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um), release 1.2's pins moved onto the new edges in their order, the top's floorplan and placement set for the smaller cross, the floorplan check at 62% within half a point | run 22 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 20 and 21 |
 | 1.4 | 8714eb4 | scan capture specified, constrained and signed off at both levels on release 1.3's layouts: the test controller's protocol, capture SDCs, capture as a sign-off mode, the flow's capture round and its timing of every mode on the final layout, flat timing, clock targets and handoff in capture mode | run 24 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after run 23 |
+| 1.5 | 5fc1375 | scan-enable trees at both levels and a balanced tree for the channel's reset pin, the switch of `scan_en` timed by the flow, flat timing and the hand-off's switch constraints; the channel's placement, clock tree and repairs priced for power, with routability-driven placement; the top's free cells at a density of 0.55 | run 27 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 25 and 26 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -96,42 +81,44 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.4 comes from the release run, run 24 at commit
-8714eb4: the sign-off runs of the channel and of the top, flat timing
-and the clock targets on their netlists and parasitics, the mutant stand-in,
-and the flow's logs. Run 23 explains the capture-mode figures and read them
-first on the same layouts. Release 1.3's figures are those of its release
-run, run 22, on the same layouts; release 1.3 had no capture mode. Slack is
-at the slow corner for setup and the fast corner for hold, with 5% OCV.
+Every figure of 1.5 comes from the release run, run 27 at commit
+5fc1375: the sign-off runs of the channel and of the top, flat timing and
+the clock targets on their netlists and parasitics, the mutant stand-in,
+scan shift, the four-state runs and the flow's logs. Run 26 read the same
+layouts first with `--record`. Every figure of 1.4 comes from its release
+run, run 24 at commit 8714eb4. Slack is at the slow corner for setup and
+the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.4 (run 24) | Release 1.3 (run 22) |
+| Target | Specification | Release 1.5 (run 27, 5fc1375) | Release 1.4 (run 24, 8714eb4) |
 |---|---|---|---|
-| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic | 154.1 mW |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift | the same |
-| Hold | no lower than +0.039 ns | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift | the same |
-| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.425 / +0.103 ns, top +17.078 / +0.067 ns | not timed |
-| Flat timing across the hierarchy | no negative slack in any mode | func setup +0.305 ns (into / out of the channels +0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; capture setup +17.078 ns, hold +0.076 ns; no lockup latch borrows | func and shift the same; capture not timed |
-| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | no negative slack | setup +11.192 ns, hold +0.028 ns | not timed |
+| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.62 mW, 34.76 mW a channel, 15.57 mW in the top's own logic | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.296 ns func and +1.286 ns shift | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift |
+| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.098 ns func and +0.079 ns shift | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift |
+| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +17.089 / +0.079 ns | channel +14.425 / +0.103 ns, top +17.078 / +0.067 ns |
+| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.271 ns (into / out of the channels +0.271 / +0.458 ns), hold +0.098 ns; shift setup +0.211 ns, hold +0.081 ns; capture setup +17.064 ns, hold +0.081 ns; no lockup latch borrows | func setup +0.305 ns (+0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; capture setup +17.078 ns, hold +0.076 ns |
+| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +26.911 ns; hold +1.660 ns slow, +0.646 ns fast | setup +11.192 ns, hold +0.028 ns |
+| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | a planned tree at each level (614 buffers a channel, 656 at the top, fanout 8); latest endpoint 3.126 ns; endpoints 1.866 to 3.126 ns slow, 0.804 to 1.324 ns fast; channel pins 1.094 to 1.236 ns slow, 0.479 to 0.557 ns fast; limits 0 at both corners | the load repair's chains, 19.6 ns (run 23) |
 | Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | the same |
-| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.0% and 71.5% placed and routed | the same |
-| Pins | each interface on its edge, in its order | release 1.3's | release 1.2's moved in order |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 141,438 (4 x 31,266 + 16,374) placed without fill, 20 SRAMs | the same |
-| Cell area | at most 1% above release 1.3's | channel 520,920 um2, top 403,000 um2 (no change) | 520,920 and 403,000 um2 |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.8% placed and routed | 62.1% and 61.9%; 66.0% and 71.5% |
+| Pins | each interface on its edge, in its order | release 1.3's | release 1.3's |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,407 (4 x 31,043 + 16,235) placed without fill, 20 SRAMs | 115,456; 141,438 (4 x 31,266 + 16,374) placed |
+| Cell area | at most 1% above release 1.4's | channel 522,908 um2 (+0.38%), top 405,388 um2 (+0.59%) | 520,920 and 403,000 um2 |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.266 ns (flat) | the same |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.415 ns (flat) | the same |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.029 ns apart (flat) | the same |
-| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.334 ns, `seq` 3.360 ns, `hclk` 3.343 ns; skew across all 21,130 registers 0.415 ns (0.273 typical, 0.220 fast) | not measured |
-| Regional gate enables | setup and hold met, no exception, three corners | func and shift: setup at least +3.337 ns, hold at least +0.791 ns; capture: setup at least +36.886 ns, hold at least +0.791 ns, test pins low | func and shift the same |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.044 ns at `core_trunk_1`, against 0.039 to 0.054 ns | the same |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.22%, top 0.47% | the same |
-| Global route | no overflow | 0 at both levels, congestion report and router's count | 0 |
+| Core insertion delay | at most 5.1 ns | 3.226 ns (flat) | 3.266 ns |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.379 ns (flat) | 0.415 ns |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.057 ns apart (flat) | 0.029 ns apart |
+| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.296 ns, `seq` 3.351 ns, `hclk` 3.293 ns; skew across all 21,130 registers 0.380 ns (0.262 typical, 0.199 fast) | mean 3.334 / 3.360 / 3.343 ns; skew 0.415 ns (0.273, 0.220) |
+| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.480 ns; shift and capture: at least +37.028 ns; hold at least +0.790 ns in each | func and shift +3.337 ns, capture +36.886 ns; hold +0.791 ns |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.043 ns at `core_trunk_1`, against 0.040 to 0.055 ns | 0.044 ns, against 0.039 to 0.054 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.42% | channel 0.22%, top 0.47% |
+| Global route | no overflow | 0 at both levels, congestion report and router's count (the top at density 0.55; run 26) | 0 at both levels |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | the same |
 | Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | the same |
-| Scan shift, four-state runs | pass | every chain of both levels shifts (8 and 8); four-state runs pass on the RTL and the routed netlists | pass |
+| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | 8 and 8; pass |
 | Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | clean |
 | Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | the same |
+| Continuous integration | `.ci/run` passes | 13 passed, 0 failed on a clean checkout of 5fc1375 with an empty `HOME` (1,480 s) | 13 passed (8714eb4) |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
 group, unit and bank against release 1.2 in `doc/power_table.rst` (release
@@ -139,9 +126,32 @@ group, unit and bank against release 1.2 in `doc/power_table.rst` (release
 `doc/trunk_plan.rst`, and what chip integration needs, with the test
 controller's protocol and budgets in capture mode and the outline and pins
 of release 1.3 against 1.2, in `doc/integration.rst`; `make handoff` builds
-the views. Release 1.4's power is release 1.3's, on the same layouts.
+the views. Release 1.4's power is release 1.3's, on the same layouts; the
+power table by group predates the scan-enable trees, and run 26 gives
+release 1.5's channel by kind of cell.
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- The scan-enable network: a planned tree at each level (implementation
+  plan, Scan-enable tree), built by the flow's placement stage from
+  committed files; the flow times the switch of `scan_en` on each final
+  layout and stops on a miss (`make modes`), flat timing holds it to +0.20
+  ns setup, +0.039 ns hold and 6.0 ns from the port, and the hand-off's
+  `LEVEL.switch.sdc` states the protocol and the arrivals. The latest
+  endpoint sees the switch 3.126 ns after the port, against 19.6 ns in
+  release 1.4, and the hold slack is +0.646 ns at the fast corner, against
+  +0.028 ns (runs 25 and 27). The weakness of release 1.4 is closed.
+- The channel's reset pin is a balanced tree (581 buffers in 4 levels)
+  rather than the load repair's chains, which had left flat shift-mode setup
+  at -0.426 ns on the first layouts with the scan-enable tree (run 25); it
+  is +0.211 ns (run 27).
+- The power goal with the trees: the channel's placement, clock tree and
+  repairs price power, and the block draws 154.62 mW against 155.6 mW (run
+  25's layouts drew 156.72 mW; runs 26 and 27).
+- The top's global route with the trees: at a density of 0.55 neither the
+  congestion report nor the router's count has an overflow (run 26).
 
 Closed in release 1.4:
 
@@ -193,7 +203,7 @@ Open:
   until the sign-off's prover maps memories whose words have clock gates of
   their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
-  the release run gave it to the channel, which passed (run 22).
+  the release run gave it to the channel, which passed (run 27).
 - No scan test patterns exist, so the fault coverage of the chains and of
   capture mode is not known.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -216,40 +226,40 @@ Open:
   other runs. The cause of the variation is not known.
 - The specification states no bound in cycles for how long a channel's stop
   lasts, nor which cycle is a stop's first relative to a commit's apply.
-- In release 1.4, `scan_en` has no tree of its own: since every mode holds
-  it by case analysis, no repair ever timed it, and its network is a chain
-  of some 60 buffers that reaches the far channel's clock gates 19.6 ns
-  after the port at the slow corner. Its switch is met within the
-  protocol's 8 ns, but its hold slack at the top's frame counter flops is
-  +0.028 ns at the fast corner, under the +0.039 ns that the modes' paths
-  keep (run 23). The main branch builds the trees (run 25, above); the
-  weakness closes with the release that signs them off.
 - Capture runs at the scan period of 40 ns, so no functional path is tested
   at speed, and the bench's capture-mode case runs in zero-delay simulation
   only.
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
   (run 16) with the routability-driven placement, and is 0.415 ns on release
   1.3's smaller cross (run 21), within the 0.7 ns target.
-- The top's final global route closes only near its placement settings: at a
-  placement density of 0.45 or 0.55 instead of 0.50, or with the placer's
-  default routing aim, 7 to 92 gcell edges stay over capacity by the
-  router's count (run 20). With the scan-enable trees and the channel's
-  reset tree of run 25 it closes at none of 0.45, 0.50 and 0.55 (2 / 5,
-  7 / 20 and 1 / 3 gcells / edges over), at the west end of the east
-  capture SRAMs' pin band and in the south arm; the routing aim was lowered
-  to 85% on the way, and nine other reworks did not clear it.
-- The flow's own timing of the channel's func setup is +0.218 ns on run 25's
-  layout; the sign-off of the first layouts of that run read +0.300 ns
-  where the flow read +0.225 ns.
-- Flat shift-mode setup is +0.075 ns, from `core_rst_n` to a register of
-  `u_ch1` within the one core period that test mode gives a reset port
-  (release 1.2: +0.938 ns); the top's own sign-off, which sees the channel
-  through its timing model, reads +1.170 ns (run 21).
-- The top's routed layout fills 71.5% of its cross, against the floorplan
-  check's ceiling of 72% for a placed layout.
+- The top's final global route closes only near its placement settings:
+  at a placement density of 0.45 or 0.55 instead of 0.50, or with the
+  placer's default routing aim, 7 to 92 gcell edges stayed over capacity
+  by the router's count (run 20). With the trees and the power-priced
+  channel of release 1.5 it closes at 0.55 alone: 0.45, 0.50 and 0.60
+  leave 16, 16 and 100 edges over (run 26). The strip over the east
+  capture SRAMs, 70 um high, carries all 128 DDS output bits to their pins
+  on the east edge with the capture nets, and the gcells over the SRAMs can
+  take few of its wires, so a small change of the netlist or placement can
+  put it over capacity again.
+- Clock-tree power follows small changes of placement: the trees' leaf
+  buffers among the channel's registers added 61 clock buffers and 0.5 mW a
+  channel (run 25), and pricing power took 0.4 mW of it back (run 26). The
+  block keeps 0.98 mW of its goal.
+- The flow's own timing of the channel's func setup is +0.254 ns on release
+  1.5's layout, where sign-off reads +0.327 ns (run 27); the flow stays the
+  more pessimistic of the two.
+- Flat shift-mode setup is +0.211 ns, from `core_rst_n` to a reset pin in
+  `u_ch0` within the one core period that test mode gives a reset port,
+  0.011 ns above the bar (release 1.4: +0.075 ns, under it; release 1.2:
+  +0.938 ns); the top's own sign-off, which sees the channel through its
+  timing model, reads +1.286 ns (run 27).
+- The top's routed layout fills 71.8% of its cross (run 27), against the
+  floorplan check's ceiling of 72% for a placed layout.
 - The bank registers' shadow words of the south arm stand up to 300 um from
-  their active words; the top's worst hold path (+0.067 ns, shift mode, fast
-  corner) is one of them (run 21).
+  their active words; the top's worst hold path (+0.079 ns, shift mode, fast
+  corner, bank 3's `shadow_phase_step` to its active word) is one of them
+  (run 27).
 - Flat timing of the whole block reads the top's input ports about 0.054 ns
   earlier at the fast corner than the top's own sign-off, since the port
   budgets count from the mean register arrival and the channels' registers
