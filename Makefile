@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/densities.mk
 -include tb/bench.mk
 include scripts/power.mk
 
@@ -93,8 +94,12 @@ early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $<
 
 # Both levels, then the project's own checks on the layouts that they signed off
+# The top's global route at four placement densities runs too; a miss listed in signoff/pending
+# is reported as open and the run goes on
 signoff: signoff-cal_channel signoff-aegirine_cal
 	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist THREADS=$(THREADS)
+	@$(MAKE) route-densities THREADS=$(THREADS) || { grep -q '^route-densities ' signoff/pending \
+		&& echo "OPEN route-densities: $$(grep '^route-densities ' signoff/pending | cut -c1-200)"; }
 
 # A level with no open item in signoff/pending is judged by the release bars too
 release_bars = $(if $(shell grep -E '^$(1)(-[^: ]*)?:' signoff/pending),,--release)

@@ -21,9 +21,13 @@ if ! router=$(tools/router_overflow.sh "$log"); then
     echo "FAIL $level: no overflow figure of the router's final global route in $log"
     exit 1
 fi
-read -r router_tracks router_edges <<< "$router"
+read -r router_tracks router_edges router_closer <<< "$router"
 if [ "$tracks" -ne 0 ] || [ "$gcells" -ne 0 ] || [ "$router_tracks" -ne 0 ] || [ "$router_edges" -ne 0 ]; then
     echo "FAIL $level: global route over capacity by $tracks tracks in $gcells gcells of the congestion report, $router_tracks tracks on $router_edges gcell edges by the router"
     exit 1
 fi
-echo "PASS $level: global route within capacity"
+if [ "$router_closer" = "1" ]; then
+    echo "PASS $level: global route within capacity, on the closer upper-layer tracks that the router gives an overfull die"
+else
+    echo "PASS $level: global route within capacity"
+fi

@@ -42,6 +42,7 @@ step route-check scripts/check_route.sh cal_channel aegirine_cal
 for level in cal_channel aegirine_cal; do
     step "global-route-$level" scripts/check_global_route.sh $level
 done
+step route-densities make route-densities THREADS=$threads
 step scan-shift make scan-shift THREADS=$threads
 step floorplan-check make floorplan-check THREADS=$threads
 for level in cal_channel aegirine_cal; do
