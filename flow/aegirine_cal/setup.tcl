@@ -1,5 +1,5 @@
 set level aegirine_cal
-set build_dir build/$level
+set build_dir [setting STAGE_DIR build/$level]     ;# another folder for the route-density runs (flow/densities.mk)
 set netlist [setting NETLIST build/$level/synth/$level.v]
 set sdc [setting SDC constraints/$level.func.sdc]
 set shift_sdc constraints/$level.shift.sdc
@@ -32,19 +32,27 @@ set frozen_pins flow/$level/pins.tcl
 set signal_layers Metal2-TopMetal2
 set top_signal_layer TopMetal2
 set supply_pin_layer TopMetal2
-set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
+# TopMetal1 and TopMetal2 hold 3.2 and 1.8 tracks in a 7.2 um gcell, which an adjustment of 10%
+# rounded down to 2 and 1: with none, the strip over the east capture SRAMs has 14 TopMetal2 tracks
+# instead of 5, and the SRAMs 3 TopMetal1 tracks a gcell to reach it (doc/plan.rst, East arm wiring).
+# They carry no pins and few wires.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0 TopMetal2 0}
 set supply_strap_pitch 151.2                 ;# TopMetal1, one strap of each supply across the vertical arm
 set supply_strap_offset 13.6
+set strip_entry_length 122.0                 ;# from the east SRAMs' west end, rails without stacks from the TopMetal1 straps
+                                             ;# above them: the two straps there (x 1529.4 and 1605.0 um) took the Metal3 and
+                                             ;# Metal5 tracks that the strip's entry lacked (flow/aegirine_cal/floorplan.tcl)
 
 # PLACEMENT
-set place_density 0.55                       ;# of the cells that global placement spreads outside the guide boxes. At 0.50
-                                             ;# (runs 20 to 25), with the scan-enable trees, the channel's reset tree and its
-                                             ;# power-priced placement, the final global route left 16 gcell edges over capacity
-                                             ;# by the router's count, 16 at 0.45 and 100 at 0.60, none at 0.55 (run 26): the
-                                             ;# strip over the east capture SRAMs carries all 128 DDS output bits to their pins.
-                                             ;# 0.68 packed the north arm and left the foot of the south one empty, an even spread
-                                             ;# (0.33) sent the banks' shadow words to that foot, away from their active words
-                                             ;# at the channels' pins (run 20)
+set place_density [setting PLACE_DENSITY 0.55] ;# of the cells that global placement spreads outside the guide boxes, for
+                                             ;# timing: with the east arm planned for its wires (release 1.6) the final global
+                                             ;# route closes at 0.45 and 0.55 (0.50 and 0.60 leave 5 and 4 Metal4 edges over in
+                                             ;# the vertical arms, run 28); the routed layout reads setup +0.297 ns at 0.55
+                                             ;# against +0.108 ns at 0.45 before the rounds on it (+0.290 and +0.285 ns after),
+                                             ;# and the global route at 0.45 needs the router's closer upper-layer tracks.
+                                             ;# 0.68 packed the north arm and left the foot of the south one
+                                             ;# empty, an even spread (0.33) sent the banks' shadow words to that foot, away from
+                                             ;# their active words at the channels' pins (run 20)
 set place_routability 1                      ;# cells swell where global routes crowd: without, the final global route left 14 gcell edges of the north arm over capacity in run 15 and 5 with the reset trees (run 16)
 set place_routability_target 0.85            ;# routes aimed at 85% of capacity as cells swell; at the default of 1.0, 9 gcell edges stayed over (run 20);
                                              ;# at 0.9 the scan-enable tree, built after placement and never seen by it, left 4 edges
