@@ -6,13 +6,13 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.5, on
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.6, on
 the outlines of release 1.3, which laid out release 1.2 again at the
 specification's starting utilization of 62% (runs 20 and 21). The views
 described here are made from the final layouts of both levels by ``make
 handoff``, and the pin tables below were generated from those layouts
-(release 1.5's: ``make handoff`` and ``make pin-tables`` ran on the final
-layouts of run 26, which the release run, run 27, rebuilt byte for byte).
+(release 1.6's: ``make handoff`` and ``make pin-tables`` ran on the final
+layouts of run 28, which the release run, run 29, rebuilds).
 
 Release 1.4 keeps release 1.3's layouts, views and figures. It specifies
 the test controller's protocol for scan capture and times that mode at both
@@ -20,6 +20,23 @@ levels (Test controller, below), so what chip integration takes up from it
 is the protocol and the capture-mode budgets, with no change to the
 footprint, pins or views. The flat constraints of each level now come in a
 third mode, ``capture``.
+
+Release 1.6 against release 1.5:
+
+- Unchanged: the outlines, every pin and its position, the supply pins and
+  straps, the port budgets, the modes, the test controller's protocol, the
+  scan chains' ports, the RTL, and the channel's layout and views, byte for
+  byte.
+- Changed: the top's layout. Its floorplan leaves the rail via stacks out
+  under the two TopMetal1 straps over the first 122 um of the strip above
+  the east capture SRAMs, and its global route takes the top metals without
+  adjustment (implementation plan, East arm wiring; run 28). The top's
+  netlist, timing views, parasitics and GDS therefore change, and its mean
+  register arrivals under Clocks moved 0.02 to 0.05 ns earlier at the slow
+  corner.
+- What chip integration must take up: the top's new views and GDS, and the
+  mean arrivals under Clocks, from which the port budgets count as before.
+  The top's static drop is 0.49% of its 1% share (0.42% in release 1.5).
 
 Release 1.5 against release 1.4:
 
@@ -145,15 +162,15 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.42% (5.04 mV), run 27
-     - 154.62 mW, the four channels included (release 1.4: 154.1 mW)
+     - 0.49% (5.92 mV), run 28
+     - 154.69 mW, the four channels included (release 1.5: 154.62 mW)
    * - ``cal_channel``
      - 2%
-     - 0.21% (2.46 mV), run 27
+     - 0.21% (2.46 mV), run 27 (the layout of release 1.5)
      - 34.76 mW (release 1.4: 34.56 mW)
 
-The block as a whole therefore uses 0.69% of its 3% share (release 1.2:
-0.78%). The top's
+The block as a whole therefore uses 0.70% of its 3% share (release 1.5:
+0.63%, release 1.2: 0.78%). The top's
 TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
 (implementation plan, Power).
 
@@ -178,30 +195,35 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.985 / 1.903 / 1.306
+     - 2.933 / 1.872 / 1.287
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 3.023 / 1.942 / 1.342
+     - 3.006 / 1.917 / 1.318
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 2.968 / 1.891 / 1.300
+     - 2.929 / 1.854 / 1.269
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.157 / 2.009 / 1.378 (shift and capture)
+     - 3.112 / 1.976 / 1.355 (shift and capture)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
      - 1.208 / 0.769 / 0.525
 
-These are release 1.5's (``make handoff`` on run 26's final layouts, equal
-to run 27's). Release 1.3's and 1.4's were 3.021 / 1.927 / 1.322 ns (core),
+These are release 1.6's (``make handoff`` on run 28's final layouts).
+Release 1.5's were 2.985 / 1.903 / 1.306 ns (core), 3.023 / 1.942 / 1.342
+ns (seq), 2.968 / 1.891 / 1.300 ns (hclk), 3.157 / 2.009 / 1.378 ns (scan)
+and the same channel figures; flat timing of release 1.6 (run 28) gives a
+core insertion delay of 3.211 ns, a skew of 0.400 ns across the registers
+and macros, and arrivals at the four channel clock pins 0.072 ns apart.
+Release 1.3's and 1.4's were 3.021 / 1.927 / 1.322 ns (core),
 3.034 / 1.928 / 1.320 ns (seq), 3.016 / 1.923 / 1.326 ns (hclk), 3.191 /
 2.029 / 1.391 ns (scan) and 1.238 / 0.788 / 0.535 ns (channel): release 1.5
 clocks its registers 0.01 to 0.05 ns earlier at the slow corner. Flat
-timing of release 1.5 (run 27) gives a core insertion delay of 3.226 ns, a
+timing of release 1.5 (run 27) gave a core insertion delay of 3.226 ns, a
 skew of 0.379 ns across the registers and macros, and arrivals at the four
 channel clock pins 0.057 ns apart.
 
@@ -367,8 +389,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +1.286 ns
-of setup slack and +0.079 ns of hold slack in shift mode (run 27), and
+8.0 ns of each period on every port. Sign-off gave the top +1.868 ns
+of setup slack and +0.074 ns of hold slack in shift mode (run 28), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Test controller
@@ -404,7 +426,7 @@ arrival of ``scan_clk`` at the registers, in shift and capture alike. In
 capture the reset ports count among them.
 
 In test mode ``scan_clk`` reaches every register through one of the three
-root muxes. The flat timing of release 1.5's layouts (run 27, the clock
+root muxes. The flat timing of release 1.6's layouts (run 28, the clock
 targets) gives these late arrivals at the registers' clock pins, the
 channels' registers counted behind the core mux:
 
@@ -417,21 +439,21 @@ channels' registers counted behind the core mux:
      - Earliest to latest, slow (ns)
    * - ``core``, through the core root mux
      - 19,417
-     - 3.296 / 2.093 / 1.427
-     - 3.029 to 3.408
+     - 3.294 / 2.093 / 1.428
+     - 2.992 to 3.391
    * - ``seq``, through the sequencer root mux
      - 602
-     - 3.351 / 2.145 / 1.481
-     - 3.266 to 3.395
+     - 3.332 / 2.118 / 1.455
+     - 3.286 to 3.366
    * - ``hclk``, through the hclk root mux
      - 1,111
-     - 3.293 / 2.092 / 1.436
-     - 3.211 to 3.409
+     - 3.251 / 2.053 / 1.404
+     - 3.182 to 3.311
 
-The skew across all 21,130 registers on ``scan_clk`` is 0.380 / 0.262 /
-0.199 ns (release 1.4: 0.415 / 0.273 / 0.220 ns). The port budgets count
-from the mean arrival over the top's own registers, 3.157 / 2.009 / 1.378
-ns in capture as in shift (Clocks, above).
+The skew across all 21,130 registers on ``scan_clk`` is 0.399 / 0.262 /
+0.179 ns (release 1.5: 0.380 / 0.262 / 0.199 ns, release 1.4: 0.415 / 0.273
+/ 0.220 ns). The port budgets count from the mean arrival over the top's own
+registers, 3.112 / 1.976 / 1.355 ns in capture as in shift (Clocks, above).
 
 Scan-enable network
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +475,8 @@ pins and a fifth the top's own registers. Each channel's tree assumes the
 switch at its pin 0.4 to 2.0 ns after the top's port (fast and slow corner),
 which ``cal_channel.switch.sdc`` states as 0.4 to 10.0 ns after the mean
 clock arrival. Arrivals after the port or pin, in ns, from the flow's timing
-of the switch on release 1.5's final layouts (``make modes``, run 27):
+of the switch on release 1.6's final layouts (``make modes``, run 28; the
+channel's are release 1.5's, on the same layout):
 
 .. list-table::
    :header-rows: 1
@@ -462,21 +485,21 @@ of the switch on release 1.5's final layouts (``make modes``, run 27):
      - Slow corner
      - Fast corner
    * - The four channel pins
-     - 1.070 to 1.210
-     - 0.465 to 0.542
+     - 1.035 to 1.183
+     - 0.456 to 0.536
    * - The top's own scan flops and clock gates, earliest to latest
-     - 1.844 to 2.982
-     - 0.793 to 1.270
+     - 1.777 to 2.963
+     - 0.759 to 1.240
    * - A channel's endpoints after its pin, earliest to latest
      - 0.872 to 1.997
      - 0.365 to 0.809
 
 Flat timing of the whole block from the port, on the sign-off netlists and
-parasitics of the release run (run 27), reads the channel pins 1.094 to
-1.236 ns after the port at the slow corner and 0.479 to 0.557 ns at the fast
-one, every endpoint of the top and the four channels between 1.866 and
-3.126 ns (slow) and 0.804 and 1.324 ns (fast), setup slack +26.911 ns, and
-hold slack +1.660 ns (slow) and +0.646 ns (fast), with no slew, load or
+parasitics of run 28, reads the channel pins 1.056 to 1.205 ns after the
+port at the slow corner and 0.469 to 0.550 ns at the fast one, every
+endpoint of the top and the four channels between 1.783 and 3.091 ns (slow)
+and 0.763 and 1.315 ns (fast), setup slack +27.064 ns, and hold slack
++1.619 ns (slow) and +0.642 ns (fast), with no slew, load or
 fanout limit broken. The setup slack is what a controller may spend by
 switching ``scan_en`` later than the protocol's 8 ns; the hold figures count
 the earliest switch at the rising edge of ``scan_clk`` itself. A switch

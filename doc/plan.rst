@@ -403,6 +403,9 @@ to the output pins on the die's east edge, and only at 0.55 did the final
 global route keep it within capacity (0.45, 0.50 and 0.60 left 16, 16 and
 100 gcell edges over, run 26).
 
+Release 1.6 plans the east arm for its wires (next section) and keeps the
+density at 0.55 for the reason given there.
+
 Macros in release 1.3. The outlines shrank in height only where nothing
 needs the room, so each macro keeps its place relative to the data flow:
 
@@ -446,6 +449,196 @@ column's east edge carries the table wires between the two pin channels and
 into each mouth on Metal2 and Metal4 alone, so a 28.8 um strip along it is
 kept at a quarter of full cell density, and the TopMetal1 strap nearest the
 column lies over the SRAMs' edge rather than beside it.
+
+East arm wiring
+---------------
+
+The east arm is the spine between ``u_ch2`` and ``u_ch3``, from the vertical
+arm (x 1273.92 um) to the die's east edge (x 2355.84 um), 189 um high (y
+1062.18 to 1251.18 um). Its first 244 um hold the two channels' north pins,
+which reach x 1513.1 um on both of its edges. The two east capture SRAMs
+(416.64 x 118.78 um, pins up) fill the rest of its south side from x 1518.24
+um to 4.32 um short of the east edge, and leave above them the strip: 70.22 um
+high, from their pin edge (y 1180.96 um) to ``u_ch2``. The counts below come
+from the final global route (``scripts/route_usage.py``, which reads the
+router's routes and estimates each gcell edge's capacity from the tracks, the
+macros' obstructions and pins and the supply straps; its totals on Metal2 to
+Metal5 lie within 3% of the router's own).
+
+Nets across the east arm in release 1.5 (run 27's layout), by group and layer,
+at three columns: the strip's entry over the west end of the first SRAM (x
+1522 um), its middle (x 2000 um) and its east end (x 2300 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Entry, strip
+     - Entry, over the SRAM
+     - Middle, strip
+     - East end, strip
+   * - DDS words (all four channels, 144 bits with tones and valids)
+     - 129 (Metal3 55, Metal5 71, TopMetal2 3)
+     - 15 (Metal5)
+     - 140
+     - 144
+   * - Capture logic and SRAM nets (both east SRAMs)
+     - 36
+     - 20
+     - 56
+     - 12
+   * - Residual words of ``u_ch2`` and ``u_ch3``
+     - 33
+     - 1
+     - 0
+     - 0
+   * - Read-back and other logic
+     - 23
+     - 15
+     - 1
+     - 0
+   * - Clock, reset, ``scan_en`` and scan
+     - 16
+     - 0
+     - 14
+     - 4
+   * - Configuration banks
+     - 2
+     - 0
+     - 0
+     - 0
+   * - All
+     - 239
+     - 51
+     - 211
+     - 160
+
+Tracks that the strip offers across one column, by layer (horizontal layers;
+the vertical ones only take nets into and out of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks in 70.22 um
+     - Taken by
+     - Left at the router's adjustment
+   * - Metal3
+     - 167 at 0.42 um
+     - nothing along the strip
+     - 137 at 15%, rounded down in each 7.2 um gcell
+   * - Metal5
+     - 167 at 0.42 um
+     - nothing along the strip
+     - 147 at 10%, rounded down in each gcell
+   * - TopMetal2
+     - 17 at 4.0 um
+     - the top's two straps in the strip (``VDD`` at y 1189.18, ``VSS`` at
+       1226.98 um), 2 tracks each with their spacing
+     - 5 at 10%: 1.8 tracks to a 7.2 um gcell, which the adjustment rounds
+       down to 1
+   * - All
+     - 351
+     -
+     - 289
+
+Three more things take tracks from the strip:
+
+- The pin edge. The 144 DDS output pins lie on the east edge between y
+  1181.46 and 1249.50 um, 72 on Metal3 and 72 on Metal5, which is the
+  strip's band; east of the SRAMs there are 4.32 um. So every DDS word runs
+  the strip's whole length, and the SRAMs' 118.78 um below it, where Metal5
+  is three-quarters free (186 tracks at the entry after the SRAM grid's
+  straps, 2.4 um every 12.6 um of each supply, and 47 used), can be reached
+  and left only on TopMetal1, 1 or 2 tracks a gcell at 10%: the router takes
+  about 50 nets over the SRAMs at the entry and 14 in the middle.
+- The rail stacks. Every TopMetal1 strap (one every 75.6 um, ``VDD`` and
+  ``VSS`` in turn) reaches the Metal1 rails below it through a stack of vias
+  at each rail of its supply, 9 in the strip. A stack's pads on Metal3 (0.70 x
+  0.20 um) and Metal5 (1.46 x 0.62 um) take 2 and 3 tracks with their
+  spacing, so that in the gcell column of each strap the strip offers 128
+  Metal3 and 120 Metal5 tracks instead of 137 and 147. (Counted with the
+  pads, the estimate's totals come within 0.4% of the router's on Metal3 and
+  Metal5 and 1.5% on Metal2 and Metal4.) The straps at x 1529.4 and 1605.0
+  um cross the entry: in the second one's column the strip held 235 nets
+  against 254 tracks.
+- The entry itself. At x 1522 um the strip holds 239 nets against 289 tracks
+  before the stacks, and all of them arrive there together: the DDS words
+  from the clearance stretch, the residual words from the channels' pins and
+  the far SRAM's capture nets. The gcells over capacity of runs 25 and 26
+  (x 1519 to 1605 um, y 1188 to 1252 um) stood in the two straps' columns.
+  Further east the strip's load falls (211 nets in the middle, 160 at the
+  east end), as the capture nets end at their SRAM pins.
+
+Changes that the counts allow, and what each gives:
+
+- The DDS words cannot leave the strip: their pins are in its band, and
+  neither the SRAMs (which block Metal1 to Metal4) nor the channels (which
+  block up to TopMetal1, so that TopMetal2 over them has no way down) offer
+  them another way to the east edge. Holding them to Metal5 and TopMetal2 left
+  Metal3 to the rest but crowded Metal5 (run 28: 5, 7, 2 and 64 gcell edges
+  over at densities 0.45 to 0.60).
+- The capture SRAMs cannot move west, where the channels' north pins end 5.2
+  um from the first SRAM; flush with the east edge they gain 4.32 um of
+  entry and no track (run 28: 13, 27, 5 and 31). Two SRAM heights (237.6 um)
+  exceed the spine, and a turned SRAM (416.64 um) too.
+- The residual words meet their capture registers wherever these stand: the
+  32 bits of each channel cross the entry either as residual words or as the
+  SRAM's write data.
+- A lane kept clear of cells over the strip's upper 35 um packed the capture
+  logic into the lower half, whose own wires then overflowed (run 28: 18, 62,
+  1 and 4).
+- TopMetal2 straps taken off the spine give the strip 9 more TopMetal2 tracks
+  (run 28: 1, 3, 1 and 2), at the cost of feeding the spine's TopMetal1 straps
+  from TopMetal2 over the channels only.
+
+The kept changes, with the top's other settings:
+
+- No layer adjustment on TopMetal1 and TopMetal2 (was 10%). Their gcells
+  hold 3.2 and 1.8 tracks, which 10% rounded down to 2 and 1: TopMetal2 in
+  the strip goes from 5 to 14 tracks and TopMetal1 over the SRAMs from 2 to 3
+  a gcell. These layers have no pins, and their wires are few; the router
+  left no violation on them (run 28).
+- No rail stacks under the TopMetal1 straps over the strip's first 122 um
+  (``strip_entry_length`` in ``flow/aegirine_cal/setup.tcl``): the two straps
+  at x 1529.4 and 1605.0 um keep their joints to TopMetal2 and the SRAM grid,
+  and the rails there draw from the straps on either side (``VDD`` at x
+  1453.84 and 1756.24 um, ``VSS`` at 1378.24 and 1680.64 um), 302 um apart
+  instead of 151.2. That gives back 9 Metal3 and 27 Metal5 tracks in each of
+  the two columns where the entry lacked them; with TopMetal2's, the column
+  at x 1605 um offers 298 tracks for its 240 nets (run 28).
+
+What they cost, on the final layout of run 28 against release 1.5 (run 26's
+record of the same layout as run 27): power 154.69 mW (154.62), the top's
+static drop 0.49% (0.42%, its share 1%), setup +0.334 ns and hold +0.074 ns
+at sign-off (+0.296 and +0.079), cell area 403,370 um2 (405,388), wire
+1,830,850 um (1,842,780), 16,225 cells without fill (16,235). The trunk,
+the trees, the TopMetal1 and TopMetal2 straps and the SRAM grid are those of
+release 1.5.
+
+The east arm then routes within capacity at every density from 0.45 to 0.60
+(run 28, ``make route-densities``). The top as a whole does not: at 0.50 and
+0.60 the router leaves 5 and 4 Metal4 edges over capacity in the vertical
+arms, at the foot of the configuration pins of ``u_ch0`` and ``u_ch3`` (y 576
+to 612 um) and once in the north arm. Counted across the south arm at y 620
+um, 557 nets ask for the vertical tracks (Metal2 225 of 324, Metal4 310 of
+351, TopMetal1 27 of 76), and each gcell column of the band from y 560 to 680
+um runs 80 to 90% full on Metal2 and Metal4 at 0.50. The cause is the banks:
+each channel has 250 configuration pins on that side at 1.25 um, each driven
+by an active register with its shadow beside it, so that the two banks of an
+arm put 2 x 30,400 um2 of registers beside 382 um of pins where the arm offers
+73,300 um2; they reach below the pins, and their wires come back up through
+that band. A wider arm, channel pins spread further, or smaller banks would
+remove it, and this release holds the outline, the channel's layout and the
+RTL. Guide boxes that held each bank beside its pins made it far worse (run
+28: over 1,000 edges at each density). The miss is listed in
+``signoff/pending``.
+
+The final global route closes at densities 0.45 and 0.55. The kept density
+is 0.55, for timing: the routed layout reads setup +0.297 ns there against
++0.108 ns at 0.45 before the rounds on the routed layout (+0.290 and +0.285
+ns after them), and at 0.45 the global route closes only on the closer
+upper-layer tracks that the router gives an overfull die (run 28).
 
 Power
 -----

@@ -36,11 +36,28 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables come from the layout of release 1.5 and the parasitics that its
-release run's sign-off of the top and the channel extracted (run 27). ``make
+The tables come from the layout of release 1.6 and the parasitics that the
+sign-off runs of the top (run 28) and the channel (release 1.5's layout, run
+26) extracted. ``make
 trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
 sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the trunk's plan and cells, and the channel's layout. The
+top's floorplan leaves the rail via stacks out under two TopMetal1 straps at
+the entry of the strip over the east capture SRAMs, and the top's global
+route takes its top metals without adjustment (run 28); the trunk strip, the
+south arm and the centre are unchanged. On the routed top (flat timing, run
+28): insertion delay 3.211 ns at the slow corner, skew over the registers
+and macros 0.400 ns, the four channel clock ports 0.072 ns apart (1.837 to
+1.909 ns), the first leg's slew at ``core_trunk_1`` 0.041 ns against 0.039
+to 0.056 ns at the later trunk buffers, and every regional gate's enable at
+least +3.410 ns of setup in func and +36.959 ns in shift and capture, with
+at least +0.790 ns of hold, at three corners. The earliest sink is a capture
+SRAM's clock pin and the latest a register of ``u_ch2``.
 
 Release 1.5
 -----------

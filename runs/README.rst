@@ -397,3 +397,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.8% final (cells 522,908 and 405,388 um2)
+   * - `28 <28-release-1.6-east-arm.rst>`_
+     - 117d377
+     - aegirine_cal
+     - the east arm's wires counted against its tracks; make route-densities; rail stacks left out at the strip's entry and the top metals without adjustment; final layout signed off with --record: SIGNOFF OPEN (mutants, tool: row), power 154.69 mW
+     - 0 (sign-off +0.334)
+     - 0
+     - +0.074 (fast, sign-off)
+     - 0 at density 0.55 and 0.45; 5 and 4 Metal4 edges at 0.50 and 0.60 (vertical arms), the east arm within capacity at all four
+     - 0 router violations, DRC deck clean
+     - 840,793 (cross)
+     - 71.5% final (cells 403,370 um2)
