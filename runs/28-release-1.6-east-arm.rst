@@ -221,11 +221,12 @@ in any of the three entry rows.
 What limits the vertical arms
 -----------------------------
 
-Across the south arm at y 620 um, at density 0.50, 557 nets ask for
-vertical tracks: Metal2 225 of 324, Metal4 310 of 351, TopMetal1 27 of 76.
-The banks of ``u_ch0`` and ``u_ch3`` take 212 and 190 of them. In the band
-from y 560 to 680 um every gcell column of the arm runs 80 to 90% full on
-Metal2 and Metal4 together (60% below it, 65 to 75% above). Each channel has
+Across the south arm at y 620 um, at density 0.50, 603 nets ask for
+vertical tracks: Metal2 251 of 321, Metal4 330 of 346, TopMetal1 26 of 76.
+The banks of ``u_ch0`` and ``u_ch3`` take 216 and 221 of them. In the band
+from y 560 to 680 um the gcell columns of the arm run 75 to 92% full on
+Metal2 and Metal4 together, 86% on average (62% below it, 67% above; at 0.55
+the band averages 76%). Each channel has
 250 configuration pins on its arm side, at 1.25 um, each driven by a bank
 register with its shadow register held beside it; the two banks of the arm
 put 2 x 30,400 um2 of registers beside 382 um of pins, where the arm offers

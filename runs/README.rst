@@ -408,3 +408,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 840,793 (cross)
      - 71.5% final (cells 403,370 um2)
+   * - `29 <29-release-1.6-run.rst>`_
+     - ea7765c
+     - cal_channel, aegirine_cal
+     - release run of 1.6 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes), power 154.69 mW; flat timing and clock targets pass; four-density global route open (0 / 5 / 0 / 4 edges); CI 13 passed, 1 open as listed
+     - 0 (sign-off: channel +0.327, top +0.334; flat +0.321 func, +0.804 shift)
+     - 0
+     - +0.095 channel, +0.074 top (fast, sign-off); flat +0.076
+     - 0 at both levels (the top at 0.55)
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.5% final (cells 522,908 and 403,370 um2)

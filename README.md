@@ -9,43 +9,57 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.5 after routing (runs 26 and 27)](runs/pictures/26-aegirine_cal-final.png)
+![Top level of release 1.6 after routing (runs 28 and 29)](runs/pictures/28-aegirine_cal-final.png)
 
-**Status: release 1.5, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release 1.5
-distributes `scan_en` by a planned tree at both levels and the channel's
-reset pin by a balanced tree, times the switch of `scan_en` in the flow and
-in flat timing, prices power in the channel's placement, clock tree and
-repairs, and spreads the top's free cells at a density of 0.55 (runs 25
-and 26). Its release run (run 27: `make signoff THREADS=8` on a clean
-checkout of commit 5fc1375, beside the locked files, with an empty build
-folder and an empty `HOME`, 3,521 s) gives `SIGNOFF PASS` at `cal_channel`,
-with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every check of the
-top passes, the power goal (154.62 mW against 155.6 mW) included, but
-`mutants`, which catches 23 of 30 mutants of its draw against a bar of 26.
-The seven survivors show at no port, and the sign-off's prover, which
-replaces such mutants in the channel's draw, cannot model the top's
+**Status: release 1.6, open at the top on one sign-off item that the sign-off command cannot judge for this design, and on one target of the project's own.** Release
+1.6 plans the top's east arm for its wires: the strip over the east capture
+SRAMs, 70 um high, carries all 144 DDS output bits to their pins on the east
+edge with the capture nets, and at its entry it had no tracks to spare. The
+plan counts the nets there by group and the tracks by layer
+(`doc/plan.rst`, East arm wiring); the floorplan leaves the rail via stacks
+out under the two TopMetal1 straps that cross the entry, and the global
+route takes the top metals without adjustment (run 28). The east arm then
+routes within capacity at every placement density from 0.45 to 0.60 (`make
+route-densities`). The release run of 1.6 (run 29: `make signoff THREADS=8` on a
+clean checkout of commit ea7765c, beside the locked files, with an empty
+build folder and an empty `HOME`, 3,799 s) gives `SIGNOFF PASS` at
+`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`:
+every check of the top passes, the power goal (154.69 mW against 155.6 mW)
+included, but `mutants`, which catches 23 of 30 mutants of its draw against
+a bar of 26. The seven survivors show at no port, and the sign-off's prover,
+which replaces such mutants in the channel's draw, cannot model the top's
 memories whose words have clock gates of their own, so it tried none of
 them. That row of `signoff/pending` starts with `tool:`. The project's
 stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
 memories written as vectors equal to the routed top and runs the same draw
-on it, which then catches 28 of 30 (run 27). The design's RTL is not
-changed to suit the prover. The top of release 1.5 is therefore not signed
+on it, which then catches 28 of 30 (run 29). The design's RTL is not
+changed to suit the prover. The top of release 1.6 is therefore not signed
 off, and `make signoff` gives `--release` to the channel only.
 
-In release 1.5, flat timing on the sign-off parasitics sees the switch of
-`scan_en` reach the latest endpoint 3.126 ns after the port (release 1.4:
-19.6 ns), with setup +26.911 ns and hold +0.646 ns at the fast corner
-(release 1.4: +0.028 ns), and the four channel pins within 0.022 ns of each
-other. Both levels' final global routes have no gcell or edge over
-capacity. `.ci/run` passes on a clean checkout of 5fc1375 with an empty `HOME`
-(13 steps, none failed or open, run 27).
+The project's own four-density target is missed and listed in
+`signoff/pending` (`route-densities`): the top's final global route closes
+at densities 0.45 and 0.55, and 0.50 and 0.60 leave 5 and 4 Metal4 edges
+over capacity by the router's count, all in the vertical arms beside the
+channels' configuration pins, where two configuration banks outgrow the
+room beside their pins (run 28 counts it). Release 1.5 closed at 0.55 alone
+(16, 16 and 100 edges at 0.45, 0.50 and 0.60). The kept density is 0.55, for
+timing.
+
+In release 1.6, flat timing on the sign-off parasitics reads func setup
++0.321 ns and hold +0.097 ns, shift setup +0.804 ns (release 1.5: +0.211
+ns) and hold +0.076 ns, and the switch of `scan_en` reaches the latest
+endpoint 3.091 ns after the port, with setup +27.064 ns and hold +0.642 ns
+at the fast corner. Both levels' final global routes have no gcell or edge
+over capacity. `.ci/run` passes on a clean checkout of ea7765c with an
+empty `HOME` (13 steps passed, none failed, and the four-density step open as
+listed; run 29).
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
 that the power table of run 14 names (doc/power_table_1.2.rst), with the table's
 bank labels in its message; it changes no port, register or wait state.
-Releases 1.3, 1.4 and 1.5 change no RTL.
+Releases 1.3 to 1.6 change no RTL.
 
 ## Releases
 
@@ -55,7 +69,11 @@ results repeat exactly at a fixed thread count, and every release was built
 at 8. A checkout of an earlier release's commit still rebuilds that release,
 since every setting, outline and pin file is committed with it: dc2ee06
 rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
-it was not run again for releases 1.3 to 1.5). A checkout of 8714eb4 still rebuilds release 1.4: run 27
+it was not run again for releases 1.3 to 1.6). A checkout of 5fc1375 still
+rebuilds release 1.5: run 28 rebuilt its flow from a clean checkout at 8
+threads and got release 1.5's final DEFs byte for byte (md5 `67552091...`
+for the top and `84843066...` for the channel, which release 1.6 keeps).
+A checkout of 8714eb4 still rebuilds release 1.4: run 27
 rebuilt its flow from a clean checkout at 8 threads and got release 1.4's
 final DEFs byte for byte (md5 `2f64654d...` for the top and `a469e977...`
 for the channel). A checkout of f38c15a still
@@ -74,6 +92,7 @@ no constraints for, and hold the die area goals at release 1.3's outlines.
 | 1.3 | f38c15a | area recovery: both outlines sized at 62% over release 1.2's netlists (channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um), release 1.2's pins moved onto the new edges in their order, the top's floorplan and placement set for the smaller cross, the floorplan check at 62% within half a point | run 22 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 20 and 21 |
 | 1.4 | 8714eb4 | scan capture specified, constrained and signed off at both levels on release 1.3's layouts: the test controller's protocol, capture SDCs, capture as a sign-off mode, the flow's capture round and its timing of every mode on the final layout, flat timing, clock targets and handoff in capture mode | run 24 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after run 23 |
 | 1.5 | 5fc1375 | scan-enable trees at both levels and a balanced tree for the channel's reset pin, the switch of `scan_en` timed by the flow, flat timing and the hand-off's switch constraints; the channel's placement, clock tree and repairs priced for power, with routability-driven placement; the top's free cells at a density of 0.55 | run 27 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 25 and 26 |
+| 1.6 | ea7765c | the top's east arm planned for its wires: no rail via stacks under the two TopMetal1 straps at the entry of the strip over the east capture SRAMs, the top metals without layer adjustment; `make route-densities` (the top's global route at densities 0.45 to 0.60, open: 0.50 and 0.60 over in the vertical arms); the channel's layout of 1.5 | run 29 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row, and the project's four-density target open), after run 28 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -81,44 +100,46 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.5 comes from the release run, run 27 at commit
-5fc1375: the sign-off runs of the channel and of the top, flat timing and
-the clock targets on their netlists and parasitics, the mutant stand-in,
-scan shift, the four-state runs and the flow's logs. Run 26 read the same
-layouts first with `--record`. Every figure of 1.4 comes from its release
-run, run 24 at commit 8714eb4. Slack is at the slow corner for setup and
-the fast corner for hold, with 5% OCV.
+Every figure of 1.6 comes from the release run, run 29 at commit ea7765c:
+the sign-off runs of the channel and of the top, flat timing and the clock
+targets on their netlists and parasitics, the mutant stand-in, scan shift,
+the four-state runs, the four-density global routes and the flow's logs.
+Run 28 read the same top layout first with `--record`. Every figure of 1.5
+comes from its release run, run 27 at commit 5fc1375. Slack is at the slow
+corner for setup and the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.5 (run 27, 5fc1375) | Release 1.4 (run 24, 8714eb4) |
+| Target | Specification | Release 1.6 (run 29, ea7765c) | Release 1.5 (run 27, 5fc1375) |
 |---|---|---|---|
-| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.62 mW, 34.76 mW a channel, 15.57 mW in the top's own logic | 154.1 mW, 34.56 mW a channel, 15.84 mW in the top's own logic |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.296 ns func and +1.286 ns shift | channel +0.306 ns, top +0.320 ns func and +1.170 ns shift |
-| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.098 ns func and +0.079 ns shift | channel +0.103 ns, top +0.097 ns func and +0.067 ns shift |
-| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +17.089 / +0.079 ns | channel +14.425 / +0.103 ns, top +17.078 / +0.067 ns |
-| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.271 ns (into / out of the channels +0.271 / +0.458 ns), hold +0.098 ns; shift setup +0.211 ns, hold +0.081 ns; capture setup +17.064 ns, hold +0.081 ns; no lockup latch borrows | func setup +0.305 ns (+0.324 / +0.321 ns), hold +0.097 ns; shift setup +0.075 ns, hold +0.076 ns; capture setup +17.078 ns, hold +0.076 ns |
-| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +26.911 ns; hold +1.660 ns slow, +0.646 ns fast | setup +11.192 ns, hold +0.028 ns |
-| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | a planned tree at each level (614 buffers a channel, 656 at the top, fanout 8); latest endpoint 3.126 ns; endpoints 1.866 to 3.126 ns slow, 0.804 to 1.324 ns fast; channel pins 1.094 to 1.236 ns slow, 0.479 to 0.557 ns fast; limits 0 at both corners | the load repair's chains, 19.6 ns (run 23) |
+| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.69 mW, 34.76 mW a channel, 15.65 mW in the top's own logic | 154.62 mW, 34.76 mW a channel, 15.57 mW in the top's own logic |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.334 ns func and +1.868 ns shift | channel +0.327 ns, top +0.296 ns func and +1.286 ns shift |
+| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.097 ns func and +0.074 ns shift | channel +0.095 ns, top +0.098 ns func and +0.079 ns shift |
+| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +16.992 / +0.074 ns | channel +14.387 / +0.095 ns, top +17.089 / +0.079 ns |
+| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.321 ns (into / out of the channels +0.321 / +0.423 ns), hold +0.097 ns; shift setup +0.804 ns, hold +0.076 ns; capture setup +16.998 ns, hold +0.076 ns; no lockup latch borrows | func setup +0.271 ns (+0.271 / +0.458 ns), hold +0.098 ns; shift setup +0.211 ns, hold +0.081 ns; capture setup +17.064 ns, hold +0.081 ns |
+| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +27.064 ns; hold +1.619 ns slow, +0.642 ns fast | setup +26.911 ns; hold +1.660 ns slow, +0.646 ns fast |
+| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | release 1.5's trees; latest endpoint 3.091 ns; endpoints 1.783 to 3.091 ns slow, 0.763 to 1.315 ns fast; channel pins 1.056 to 1.205 ns slow, 0.469 to 0.550 ns fast; limits 0 at both corners | a planned tree at each level (614 buffers a channel, 656 at the top); latest endpoint 3.126 ns; channel pins 1.094 to 1.236 ns slow, 0.479 to 0.557 ns fast |
 | Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | the same |
-| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.8% placed and routed | 62.1% and 61.9%; 66.0% and 71.5% |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.5% placed and routed | 62.1% and 61.9%; 66.2% and 71.8% |
 | Pins | each interface on its edge, in its order | release 1.3's | release 1.3's |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,407 (4 x 31,043 + 16,235) placed without fill, 20 SRAMs | 115,456; 141,438 (4 x 31,266 + 16,374) placed |
-| Cell area | at most 1% above release 1.4's | channel 522,908 um2 (+0.38%), top 405,388 um2 (+0.59%) | 520,920 and 403,000 um2 |
+| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,397 (4 x 31,043 + 16,225) placed without fill, 20 SRAMs | 115,456; 140,407 (4 x 31,043 + 16,235) placed |
+| Cell area | the top at most 1% above release 1.5's 405,388 um2 | channel 522,908 um2 (release 1.5's layout), top 403,370 um2 (-0.50%) | 522,908 and 405,388 um2 |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.226 ns (flat) | 3.266 ns |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.379 ns (flat) | 0.415 ns |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.057 ns apart (flat) | 0.029 ns apart |
-| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.296 ns, `seq` 3.351 ns, `hclk` 3.293 ns; skew across all 21,130 registers 0.380 ns (0.262 typical, 0.199 fast) | mean 3.334 / 3.360 / 3.343 ns; skew 0.415 ns (0.273, 0.220) |
-| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.480 ns; shift and capture: at least +37.028 ns; hold at least +0.790 ns in each | func and shift +3.337 ns, capture +36.886 ns; hold +0.791 ns |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.043 ns at `core_trunk_1`, against 0.040 to 0.055 ns | 0.044 ns, against 0.039 to 0.054 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.42% | channel 0.22%, top 0.47% |
-| Global route | no overflow | 0 at both levels, congestion report and router's count (the top at density 0.55; run 26) | 0 at both levels |
+| Core insertion delay | at most 5.1 ns | 3.211 ns (flat) | 3.226 ns |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.400 ns (flat) | 0.379 ns |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.072 ns apart (flat) | 0.057 ns apart |
+| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.294 ns, `seq` 3.332 ns, `hclk` 3.251 ns; skew across all 21,130 registers 0.399 ns (0.262 typical, 0.179 fast) | mean 3.296 / 3.351 / 3.293 ns; skew 0.380 ns (0.262, 0.199) |
+| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.410 ns; shift and capture: at least +36.959 ns; hold at least +0.790 ns in each | func +3.480 ns, shift and capture +37.028 ns; hold +0.790 ns |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.041 ns at `core_trunk_1`, against 0.039 to 0.056 ns | 0.043 ns, against 0.040 to 0.055 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.49% | channel 0.21%, top 0.42% |
+| Global route of the final layouts | no overflow | 0 at both levels, congestion report and router's count (the top at density 0.55) | 0 at both levels (the top at 0.55) |
+| The top's global route at densities 0.45 / 0.50 / 0.55 / 0.60 (`make route-densities`) | no overflow at any of them | open (`signoff/pending`): router 0 / 5 / 0 / 4 gcell edges over, report 0 / 2 / 0 / 0 gcells, all in the vertical arms; the east arm within capacity at all four | 16 / 16 / 0 / 100 edges, report 3 / 8 / 0 / 8 gcells (run 28, on release 1.5's floorplan) |
+| Busiest gcell edge of the east arm at the kept density, by layer (estimate, usage / capacity) | recorded | Metal2 10/11, Metal3 14/13, Metal4 11/11, Metal5 15/15, TopMetal1 1/2, TopMetal2 1/1 | Metal2 10/12, Metal3 14/14, Metal4 11/11, Metal5 13/12, TopMetal1 1/1, TopMetal2 1/1 |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | the same |
 | Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | the same |
-| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | 8 and 8; pass |
-| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | clean |
+| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | the same |
+| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | the same |
 | Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | the same |
-| Continuous integration | `.ci/run` passes | 13 passed, 0 failed on a clean checkout of 5fc1375 with an empty `HOME` (1,480 s) | 13 passed (8714eb4) |
+| Continuous integration | `.ci/run` passes | 13 passed, 0 failed, `route-densities` open as listed, on a clean checkout of ea7765c with an empty `HOME` (1,928 s) | 13 passed (5fc1375) |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
 group, unit and bank against release 1.2 in `doc/power_table.rst` (release
@@ -131,6 +152,21 @@ power table by group predates the scan-enable trees, and run 26 gives
 release 1.5's channel by kind of cell.
 
 ## Closed and open
+
+Closed in release 1.6:
+
+- The east arm's routability: the strip over the east capture SRAMs, which
+  took 6 to 16 of release 1.5's gcell edges over capacity at densities 0.45
+  and 0.50, stays within capacity at every density from 0.45 to 0.60 (run
+  28). The plan counts its nets by group against its tracks by layer, and
+  the rail stacks that the floorplan leaves out at its entry gave back the
+  tracks it lacked there (`doc/plan.rst`, East arm wiring).
+- A make target that reruns the top's placement and global route at the
+  four densities and fails on any overflow (`make route-densities`, in CI
+  and `make signoff`); it failed on release 1.5's floorplan.
+- Flat shift-mode setup, +0.211 ns in release 1.5 (0.011 ns over its bar),
+  is +0.804 ns on the layout of release 1.6 (run 29); the path from
+  `core_rst_n` into the channels is the worst as before.
 
 Closed in release 1.5:
 
@@ -190,6 +226,17 @@ hold for flat timing, and the testbench cases for the top's mutant draw
 
 Open:
 
+- The top's global route at four placement densities (`signoff/pending`,
+  `route-densities`): it closes at 0.45 and 0.55, and 0.50 and 0.60 leave 5
+  and 4 Metal4 gcell edges over capacity in the vertical arms, at the foot
+  of the configuration pins of `u_ch0` and `u_ch3` and once in the north
+  arm. Each channel has 250 configuration pins on its arm side at 1.25 um,
+  each driven by a bank register with its shadow beside it, so the two banks
+  of an arm outgrow the room beside their pins and their wires come back
+  through a band that runs 75 to 92% full at 0.50. A wider arm, the channels' pins
+  spread further or smaller banks would remove it; release 1.6 holds the
+  outline, the channel's layout and the RTL. Three floorplans were tried
+  (run 28), and the kept one is the best of them.
 - The top's mutant draw (`signoff/pending`, a `tool:` row): 23 of 30 against
   a bar of 26. The seven survivors show at no port (run 18 gives each
   reason), and the sign-off's prover cannot model the envelope FIFO's words
@@ -203,7 +250,7 @@ Open:
   until the sign-off's prover maps memories whose words have clock gates of
   their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
-  the release run gave it to the channel, which passed (run 27).
+  the release run gave it to the channel, which passed (run 29).
 - No scan test patterns exist, so the fault coverage of the chains and of
   capture mode is not known.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -232,34 +279,35 @@ Open:
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
   (run 16) with the routability-driven placement, and is 0.415 ns on release
   1.3's smaller cross (run 21), within the 0.7 ns target.
-- The top's final global route closes only near its placement settings:
-  at a placement density of 0.45 or 0.55 instead of 0.50, or with the
-  placer's default routing aim, 7 to 92 gcell edges stayed over capacity
-  by the router's count (run 20). With the trees and the power-priced
-  channel of release 1.5 it closes at 0.55 alone: 0.45, 0.50 and 0.60
-  leave 16, 16 and 100 edges over (run 26). The strip over the east
-  capture SRAMs, 70 um high, carries all 128 DDS output bits to their pins
-  on the east edge with the capture nets, and the gcells over the SRAMs can
-  take few of its wires, so a small change of the netlist or placement can
-  put it over capacity again.
+- The top's final global route closes at densities 0.45 and 0.55 of the
+  four from 0.45 to 0.60, and at 0.45 only on the closer upper-layer tracks
+  that the router gives an overfull die (run 28); release 1.5 closed at 0.55
+  alone. The vertical arms' bank stretches run 75 to 92% full on Metal2 and
+  Metal4, and where their last edges fall follows the placement's draw: two
+  versions of the kept floorplan that differ by 18 via pads gave 3, 1, 0 and
+  0 edges and 0, 5, 0 and 4 at the four densities (run 28). A change of the
+  netlist or of the placement settings can put the kept density over
+  capacity in those stretches.
+- The rails at the entry of the strip over the east capture SRAMs (the
+  first 122 um) draw from TopMetal1 straps 302 um apart instead of 151.2 um;
+  the top's static drop grew from 0.42% to 0.49% of its 1% share (run 28).
+- The capacities of `scripts/route_usage.py` are an estimate: its totals
+  come within 0.4 to 1.5% of the router's on Metal2 to Metal5 and 66% over
+  on TopMetal1, and it puts an edge of the strip at 14 against 13 where the
+  router's count, which decides, finds none (run 28).
 - Clock-tree power follows small changes of placement: the trees' leaf
   buffers among the channel's registers added 61 clock buffers and 0.5 mW a
   channel (run 25), and pricing power took 0.4 mW of it back (run 26). The
-  block keeps 0.98 mW of its goal.
+  block keeps 0.91 mW of its goal (run 29).
 - The flow's own timing of the channel's func setup is +0.254 ns on release
   1.5's layout, where sign-off reads +0.327 ns (run 27); the flow stays the
   more pessimistic of the two.
-- Flat shift-mode setup is +0.211 ns, from `core_rst_n` to a reset pin in
-  `u_ch0` within the one core period that test mode gives a reset port,
-  0.011 ns above the bar (release 1.4: +0.075 ns, under it; release 1.2:
-  +0.938 ns); the top's own sign-off, which sees the channel through its
-  timing model, reads +1.286 ns (run 27).
-- The top's routed layout fills 71.8% of its cross (run 27), against the
+- The top's routed layout fills 71.5% of its cross (run 29), against the
   floorplan check's ceiling of 72% for a placed layout.
 - The bank registers' shadow words of the south arm stand up to 300 um from
-  their active words; the top's worst hold path (+0.079 ns, shift mode, fast
-  corner, bank 3's `shadow_phase_step` to its active word) is one of them
-  (run 27).
+  their active words; the top's worst hold path (+0.074 ns, shift mode, fast
+  corner, bank 0's `shadow_scale` to its active word) is one of them (run
+  29).
 - Flat timing of the whole block reads the top's input ports about 0.054 ns
   earlier at the fast corner than the top's own sign-off, since the port
   budgets count from the mean register arrival and the channels' registers
@@ -313,7 +361,7 @@ sets one when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route, global-route, scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route and global-route checks, the top's global route at four densities, the scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
 | `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the four rounds on the routed layout (ECO, shift-mode hold, scan capture, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
 | `make eco eco_shift eco_capture recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW eco_capture:`, `FLOW recover:` lines) list what changed |
@@ -324,7 +372,8 @@ sets one when it is missing.
 | `make bench-4state-netlist` | the same on the routed netlists of both levels, `scan_out` left out |
 | `make gate-check` | shows two of the clock-gate assertions failing on an enable that misses loads |
 | `make bench` | every testbench run in the simulator |
-| `make signoff` | the whole sign-off of the channel and of the top, each with `--release` when `signoff/pending` holds no row of its level, then flat timing, clock targets, the mutant stand-in, scan shift and the four-state runs |
+| `make signoff` | the whole sign-off of the channel and of the top, each with `--release` when `signoff/pending` holds no row of its level, then flat timing, clock targets, the mutant stand-in, scan shift, the four-state runs and the top's global route at four densities (a miss listed in `signoff/pending` is reported as open) |
+| `make route-densities` | the top's placement, clock tree, shift repair and global route again at densities 0.45, 0.50, 0.55 and 0.60 in `build/densities/`, each with the router's and the congestion report's overflow, setup at global route and the busiest gcell edge of the east and south arms by layer (`scripts/route_usage.py`); fails on any overflow |
 | `make mutants-stand-in` | stands in for the top's mutant proofs, which the sign-off's prover cannot make (`signoff/pending`): a copy of the RTL with the FIFO's and dispatcher's gated memories written as vectors (`scripts/prover_arrays.patch`) is proved equal to the routed top, and the sign-off's mutant check runs on it |
 | `make flat-timing clock-targets` | the project's hierarchy scripts on the sign-off runs' netlists and parasitics, in every mode, with the switch of `scan_en` timed in capture mode |
 | `make trunk-plan` | the clock-target tables of the signed-off top into `doc/trunk_tables.rst` |
