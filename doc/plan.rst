@@ -621,9 +621,10 @@ The east arm then routes within capacity at every density from 0.45 to 0.60
 0.60 the router leaves 5 and 4 Metal4 edges over capacity in the vertical
 arms, at the foot of the configuration pins of ``u_ch0`` and ``u_ch3`` (y 576
 to 612 um) and once in the north arm. Counted across the south arm at y 620
-um, 557 nets ask for the vertical tracks (Metal2 225 of 324, Metal4 310 of
-351, TopMetal1 27 of 76), and each gcell column of the band from y 560 to 680
-um runs 80 to 90% full on Metal2 and Metal4 at 0.50. The cause is the banks:
+um at 0.50, 603 nets ask for the vertical tracks (Metal2 251 of 321, Metal4
+330 of 346, TopMetal1 26 of 76), and the gcell columns of the band from y
+560 to 680 um run 75 to 92% full on Metal2 and Metal4 (86% on average). The
+cause is the banks:
 each channel has 250 configuration pins on that side at 1.25 um, each driven
 by an active register with its shadow beside it, so that the two banks of an
 arm put 2 x 30,400 um2 of registers beside 382 um of pins where the arm offers
