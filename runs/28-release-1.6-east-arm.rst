@@ -24,9 +24,9 @@ The four-density target
 repair and global route from the kept floorplan at densities 0.45, 0.50,
 0.55 and 0.60, with every other setting of the flow, in
 ``build/densities/DENSITY``; each density's line gives the router's gcell
-edges over capacity (``GRT-9010``), the congestion report's gcells over,
+edges over capacity, the congestion report's gcells over,
 setup at global route, whether the final route took the closer upper-layer
-tracks that the router gives an overfull die (``GRT-9013``), and the
+tracks that the router gives an overfull die, and the
 busiest gcell edge of the east and south arms on each layer. It fails if any
 density is over capacity. On release 1.5's floorplan it failed::
 
@@ -231,7 +231,8 @@ the band averages 76%). Each channel has
 register with its shadow register held beside it; the two banks of the arm
 put 2 x 30,400 um2 of registers beside 382 um of pins, where the arm offers
 73,300 um2, so they reach below their pins and their wires come back up
-through the band. The router's ``check_routability`` named the same
+through the band. The router's own routability report
+(``tools/README.rst``) named the same
 stretches, and the north arm's banks of ``u_ch1`` and ``u_ch2`` at y 1392
 to 1666 um. A wider arm, the channels' pins spread further, or smaller banks
 would remove it; this release holds the outline, the channel's layout and
