@@ -51,6 +51,10 @@ endef
 # Four-state gate-level simulation of a stitched netlist with the kit's cell models
 SCAN_SIMULATOR = $(POPPY) sim --threads $(THREADS)
 
+# RTL TESTS OF THE PROJECT'S OWN
+# $(call rtl_sim,FILE_LIST,TOP,PLUSARGS): the RTL in the simulator's four states
+rtl_sim = $(POPPY) sim -f $(1) --top $(2) --threads $(THREADS) $(3)
+
 # FOUR-STATE RESET CHECK
 # $(call four_state_sim,FILE_LIST,TOP): the RTL from X, in the simulator's four states
 four_state_sim = $(POPPY) sim -f $(1) --top $(2) --threads $(THREADS)
