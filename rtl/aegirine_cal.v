@@ -46,7 +46,8 @@ module aegirine_cal #(
     wire       seq_root_clk;
     wire       hclk_root;
     wire       core_rst_sync_n;
-    wire       fifo_read_rst_n;
+    wire       seq_rst_sync_n;
+    wire       seq_live;
     wire       fifo_write_rst_n;
     wire       shadow_rst_n;
     wire       core_ready_hclk;
@@ -79,7 +80,8 @@ module aegirine_cal #(
         .seq_root_clk          (seq_root_clk),
         .hclk_root             (hclk_root),
         .core_rst_sync_n       (core_rst_sync_n),
-        .fifo_read_rst_n       (fifo_read_rst_n),
+        .seq_rst_sync_n        (seq_rst_sync_n),
+        .seq_live              (seq_live),
         .fifo_write_rst_n      (fifo_write_rst_n),
         .shadow_rst_n          (shadow_rst_n),
         .core_ready_hclk       (core_ready_hclk),
@@ -113,11 +115,13 @@ module aegirine_cal #(
         .scan_en     (scan_en),
         .seq_clk     (seq_root_clk),
         .write_rst_n (fifo_write_rst_n),
+        .seq_rst_n   (seq_rst_sync_n),
+        .seq_live    (seq_live),
         .seq_valid   (seq_valid),
         .seq_word    (seq_word),
         .seq_ready   (seq_ready),
         .core_clk    (core_root_clk),
-        .read_rst_n  (fifo_read_rst_n),
+        .read_rst_n  (core_rst_sync_n),
         .head_pop    (head_pop),
         .head_valid  (head_valid),
         .head_word   (head_word)
@@ -381,7 +385,9 @@ module aegirine_cal #(
 
     assign scan_out = 8'd0;
 
-    cal_channel u_ch0 (
+    cal_channel #(
+        .TONES (TONES)
+    ) u_ch0 (
         .clk            (channel_clk[0]),
         .rst_n          (channel_rst_n[0]),
         .adc_sample     (channel_sample[11:0]),
@@ -417,7 +423,9 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[7:0])
     );
 
-    cal_channel u_ch1 (
+    cal_channel #(
+        .TONES (TONES)
+    ) u_ch1 (
         .clk            (channel_clk[1]),
         .rst_n          (channel_rst_n[1]),
         .adc_sample     (channel_sample[23:12]),
@@ -453,7 +461,9 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[15:8])
     );
 
-    cal_channel u_ch2 (
+    cal_channel #(
+        .TONES (TONES)
+    ) u_ch2 (
         .clk            (channel_clk[2]),
         .rst_n          (channel_rst_n[2]),
         .adc_sample     (channel_sample[35:24]),
@@ -489,7 +499,9 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[23:16])
     );
 
-    cal_channel u_ch3 (
+    cal_channel #(
+        .TONES (TONES)
+    ) u_ch3 (
         .clk            (channel_clk[3]),
         .rst_n          (channel_rst_n[3]),
         .adc_sample     (channel_sample[47:36]),

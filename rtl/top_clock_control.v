@@ -14,8 +14,9 @@ module top_clock_control (
     output wire       seq_root_clk,
     output wire       hclk_root,
     output wire       core_rst_sync_n,
-    output wire       fifo_read_rst_n,
-    output wire       fifo_write_rst_n,
+    output wire       seq_rst_sync_n,       // sequencer reset, seen in seq_clk
+    output wire       seq_live,             // sequencer reset released, asserted in step with seq_clk
+    output wire       fifo_write_rst_n,     // core reset, seen in seq_clk
     output wire       shadow_rst_n,         // hresetn two hclk edges late
     output wire       core_ready_hclk,      // core out of reset, as seen in hclk
     output wire       hclk_ready_core,      // hclk side out of reset, as seen in core
@@ -67,8 +68,6 @@ module top_clock_control (
     );
 
     // RESET SYNCHRONIZERS
-    wire seq_rst_sync_n;
-    wire seq_rst_core_n;
     wire core_rst_seq_n;
 
     cal_reset_sync u_core_rst_sync (
@@ -85,13 +84,6 @@ module top_clock_control (
         .rst_sync_n (seq_rst_sync_n)
     );
 
-    cal_reset_sync u_seq_rst_core_sync (
-        .clk        (core_root_clk),
-        .rst_n      (seq_rst_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (seq_rst_core_n)
-    );
-
     cal_reset_sync u_core_rst_seq_sync (
         .clk        (seq_root_clk),
         .rst_n      (core_rst_n),
@@ -105,6 +97,29 @@ module top_clock_control (
         .test_mode  (test_mode),
         .rst_sync_n (core_ready_hclk)
     );
+
+    // SEQUENCER RESET IN STEP WITH SEQ_CLK
+    // The FIFO's write pointers keep their count through a sequencer reset, so the write side takes the
+    // reset's assertion two flops after the one that the port clears, never between edges. Test mode
+    // keeps the chain, which drives no reset pin.
+    reg seq_live_stage1;
+    reg seq_live_stage2;
+    reg seq_live_stage3;
+
+    always @(posedge seq_root_clk or negedge seq_rst_n) begin
+        if (!seq_rst_n) begin
+            seq_live_stage1 <= 1'b0;
+        end else begin
+            seq_live_stage1 <= 1'b1;
+        end
+    end
+
+    always @(posedge seq_root_clk) begin
+        seq_live_stage2 <= seq_live_stage1;
+        seq_live_stage3 <= seq_live_stage2;
+    end
+
+    assign seq_live = seq_live_stage3;
 
     // HCLK RESET
     // hresetn is released in step with hclk, so the slave takes it directly. The
@@ -137,8 +152,7 @@ module top_clock_control (
     // Scan flops must never drive a reset pin, so test mode passes the port through
     assign shadow_rst_n = test_mode ? hresetn : shadow_stage2;
 
-    assign fifo_read_rst_n  = core_rst_sync_n & seq_rst_core_n;
-    assign fifo_write_rst_n = seq_rst_sync_n & core_rst_seq_n;
+    assign fifo_write_rst_n = core_rst_seq_n;
 
     // FRAME COUNTER
     always @(posedge core_root_clk or negedge core_rst_sync_n) begin

@@ -103,6 +103,7 @@ module top_core_access (
     reg  [3:0]  table_busy;
     reg  [3:0]  fill_recent;
     reg         acknowledge;
+    reg         results_open;               // results may load; low from the answer to the next request
     reg         result_error;
     reg  [31:0] result_data;
 
@@ -128,6 +129,7 @@ module top_core_access (
     end
 
     wire [31:0] table_read_data = tbl_read_data[32*table_channel +: 32];
+    wire        request_taken   = state == IDLE && request_core && results_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -136,8 +138,7 @@ module top_core_access (
             table_channel        <= 2'd0;
             table_busy           <= 4'd0;
             acknowledge          <= 1'b0;
-            result_error         <= 1'b0;
-            result_data          <= 32'd0;
+            results_open         <= 1'b0;
             drop_clear           <= 1'b0;
             capture_arm          <= 4'd0;
             tbl_request          <= 4'd0;
@@ -153,8 +154,9 @@ module top_core_access (
 
             case (state)
                 IDLE: begin
-                    abandoned <= 1'b0;
-                    if (request_core) begin
+                    abandoned    <= 1'b0;
+                    results_open <= 1'b1;
+                    if (request_taken) begin
                         case (region)
                             2'd1: begin
                                 table_channel <= address_channel;
@@ -163,9 +165,8 @@ module top_core_access (
                                     table_busy[address_channel]  <= 1'b1;
                                     state                        <= TABLE;
                                 end else begin
-                                    result_error <= 1'b1;
-                                    result_data  <= 32'd0;
                                     acknowledge  <= 1'b1;
+                                    results_open <= 1'b0;
                                     state        <= ANSWER;
                                 end
                             end
@@ -174,11 +175,8 @@ module top_core_access (
                                 state                <= CAPTURE;
                             end
                             default: begin
-                                result_error <= 1'b0;
-                                result_data  <= register_data;
                                 if (write) begin
                                     if (register_word == 4'd5) begin
-                                        result_error <= fill_refused;
                                         if (!fill_refused) begin
                                             tbl_fill <= fill_mask;
                                         end
@@ -190,8 +188,9 @@ module top_core_access (
                                         drop_clear <= 1'b1;
                                     end
                                 end
-                                acknowledge <= 1'b1;
-                                state       <= ANSWER;
+                                acknowledge  <= 1'b1;
+                                results_open <= 1'b0;
+                                state        <= ANSWER;
                             end
                         endcase
                     end
@@ -201,9 +200,8 @@ module top_core_access (
                         abandoned <= 1'b1;
                     end
                     if (tbl_done[table_channel]) begin
-                        result_error <= 1'b0;
-                        result_data  <= write ? 32'd0 : table_read_data;
                         acknowledge  <= ~abandoned & request_core;
+                        results_open <= abandoned | ~request_core;
                         state        <= (abandoned | ~request_core) ? IDLE : ANSWER;
                     end
                 end
@@ -212,9 +210,8 @@ module top_core_access (
                         abandoned <= 1'b1;
                     end
                     if (capture_read_done) begin
-                        result_error <= 1'b0;
-                        result_data  <= capture_read_data;
                         acknowledge  <= ~abandoned & request_core;
+                        results_open <= abandoned | ~request_core;
                         state        <= (abandoned | ~request_core) ? IDLE : ANSWER;
                     end
                 end
@@ -231,9 +228,61 @@ module top_core_access (
         end
     end
 
+    // RESULTS
+    // The results have no reset, since hclk may take them in the cycle that a core reset begins. They
+    // load only while results_open is high, which falls with the answer and is cleared by the core
+    // reset, so a reset never disturbs an answer that hclk can see.
+    reg        result_load;
+    reg        result_error_next;
+    reg [31:0] result_data_next;
+
+    always @(*) begin
+        result_load       = 1'b0;
+        result_error_next = 1'b0;
+        result_data_next  = register_data;
+        case (state)
+            IDLE: begin
+                if (request_core) begin
+                    case (region)
+                        2'd1: begin
+                            result_load       = ~running[address_channel];
+                            result_error_next = 1'b1;
+                            result_data_next  = 32'd0;
+                        end
+                        2'd2: begin
+                            result_load = 1'b0;
+                        end
+                        default: begin
+                            result_load       = 1'b1;
+                            result_error_next = write & (register_word == 4'd5) & fill_refused;
+                        end
+                    endcase
+                end
+            end
+            TABLE: begin
+                result_load      = tbl_done[table_channel];
+                result_data_next = write ? 32'd0 : table_read_data;
+            end
+            CAPTURE: begin
+                result_load      = capture_read_done;
+                result_data_next = capture_read_data;
+            end
+            default: begin
+                result_load = 1'b0;
+            end
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (result_load && results_open) begin
+            result_error <= result_error_next;
+            result_data  <= result_data_next;
+        end
+    end
+
     // Fields shared by the four channels, held until the next request. The table fields load on a
     // table access only, so their clock is gated.
-    wire table_load = state == IDLE && request_core && region == 2'd1;
+    wire table_load = request_taken && region == 2'd1;
     wire table_clk;
 
     cal_clock_gate u_table_gate (
@@ -251,7 +300,7 @@ module top_core_access (
     end
 
     always @(posedge clk) begin
-        if (state == IDLE && request_core && region == 2'd2) begin
+        if (request_taken && region == 2'd2) begin
             capture_read_channel <= address[11:10];
             capture_read_index   <= address[9:2];
         end
@@ -265,7 +314,7 @@ module top_core_access (
     end
 
     always @(posedge clk) begin
-        if (rst_n && state == IDLE && request_core && region == 2'd1) begin
+        if (rst_n && request_taken && region == 2'd1) begin
             assert (table_load);
         end
     end

@@ -65,14 +65,9 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the test controller holds the resets inactive while the chains shift"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clock_control.u_core_rst_sync.stage2", "u_clock_control.u_seq_rst_core_sync.stage2"]
-reason = "the FIFO's read-side reset enters the write side only through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge", "u_clock_control.host_up"]
-reason = "Gray pointers of the envelope FIFO, the four-phase commit and host-access handshakes, and the hclk side's out-of-reset flag"
+from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_seq_fifo.flush_request", "u_seq_fifo.flushing", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge", "u_clock_control.host_up"]
+reason = "Gray pointers and the four-phase flush handshake of the envelope FIFO, the four-phase commit and host-access handshakes, and the hclk side's out-of-reset flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -94,7 +89,8 @@ reason = "host access words, held stable from the request until the acknowledge 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_access.result_data", "u_core_access.result_error"]
-reason = "access results, held in core until the synchronized acknowledge has been taken in hclk"
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.state"]
+reason = "access results, loaded before the acknowledge rises and, having no reset, held through a core reset too until the synchronized acknowledge has been taken in hclk"
 
 [[allow]]
 what = "unread_input"
