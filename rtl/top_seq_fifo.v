@@ -1,4 +1,4 @@
-// Sixteen-word asynchronous envelope FIFO with Gray pointers, a registered head and a flush handshake.
+// Sixteen-word asynchronous envelope FIFO with Gray pointers, a registered head and a flush on the sequencer reset.
 module top_seq_fifo (
     input  wire        scan_en,
     input  wire        seq_clk,
@@ -19,19 +19,15 @@ module top_seq_fifo (
     reg [35:0] storage [0:15];
     reg  [4:0] read_bin;
     reg  [4:0] read_gray_core;
-    reg        flushing;
 
     // WRITE SIDE
-    // A sequencer reset stops the write side at a seq_clk edge and empties the read side through the
-    // flush handshake. The pointers keep their count, so the read side never sees them jump.
+    // A sequencer reset stops the pointers only in step with seq_clk, and they keep their count, so the
+    // read side never sees them jump. The read side is emptied by the flush instead.
     reg  [4:0] write_bin;
     reg  [4:0] write_gray;
-    reg        written;                     // words taken since the last core reset or flush
-    reg        flush_request;
-    reg        flushed;                     // this sequencer reset's flush is over
     reg        accepting;
+    reg        port_open;                   // low from the sequencer reset, and the flush request to core
     wire [4:0] read_gray_seq;
-    wire       flushing_seq;
 
     genvar i;
     generate
@@ -45,50 +41,16 @@ module top_seq_fifo (
         end
     endgenerate
 
-    cal_sync u_flushing_sync (
-        .clk   (seq_clk),
-        .rst_n (write_rst_n),
-        .d     (flushing),
-        .q     (flushing_seq)
-    );
-
-    // FLUSH REQUEST
-    // Four phases: a request rises only once the last acknowledge has fallen, and falls with the next.
-    // Without words since the last core reset or flush there is nothing to empty, so a sequencer reset
-    // that overlaps a core reset asks for no flush and the port is ready as soon after both.
-    wire write_take;
-
     always @(posedge seq_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-            written       <= 1'b0;
-            flush_request <= 1'b0;
-            flushed       <= 1'b0;
-            accepting     <= 1'b0;
+            accepting <= 1'b0;
         end else begin
-            if (flush_request) begin
-                flush_request <= ~flushing_seq;
-            end else begin
-                flush_request <= ~seq_live & ~flushed & written & ~flushing_seq;
-            end
-            flushed <= ~seq_live & (flushed | (flush_request & flushing_seq));
-
-            if (flush_request && flushing_seq) begin
-                written <= 1'b0;
-            end else if (write_take) begin
-                written <= 1'b1;
-            end
-
-            accepting <= seq_live & ~flush_request;
+            accepting <= seq_live;
         end
     end
 
-    wire full = (write_gray == {~read_gray_seq[4:3], read_gray_seq[2:0]});
-    assign write_take = seq_valid & accepting & ~full;
-
-    // The port falls at once with either reset. A word taken in the cycles before accepting follows is
-    // emptied by the flush, as the sequencer expects of a word that it saw refused.
-    reg port_open;
-
+    // The port falls at once with the reset, before accepting follows. Words taken in between reach
+    // core after the flush request, so the flush empties them with the rest.
     always @(posedge seq_clk or negedge seq_rst_n) begin
         if (!seq_rst_n) begin
             port_open <= 1'b0;
@@ -96,6 +58,9 @@ module top_seq_fifo (
             port_open <= 1'b1;
         end
     end
+
+    wire full = (write_gray == {~read_gray_seq[4:3], read_gray_seq[2:0]});
+    wire write_take = seq_valid & accepting & ~full;
 
     assign seq_ready = port_open & accepting & ~full;
 
@@ -138,8 +103,11 @@ module top_seq_fifo (
     endgenerate
 
     // READ SIDE
-    wire [4:0] write_gray_core;
-    wire       flush_core;
+    // The write pointer takes one flop more than the flush request, so that a word taken after the
+    // request was raised is never seen before it.
+    wire [4:0] write_gray_sync;
+    reg  [4:0] write_gray_core;
+    wire       port_open_core;
 
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_write_pointer_sync
@@ -147,22 +115,31 @@ module top_seq_fifo (
                 .clk   (core_clk),
                 .rst_n (read_rst_n),
                 .d     (write_gray[i]),
-                .q     (write_gray_core[i])
+                .q     (write_gray_sync[i])
             );
         end
     endgenerate
 
+    always @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            write_gray_core <= 5'd0;
+        end else begin
+            write_gray_core <= write_gray_sync;
+        end
+    end
+
     cal_sync u_flush_sync (
         .clk   (core_clk),
         .rst_n (read_rst_n),
-        .d     (flush_request),
-        .q     (flush_core)
+        .d     (port_open),
+        .q     (port_open_core)
     );
 
     // FLUSH
     // While the request stands, the read pointer follows the write pointer and the head empties at
     // core edges, so the dispatcher sees the head word either whole or gone.
-    reg [4:0] write_bin_core;
+    wire       flush = ~port_open_core;
+    reg  [4:0] write_bin_core;
 
     always @(*) begin
         write_bin_core[4] = write_gray_core[4];
@@ -173,7 +150,7 @@ module top_seq_fifo (
     end
 
     wire       empty = (read_gray_core == write_gray_core);
-    wire       head_load = (~head_valid | head_pop) & ~empty & ~flush_core;
+    wire       head_load = (~head_valid | head_pop) & ~empty & ~flush;
     wire [4:0] read_bin_next = read_bin + 5'd1;
 
     always @(posedge core_clk or negedge read_rst_n) begin
@@ -181,11 +158,8 @@ module top_seq_fifo (
             read_bin       <= 5'd0;
             read_gray_core <= 5'd0;
             head_valid     <= 1'b0;
-            flushing       <= 1'b0;
         end else begin
-            flushing <= flush_core;
-
-            if (flush_core) begin
+            if (flush) begin
                 read_bin       <= write_bin_core;
                 read_gray_core <= write_gray_core;
             end else if (head_load) begin
@@ -195,7 +169,7 @@ module top_seq_fifo (
 
             if (head_load) begin
                 head_valid <= 1'b1;
-            end else if (head_pop || flush_core) begin
+            end else if (head_pop || flush) begin
                 head_valid <= 1'b0;
             end
         end

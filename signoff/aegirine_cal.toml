@@ -66,8 +66,8 @@ reason = "test mode bypasses the reset synchronizers, and the test controller ho
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_seq_fifo.flush_request", "u_seq_fifo.flushing", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge", "u_clock_control.host_up"]
-reason = "Gray pointers and the four-phase flush handshake of the envelope FIFO, the four-phase commit and host-access handshakes, and the hclk side's out-of-reset flag"
+from = ["u_seq_fifo.write_gray", "u_seq_fifo.read_gray_core", "u_seq_fifo.port_open", "u_commit.request", "u_commit.acknowledge", "u_core_access.request", "u_core_access.acknowledge", "u_clock_control.host_up"]
+reason = "Gray pointers of the envelope FIFO and its flush request, which a sequencer reset raises, the four-phase commit and host-access handshakes, and the hclk side's out-of-reset flag"
 
 [[crossing]]
 scheme = "qualified"
