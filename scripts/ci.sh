@@ -36,6 +36,9 @@ for level in cal_channel aegirine_cal; do
     step "signoff-function-$level" make signoff-quick-$level THREADS=$threads
 done
 
+# THE PROJECT'S OWN RESET AND TONE-COUNT TESTS
+step bench-resets make bench-resets THREADS=$threads
+
 # FLOW AT FULL SIZE
 step flow make ci-flow THREADS=$threads
 step route-check scripts/check_route.sh cal_channel aegirine_cal
