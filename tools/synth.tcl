@@ -32,7 +32,7 @@ set_keep_registers
 
 # SOURCES
 set options [list -top $top]
-if {$tones ne ""} { lappend options -parameter TONES=$tones }
+if {$tones ne ""} { lappend options -define CAL_TONES=$tones }
 foreach module $blackbox { lappend options -blackbox $module }
 read_rtl {*}$options {*}$files
 
@@ -42,21 +42,7 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -effort medium -stages $out/stages
 
 # RESULTS
-# A black box is hardened at the parameters that its instances pass, so its instances are written
-# bare for the tools that read the netlist
 write_netlist $out/$top.v
-if {$blackbox ne ""} {
-    set netlist [open $out/$top.v]
-    set text [read $netlist]
-    close $netlist
-    foreach module $blackbox {
-        set pattern [string map [list MODULE $module] {(\n *MODULE) #\((\.\w+\([^()]*\),? *)+\) }]
-        regsub -all $pattern $text {\1 } text
-    }
-    set netlist [open $out/$top.v w]
-    puts -nonewline $netlist $text
-    close $netlist
-}
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt
