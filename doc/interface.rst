@@ -9,7 +9,10 @@ level ``aegirine_cal`` and of the hardened channel ``cal_channel``, fully
 enough to build a reference model and a testbench from.
 
 ``TONES`` is the number of tones per channel. It is 4 in this design. Figures
-below that depend on it are given for 4, with the rule for other values.
+below that depend on it are given for 4, with the rule for other values. The
+top and the channel take it from one header (``rtl/cal_tones.vh``), whose
+define ``CAL_TONES`` sets it for the whole design, so that the hardened
+channel is always built and instantiated with the top's count.
 
 Clocks and resets
 -----------------
@@ -70,16 +73,20 @@ What a reset of one domain alone does:
        every channel reset asserted), capture control, the drop counter and
        the frame number. The read side of the envelope FIFO is reset and the
        write side is reset too, so the FIFO is empty afterwards. A pending
-       commit or host access ends with ERROR (see below). Table and capture
+       commit is withdrawn: ``COMMIT_STATUS`` clears and the transfers behind
+       it go on. A pending host access ends with ERROR, or with the answer
+       that ``core`` gave before the reset. Table and capture
        SRAM contents are undefined afterwards: the reset is asserted
        asynchronously and can cut short an SRAM write in flight, in any
        entry. Software fills each channel's tables (or writes every entry)
        after a core reset, before the channel's first word, and reads a
        capture memory only after a capture has written it.
    * - ``seq_rst_n``
-     - Resets the write side of the envelope FIFO and, through a reset
-       synchronizer in ``core``, its read side, so the FIFO is empty
-       afterwards. Held words and everything else in ``core`` are kept.
+     - Stops the write side of the envelope FIFO and, through a
+       synchronizer in ``core``, flushes its read side, so the FIFO is empty
+       afterwards. The flush acts at ``core_clk`` edges: the word at the FIFO
+       head is either moved whole into its held word or discarded. Held
+       words and everything else in ``core`` are kept.
    * - ``hresetn``
      - Resets the AHB-Lite slave and, two ``hclk`` edges later, every shadow
        register. The active configuration is never changed by ``hresetn``
@@ -245,6 +252,8 @@ Top-level ports
      - 1
      - seq
      - envelope word taken when valid and ready are high at a rising edge
+       (``seq_valid`` may fall, and ``seq_word`` change, before the word is
+       taken)
    * - ``seq_word``
      - in
      - 36
@@ -302,18 +311,19 @@ Sequencer words and the dispatcher
 
 Words taken at the sequencer port enter a 16-deep asynchronous FIFO. Out of
 reset, ``seq_ready`` is low only while the FIFO is full as its write side
-sees it, with the read pointer brought over by a two-flop synchronizer: it is
-high from the end of the reset (above) at least until the 16th word after
-that reset has been taken, whatever the core does. The dispatcher in
-``core`` looks at the word at the FIFO head in every cycle:
+sees it, with the read pointer brought over by a two-flop synchronizer.
+``seq_ready`` rises within 4 ``seq_clk`` cycles after the later of
+``core_rst_n`` and ``seq_rst_n`` rises, and is then high at least until the
+16th word after that reset has been taken, whatever the core does. The
+dispatcher in ``core`` looks at the word at the FIFO head in every cycle:
 
 - A word for a channel that is not running, or with a tone index of ``TONES``
   or more, is removed and counted in ``DROP_COUNT``.
 - A word for tone ``t`` of channel ``c`` is moved into the held word of
   ``(c, t)`` if that held word is empty or has been released at least once,
-  or if channel ``c`` is filling its tables (from the cycle that the
-  ``FILL`` write reaches ``core`` to the end of the fill): then it replaces
-  the held word at once, released or not. Otherwise it waits at the head,
+  or if channel ``c`` is filling its tables (from the cycle after the one in
+  which the ``FILL`` write reaches ``core`` to the end of the fill): then it
+  replaces the held word at once, released or not. Otherwise it waits at the head,
   and the words behind it wait too. So a fill never holds up the words of
   the other channels; the last word of each tone that arrives during the
   fill is the one released after it.
@@ -428,8 +438,10 @@ If bit ``t`` of ``LMS_ENABLE`` is set, the entry of bin ``a[14:7]`` of table
     gain       = clamp(g + (E >>> GAIN_STEP_t), 0, 0xFFFF)
     correction = (q - (Im >>> PHASE_STEP_t)) mod 2^16
 
-The write lands within 24 core cycles after the last sample of the window
-was on ``adc_sample``. ``SCALE_t``, the steps and bit ``t`` of
+With L the cycle in which the window's last sample is on ``adc_sample``, the
+SRAM write is in cycle L + 18 at the latest, so a read in cycle L + 19 or
+later sees it. The residual reaches the capture at most 17 core cycles after
+the window's last sample. ``SCALE_t``, the steps and bit ``t`` of
 ``LMS_ENABLE`` are read while the update is computed, each in one cycle
 between the window's last sample and the write: an update whose window's
 last sample was on ``adc_sample`` at least 2 core cycles after the cycle of
@@ -469,13 +481,20 @@ channel ``c``:
   frame: the channel takes ``FREQUENCY_t`` and ``LOOP_DELAY`` in its first
   cycle and loads each NCO with the phase that the rule below gives. The
   channel's running status rises at frame count 0 of the next frame.
-- Stop, when the bit is 0 and the channel is running: running falls in the
-  first cycle of the stop, and no further word is released to the channel.
-  When the channel's pipeline and table port are idle, its reset is asserted
-  and its gate closes in the next cycle.
+- Stop, when the bit is 0 and the channel is running: the stop begins in the
+  first cycle with the new active set, in which a word can still be
+  released to the channel. From the next cycle no word is released and
+  running reads 0. When the channel's pipeline and table port are idle, its
+  reset is asserted in the next cycle and its gate closes in the cycle
+  after, which ends the stop.
 
-A stop waits for a fill in progress to end. A change of the bit while a start
-or stop is in progress takes effect once it is done. A stopped channel keeps
+Running falls at once, and the channel reset and the gate wait for a fill in
+progress to end. A stop ends at most ``LOOP_DELAY`` + 57 core cycles after
+running falls, since the windows of the words released before it drain
+first, or 6 cycles after the fill that it waits for ends. Windows that end
+after running falls give no residual, and those that have not ended when the
+channel reset is asserted give no update either. A change of the bit while a
+start or stop is in progress takes effect once it is done. A stopped channel keeps
 its tables (but see the core reset above). Its outputs are masked by the running status at the top, so no
 corrected word and no residual of a channel that is not running is seen.
 
@@ -529,7 +548,9 @@ Fill
 Writing a mask to ``FILL`` starts a fill of every table of each named
 channel. It writes gain 0x8000 and correction 0 into bin 0 to 255 of every
 table, one bin per cycle in all tables at once, so it takes 256 cycles. The
-write ends with ERROR, and starts nothing, if a named channel is not running.
+fill ends, and releases resume, at most 260 core cycles after the ``FILL``
+write reaches ``core``. The write ends with ERROR, and starts nothing, if a
+named channel is not running.
 While a channel fills, its releases are held back, host table accesses wait
 and windows give no residual and no update. A fill command to a channel that
 is already filling restarts its fill at bin 0.
@@ -556,10 +577,12 @@ AHB-Lite slave
 
 Only 32-bit transfers (``hsize`` = 2) to word addresses are served. A
 transfer of another size, to an unaligned or unmapped address, or a write to
-a read-only address, ends with the two-cycle ERROR response. ``IDLE`` and
+a read-only address, ends with the two-cycle ERROR response, with no wait state
+before it other than those of a pending commit. ``IDLE`` and
 ``BUSY`` transfers end OKAY with no wait state and no effect. Reads and
 writes of hclk registers take one wait state. Core accesses take the
-handshake, which is about two ``hclk`` and three ``core`` cycles each way.
+handshake, and one that no fill or pending commit holds ends after at most 7
+wait states.
 
 Register map
 ~~~~~~~~~~~~
@@ -676,10 +699,11 @@ Ordering where requests meet
        once, except while the channel fills: then the second replaces the
        first at once.
    * - Fill and a release of the same channel
-     - A release in the cycle that the ``FILL`` write reaches ``core``, or
-       later, waits until the fill has ended. A word released earlier is
-       read from its table before the fill's first write and is corrected
-       with the entry as it was.
+     - A word released in the cycle after the one in which the ``FILL``
+       write reaches ``core`` gives no corrected word, and later releases
+       wait until the fill has ended. A word released earlier is read from
+       its table before the fill's first write and is corrected with the
+       entry as it was.
    * - Commit that stops a channel and a host access to it
      - An access accepted in ``core`` before running falls completes OKAY.
        An access that reaches ``core`` after it ends with ERROR.

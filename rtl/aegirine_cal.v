@@ -1,7 +1,7 @@
 // Aegirine-CAL top level: host and sequencer ports, configuration, clock control and capture around four channels.
-module aegirine_cal #(
-    parameter TONES = 4
-) (
+`include "cal_tones.vh"
+
+module aegirine_cal (
     input  wire         core_clk,
     input  wire         core_rst_n,
     input  wire         scan_clk,
@@ -35,6 +35,8 @@ module aegirine_cal #(
     output wire [31:0]  hrdata
 );
 
+    // The channels take the same count from the same header, since a hardened block is built at one
+    localparam TONES      = `CAL_TONES;
     localparam BANK_BITS  = 9 + 57 * TONES;
     localparam FREQUENCY  = 9 + TONES;
     localparam SCALE      = FREQUENCY + 32 * TONES;
@@ -385,9 +387,7 @@ module aegirine_cal #(
 
     assign scan_out = 8'd0;
 
-    cal_channel #(
-        .TONES (TONES)
-    ) u_ch0 (
+    cal_channel u_ch0 (
         .clk            (channel_clk[0]),
         .rst_n          (channel_rst_n[0]),
         .adc_sample     (channel_sample[11:0]),
@@ -423,9 +423,7 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[7:0])
     );
 
-    cal_channel #(
-        .TONES (TONES)
-    ) u_ch1 (
+    cal_channel u_ch1 (
         .clk            (channel_clk[1]),
         .rst_n          (channel_rst_n[1]),
         .adc_sample     (channel_sample[23:12]),
@@ -461,9 +459,7 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[15:8])
     );
 
-    cal_channel #(
-        .TONES (TONES)
-    ) u_ch2 (
+    cal_channel u_ch2 (
         .clk            (channel_clk[2]),
         .rst_n          (channel_rst_n[2]),
         .adc_sample     (channel_sample[35:24]),
@@ -499,9 +495,7 @@ module aegirine_cal #(
         .scan_out       (channel_scan_out[23:16])
     );
 
-    cal_channel #(
-        .TONES (TONES)
-    ) u_ch3 (
+    cal_channel u_ch3 (
         .clk            (channel_clk[3]),
         .rst_n          (channel_rst_n[3]),
         .adc_sample     (channel_sample[47:36]),

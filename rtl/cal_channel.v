@@ -1,6 +1,8 @@
 // Hardened calibration channel: demodulation, predistortion and LMS of TONES tones.
+`include "cal_tones.vh"
+
 module cal_channel #(
-    parameter TONES = 4
+    parameter TONES = `CAL_TONES
 ) (
     input  wire                clk,
     input  wire                rst_n,

@@ -9,14 +9,14 @@ expression=$3
 work=build/gate-check/$name
 rm -rf "$work"
 mkdir -p "$work/rtl"
-cp rtl/*.v "$work/rtl/"
+cp rtl/*.v rtl/*.vh "$work/rtl/"
 sed -i "$expression" "$work/rtl/$(basename "$file")"
 if cmp -s "$file" "$work/rtl/$(basename "$file")"; then
     echo "FAIL $name: the edit changed nothing in $file"
     exit 1
 fi
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s|rtl/|$work/rtl/|g")
-make -s bench-build BENCH_DIR="$work/bench" BENCH_RTL="$rtl" BENCH_JOBS=4 > "$work/build.log" 2>&1 || {
+make -s bench-build BENCH_DIR="$work/bench" BENCH_RTL="$rtl" BENCH_INC="$work/rtl" BENCH_JOBS=4 > "$work/build.log" 2>&1 || {
     echo "FAIL $name: the testbench did not build"
     tail -5 "$work/build.log"
     exit 1

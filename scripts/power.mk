@@ -27,6 +27,7 @@ $(POWER_SOURCE)/rtl/%.v:
 	$(if $(POWER_COMMIT_ID),,$(error POWER_COMMIT=$(POWER_COMMIT) names no commit))
 	@mkdir -p $(@D)
 	git show $(POWER_COMMIT_ID):rtl/$*.v > $@.new && mv $@.new $@
+	git show $(POWER_COMMIT_ID):rtl/cal_tones.vh > $(@D)/cal_tones.vh 2>/dev/null || true
 endif
 
 # BUILD
@@ -34,7 +35,7 @@ $(POWER_SOURCE)/obj/bench: $(POWER_RTL) $(BENCH_FILES) $(POWER_MONITOR) tb/cell_
 	@mkdir -p $(POWER_SOURCE)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) \
-	  --top-module $(BENCH_TOP) --Mdir $(POWER_SOURCE)/obj -o bench \
+	  -I$(if $(POWER_COMMIT),$(POWER_SOURCE)/rtl,rtl) --top-module $(BENCH_TOP) --Mdir $(POWER_SOURCE)/obj -o bench \
 	  tb/cell_models.sv $(KIT_SRAM_MODELS) $(POWER_RTL) $(POWER_MONITOR) $(BENCH_FILES) \
 	  > $(POWER_SOURCE)/build.log 2>&1 || (tail -20 $(POWER_SOURCE)/build.log; exit 1)
 

@@ -6,6 +6,7 @@ BENCH_FILES := tb/cal_model_pkg.sv tb/aom_model.sv tb/aegirine_cal_tb.sv
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD := 6.4516
+BENCH_INC ?= rtl
 BENCH_JOBS := 2
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,7 +20,7 @@ bench-build: $(BENCH_DIR)/obj/bench
 $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) tb/cell_models.sv design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) \
+	  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) -I$(BENCH_INC) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench \
 	  tb/cell_models.sv $(KIT_SRAM_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 

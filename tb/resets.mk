@@ -6,7 +6,9 @@ RESETS_DIR ?= build/bench/resets
 RESETS_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # name:top:plusargs, one after another
-RESETS_TESTS := core_reset:reset_domain_tb:+test=core_reset seq_reset:reset_domain_tb:+test=seq_reset tones:tones_tb:
+# The tone-count cases set the count of the whole design, top and channels, through its header's define
+RESETS_TESTS := core_reset:reset_domain_tb:+test=core_reset seq_reset:reset_domain_tb:+test=seq_reset \
+	tones_2:tones_tb:+define+CAL_TONES=2 tones_3:tones_tb:+define+CAL_TONES=3 tones_5:tones_tb:+define+CAL_TONES=5
 
 .PHONY: bench-resets
 
