@@ -4,6 +4,7 @@ include flow/handoff.mk
 include flow/densities.mk
 -include tb/bench.mk
 -include tb/resets.mk
+-include tb/bounds.mk
 include scripts/power.mk
 
 .DEFAULT_GOAL := synth
@@ -98,7 +99,7 @@ early-%: $$(EARLY_$$*)
 # The top's global route at four placement densities runs too; a miss listed in signoff/pending
 # is reported as open and the run goes on
 signoff: signoff-cal_channel signoff-aegirine_cal
-	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist bench-resets THREADS=$(THREADS)
+	$(MAKE) signoff-scripts scan-shift bench-4state bench-4state-netlist bench-resets bench-bounds THREADS=$(THREADS)
 	@$(MAKE) route-densities THREADS=$(THREADS) || { grep -q '^route-densities ' signoff/pending \
 		&& echo "OPEN route-densities: $$(grep '^route-densities ' signoff/pending | cut -c1-200)"; }
 

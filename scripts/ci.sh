@@ -36,8 +36,9 @@ for level in cal_channel aegirine_cal; do
     step "signoff-function-$level" make signoff-quick-$level THREADS=$threads
 done
 
-# THE PROJECT'S OWN RESET AND TONE-COUNT TESTS
+# THE PROJECT'S OWN RESET, TONE-COUNT AND INTERFACE-BOUND TESTS
 step bench-resets make bench-resets THREADS=$threads
+step bench-bounds make bench-bounds THREADS=$threads
 
 # FLOW AT FULL SIZE
 step flow make ci-flow THREADS=$threads
