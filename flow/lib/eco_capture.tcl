@@ -17,6 +17,28 @@ proc eco_repair {} {
     set cells [$block getInsts]
     repair_timing -setup -setup_margin $capture_setup_margin -skip_size_down -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $capture_hold_margin {*}[setting REPAIR_HOLD_OPTIONS {}]
+
+    # Removal at reset pins, which the hold repair leaves alone: each reset pin whose removal slack
+    # misses the margin gets a delay cell of its own. The pin's net may be a reset tree's, which the
+    # repairs otherwise keep, so it is opened for the insertion alone.
+    set padded 0
+    foreach end [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $capture_hold_margin] {
+        set pin [get_property $end endpoint]
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL"} {
+            error "removal end [get_full_name $pin] is no cell pin"
+        }
+        set net [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+            -buffer_name removal_pad_$padded -net_name removal_pad_${padded}_net
+        $net setDoNotTouch $kept
+        puts [format "FLOW eco_capture: removal %.3f ns at %s, padded" [expr {[$end slack] * 1e9}] [get_full_name $pin]]
+        incr padded
+    }
+
     foreach inst [$block getInsts] {
         if {$inst ni $cells} {
             $inst setDoNotTouch 1
