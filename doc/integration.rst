@@ -334,8 +334,10 @@ reset must be held low for at least 100 ns with every clock running.
        cycle that starts there
    * - ``seq_rst_n``
      - north
-     - through a two-flop synchronizer in ``seq``, and into ``core`` for the
-       FIFO's read side
+     - through a two-flop synchronizer in ``seq``; ``core`` empties the
+       FIFO's read side through a synchronizer of the flush that the reset
+       raises, and ``seq_ready`` rises within 4 ``seq_clk`` cycles after the
+       later of ``core_rst_n`` and ``seq_rst_n`` rises
    * - ``hresetn``
      - north
      - synchronous, at most 4 ns after a rising ``hclk`` edge, with the

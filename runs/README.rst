@@ -419,3 +419,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.5% final (cells 522,908 and 403,370 um2)
+   * - `30 <30-release-1.7-resets.rst>`_
+     - 673d7e2
+     - cal_channel, aegirine_cal
+     - RTL mends of release 1.7 (core reset and the host-access results, sequencer reset and the FIFO head, one tone count for both levels), make bench-resets and make bench-bounds; the capture round pads reset pins under its removal margin; channel SIGNOFF PASS with --release on release 1.6's layout, top signed off with --record: SIGNOFF OPEN (mutants, tool: row), power 154.57 mW
+     - 0 (sign-off +0.289)
+     - 0
+     - +0.070 (fast, sign-off, shift)
+     - top 15 Metal4 edges at density 0.55 (5 gcells of the report), all in the south arm's bank stretch; 87 / 8 / 15 / 5 at 0.45 to 0.60
+     - 0 router violations, DRC deck clean
+     - 840,793 (cross)
+     - 71.9% final (cells 406,433 um2)

@@ -2,19 +2,19 @@ name,figure,value
 aegirine_cal,bench_latency_cycles,8
 aegirine_cal,bench_update_interval_cycles,32
 aegirine_cal,bench_word_interval_cycles,32
-aegirine_cal,cell_area_um2,403370
+aegirine_cal,cell_area_um2,406433
 aegirine_cal,core_area_um2,5.35226e+06
 aegirine_cal,die_area_um2,5.38757e+06
-aegirine_cal,excepted_endpoints,7442
+aegirine_cal,excepted_endpoints,7386
 aegirine_cal,exceptions,19
-aegirine_cal,hold_slack_ns,0.074277
+aegirine_cal,hold_slack_ns,0.070161
 aegirine_cal,max_delays_ns,6.4516
 aegirine_cal,period_ns,6.4516
-aegirine_cal,power_mw,154.69
-aegirine_cal,setup_slack_ns,0.333658
-aegirine_cal,synth_cells,9136
-aegirine_cal,timed_endpoints,38948
-aegirine_cal,wire_length_um,1.83085e+06
+aegirine_cal,power_mw,154.571
+aegirine_cal,setup_slack_ns,0.288774
+aegirine_cal,synth_cells,9184
+aegirine_cal,timed_endpoints,38920
+aegirine_cal,wire_length_um,1.89353e+06
 cal_channel,bench_latency_cycles,8
 cal_channel,bench_update_interval_cycles,32
 cal_channel,bench_word_interval_cycles,32

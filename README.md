@@ -59,7 +59,14 @@ Commit 7e6b983 keeps each configuration bank's read word inside the bank,
 after the top's congestion report of run 08. Commit 5fb8432 gates the banks
 that the power table of run 14 names (doc/power_table_1.2.rst), with the table's
 bank labels in its message; it changes no port, register or wait state.
-Releases 1.3 to 1.6 change no RTL.
+Releases 1.3 to 1.6 change no RTL. Release 1.7 mends three defects against
+the interface specification (run 30): a core reset no longer clears the
+host-access results that `hclk` may be taking (commit 3648c04), a sequencer
+reset reaches `core` only through the FIFO's flush, so that the head that
+the dispatcher samples changes only at `core_clk` edges (676128f), and the
+top and the channels take the tone count from one header (71f7c67). The
+ports and the register map are unchanged; the bounds that the specification
+now states are those of the design (d888375).
 
 ## Releases
 
@@ -271,8 +278,6 @@ Open:
   (runs 18 and 22 list them). The channel's DRC took 839 s in run 21,
   366 s in run 22 and 935 s in run 23 on the same layout, the last beside
   other runs. The cause of the variation is not known.
-- The specification states no bound in cycles for how long a channel's stop
-  lasts, nor which cycle is a stop's first relative to a commit's apply.
 - Capture runs at the scan period of 40 ns, so no functional path is tested
   at speed, and the bench's capture-mode case runs in zero-delay simulation
   only.
@@ -340,7 +345,7 @@ Open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file, with wrappers for the SRAMs, clock gates, clock muxes and synchronizers |
-| `tb/` | self-checking top-level testbench, reference model, behavioural AOM, scan shift bench |
+| `tb/` | self-checking top-level testbench, reference model, behavioural AOM, scan shift bench, the project's own reset, tone-count and interface-bound tests |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `capture`), and in `handoff/` the constraints of the top's timing views |
 | `flow/` | place-and-route scripts: a small library in `flow/lib/` and setup, floorplan, clock and frozen-pin files per level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
@@ -369,6 +374,8 @@ sets one when it is missing.
 | `make equiv` | equivalence of each level's routed netlist with the RTL |
 | `make scan-shift` | shift simulation through every scan chain of the routed netlists of both levels |
 | `make bench-4state` | four-state reset run on the RTL: no control output unknown after reset |
+| `make bench-resets` | the project's own RTL tests: `core_rst_n` alone swept across core accesses, `seq_rst_n` alone during traffic with the FIFO head watched at every core edge, and the whole design at 2, 3 and 5 tones (`CAL_TONES`) |
+| `make bench-bounds` | the timing bounds that the interface specification states (stop, LMS write and residual, wait states, fill, `seq_ready` after the resets, refused words) measured with random clock phases in the RTL; fails where a bound is exceeded or a measurement cannot be made |
 | `make bench-4state-netlist` | the same on the routed netlists of both levels, `scan_out` left out |
 | `make gate-check` | shows two of the clock-gate assertions failing on an enable that misses loads |
 | `make bench` | every testbench run in the simulator |
