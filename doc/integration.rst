@@ -6,13 +6,13 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.6, on
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.7, on
 the outlines of release 1.3, which laid out release 1.2 again at the
 specification's starting utilization of 62% (runs 20 and 21). The views
 described here are made from the final layouts of both levels by ``make
 handoff``, and the pin tables below were generated from those layouts
-(release 1.6's: ``make handoff`` and ``make pin-tables`` ran on the final
-layouts of run 28, which the release run, run 29, rebuilds).
+(release 1.7's: ``make handoff`` and ``make pin-tables`` ran on the final
+layouts of the release run, run 31, which are run 30's byte for byte).
 
 Release 1.4 keeps release 1.3's layouts, views and figures. It specifies
 the test controller's protocol for scan capture and times that mode at both
@@ -20,6 +20,28 @@ levels (Test controller, below), so what chip integration takes up from it
 is the protocol and the capture-mode budgets, with no change to the
 footprint, pins or views. The flat constraints of each level now come in a
 third mode, ``capture``.
+
+Release 1.7 against release 1.6:
+
+- Unchanged: the outlines, every pin and its position, the supply pins and
+  straps, the port budgets, the modes, the test controller's protocol, the
+  scan chains' ports, the register map, and the channel's layout and views,
+  byte for byte.
+- Changed: the RTL of the top, in three mends against the interface
+  specification (run 30). A core reset no longer clears the host-access
+  results that ``hclk`` may be taking, so a core access that it interrupts
+  ends with ERROR or with the answer that ``core`` gave. A sequencer reset
+  empties the envelope FIFO through a flush that ``core`` sees through a
+  synchronizer, so the FIFO head changes only at ``core_clk`` edges;
+  ``seq_ready`` still rises within 4 ``seq_clk`` cycles after the later
+  reset release. The tone count comes from one header for the top and the
+  channels. The top's netlist, layout, timing views, parasitics and GDS
+  therefore change, and its mean register arrivals under Clocks moved 0.03
+  to 0.17 ns earlier at the slow corner.
+- What chip integration must take up: the top's new views and GDS, the mean
+  arrivals under Clocks, and the bounds that the interface specification
+  now states (a stop's length, wait states, the fill's end, ``seq_ready``
+  after the resets). The top's static drop is 0.43% of its 1% share.
 
 Release 1.6 against release 1.5:
 
@@ -162,15 +184,15 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.49% (5.92 mV), run 28
-     - 154.69 mW, the four channels included (release 1.5: 154.62 mW)
+     - 0.43% (5.20 mV), run 31
+     - 154.57 mW, the four channels included (release 1.6: 154.69 mW)
    * - ``cal_channel``
      - 2%
      - 0.21% (2.46 mV), run 27 (the layout of release 1.5)
      - 34.76 mW (release 1.4: 34.56 mW)
 
-The block as a whole therefore uses 0.70% of its 3% share (release 1.5:
-0.63%, release 1.2: 0.78%). The top's
+The block as a whole therefore uses 0.64% of its 3% share (release 1.6:
+0.70%, release 1.5: 0.63%, release 1.2: 0.78%). The top's
 TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
 (implementation plan, Power).
 
@@ -195,30 +217,34 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.933 / 1.872 / 1.287
+     - 2.905 / 1.858 / 1.279
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 3.006 / 1.917 / 1.318
+     - 2.838 / 1.813 / 1.247
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 2.929 / 1.854 / 1.269
+     - 2.906 / 1.820 / 1.223
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.112 / 1.976 / 1.355 (shift and capture)
+     - 3.078 / 1.952 / 1.332 (shift and capture)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
      - 1.208 / 0.769 / 0.525
 
-These are release 1.6's (``make handoff`` on run 28's final layouts).
-Release 1.5's were 2.985 / 1.903 / 1.306 ns (core), 3.023 / 1.942 / 1.342
-ns (seq), 2.968 / 1.891 / 1.300 ns (hclk), 3.157 / 2.009 / 1.378 ns (scan)
-and the same channel figures; flat timing of release 1.6 (run 28) gives a
-core insertion delay of 3.211 ns, a skew of 0.400 ns across the registers
-and macros, and arrivals at the four channel clock pins 0.072 ns apart.
+These are release 1.7's (``make handoff`` on run 31's final layouts), and
+flat timing of release 1.7 (run 31) gives a core insertion delay of 3.207
+ns, a skew of 0.365 ns across the registers and macros, and arrivals at the
+four channel clock pins 0.062 ns apart. Release 1.6's were 2.933 / 1.872 /
+1.287 ns (core), 3.006 / 1.917 / 1.318 ns (seq), 2.929 / 1.854 / 1.269 ns
+(hclk), 3.112 / 1.976 / 1.355 ns (scan) and the same channel figures, with
+a flat insertion delay of 3.211 ns, a skew of 0.400 ns and channel clock
+pins 0.072 ns apart (run 28). Release 1.5's were 2.985 / 1.903 / 1.306 ns
+(core), 3.023 / 1.942 / 1.342 ns (seq), 2.968 / 1.891 / 1.300 ns (hclk),
+3.157 / 2.009 / 1.378 ns (scan) and the same channel figures.
 Release 1.3's and 1.4's were 3.021 / 1.927 / 1.322 ns (core),
 3.034 / 1.928 / 1.320 ns (seq), 3.016 / 1.923 / 1.326 ns (hclk), 3.191 /
 2.029 / 1.391 ns (scan) and 1.238 / 0.788 / 0.535 ns (channel): release 1.5
@@ -391,8 +417,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +1.868 ns
-of setup slack and +0.074 ns of hold slack in shift mode (run 28), and
+8.0 ns of each period on every port. Sign-off gave the top +1.668 ns
+of setup slack and +0.070 ns of hold slack in shift mode (run 31), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Test controller
@@ -428,7 +454,7 @@ arrival of ``scan_clk`` at the registers, in shift and capture alike. In
 capture the reset ports count among them.
 
 In test mode ``scan_clk`` reaches every register through one of the three
-root muxes. The flat timing of release 1.6's layouts (run 28, the clock
+root muxes. The flat timing of release 1.7's layouts (run 31, the clock
 targets) gives these late arrivals at the registers' clock pins, the
 channels' registers counted behind the core mux:
 
@@ -440,22 +466,22 @@ channels' registers counted behind the core mux:
      - Mean arrival, slow / typical / fast (ns)
      - Earliest to latest, slow (ns)
    * - ``core``, through the core root mux
-     - 19,417
-     - 3.294 / 2.093 / 1.428
-     - 2.992 to 3.391
+     - 19,423
+     - 3.283 / 2.088 / 1.425
+     - 3.036 to 3.401
    * - ``seq``, through the sequencer root mux
-     - 602
-     - 3.332 / 2.118 / 1.455
-     - 3.286 to 3.366
+     - 605
+     - 3.166 / 2.016 / 1.384
+     - 3.128 to 3.240
    * - ``hclk``, through the hclk root mux
      - 1,111
-     - 3.251 / 2.053 / 1.404
-     - 3.182 to 3.311
+     - 3.240 / 2.024 / 1.359
+     - 3.162 to 3.302
 
-The skew across all 21,130 registers on ``scan_clk`` is 0.399 / 0.262 /
-0.179 ns (release 1.5: 0.380 / 0.262 / 0.199 ns, release 1.4: 0.415 / 0.273
-/ 0.220 ns). The port budgets count from the mean arrival over the top's own
-registers, 3.112 / 1.976 / 1.355 ns in capture as in shift (Clocks, above).
+The skew across all 21,139 registers on ``scan_clk`` is 0.365 / 0.227 /
+0.157 ns (release 1.6: 0.399 / 0.262 / 0.179 ns, release 1.5: 0.380 / 0.262
+/ 0.199 ns). The port budgets count from the mean arrival over the top's own
+registers, 3.078 / 1.952 / 1.332 ns in capture as in shift (Clocks, above).
 
 Scan-enable network
 ~~~~~~~~~~~~~~~~~~~
@@ -477,7 +503,7 @@ pins and a fifth the top's own registers. Each channel's tree assumes the
 switch at its pin 0.4 to 2.0 ns after the top's port (fast and slow corner),
 which ``cal_channel.switch.sdc`` states as 0.4 to 10.0 ns after the mean
 clock arrival. Arrivals after the port or pin, in ns, from the flow's timing
-of the switch on release 1.6's final layouts (``make modes``, run 28; the
+of the switch on release 1.7's final layouts (``make modes``, run 31; the
 channel's are release 1.5's, on the same layout):
 
 .. list-table::
@@ -487,21 +513,21 @@ channel's are release 1.5's, on the same layout):
      - Slow corner
      - Fast corner
    * - The four channel pins
-     - 1.035 to 1.183
-     - 0.456 to 0.536
+     - 1.060 to 1.209
+     - 0.460 to 0.540
    * - The top's own scan flops and clock gates, earliest to latest
-     - 1.777 to 2.963
-     - 0.759 to 1.240
+     - 1.742 to 2.866
+     - 0.756 to 1.196
    * - A channel's endpoints after its pin, earliest to latest
      - 0.872 to 1.997
      - 0.365 to 0.809
 
 Flat timing of the whole block from the port, on the sign-off netlists and
-parasitics of run 28, reads the channel pins 1.056 to 1.205 ns after the
-port at the slow corner and 0.469 to 0.550 ns at the fast one, every
-endpoint of the top and the four channels between 1.783 and 3.091 ns (slow)
-and 0.763 and 1.315 ns (fast), setup slack +27.064 ns, and hold slack
-+1.619 ns (slow) and +0.642 ns (fast), with no slew, load or
+parasitics of run 31, reads the channel pins 1.083 to 1.238 ns after the
+port at the slow corner and 0.474 to 0.558 ns at the fast one, every
+endpoint of the top and the four channels between 1.765 and 3.127 ns (slow)
+and 0.769 and 1.323 ns (fast), setup slack +26.982 ns, and hold slack
++1.711 ns (slow) and +0.707 ns (fast), with no slew, load or
 fanout limit broken. The setup slack is what a controller may spend by
 switching ``scan_en`` later than the protocol's 8 ns; the hold figures count
 the earliest switch at the rising edge of ``scan_clk`` itself. A switch

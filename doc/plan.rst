@@ -635,11 +635,18 @@ RTL. Guide boxes that held each bank beside its pins made it far worse (run
 28: over 1,000 edges at each density). The miss is listed in
 ``signoff/pending``.
 
-The final global route closes at densities 0.45 and 0.55. The kept density
-is 0.55, for timing: the routed layout reads setup +0.297 ns there against
-+0.108 ns at 0.45 before the rounds on the routed layout (+0.290 and +0.285
-ns after them), and at 0.45 the global route closes only on the closer
-upper-layer tracks that the router gives an overfull die (run 28).
+With release 1.6's netlist the final global route closed at densities 0.45
+and 0.55. The kept density is 0.55, for timing: the routed layout reads
+setup +0.297 ns there against +0.108 ns at 0.45 before the rounds on the
+routed layout (+0.290 and +0.285 ns after them), and at 0.45 the global
+route closed only on the closer upper-layer tracks that the router gives an
+overfull die (run 28). With release 1.7's netlist, whose RTL mends move some
+fifty cells elsewhere in the top, it closes at none of the four (87, 8, 15
+and 5 edges at 0.45 to 0.60), again in the vertical arms' bank stretches.
+There, 353 of the 634 nets across the south arm at the pins' foot are the
+gated banks' shadow words, whose registers settle below the pins while
+their active registers are held beside them; holding the shadows beside
+them too, or leaving the actives free, made it worse (run 30).
 
 Power
 -----

@@ -36,12 +36,26 @@ corner.
 
 .. include:: trunk_tables.rst
 
-The tables come from the layout of release 1.6 and the parasitics that the
-sign-off runs of the top (run 28) and the channel (release 1.5's layout, run
-26) extracted. ``make
+The tables come from the layout of release 1.7 and the parasitics that the
+sign-off runs of the top and the channel (release 1.5's layout) extracted in
+the release run, run 31. ``make
 trunk-plan`` rebuilds them from whatever layouts and parasitics the latest
 sign-off runs left; the first paragraph of the generated file names the
 layout and the commit.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps the trunk's plan and cells, the top's floorplan and the
+channel's layout; the top's layout changes with its RTL mends (run 30). On
+the routed top (flat timing, run 31): insertion delay 3.207 ns at the slow
+corner, skew over the registers and macros 0.365 ns, the four channel clock
+ports 0.062 ns apart (1.815 to 1.877 ns), the first leg's slew at
+``core_trunk_1`` 0.045 ns against 0.039 to 0.057 ns at the later trunk
+buffers, and every regional gate's enable at least +3.521 ns of setup in
+func and +37.069 ns in shift and capture, with at least +0.763 ns of hold,
+at three corners. The earliest sink is a capture SRAM's clock pin and the
+latest a capture register of ``u_capture``.
 
 Release 1.6
 -----------

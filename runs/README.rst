@@ -430,3 +430,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 840,793 (cross)
      - 71.9% final (cells 406,433 um2)
+   * - `31 <31-release-1.7-run.rst>`_
+     - ba28680
+     - cal_channel, aegirine_cal
+     - release run of 1.7 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes), power 154.57 mW; flat timing and clock targets pass; project's RTL tests pass; two global-route targets open (15 edges at 0.55; 87 / 8 / 15 / 5 at the four densities); CI 14 passed, 2 open as listed; release 1.6 rebuilt byte for byte
+     - 0 (sign-off: channel +0.327, top +0.289; flat +0.287 func, +1.485 shift)
+     - 0
+     - +0.095 channel, +0.070 top (fast, sign-off); flat +0.081
+     - channel 0; top 15 Metal4 edges at 0.55 (5 gcells of the report)
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.9% final (cells 522,908 and 406,433 um2)

@@ -9,22 +9,25 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.6 after routing (runs 28 and 29)](runs/pictures/28-aegirine_cal-final.png)
+![Top level of release 1.7 after routing (runs 30 and 31)](runs/pictures/30-aegirine_cal-final.png)
 
-**Status: release 1.6, open at the top on one sign-off item that the sign-off command cannot judge for this design, and on one target of the project's own.** Release
-1.6 plans the top's east arm for its wires: the strip over the east capture
-SRAMs, 70 um high, carries all 144 DDS output bits to their pins on the east
-edge with the capture nets, and at its entry it had no tracks to spare. The
-plan counts the nets there by group and the tracks by layer
-(`doc/plan.rst`, East arm wiring); the floorplan leaves the rail via stacks
-out under the two TopMetal1 straps that cross the entry, and the global
-route takes the top metals without adjustment (run 28). The east arm then
-routes within capacity at every placement density from 0.45 to 0.60 (`make
-route-densities`). The release run of 1.6 (run 29: `make signoff THREADS=8` on a
-clean checkout of commit ea7765c, beside the locked files, with an empty
-build folder and an empty `HOME`, 3,799 s) gives `SIGNOFF PASS` at
+**Status: release 1.7, open at the top on one sign-off item that the sign-off command cannot judge for this design, and on two targets of the project's own.** Release
+1.7 mends three defects of the RTL against the interface specification,
+each with a test of the project's own that fails before the mend (run 30).
+A core reset in the last `hclk` cycle of a core access ended it OKAY with a
+cleared answer; the access results now have no reset and load only while
+no answer is out, so such an access ends with ERROR or with the answer that
+`core` gave. A sequencer reset alone cleared the FIFO head that the
+dispatcher samples between `core_clk` edges; it now reaches `core` only as
+a flush request through a synchronizer, and the head changes only at core
+edges. The top passed no tone count to its channels; both now take it from
+one header. The interface specification states the bounds that a reader
+verifying from it had to guess, each the design's own and held by `make
+bench-bounds`. The release run of 1.7 (run 31: `make signoff THREADS=8` on
+a clean checkout of commit ba28680, beside the locked files, with an empty
+build folder and an empty `HOME`, 2,178 s) gives `SIGNOFF PASS` at
 `cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`:
-every check of the top passes, the power goal (154.69 mW against 155.6 mW)
+every check of the top passes, the power goal (154.57 mW against 155.6 mW)
 included, but `mutants`, which catches 23 of 30 mutants of its draw against
 a bar of 26. The seven survivors show at no port, and the sign-off's prover,
 which replaces such mutants in the channel's draw, cannot model the top's
@@ -32,27 +35,27 @@ memories whose words have clock gates of their own, so it tried none of
 them. That row of `signoff/pending` starts with `tool:`. The project's
 stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
 memories written as vectors equal to the routed top and runs the same draw
-on it, which then catches 28 of 30 (run 29). The design's RTL is not
-changed to suit the prover. The top of release 1.6 is therefore not signed
+on it, which then catches 28 of 30 (run 31). The design's RTL is not
+changed to suit the prover. The top of release 1.7 is therefore not signed
 off, and `make signoff` gives `--release` to the channel only.
 
-The project's own four-density target is missed and listed in
-`signoff/pending` (`route-densities`): the top's final global route closes
-at densities 0.45 and 0.55, and 0.50 and 0.60 leave 5 and 4 Metal4 edges
-over capacity by the router's count, all in the vertical arms beside the
-channels' configuration pins, where two configuration banks outgrow the
-room beside their pins (run 28 counts it). Release 1.5 closed at 0.55 alone
-(16, 16 and 100 edges at 0.45, 0.50 and 0.60). The kept density is 0.55, for
-timing.
+Two targets of the project's own are missed and listed in
+`signoff/pending`. The top's final global route at the kept density of 0.55
+leaves 15 Metal4 gcell edges over capacity by the router's count
+(`global-route-aegirine_cal`), and the four densities from 0.45 to 0.60
+leave 87, 8, 15 and 5 (`route-densities`; release 1.6: 0, 5, 0 and 4), all
+in the vertical arms beside the channels' configuration pins, where the
+wires from the gated banks' shadow registers to their active registers
+cross the band at the pins' foot (run 30 counts them). Detailed routing
+leaves no violation there, and sign-off's routing, DRC and LVS pass.
 
-In release 1.6, flat timing on the sign-off parasitics reads func setup
-+0.321 ns and hold +0.097 ns, shift setup +0.804 ns (release 1.5: +0.211
-ns) and hold +0.076 ns, and the switch of `scan_en` reaches the latest
-endpoint 3.091 ns after the port, with setup +27.064 ns and hold +0.642 ns
-at the fast corner. Both levels' final global routes have no gcell or edge
-over capacity. `.ci/run` passes on a clean checkout of ea7765c with an
-empty `HOME` (13 steps passed, none failed, and the four-density step open as
-listed; run 29).
+In release 1.7, flat timing on the sign-off parasitics reads func setup
++0.287 ns and hold +0.098 ns, shift setup +1.485 ns and hold +0.081 ns, and
+the switch of `scan_en` reaches the latest endpoint 3.127 ns after the port,
+with setup +26.982 ns and hold +0.707 ns at the fast corner. `.ci/run`
+passes on a clean checkout of ba28680 with an empty `HOME` (14 steps
+passed, none failed, and the two global-route steps of the top open as
+listed; run 31).
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
@@ -76,7 +79,11 @@ results repeat exactly at a fixed thread count, and every release was built
 at 8. A checkout of an earlier release's commit still rebuilds that release,
 since every setting, outline and pin file is committed with it: dc2ee06
 rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
-it was not run again for releases 1.3 to 1.6). A checkout of 5fc1375 still
+it was not run again for releases 1.3 to 1.7). A checkout of ea7765c still
+rebuilds release 1.6: run 31 rebuilt its flow from a clean checkout at 8
+threads and got release 1.6's final DEFs byte for byte (md5 `ad475984...`
+for the top and `84843066...` for the channel, which release 1.7 keeps).
+A checkout of 5fc1375 still
 rebuilds release 1.5: run 28 rebuilt its flow from a clean checkout at 8
 threads and got release 1.5's final DEFs byte for byte (md5 `67552091...`
 for the top and `84843066...` for the channel, which release 1.6 keeps).
@@ -100,6 +107,7 @@ no constraints for, and hold the die area goals at release 1.3's outlines.
 | 1.4 | 8714eb4 | scan capture specified, constrained and signed off at both levels on release 1.3's layouts: the test controller's protocol, capture SDCs, capture as a sign-off mode, the flow's capture round and its timing of every mode on the final layout, flat timing, clock targets and handoff in capture mode | run 24 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after run 23 |
 | 1.5 | 5fc1375 | scan-enable trees at both levels and a balanced tree for the channel's reset pin, the switch of `scan_en` timed by the flow, flat timing and the hand-off's switch constraints; the channel's placement, clock tree and repairs priced for power, with routability-driven placement; the top's free cells at a density of 0.55 | run 27 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 25 and 26 |
 | 1.6 | ea7765c | the top's east arm planned for its wires: no rail via stacks under the two TopMetal1 straps at the entry of the strip over the east capture SRAMs, the top metals without layer adjustment; `make route-densities` (the top's global route at densities 0.45 to 0.60, open: 0.50 and 0.60 over in the vertical arms); the channel's layout of 1.5 | run 29 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row, and the project's four-density target open), after run 28 |
+| 1.7 | ba28680 | RTL mends against the interface specification (a core reset keeps the host-access results that `hclk` may take, a sequencer reset empties the FIFO through a synchronized flush, one tone-count header for both levels), the project's reset, tone-count and bound tests, the specification's bounds, removal pads in the capture round; the top laid out again, the channel's layout of 1.5 | run 31 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row, and the project's two global-route targets open), after run 30 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -107,46 +115,48 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.6 comes from the release run, run 29 at commit ea7765c:
+Every figure of 1.7 comes from the release run, run 31 at commit ba28680:
 the sign-off runs of the channel and of the top, flat timing and the clock
 targets on their netlists and parasitics, the mutant stand-in, scan shift,
-the four-state runs, the four-density global routes and the flow's logs.
-Run 28 read the same top layout first with `--record`. Every figure of 1.5
-comes from its release run, run 27 at commit 5fc1375. Slack is at the slow
+the four-state runs, the project's RTL tests, the four-density global
+routes and the flow's logs. Run 30 read the same top layout first with
+`--record`. Every figure of 1.6 comes from its release run, run 29 at
+commit ea7765c. Slack is at the slow
 corner for setup and the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.6 (run 29, ea7765c) | Release 1.5 (run 27, 5fc1375) |
+| Target | Specification | Release 1.7 (run 31, ba28680) | Release 1.6 (run 29, ea7765c) |
 |---|---|---|---|
-| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.69 mW, 34.76 mW a channel, 15.65 mW in the top's own logic | 154.62 mW, 34.76 mW a channel, 15.57 mW in the top's own logic |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.334 ns func and +1.868 ns shift | channel +0.327 ns, top +0.296 ns func and +1.286 ns shift |
-| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.097 ns func and +0.074 ns shift | channel +0.095 ns, top +0.098 ns func and +0.079 ns shift |
-| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +16.992 / +0.074 ns | channel +14.387 / +0.095 ns, top +17.089 / +0.079 ns |
-| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.321 ns (into / out of the channels +0.321 / +0.423 ns), hold +0.097 ns; shift setup +0.804 ns, hold +0.076 ns; capture setup +16.998 ns, hold +0.076 ns; no lockup latch borrows | func setup +0.271 ns (+0.271 / +0.458 ns), hold +0.098 ns; shift setup +0.211 ns, hold +0.081 ns; capture setup +17.064 ns, hold +0.081 ns |
-| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +27.064 ns; hold +1.619 ns slow, +0.642 ns fast | setup +26.911 ns; hold +1.660 ns slow, +0.646 ns fast |
-| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | release 1.5's trees; latest endpoint 3.091 ns; endpoints 1.783 to 3.091 ns slow, 0.763 to 1.315 ns fast; channel pins 1.056 to 1.205 ns slow, 0.469 to 0.550 ns fast; limits 0 at both corners | a planned tree at each level (614 buffers a channel, 656 at the top); latest endpoint 3.126 ns; channel pins 1.094 to 1.236 ns slow, 0.479 to 0.557 ns fast |
-| Outline | 62% starting utilization; about 5.5 mm2 in all | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) | the same |
-| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.5% placed and routed | 62.1% and 61.9%; 66.2% and 71.8% |
+| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.57 mW, 34.76 mW a channel, 15.52 mW in the top's own logic | 154.69 mW, 34.76 mW a channel, 15.65 mW in the top's own logic |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.289 ns func and +1.668 ns shift | channel +0.327 ns, top +0.334 ns func and +1.868 ns shift |
+| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.098 ns func and +0.070 ns shift | channel +0.095 ns, top +0.097 ns func and +0.074 ns shift |
+| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +17.044 / +0.070 ns | channel +14.387 / +0.095 ns, top +16.992 / +0.074 ns |
+| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.287 ns (into / out of the channels +0.428 / +0.287 ns), hold +0.098 ns; shift setup +1.485 ns, hold +0.081 ns; capture setup +17.043 ns, hold +0.081 ns; no lockup latch borrows | func setup +0.321 ns (into / out of the channels +0.321 / +0.423 ns), hold +0.097 ns; shift setup +0.804 ns, hold +0.076 ns; capture setup +16.998 ns, hold +0.076 ns; no lockup latch borrows |
+| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +26.982 ns; hold +1.711 ns slow, +0.707 ns fast | setup +27.064 ns; hold +1.619 ns slow, +0.642 ns fast |
+| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | release 1.5's trees; latest endpoint 3.127 ns; endpoints 1.765 to 3.127 ns slow, 0.769 to 1.323 ns fast; channel pins 1.083 to 1.238 ns slow, 0.474 to 0.558 ns fast; limits 0 at both corners | release 1.5's trees; latest endpoint 3.091 ns; endpoints 1.783 to 3.091 ns slow, 0.763 to 1.315 ns fast; channel pins 1.056 to 1.205 ns slow, 0.469 to 0.550 ns fast; limits 0 at both corners |
+| Outline | 62% starting utilization; about 5.5 mm2 in all | the same | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 62.0% of the top's cross at the floorplan; 66.2% and 71.9% placed and routed | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.5% placed and routed |
 | Pins | each interface on its edge, in its order | release 1.3's | release 1.3's |
-| Size | about 136,000 cells, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,397 (4 x 31,043 + 16,225) placed without fill, 20 SRAMs | 115,456; 140,407 (4 x 31,043 + 16,235) placed |
-| Cell area | the top at most 1% above release 1.5's 405,388 um2 | channel 522,908 um2 (release 1.5's layout), top 403,370 um2 (-0.50%) | 522,908 and 405,388 um2 |
+| Size | about 136,000 cells, 20 SRAMs | 115,504 cells at synthesis (4 x 26,580 + 9,184), 140,720 (4 x 31,043 + 16,548) placed without fill, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,397 (4 x 31,043 + 16,225) placed without fill, 20 SRAMs |
+| Cell area | the top at most 1% above release 1.5's 405,388 um2 | channel 522,908 um2 (release 1.5's layout), top 406,433 um2 (+0.26%) | channel 522,908 um2 (release 1.5's layout), top 403,370 um2 (-0.50%) |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.211 ns (flat) | 3.226 ns |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.400 ns (flat) | 0.379 ns |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.072 ns apart (flat) | 0.057 ns apart |
-| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.294 ns, `seq` 3.332 ns, `hclk` 3.251 ns; skew across all 21,130 registers 0.399 ns (0.262 typical, 0.179 fast) | mean 3.296 / 3.351 / 3.293 ns; skew 0.380 ns (0.262, 0.199) |
-| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.410 ns; shift and capture: at least +36.959 ns; hold at least +0.790 ns in each | func +3.480 ns, shift and capture +37.028 ns; hold +0.790 ns |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.041 ns at `core_trunk_1`, against 0.039 to 0.056 ns | 0.043 ns, against 0.040 to 0.055 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.49% | channel 0.21%, top 0.42% |
-| Global route of the final layouts | no overflow | 0 at both levels, congestion report and router's count (the top at density 0.55) | 0 at both levels (the top at 0.55) |
-| The top's global route at densities 0.45 / 0.50 / 0.55 / 0.60 (`make route-densities`) | no overflow at any of them | open (`signoff/pending`): router 0 / 5 / 0 / 4 gcell edges over, report 0 / 2 / 0 / 0 gcells, all in the vertical arms; the east arm within capacity at all four | 16 / 16 / 0 / 100 edges, report 3 / 8 / 0 / 8 gcells (run 28, on release 1.5's floorplan) |
-| Busiest gcell edge of the east arm at the kept density, by layer (estimate, usage / capacity) | recorded | Metal2 10/11, Metal3 14/13, Metal4 11/11, Metal5 15/15, TopMetal1 1/2, TopMetal2 1/1 | Metal2 10/12, Metal3 14/14, Metal4 11/11, Metal5 13/12, TopMetal1 1/1, TopMetal2 1/1 |
-| Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | the same |
-| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 | the same |
-| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | the same |
-| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | the same |
-| Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | the same |
-| Continuous integration | `.ci/run` passes | 13 passed, 0 failed, `route-densities` open as listed, on a clean checkout of ea7765c with an empty `HOME` (1,928 s) | 13 passed (5fc1375) |
+| Core insertion delay | at most 5.1 ns | 3.207 ns (flat) | 3.211 ns (flat) |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.365 ns (flat) | 0.400 ns (flat) |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.062 ns apart (flat) | 0.072 ns apart (flat) |
+| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.283 ns, `seq` 3.166 ns, `hclk` 3.240 ns; skew across all 21,139 registers 0.365 ns (0.227 typical, 0.157 fast) | mean core 3.294 ns, `seq` 3.332 ns, `hclk` 3.251 ns; skew across all 21,130 registers 0.399 ns (0.262 typical, 0.179 fast) |
+| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.521 ns; shift and capture: at least +37.069 ns; hold at least +0.763 ns in each | func: setup at least +3.410 ns; shift and capture: at least +36.959 ns; hold at least +0.790 ns in each |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.045 ns at `core_trunk_1`, against 0.039 to 0.057 ns | 0.041 ns at `core_trunk_1`, against 0.039 to 0.056 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.43% | channel 0.21%, top 0.49% |
+| Global route of the final layouts | no overflow | channel 0; top open (`signoff/pending`): 15 Metal4 gcell edges over by the router's count, 5 gcells of the congestion report, in the south arm's bank stretch (density 0.55); detailed routing clean | 0 at both levels, congestion report and router's count (the top at density 0.55) |
+| The top's global route at densities 0.45 / 0.50 / 0.55 / 0.60 (`make route-densities`) | no overflow at any of them | open (`signoff/pending`): router 87 / 8 / 15 / 5 gcell edges over, report 37 / 3 / 5 / 0 gcells, in the vertical arms | open (`signoff/pending`): router 0 / 5 / 0 / 4 gcell edges over, report 0 / 2 / 0 / 0 gcells, all in the vertical arms; the east arm within capacity at all four |
+| Busiest gcell edge of the east arm at the kept density, by layer (estimate, usage / capacity) | recorded | Metal2 10/11, Metal3 14/14, Metal4 11/11, Metal5 13/12, TopMetal1 2/4, TopMetal2 1/1 | Metal2 10/11, Metal3 14/13, Metal4 11/11, Metal5 15/15, TopMetal1 1/2, TopMetal2 1/1 |
+| Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | channel 99.7% / 99.6%, top 99.4% / 98.8% |
+| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 19 of 20 | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 |
+| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,639 to 2,642 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists |
+| The project's RTL tests (`make bench-resets`, `make bench-bounds`) | pass; each seen to fail on a bad input | 5 and 14 runs pass; they fail on release 1.6's RTL, on the FIFO of 3648c04 and on copies with a bound broken (run 30) | not run (new in 1.7) |
+| Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | 0, clean, clean at both levels |
+| Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) |
+| Continuous integration | `.ci/run` passes | 14 passed, 0 failed, the top's two global-route steps open as listed, on a clean checkout of ba28680 with an empty `HOME` (1,158 s) | 13 passed, 0 failed, `route-densities` open as listed, on a clean checkout of ea7765c with an empty `HOME` (1,928 s) |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
 group, unit and bank against release 1.2 in `doc/power_table.rst` (release
@@ -159,6 +169,32 @@ power table by group predates the scan-enable trees, and run 26 gives
 release 1.5's channel by kind of cell.
 
 ## Closed and open
+
+Closed in release 1.7:
+
+- A core reset in the last `hclk` cycle of a core access no longer ends it
+  OKAY with a cleared answer: the access results have no reset and load
+  only while the answer is not out, so the access ends with ERROR or with
+  the answer that `core` gave (run 30). `make bench-resets` sweeps
+  `core_rst_n` across four kinds of core access in 2 ns steps.
+- A sequencer reset alone no longer changes the FIFO head between
+  `core_clk` edges: it reaches `core` only as a flush request through a
+  synchronizer, and the write pointers keep their count through it. The
+  test watches the head at every edge through resets at 16 offsets and
+  checks that no word refused at the port reaches the DDS outputs.
+- The top and the channels take the tone count from one header, so the
+  design elaborated at 2, 3 or 5 tones gives every tone its residuals and
+  table updates; the test runs all three.
+- The two crossing entries of those registers name only what their reasons
+  cover: the results' entry lists the slave registers that it reaches, and
+  the read-side reset synchronizer's entry is gone with the synchronizer.
+- The interface specification states the bounds that a reader verifying
+  from it had to guess (a stop's first cycle and length, the LMS write and
+  the residual, wait states, the fill's end, `seq_ready` after the resets),
+  each the design's own, and `make bench-bounds` holds the RTL to them.
+- Removal at reset pins in scan capture: the flow's capture round pads the
+  pins under its margin, which the hold repair had left at +0.035 ns on the
+  new netlist (run 30).
 
 Closed in release 1.6:
 
@@ -233,23 +269,30 @@ hold for flat timing, and the testbench cases for the top's mutant draw
 
 Open:
 
+- The top's final global route at the kept density (`signoff/pending`,
+  `global-route-aegirine_cal`): release 1.7's netlist leaves 15 Metal4
+  gcell edges over capacity by the router's count (5 gcells of the
+  congestion report) in the south arm's configuration-bank stretch, where
+  release 1.6's layout had none. Detailed routing leaves no violation there,
+  and sign-off's routing, DRC and LVS pass (run 30).
 - The top's global route at four placement densities (`signoff/pending`,
-  `route-densities`): it closes at 0.45 and 0.55, and 0.50 and 0.60 leave 5
-  and 4 Metal4 gcell edges over capacity in the vertical arms, at the foot
-  of the configuration pins of `u_ch0` and `u_ch3` and once in the north
-  arm. Each channel has 250 configuration pins on its arm side at 1.25 um,
-  each driven by a bank register with its shadow beside it, so the two banks
-  of an arm outgrow the room beside their pins and their wires come back
-  through a band that runs 75 to 92% full at 0.50. A wider arm, the channels' pins
-  spread further or smaller banks would remove it; release 1.6 holds the
-  outline, the channel's layout and the RTL. Three floorplans were tried
-  (run 28), and the kept one is the best of them.
+  `route-densities`): 87, 8, 15 and 5 edges over at 0.45, 0.50, 0.55 and
+  0.60 (release 1.6: 0, 5, 0 and 4), all in the vertical arms' bank
+  stretches. Across the south arm at the pins' foot 634 nets ask for 743
+  vertical tracks, 353 of them the wires from the gated banks' shadow
+  registers, which settle below the pins, to their active registers, which
+  global placement holds beside the channels' 237 configuration pins on
+  that side. Holding the shadows beside them too (376 edges) or leaving the
+  actives free (52) was worse (run 30), as were three floorplans and guide
+  boxes for the banks (run 28). A wider arm, the channels' pins spread
+  further or smaller banks would remove it; this release holds the outline,
+  the channel's layout and the banks.
 - The top's mutant draw (`signoff/pending`, a `tool:` row): 23 of 30 against
   a bar of 26. The seven survivors show at no port (run 18 gives each
   reason), and the sign-off's prover cannot model the envelope FIFO's words
   and the dispatcher's held words, which have clock gates of their own, so
-  it tried none of them (tried again in run 20, signoff 1.6d, with the same
-  result). The stand-in, `make mutants-stand-in` (in `make signoff` and CI),
+  it tried none of them (tried again in runs 20 and 30, signoff 1.6d, with
+  the same result). The stand-in, `make mutants-stand-in` (in `make signoff` and CI),
   proves a copy of the RTL with those memories written as vectors equal to
   the routed top and takes the same draw on it: the prover then proves five
   survivors equivalent and the copy catches 28 of 30. The design is not
@@ -257,7 +300,7 @@ Open:
   until the sign-off's prover maps memories whose words have clock gates of
   their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
-  the release run gave it to the channel, which passed (run 29).
+  the release run gave it to the channel, which passed (run 31).
 - No scan test patterns exist, so the fault coverage of the chains and of
   capture mode is not known.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -284,15 +327,35 @@ Open:
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
   (run 16) with the routability-driven placement, and is 0.415 ns on release
   1.3's smaller cross (run 21), within the 0.7 ns target.
-- The top's final global route closes at densities 0.45 and 0.55 of the
-  four from 0.45 to 0.60, and at 0.45 only on the closer upper-layer tracks
-  that the router gives an overfull die (run 28); release 1.5 closed at 0.55
-  alone. The vertical arms' bank stretches run 75 to 92% full on Metal2 and
-  Metal4, and where their last edges fall follows the placement's draw: two
-  versions of the kept floorplan that differ by 18 via pads gave 3, 1, 0 and
-  0 edges and 0, 5, 0 and 4 at the four densities (run 28). A change of the
-  netlist or of the placement settings can put the kept density over
-  capacity in those stretches.
+- Where the vertical arms' last edges over capacity fall follows the
+  placement's draw: two versions of release 1.6's floorplan that differed
+  by 18 via pads gave 3, 1, 0 and 0 edges and 0, 5, 0 and 4 at the four
+  densities (run 28), and the three netlists of release 1.7's RTL changes
+  gave 11, 9 and 15 at the kept density (run 30). Release 1.6's closed
+  global route at 0.55 was one such draw.
+- A sequencer reset stops the write side's pointers in step with
+  `seq_clk`, up to three edges after the port falls, while `seq_ready` falls
+  at once: a word offered in those edges is written and then emptied by the
+  flush, which `core` sees through a synchronizer before that word's
+  pointer. The flush request stands for the whole reset, so this rests on
+  the specified 100 ns minimum; `make bench-bounds` finds none of some
+  30,000 refused offers at the outputs.
+- The 4 wait states of a core register access rest on three core cycles
+  (19.35 ns) fitting in one `hclk` period (20 ns) across two synchronizers,
+  so at some clock phases silicon can take one more; the specification's 7
+  covers it. Every stated bound but the fill's end is met with no cycle to
+  spare (`make bench-bounds`), so any change that adds a cycle on one of
+  those paths fails that test.
+- A stop can end before the windows of the words released before it have
+  ended, and those windows give no update (the specification says so); a
+  word released in the cycle after a `FILL` write reaches `core` gives no
+  corrected word (also specified).
+- The reset tests cover four kinds of core access (a table read of a
+  stopped channel, of a filled bin, `STATUS` and `FILL`); table writes,
+  capture reads and `COMMIT` under a core reset are not swept. The
+  tone-count test holds the ADC input at zero, so it checks rates, tones
+  and table updates but not the phase correction or the NCO frequencies at
+  2, 3 and 5 tones.
 - The rails at the entry of the strip over the east capture SRAMs (the
   first 122 um) draw from TopMetal1 straps 302 um apart instead of 151.2 um;
   the top's static drop grew from 0.42% to 0.49% of its 1% share (run 28).
@@ -303,16 +366,15 @@ Open:
 - Clock-tree power follows small changes of placement: the trees' leaf
   buffers among the channel's registers added 61 clock buffers and 0.5 mW a
   channel (run 25), and pricing power took 0.4 mW of it back (run 26). The
-  block keeps 0.91 mW of its goal (run 29).
+  block keeps 1.03 mW of its goal (run 31).
 - The flow's own timing of the channel's func setup is +0.254 ns on release
   1.5's layout, where sign-off reads +0.327 ns (run 27); the flow stays the
   more pessimistic of the two.
-- The top's routed layout fills 71.5% of its cross (run 29), against the
+- The top's routed layout fills 71.9% of its cross (run 30), against the
   floorplan check's ceiling of 72% for a placed layout.
-- The bank registers' shadow words of the south arm stand up to 300 um from
-  their active words; the top's worst hold path (+0.074 ns, shift mode, fast
-  corner, bank 0's `shadow_scale` to its active word) is one of them (run
-  29).
+- The bank registers' shadow words stand up to 300 um from their active
+  words; the top's worst hold path (+0.070 ns, shift mode, fast corner, bank
+  1's `shadow_frequency` to its active word) is one of them (run 30).
 - Flat timing of the whole block reads the top's input ports about 0.054 ns
   earlier at the fast corner than the top's own sign-off, since the port
   budgets count from the mean register arrival and the channels' registers
