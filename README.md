@@ -428,7 +428,7 @@ sets one when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the flow at full size through GDS, the route and global-route checks, the top's global route at four densities, the scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the project's reset, tone-count and bound tests, the flow at full size through GDS, the route and global-route checks, the top's global route at four densities, the scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
 | `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the four rounds on the routed layout (ECO, shift-mode hold, scan capture, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
 | `make eco eco_shift eco_capture recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW eco_capture:`, `FLOW recover:` lines) list what changed |
