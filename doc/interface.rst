@@ -490,8 +490,7 @@ channel ``c``:
 
 Running falls at once, and the channel reset and the gate wait for a fill in
 progress to end. A stop ends at most ``LOOP_DELAY`` + 57 core cycles after
-running falls, since the windows of the words released before it drain
-first, or 6 cycles after the fill that it waits for ends. Windows that end
+running falls, or 6 cycles after the fill that it waits for ends. Windows that end
 after running falls give no residual, and those that have not ended when the
 channel reset is asserted give no update either. A change of the bit while a
 start or stop is in progress takes effect once it is done. A stopped channel keeps
@@ -582,7 +581,7 @@ before it other than those of a pending commit. ``IDLE`` and
 ``BUSY`` transfers end OKAY with no wait state and no effect. Reads and
 writes of hclk registers take one wait state. Core accesses take the
 handshake, and one that no fill or pending commit holds ends after at most 7
-wait states.
+wait states in ``func`` and 11 in capture mode.
 
 Register map
 ~~~~~~~~~~~~

@@ -346,6 +346,12 @@ Open:
   covers it. Every stated bound but the fill's end is met with no cycle to
   spare (`make bench-bounds`), so any change that adds a cycle on one of
   those paths fails that test.
+- The capture-mode bound of 11 wait states for a core access is not held
+  by `make bench-bounds`, which runs in `func` only. It is the count of the
+  handshake's stages when an access follows another at once (the four
+  stages of the previous handshake's return, then the seven of its own),
+  and a simulation of release 1.7's RTL in capture mode that is not kept
+  in the project found no more over some 69,000 core register accesses.
 - A stop can end before the windows of the words released before it have
   ended, and those windows give no update (the specification says so); a
   word released in the cycle after a `FILL` write reaches `core` gives no
