@@ -13,14 +13,16 @@ set sram_channel 68.04                       ;# between facing pin edges, 18 row
 set edge_width 28.8                          ;# beside the SRAM column's east edge
 set edge_density 25                          ;# percent
 set north_pin_reach 240.0                    ;# clear of the top's capture SRAMs beside the spine
-set east_pin_reach 600.0                     ;# 257 pins; packed closer, the top's arm overflowed
+set east_pin_reach 975.0                     ;# 257 pins over the whole side: at 600 um the two configuration banks of a top arm
+                                             ;# outgrew the room beside their pins and the shadow words below them crossed the
+                                             ;# pins' foot, 15 Metal4 edges over at the top's global route (runs 30 and 32)
 set clock_pin_reach 12.0
 set east_pin_start 60.0                      ;# from the inner corner, clear of the foot of the top's arm
 set east_pin_order {stat_* rst_n cfg_loop_delay* cfg_lms_enable* cfg_gain_step* cfg_phase_step* cfg_scale* cfg_frequency* scan_*}
 
 # PINS
-# Release 1.2's pins, each at its distance from the inner corner on the outline of release 1.3
-# (scripts/pin_move.py)
+# Release 1.2's pins, each at its distance from the inner corner on the outline of release 1.3, and
+# from release 1.8 the east pins spread from 600 to east_pin_reach um (scripts/pin_move.py)
 set frozen_pins flow/$level/pins.tcl
 
 # LAYERS
