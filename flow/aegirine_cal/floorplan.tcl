@@ -238,53 +238,60 @@ define_pdn_grid -macro -name channel -cells $block_master -halo {0 0 0 0} -grid_
 add_pdn_connect -grid channel -layers {TopMetal1 TopMetal2}
 pdngen
 
-# STRIP ENTRY
+# STRIP ENTRIES
 # Every TopMetal1 strap reaches the rails below it through a stack of vias from Metal1 to TopMetal1,
-# one at each rail of its supply, every 7.56 um. In the strip over the east capture SRAMs each stack
-# takes Metal3 and Metal5 tracks from its gcell column, and at the strip's west end, where all the DDS
-# words, the far SRAM's capture nets and the residual words enter it together, the strip has no
-# tracks to spare: the gcells over capacity in runs 25 and 26 stood in the columns of the straps at
-# x 1529.4 and 1605.0 um (doc/plan.rst, East arm wiring). The rails there take no stacks from the
-# straps over the strip's first strip_entry_length um; they draw from the straps on either side.
-set entry_x0 [ord::microns_to_dbu [lindex $sites 2]]
-set entry_x1 [ord::microns_to_dbu [expr {[lindex $sites 2] + $strip_entry_length}]]
+# one at each rail of its supply, every 7.56 um. In the strips over the capture SRAMs each stack
+# takes Metal3 and Metal5 tracks from its gcell column, and where a strip meets the centre, all the
+# DDS words (east) or ADC samples (west), the far SRAM's capture nets and the residual words enter it
+# together and it has no tracks to spare: the gcells over capacity in runs 25 and 26 stood in the
+# columns of the straps at x 1529.4 and 1605.0 um (doc/plan.rst, East arm wiring), and with the
+# channels' arm pins spread (run 32) the west strip's went over in the column of the strap at
+# x 773.4 um at density 0.45. The rails there take no stacks from the straps over each strip's first
+# strip_entry_length um from its inner end; they draw from the straps on either side.
+set entry_boxes [list \
+    [list [lindex $sites 2] [expr {[lindex $sites 2] + $strip_entry_length}]] \
+    [list [expr {[lindex $sites 1] + $sram_width - $strip_entry_length}] [expr {[lindex $sites 1] + $sram_width}]]]
 set entry_y0 [ord::microns_to_dbu [expr {$spine_bottom + $sram_height}]]
 set entry_y1 [ord::microns_to_dbu $spine_top]
-set entry_stacks 0
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x < $entry_x0 || $x > $entry_x1 || $y < $entry_y0 || $y > $entry_y1} {
-                continue
-            }
-            # the stack's vias up to TopVia1, and the pads that the grid draws between them
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                set layer [[$via getBottomLayer] getName]
-            } else {
-                set layer [[$box getTechLayer] getName]
-                if {$layer eq "Metal1"} {
+foreach entry $entry_boxes {
+    set entry_x0 [ord::microns_to_dbu [lindex $entry 0]]
+    set entry_x1 [ord::microns_to_dbu [lindex $entry 1]]
+    set entry_stacks 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x < $entry_x0 || $x > $entry_x1 || $y < $entry_y0 || $y > $entry_y1} {
                     continue
                 }
-            }
-            if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-                odb::dbSBox_destroy $box
-                incr entry_stacks
+                # the stack's vias up to TopVia1, and the pads that the grid draws between them
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer eq "Metal1"} {
+                        continue
+                    }
+                }
+                if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                    odb::dbSBox_destroy $box
+                    incr entry_stacks
+                }
             }
         }
     }
+    if {$entry_stacks == 0} {
+        error "no rail stacks found at the strip entry [lindex $entry 0] to [lindex $entry 1] um"
+    }
+    puts "FLOW floorplan: $entry_stacks vias and pads of rail stacks left out at the strip entry [lindex $entry 0] to [lindex $entry 1] um"
 }
-if {$entry_stacks == 0} {
-    error "no rail stacks found at the strip entry"
-}
-puts "FLOW floorplan: $entry_stacks vias and pads of rail stacks left out at the strip entry"
 
 save_stage floorplan
