@@ -8,7 +8,7 @@ aegirine_cal (die, channel die, spine height and the trunk's strip, in um).
 cal_channel: the pins stand on the north and east edges near the northeast corner, which faces the
 cross. Each keeps its distance from that corner, so that the top's routes meet it as before. Where
 both outlines give START and REACH, the east pins' band, from START to REACH below the corner, is
-stretched or shrunk onto the new one, each layer's pins in order (map_band says how).
+stretched or shrunk onto the new one by one factor, each layer's pins in order (map_band says how).
 
 aegirine_cal: the clock ports keep their place at the southwest corner. The ADC and DDS pins fill the
 spine above the capture SRAMs on the west and east edges, and the sequencer, AHB-Lite and test pins
@@ -51,12 +51,14 @@ def on_track(value, pitch):
     return round(round(value / pitch) * pitch, 3)
 
 
-def map_band(pins, axis, old, new):
+def map_band(pins, axis, old, new, keep_tracks=2):
     """Moves the pins' coordinate on axis from band old into band new, in order, on tracks.
 
     On each layer the spaces between neighbours, and between the band's ends and the outer pins,
-    keep their first two tracks, and only what lies above that shrinks or grows, by one factor for
-    the whole band, so that tight groups stay as they were and the wide gaps between them give way.
+    keep their first keep_tracks tracks, and only what lies above that shrinks or grows, by one
+    factor for the whole band, so that at 2 tight groups stay as they were and the wide gaps between
+    them give way, and at 0 every space scales alike. No space falls below the smaller of its old
+    width and two tracks.
     """
     (old_low, old_high), (new_low, new_high) = old, new
     by_layer = {}
@@ -69,7 +71,8 @@ def map_band(pins, axis, old, new):
         members.sort(key=lambda pin: pin[axis])
         places = [old_low] + [pin[axis] for pin in members] + [old_high]
         spaces = [b - a for a, b in zip(places, places[1:])]
-        kept = [min(round(space / pitch), 2) * pitch for space in spaces]
+        kept = [min(round(space / pitch), keep_tracks) * pitch for space in spaces]
+        least = [min(round(space / pitch), 2) * pitch for space in spaces]
         spare = sum(spaces) - sum(kept)
         room = (new_high - new_low) - sum(kept)
         if room < 0:
@@ -77,11 +80,11 @@ def map_band(pins, axis, old, new):
         factor = room / spare if spare > 0 else 1.0
         value = new_low
         previous = None
-        for pin, space, keep in zip(members, spaces, kept):
+        for pin, space, keep, gap in zip(members, spaces, kept, least):
             value += keep + (space - keep) * factor
             place = on_track(value, pitch)
             if previous is not None:
-                place = max(place, round(previous + keep, 3))
+                place = max(place, round(previous + gap, 3))
             if not new_low <= place <= new_high:
                 sys.exit(f"pin_move: {pin['name']} on {layer} falls out of its band {new}")
             pin[axis] = previous = place
@@ -103,7 +106,7 @@ def channel(pins, old, new):
     if len(old) == 4:
         (old_start, old_reach), (new_start, new_reach) = old[2:], new[2:]
         map_band(east, "y", (new_height - old_reach, new_height - old_start),
-                 (new_height - new_reach, new_height - new_start))
+                 (new_height - new_reach, new_height - new_start), keep_tracks=0)
 
 
 def top(pins, old, new):
