@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below has
 its failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Rows R14 to R18 are faults found while the
 specification and RTL were written, and rows R19 to R24 come from a second
-reading of the plan against the requirements. The status column says whether the
+reading of the plan against the requirements. Rows R25 to R27 come from the
+review of release 1.8's change to the channels' arm-side pins, which moved
+them beyond the inner corner's neighbourhood that the plan had given them. The status column says whether the
 covering test or run has been run and what it gave.
 
 .. list-table::
@@ -271,3 +273,40 @@ covering test or run has been run and what it gave.
      - Capture with tone 0 unused, and with one channel stopped while the
        others capture.
      - passes (bench on the RTL); failed before the fix
+   * - R25
+     - The plan said that the west strip's rails draw from the straps at x
+       697.8 and 849.0 um, which are ``VDD`` straps, while the strap whose
+       stacks are left out (x 773.4 um) is ``VSS``; the ``VSS`` rails there
+       draw from 622.2 and 924.6 um, 302 um apart, and no static drop had
+       been measured with that layout.
+     - minor
+     - The plan names the supplies and the straps that the rails draw from.
+     - The top's static drop in sign-off on release 1.8's layout.
+     - passes: 0.45% of the top's 1% share (run 32)
+   * - R26
+     - The channel was laid out again with its new pins, but the plan still
+       said that the channel's layout was held, and its capture-mode
+       arrivals at ``rst_n`` and ``scan_in`` and the ``scan_en`` branch
+       figures came from the old pins. Estimated from the plan's figures,
+       ``scan_en`` reaches the channel pins in about 1.35 ns against its
+       2.0 ns window and ``scan_in`` in about 21.7 ns against its 24.0 ns.
+     - moderate
+     - The channel signed off again on its new layout, and both levels
+       timed flat in every mode on release 1.8's layouts. The plan says
+       which figures were measured again and which were not.
+     - Channel sign-off; flat timing in func, shift and capture; the
+       switch of ``scan_en``.
+     - passes: channel SIGNOFF PASS, flat shift setup +0.298 ns and capture
+       +17.057 ns, ``scan_en`` at the channel pins 1.164 to 1.325 ns slow
+       (run 32); arrivals at ``rst_n`` and ``scan_in`` not measured alone
+   * - R27
+     - In shift the channel gave every input 8.0 ns, but the top's lockup
+       latches, which open at the falling edge, drive ``scan_in`` at about
+       21.3 ns in shift as in capture, so the channel's own shift timing of
+       the paths from ``scan_in`` was 13.3 ns optimistic. Flat timing had
+       timed them end to end.
+     - minor
+     - ``scan_in`` gets 24.0 ns in the channel's shift constraints, as in
+       capture.
+     - The channel's sign-off timing in shift with the new budget.
+     - passes: setup +14.056 ns in shift at the slow corner (run 32)

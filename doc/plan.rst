@@ -255,7 +255,9 @@ from the mean clock arrival to a channel input pin (clock to output of about
 setup and the 0.2 ns uncertainty). That leaves the channel 4.25 ns from an
 input pin and 3.75 ns to an output pin, within which every channel port
 path has one register and at most a mux or a mask. Minimum delays are 0.
-In shift mode every channel port gets 8.0 ns, as at the top.
+In shift mode every channel port gets 8.0 ns, as at the top, except
+``scan_in``, which the top's lockup latches drive in shift as in capture and
+which gets their 24.0 ns (below) in both modes.
 
 In scan capture the channel's inputs come from three kinds of source at the
 top, and each budget covers its own with the test controller's 8.0 ns as the
@@ -266,6 +268,13 @@ gets 12.0 ns. The top's lockup latches open at the falling edge and reach
 ``scan_in`` at 21.3 ns, so ``scan_in`` gets 24.0 ns. Every output gets
 8.0 ns, against the 2.5 ns that a top register needs. These arrivals come
 from flat timing of release 1.3's layouts in capture mode (run 23).
+Release 1.8 moved the channels' arm-side pins (Floorplan): ``rst_n`` by
+3 um, ``scan_en`` by 351 um and ``scan_in`` by 368 to 375 um, away from the
+centre. The arrivals at ``rst_n`` and ``scan_in`` were not measured
+again; flat timing of release 1.8's layouts times those paths end to end
+and passes in shift (setup +0.298 ns) and capture (+17.057 ns), and
+``scan_en`` reaches the channel pins 1.164 to 1.325 ns after the port at
+the slow corner (run 32).
 
 Clocks and modes
 ----------------
@@ -431,12 +440,12 @@ across the banks by synthesis, the read-back put about 170 wires through each
 foot of the arm.
 
 The channels' east pins (toward the vertical arm) are laid in ordered
-stretches by bus over 600 um of the side, for status, reset and
-configuration. Their north pins (samples, envelope words, residuals, DDS
-words and table access) stay within 240 um of the inner corner, clear of the
-capture SRAMs in the spine. Table access comes from the top's centre, so its
-pins face the spine rather than the arm, whose feet the banks, the slave and
-the FIFO already fill.
+stretches by bus over 915 um of the side, from 60 to 975 um below the inner
+corner, for status, reset, configuration and scan. Their north pins
+(samples, envelope words, residuals, DDS words and table access) stay within
+240 um of the inner corner, clear of the capture SRAMs in the spine. Table
+access comes from the top's centre, so its pins face the spine rather than
+the arm, whose feet the banks, the slave and the FIFO already fill.
 
 In a channel the table SRAMs form a column along the side that faces the die
 edge, unturned, in R0 or MX so that each pin edge faces a channel of 68 um
@@ -607,6 +616,14 @@ The kept changes, with the top's other settings:
   instead of 151.2. That gives back 9 Metal3 and 27 Metal5 tracks in each of
   the two columns where the entry lacked them; with TopMetal2's, the column
   at x 1605 um offers 298 tracks for its 240 nets (run 28).
+  Since release 1.8 the west strip's entry, from x 716.1 to 838.1 um over
+  the east end of the inner west SRAM, follows the same rule: with the first
+  stretch of the channels' arm pins, global route at density 0.45 went 14
+  edges over there in the column of the ``VSS`` strap at x 773.4 um. Its
+  rails now draw from the ``VSS`` straps at x 622.2 and 924.6 um, 302 um
+  apart, and the ``VDD`` straps at x 697.8 and 849.0 um keep their stacks.
+  The top's static drop on release 1.8's layout is 0.45% of its 1% share
+  (run 32).
 
 What they cost, on the final layout of run 28 against release 1.5 (run 26's
 record of the same layout as run 27): power 154.69 mW (154.62), the top's
@@ -630,8 +647,7 @@ by an active register with its shadow beside it, so that the two banks of an
 arm put 2 x 30,400 um2 of registers beside 382 um of pins where the arm offers
 73,300 um2; they reach below the pins, and their wires come back up through
 that band. A wider arm, channel pins spread further, or smaller banks would
-remove it, and this release holds the outline, the channel's layout and the
-RTL. Guide boxes that held each bank beside its pins made it far worse (run
+remove it; release 1.6 held the outline, the channel's layout and the RTL. Guide boxes that held each bank beside its pins made it far worse (run
 28: over 1,000 edges at each density). The miss is listed in
 ``signoff/pending``.
 
@@ -647,6 +663,21 @@ There, 353 of the 634 nets across the south arm at the pins' foot are the
 gated banks' shadow words, whose registers settle below the pins while
 their active registers are held beside them; holding the shadows beside
 them too, or leaving the actives free, made it worse (run 30).
+
+Release 1.8 spreads the channels' arm pins over the side instead, and lays
+the channel out again with them (its sign-off passes, run 32): the east
+band runs from 60 to 975 um below the inner corner (was 600), every space
+between pins stretched by one factor from release 1.7's pins
+(``scripts/pin_move.py``), so that the configuration pins, and the banks
+beside them, span 1.69 times as much of the arm (y 332 to 979 um in the south
+arm, against 607 to 988). Across the south arm at y 640 um, 144 nets now run
+from below y 610 um to above 680 um, 43 of them shadow words, against 400 and
+279 before. The final global route closes at all four densities, and setup
+at global route at the kept density reads +0.195 ns (+0.152 in release 1.7)
+(run 32). A first stretch that kept each bus at its old pitch and widened
+only the gaps between buses gave the banks 1.54 times their room and left a
+233 um stretch without pins below the frequency pins; it closed at 0.50,
+0.55 and 0.60 and left one edge at 0.45 (run 32).
 
 Power
 -----

@@ -133,12 +133,17 @@ foreach bterm [$block getBTerms] {
     set layer_index [[[$block getTech] findLayer $layer] getRoutingLevel]
     set top_index [[[$block getTech] findLayer $signal_target] getRoutingLevel]
     if {$level eq "cal_channel"} {
-        # Two arm sides, none in the outer 40% of either, the clock at the northeast corner itself
+        # The clock at the northeast corner itself, the spine side's pins within 240 um of it and the
+        # arm side's from 60 to 975 um below it (doc/plan.rst, Floorplan)
         set corner_distance [expr {$width - $x + $height - $y}]
         if {$name eq "clk"} {
             set ok [expr {$corner_distance <= 20.0}]
+        } elseif {$edge eq "top"} {
+            set ok [expr {$width - $x <= 240.0}]
+        } elseif {$edge eq "right"} {
+            set ok [expr {$height - $y >= 60.0 && $height - $y <= 975.0}]
         } else {
-            set ok [expr {$edge in {top right} && $corner_distance <= 0.6 * $width}]
+            set ok 0
         }
     } else {
         set ok 0
