@@ -18,5 +18,9 @@ set clock_at [at_mean_arrival scan]
 
 set_input_delay {*}$clock_at -max 8.0 [get_ports * -filter "direction == input && name != clk && name != scan_en"]
 set_input_delay {*}$clock_at -min 0.0 [get_ports * -filter "direction == input && name != clk && name != scan_en"]
+
+# The top's scan lockup latches open at the falling edge and drive scan_in in shift as in capture, so
+# it gets the capture mode's 24.0 ns here too.
+set_input_delay {*}$clock_at -max 24.0 [get_ports scan_in*]
 set_output_delay {*}$clock_at -max 8.0 [all_outputs]
 set_output_delay {*}$clock_at -min 0.0 [all_outputs]
