@@ -441,3 +441,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.9% final (cells 522,908 and 406,433 um2)
+   * - `32 <32-release-1.8-arm-pins.rst>`_
+     - b7cdeb3
+     - cal_channel, aegirine_cal
+     - the channels' arm pins stretched from 600 to 975 um below the inner corner by one factor, the west strip's entry without rail stacks; one-column rail stacks tried and dropped; both levels signed off with --record: channel SIGNOFF PASS, top SIGNOFF OPEN (mutants, tool: row), power 154.90 mW; flat timing and clock targets pass
+     - 0 (sign-off: channel +0.429, top +0.290; flat +0.263 func)
+     - 0
+     - +0.100 channel, +0.084 top (fast, sign-off); flat +0.086
+     - 0 at both levels; the top's global route 0 at all four densities
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.1% final (cells 522,368 and 402,296 um2)
