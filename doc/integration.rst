@@ -6,13 +6,13 @@ chip. It holds four hardened copies of ``cal_channel`` (``u_ch0`` southwest
 in R0, ``u_ch1`` northwest in MX, ``u_ch2`` northeast in R180, ``u_ch3``
 southeast in MY) around a cross of top-level logic. It has one supply pair,
 ``VDD`` and ``VSS``, and was timed at three corners (1.08 V and 125 C,
-1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.7, on
+1.20 V and 25 C, 1.32 V and -40 C). This note describes release 1.8, on
 the outlines of release 1.3, which laid out release 1.2 again at the
 specification's starting utilization of 62% (runs 20 and 21). The views
 described here are made from the final layouts of both levels by ``make
 handoff``, and the pin tables below were generated from those layouts
-(release 1.7's: ``make handoff`` and ``make pin-tables`` ran on the final
-layouts of the release run, run 31, which are run 30's byte for byte).
+(release 1.8's: ``make handoff`` and ``make pin-tables`` ran on the final
+layouts of the release run, run 33, which are run 32's byte for byte).
 
 Release 1.4 keeps release 1.3's layouts, views and figures. It specifies
 the test controller's protocol for scan capture and times that mode at both
@@ -20,6 +20,27 @@ levels (Test controller, below), so what chip integration takes up from it
 is the protocol and the capture-mode budgets, with no change to the
 footprint, pins or views. The flat constraints of each level now come in a
 third mode, ``capture``.
+
+Release 1.8 against release 1.7:
+
+- Unchanged: the outlines, every pin of the block and its position, the
+  supply pins and straps, the port budgets, the modes, the test
+  controller's protocol, the scan chains' ports, the register map and the
+  RTL.
+- Changed: inside the block, each channel's pins on the side facing the
+  vertical arm (status, reset, configuration and scan) now run from 60 to
+  975 um below its inner corner instead of 60 to 600 um, so that the
+  configuration banks stand beside them, and the channel is laid out again
+  (implementation plan, Floorplan; run 32). The top's floorplan leaves the
+  rail stacks out under the ``VSS`` strap over the first 122 um of the
+  strip above the west capture SRAMs, as over the east ones. The netlists,
+  layouts, timing views, parasitics and GDS of both levels therefore
+  change, and the mean register arrivals under Clocks moved 0.03 to 0.13
+  ns later at the slow corner.
+- What chip integration must take up: the new views and GDS and the mean
+  arrivals under Clocks. The channel is delivered only inside the top, so
+  its pins' move stays inside the block. The top's static drop is 0.45% of
+  its 1% share.
 
 Release 1.7 against release 1.6:
 
@@ -144,9 +165,10 @@ The top routes on every layer up to TopMetal2, so the chip can route nothing
 across it. Data enters where it flows: ADC samples on the west edge, DDS
 words on the east edge, the sequencer and AHB-Lite ports on the north edge,
 and every clock, ``core_rst_n`` and the test ports on the south edge, the
-clocks at the southwest corner. A channel has its pins on its north and east
-sides near the northeast corner, as drawn for ``u_ch0``, and the other
-copies are mirrored toward the centre.
+clocks at the southwest corner. A channel has its north pins within 240 um
+of its northeast corner and its east pins from 60 to 975 um below that
+corner, as drawn for ``u_ch0``, and the other copies are mirrored toward the
+centre.
 
 Pins and supply straps may still move a little in the final layout, so the
 tables below are generated from each level's final DEF and the handoff
@@ -184,15 +206,15 @@ the straps:
      - Power in the sustained workload
    * - ``aegirine_cal``
      - 1%
-     - 0.43% (5.20 mV), run 31
-     - 154.57 mW, the four channels included (release 1.6: 154.69 mW)
+     - 0.45% (5.35 mV), run 33
+     - 154.90 mW, the four channels included (release 1.7: 154.57 mW)
    * - ``cal_channel``
      - 2%
-     - 0.21% (2.46 mV), run 27 (the layout of release 1.5)
-     - 34.76 mW (release 1.4: 34.56 mW)
+     - 0.19% (2.33 mV), run 33
+     - 34.82 mW (release 1.7: 34.76 mW)
 
-The block as a whole therefore uses 0.64% of its 3% share (release 1.6:
-0.70%, release 1.5: 0.63%, release 1.2: 0.78%). The top's
+The block as a whole therefore uses 0.64% of its 3% share (release 1.7:
+0.64%, release 1.6: 0.70%, release 1.5: 0.63%, release 1.2: 0.78%). The top's
 TopMetal1 straps stand every 151.2 um, which the top's 1% share allows
 (implementation plan, Power).
 
@@ -217,28 +239,32 @@ sign-off parasitics, macros left out):
    * - ``core_clk``
      - ``core``
      - 6.4516 (155 MHz)
-     - 2.905 / 1.858 / 1.279
+     - 2.938 / 1.873 / 1.285
    * - ``seq_clk``
      - ``seq``
      - 10.0
-     - 2.838 / 1.813 / 1.247
+     - 2.969 / 1.889 / 1.297
    * - ``hclk``
      - ``hclk``
      - 20.0
-     - 2.906 / 1.820 / 1.223
+     - 2.960 / 1.888 / 1.304
    * - ``scan_clk``
      - ``scan``
      - 40.0
-     - 3.078 / 1.952 / 1.332 (shift and capture)
+     - 3.121 / 1.983 / 1.361 (shift and capture)
    * - channel ``clk``
      - ``core``, gated
      - 6.4516
-     - 1.208 / 0.769 / 0.525
+     - 1.233 / 0.789 / 0.538
 
-These are release 1.7's (``make handoff`` on run 31's final layouts), and
-flat timing of release 1.7 (run 31) gives a core insertion delay of 3.207
-ns, a skew of 0.365 ns across the registers and macros, and arrivals at the
-four channel clock pins 0.062 ns apart. Release 1.6's were 2.933 / 1.872 /
+These are release 1.8's (``make handoff`` on run 33's final layouts), and
+flat timing of release 1.8 (run 33) gives a core insertion delay of 3.199
+ns, a skew of 0.300 ns across the registers and macros, and arrivals at the
+four channel clock pins 0.030 ns apart. Release 1.7's were 2.905 / 1.858 /
+1.279 ns (core), 2.838 / 1.813 / 1.247 ns (seq), 2.906 / 1.820 / 1.223 ns
+(hclk), 3.078 / 1.952 / 1.332 ns (scan) and 1.208 / 0.769 / 0.525 ns
+(channel), with a flat insertion delay of 3.207 ns, a skew of 0.365 ns and
+channel clock pins 0.062 ns apart (run 31). Release 1.6's were 2.933 / 1.872 /
 1.287 ns (core), 3.006 / 1.917 / 1.318 ns (seq), 2.929 / 1.854 / 1.269 ns
 (hclk), 3.112 / 1.976 / 1.355 ns (scan) and the same channel figures, with
 a flat insertion delay of 3.211 ns, a skew of 0.400 ns and channel clock
@@ -407,8 +433,8 @@ shift cycle.
      - Lockup latches
    * - ``aegirine_cal``
      - 8
-     - 2,637 to 2,640 (543 to 547 in the top)
-     - 4,358 in the top, 21,110 in all
+     - 2,639 to 2,642 (543 to 549 in the top)
+     - 4,367 in the top, 21,119 in all
      - 56, seven a chain
    * - ``cal_channel``
      - 8
@@ -417,8 +443,8 @@ shift cycle.
      - none
 
 The scan clock runs at up to 25 MHz (40 ns), and the test controller gets
-8.0 ns of each period on every port. Sign-off gave the top +1.668 ns
-of setup slack and +0.070 ns of hold slack in shift mode (run 31), and
+8.0 ns of each period on every port. Sign-off gave the top +1.275 ns
+of setup slack and +0.084 ns of hold slack in shift mode (run 33), and
 ``make scan-shift`` shifts through every chain of the routed netlists.
 
 Test controller
@@ -454,7 +480,7 @@ arrival of ``scan_clk`` at the registers, in shift and capture alike. In
 capture the reset ports count among them.
 
 In test mode ``scan_clk`` reaches every register through one of the three
-root muxes. The flat timing of release 1.7's layouts (run 31, the clock
+root muxes. The flat timing of release 1.8's layouts (run 33, the clock
 targets) gives these late arrivals at the registers' clock pins, the
 channels' registers counted behind the core mux:
 
@@ -467,21 +493,21 @@ channels' registers counted behind the core mux:
      - Earliest to latest, slow (ns)
    * - ``core``, through the core root mux
      - 19,423
-     - 3.283 / 2.088 / 1.425
-     - 3.036 to 3.401
+     - 3.284 / 2.087 / 1.422
+     - 3.083 to 3.383
    * - ``seq``, through the sequencer root mux
      - 605
-     - 3.166 / 2.016 / 1.384
-     - 3.128 to 3.240
+     - 3.295 / 2.090 / 1.433
+     - 3.257 to 3.333
    * - ``hclk``, through the hclk root mux
      - 1,111
-     - 3.240 / 2.024 / 1.359
-     - 3.162 to 3.302
+     - 3.288 / 2.090 / 1.441
+     - 3.212 to 3.332
 
-The skew across all 21,139 registers on ``scan_clk`` is 0.365 / 0.227 /
-0.157 ns (release 1.6: 0.399 / 0.262 / 0.179 ns, release 1.5: 0.380 / 0.262
-/ 0.199 ns). The port budgets count from the mean arrival over the top's own
-registers, 3.078 / 1.952 / 1.332 ns in capture as in shift (Clocks, above).
+The skew across all 21,139 registers on ``scan_clk`` is 0.300 / 0.196 /
+0.145 ns (release 1.7: 0.365 / 0.227 / 0.157 ns, release 1.6: 0.399 / 0.262
+/ 0.179 ns). The port budgets count from the mean arrival over the top's own
+registers, 3.121 / 1.983 / 1.361 ns in capture as in shift (Clocks, above).
 
 Scan-enable network
 ~~~~~~~~~~~~~~~~~~~
@@ -503,8 +529,7 @@ pins and a fifth the top's own registers. Each channel's tree assumes the
 switch at its pin 0.4 to 2.0 ns after the top's port (fast and slow corner),
 which ``cal_channel.switch.sdc`` states as 0.4 to 10.0 ns after the mean
 clock arrival. Arrivals after the port or pin, in ns, from the flow's timing
-of the switch on release 1.7's final layouts (``make modes``, run 31; the
-channel's are release 1.5's, on the same layout):
+of the switch on release 1.8's final layouts (``make modes``, run 33):
 
 .. list-table::
    :header-rows: 1
@@ -513,21 +538,21 @@ channel's are release 1.5's, on the same layout):
      - Slow corner
      - Fast corner
    * - The four channel pins
-     - 1.060 to 1.209
-     - 0.460 to 0.540
+     - 1.143 to 1.301
+     - 0.502 to 0.580
    * - The top's own scan flops and clock gates, earliest to latest
-     - 1.742 to 2.866
-     - 0.756 to 1.196
+     - 1.813 to 3.156
+     - 0.783 to 1.267
    * - A channel's endpoints after its pin, earliest to latest
-     - 0.872 to 1.997
-     - 0.365 to 0.809
+     - 1.091 to 2.105
+     - 0.460 to 0.848
 
 Flat timing of the whole block from the port, on the sign-off netlists and
-parasitics of run 31, reads the channel pins 1.083 to 1.238 ns after the
-port at the slow corner and 0.474 to 0.558 ns at the fast one, every
-endpoint of the top and the four channels between 1.765 and 3.127 ns (slow)
-and 0.769 and 1.323 ns (fast), setup slack +26.982 ns, and hold slack
-+1.711 ns (slow) and +0.707 ns (fast), with no slew, load or
+parasitics of run 33, reads the channel pins 1.164 to 1.325 ns after the
+port at the slow corner and 0.515 to 0.596 ns at the fast one, every
+endpoint of the top and the four channels between 1.833 and 3.320 ns (slow)
+and 0.794 and 1.396 ns (fast), setup slack +27.033 ns, and hold slack
++1.714 ns (slow) and +0.695 ns (fast), with no slew, load or
 fanout limit broken. The setup slack is what a controller may spend by
 switching ``scan_en`` later than the protocol's 8 ns; the hold figures count
 the earliest switch at the rising edge of ``scan_clk`` itself. A switch
