@@ -451,4 +451,15 @@ core area.
      - 0 at both levels; the top's global route 0 at all four densities
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
-     - 66.2% and 71.1% final (cells 522,368 and 402,296 um2)
+     - 66.2% and 71.4% final (cells 522,368 and 402,296 um2)
+   * - `33 <33-release-1.8-run.rst>`_
+     - e9c7d08
+     - cal_channel, aegirine_cal
+     - release run of 1.8 (make signoff on a clean checkout): channel SIGNOFF PASS with --release, top SIGNOFF OPEN (mutants, tool: row; stand-in passes), power 154.90 mW; flat timing and clock targets pass; project's RTL tests pass; the top's global route closes at all four densities; hand-off checks pass; release 1.7 rebuilt byte for byte
+     - 0 (sign-off: channel +0.429, top +0.290; flat +0.263 func, +0.298 shift)
+     - 0
+     - +0.100 channel, +0.084 top (fast, sign-off); flat +0.086
+     - 0 at both levels; the top 0 at all four densities
+     - 0 router violations, DRC deck clean
+     - 1,088,531 and 840,793 (cross)
+     - 66.2% and 71.4% final (cells 522,368 and 402,296 um2)

@@ -9,53 +9,45 @@ slave, the configuration banks, the envelope FIFO and dispatcher, the clock
 controller and four residual-capture SRAMs, and places the hardened channel
 `cal_channel` four times.
 
-![Top level of release 1.7 after routing (runs 30 and 31)](runs/pictures/30-aegirine_cal-final.png)
+![Top level of release 1.8 after routing (runs 32 and 33)](runs/pictures/32-aegirine_cal-final.png)
 
-**Status: release 1.7, open at the top on one sign-off item that the sign-off command cannot judge for this design, and on two targets of the project's own.** Release
-1.7 mends three defects of the RTL against the interface specification,
-each with a test of the project's own that fails before the mend (run 30).
-A core reset in the last `hclk` cycle of a core access ended it OKAY with a
-cleared answer; the access results now have no reset and load only while
-no answer is out, so such an access ends with ERROR or with the answer that
-`core` gave. A sequencer reset alone cleared the FIFO head that the
-dispatcher samples between `core_clk` edges; it now reaches `core` only as
-a flush request through a synchronizer, and the head changes only at core
-edges. The top passed no tone count to its channels; both now take it from
-one header. The interface specification states the bounds that a reader
-verifying from it had to guess, each the design's own and held by `make
-bench-bounds`. The release run of 1.7 (run 31: `make signoff THREADS=8` on
-a clean checkout of commit ba28680, beside the locked files, with an empty
-build folder and an empty `HOME`, 2,178 s) gives `SIGNOFF PASS` at
-`cal_channel`, with `--release`, and `SIGNOFF OPEN` at `aegirine_cal`:
-every check of the top passes, the power goal (154.57 mW against 155.6 mW)
-included, but `mutants`, which catches 23 of 30 mutants of its draw against
-a bar of 26. The seven survivors show at no port, and the sign-off's prover,
-which replaces such mutants in the channel's draw, cannot model the top's
+**Status: release 1.8, open at the top on one sign-off item that the sign-off command cannot judge for this design.** Release
+1.8 spreads the channels' arm-side pins over 915 um of the side, from 60 to
+975 um below the inner corner (600 before), so that the configuration banks
+of each vertical arm stand beside their pins, and gives the west strip's
+entry the east one's rule on rail stacks (run 32). The top's final global
+route now has no overflow at the kept density, where release 1.7 left 15
+Metal4 edges, and `make route-densities` closes at all four densities from
+0.45 to 0.60 (87, 8, 15 and 5 edges before), so both global-route rows are
+gone from `signoff/pending`. The channel was laid out again with its new
+pins, the change was reviewed against the requirements and the plan
+(`doc/design_review.rst`, rows R25 to R27), and the channel's shift
+constraints give `scan_in` the 24.0 ns of the top's lockup latches. The
+release run of 1.8 (run 33: `make signoff THREADS=8` on a clean checkout of
+commit e9c7d08, beside the locked files, with an empty build folder and an
+empty `HOME`, 1,998 s) gives `SIGNOFF PASS` at `cal_channel`, with
+`--release`, and `SIGNOFF OPEN` at `aegirine_cal`: every check of the top
+passes, the power goal (154.90 mW against 155.6 mW) included, but
+`mutants`, which catches 23 of 30 mutants of its draw against a bar of 26.
+The seven survivors show at no port, and the sign-off's prover, which
+replaces such mutants in the channel's draw, cannot model the top's
 memories whose words have clock gates of their own, so it tried none of
-them. That row of `signoff/pending` starts with `tool:`. The project's
-stand-in, `make mutants-stand-in`, proves a copy of the RTL with those
-memories written as vectors equal to the routed top and runs the same draw
-on it, which then catches 28 of 30 (run 31). The design's RTL is not
-changed to suit the prover. The top of release 1.7 is therefore not signed
-off, and `make signoff` gives `--release` to the channel only.
+them (tried again in run 32). That row of `signoff/pending` starts with
+`tool:`. The project's stand-in, `make mutants-stand-in`, proves a copy of
+the RTL with those memories written as vectors equal to the routed top and
+runs the same draw on it, which then catches 28 of 30 (run 33). The
+design's RTL is not changed to suit the prover. The top of release 1.8 is
+therefore not signed off, and `make signoff` gives `--release` to the
+channel only.
 
-Two targets of the project's own are missed and listed in
-`signoff/pending`. The top's final global route at the kept density of 0.55
-leaves 15 Metal4 gcell edges over capacity by the router's count
-(`global-route-aegirine_cal`), and the four densities from 0.45 to 0.60
-leave 87, 8, 15 and 5 (`route-densities`; release 1.6: 0, 5, 0 and 4), all
-in the vertical arms beside the channels' configuration pins, where the
-wires from the gated banks' shadow registers to their active registers
-cross the band at the pins' foot (run 30 counts them). Detailed routing
-leaves no violation there, and sign-off's routing, DRC and LVS pass.
-
-In release 1.7, flat timing on the sign-off parasitics reads func setup
-+0.287 ns and hold +0.098 ns, shift setup +1.485 ns and hold +0.081 ns, and
-the switch of `scan_en` reaches the latest endpoint 3.127 ns after the port,
-with setup +26.982 ns and hold +0.707 ns at the fast corner. `.ci/run`
-passes on a clean checkout of ba28680 with an empty `HOME` (14 steps
-passed, none failed, and the two global-route steps of the top open as
-listed; run 31).
+In release 1.8, flat timing on the sign-off parasitics reads func setup
++0.263 ns and hold +0.091 ns, shift setup +0.298 ns and hold +0.086 ns, and
+the switch of `scan_en` reaches the latest endpoint 3.320 ns after the
+port, with setup +27.033 ns and hold +0.695 ns at the fast corner. The
+worst func setup is now a scan path from a lockup latch at the centre to a
+channel's `scan_in`, which moved with the arm pins to the far end of the
+side. `.ci/run` passes on a clean checkout of e9c7d08 with an empty `HOME`
+(16 steps passed, none failed and none open; run 33).
 
 **RTL changes since the freeze.** The RTL froze at commit dbd1a09 (run 06).
 Commit 7e6b983 keeps each configuration bank's read word inside the bank,
@@ -69,7 +61,7 @@ reset reaches `core` only through the FIFO's flush, so that the head that
 the dispatcher samples changes only at `core_clk` edges (676128f), and the
 top and the channels take the tone count from one header (71f7c67). The
 ports and the register map are unchanged; the bounds that the specification
-now states are those of the design (d888375).
+now states are those of the design (d888375). Release 1.8 changes no RTL.
 
 ## Releases
 
@@ -79,7 +71,10 @@ results repeat exactly at a fixed thread count, and every release was built
 at 8. A checkout of an earlier release's commit still rebuilds that release,
 since every setting, outline and pin file is committed with it: dc2ee06
 rebuilds release 1.2 on its own outlines (its release run, run 19, did so;
-it was not run again for releases 1.3 to 1.7). A checkout of ea7765c still
+it was not run again for releases 1.3 to 1.8). A checkout of ba28680 still
+rebuilds release 1.7: run 33 rebuilt its flow from a clean checkout at 8
+threads and got release 1.7's final DEFs byte for byte (md5 `2834b577...`
+for the top and `84843066...` for the channel). A checkout of ea7765c still
 rebuilds release 1.6: run 31 rebuilt its flow from a clean checkout at 8
 threads and got release 1.6's final DEFs byte for byte (md5 `ad475984...`
 for the top and `84843066...` for the channel, which release 1.7 keeps).
@@ -108,6 +103,7 @@ no constraints for, and hold the die area goals at release 1.3's outlines.
 | 1.5 | 5fc1375 | scan-enable trees at both levels and a balanced tree for the channel's reset pin, the switch of `scan_en` timed by the flow, flat timing and the hand-off's switch constraints; the channel's placement, clock tree and repairs priced for power, with routability-driven placement; the top's free cells at a density of 0.55 | run 27 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after runs 25 and 26 |
 | 1.6 | ea7765c | the top's east arm planned for its wires: no rail via stacks under the two TopMetal1 straps at the entry of the strip over the east capture SRAMs, the top metals without layer adjustment; `make route-densities` (the top's global route at densities 0.45 to 0.60, open: 0.50 and 0.60 over in the vertical arms); the channel's layout of 1.5 | run 29 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row, and the project's four-density target open), after run 28 |
 | 1.7 | ba28680 | RTL mends against the interface specification (a core reset keeps the host-access results that `hclk` may take, a sequencer reset empties the FIFO through a synchronized flush, one tone-count header for both levels), the project's reset, tone-count and bound tests, the specification's bounds, removal pads in the capture round; the top laid out again, the channel's layout of 1.5 | run 31 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row, and the project's two global-route targets open), after run 30 |
+| 1.8 | e9c7d08 | the channels' arm-side pins spread from 60-600 to 60-975 um below the inner corner and the channel laid out again, the west strip's entry without rail stacks, `scan_in` at 24.0 ns in the channel's shift constraints, the floorplan check's pin bands from the plan; the top's global route closes at the kept density and at all four densities | run 33 (release run; channel PASS, top OPEN on its mutant draw, a `tool:` row), after run 32 |
 
 A checkout of 1.1 rebuilds release 1.0's layouts, ECO 1 and the views of
 1.1 (`make route eco final gds`, `make eco1`, `make handoff`), and was used
@@ -115,48 +111,48 @@ so for the figures of 1.1 in runs 15 and 16.
 
 ## Targets and results
 
-Every figure of 1.7 comes from the release run, run 31 at commit ba28680:
+Every figure of 1.8 comes from the release run, run 33 at commit e9c7d08:
 the sign-off runs of the channel and of the top, flat timing and the clock
 targets on their netlists and parasitics, the mutant stand-in, scan shift,
 the four-state runs, the project's RTL tests, the four-density global
-routes and the flow's logs. Run 30 read the same top layout first with
-`--record`. Every figure of 1.6 comes from its release run, run 29 at
-commit ea7765c. Slack is at the slow
+routes and the flow's logs. Run 32 read the same layouts first with
+`--record`. Every figure of 1.7 comes from its release run, run 31 at
+commit ba28680. Slack is at the slow
 corner for setup and the fast corner for hold, with 5% OCV.
 
-| Target | Specification | Release 1.7 (run 31, ba28680) | Release 1.6 (run 29, ea7765c) |
+| Target | Specification | Release 1.8 (run 33, e9c7d08) | Release 1.7 (run 31, ba28680) |
 |---|---|---|---|
-| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.57 mW, 34.76 mW a channel, 15.52 mW in the top's own logic | 154.69 mW, 34.76 mW a channel, 15.65 mW in the top's own logic |
-| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.327 ns, top +0.289 ns func and +1.668 ns shift | channel +0.327 ns, top +0.334 ns func and +1.868 ns shift |
-| Hold | no lower than +0.039 ns | channel +0.095 ns, top +0.098 ns func and +0.070 ns shift | channel +0.095 ns, top +0.097 ns func and +0.074 ns shift |
-| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.387 / +0.095 ns, top +17.044 / +0.070 ns | channel +14.387 / +0.095 ns, top +16.992 / +0.074 ns |
-| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.287 ns (into / out of the channels +0.428 / +0.287 ns), hold +0.098 ns; shift setup +1.485 ns, hold +0.081 ns; capture setup +17.043 ns, hold +0.081 ns; no lockup latch borrows | func setup +0.321 ns (into / out of the channels +0.321 / +0.423 ns), hold +0.097 ns; shift setup +0.804 ns, hold +0.076 ns; capture setup +16.998 ns, hold +0.076 ns; no lockup latch borrows |
-| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +26.982 ns; hold +1.711 ns slow, +0.707 ns fast | setup +27.064 ns; hold +1.619 ns slow, +0.642 ns fast |
-| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | release 1.5's trees; latest endpoint 3.127 ns; endpoints 1.765 to 3.127 ns slow, 0.769 to 1.323 ns fast; channel pins 1.083 to 1.238 ns slow, 0.474 to 0.558 ns fast; limits 0 at both corners | release 1.5's trees; latest endpoint 3.091 ns; endpoints 1.783 to 3.091 ns slow, 0.763 to 1.315 ns fast; channel pins 1.056 to 1.205 ns slow, 0.469 to 0.550 ns fast; limits 0 at both corners |
+| Power in the sustained workload | at most 155.6 mW (release 1.3's 154.1 mW and 1%) | 154.90 mW, 34.82 mW a channel, 15.61 mW in the top's own logic | 154.57 mW, 34.76 mW a channel, 15.52 mW in the top's own logic |
+| Core clock, setup | 155 MHz at the slow corner, at least +0.20 ns kept | channel +0.429 ns, top +0.290 ns func and +1.275 ns shift | channel +0.327 ns, top +0.289 ns func and +1.668 ns shift |
+| Hold | no lower than +0.039 ns | channel +0.100 ns, top +0.091 ns func and +0.084 ns shift | channel +0.095 ns, top +0.098 ns func and +0.070 ns shift |
+| Scan capture, setup and hold at each level | at least +0.20 ns, no lower than +0.039 ns, every corner | channel +14.056 / +0.100 ns, top +17.084 / +0.084 ns | channel +14.387 / +0.095 ns, top +17.044 / +0.070 ns |
+| Flat timing across the hierarchy | at least +0.20 ns setup and +0.039 ns hold in every mode | func setup +0.263 ns (into / out of the channels +0.263 / +0.359 ns), hold +0.091 ns; shift setup +0.298 ns, hold +0.086 ns; capture setup +17.057 ns, hold +0.086 ns; no lockup latch borrows | func setup +0.287 ns (into / out of the channels +0.428 / +0.287 ns), hold +0.098 ns; shift setup +1.485 ns, hold +0.081 ns; capture setup +17.043 ns, hold +0.081 ns; no lockup latch borrows |
+| Switch of `scan_en` (flat, 8 ns after a rising edge of `scan_clk`) | setup at least +0.20 ns, hold at least +0.039 ns, slow and fast corners | setup +27.033 ns; hold +1.714 ns slow, +0.695 ns fast | setup +26.982 ns; hold +1.711 ns slow, +0.707 ns fast |
+| Scan-enable network (flat, from the port) | latest endpoint at most 6.0 ns at the slow corner; arrivals recorded; no slew, load or fanout limit broken | release 1.5's trees, built on the channels' new pins; latest endpoint 3.320 ns; endpoints 1.833 to 3.320 ns slow, 0.794 to 1.396 ns fast; channel pins 1.164 to 1.325 ns slow, 0.515 to 0.596 ns fast; limits 0 at both corners | release 1.5's trees; latest endpoint 3.127 ns; endpoints 1.765 to 3.127 ns slow, 0.769 to 1.323 ns fast; channel pins 1.083 to 1.238 ns slow, 0.474 to 0.558 ns fast; limits 0 at both corners |
 | Outline | 62% starting utilization; about 5.5 mm2 in all | the same | channel 1081.92 x 1035.72 um, top 2355.84 x 2286.90 um, 5.39 mm2 (die-area goals pass) |
-| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 62.0% of the top's cross at the floorplan; 66.2% and 71.9% placed and routed | 62.1% of the channel's core and 61.9% of the top's cross at the floorplan; 66.2% and 71.5% placed and routed |
-| Pins | each interface on its edge, in its order | release 1.3's | release 1.3's |
-| Size | about 136,000 cells, 20 SRAMs | 115,504 cells at synthesis (4 x 26,580 + 9,184), 140,720 (4 x 31,043 + 16,548) placed without fill, 20 SRAMs | 115,456 cells at synthesis (4 x 26,580 + 9,136), 140,397 (4 x 31,043 + 16,225) placed without fill, 20 SRAMs |
-| Cell area | the top at most 1% above release 1.5's 405,388 um2 | channel 522,908 um2 (release 1.5's layout), top 406,433 um2 (+0.26%) | channel 522,908 um2 (release 1.5's layout), top 403,370 um2 (-0.50%) |
+| Floorplan utilization | starts at 62% | 62.1% of the channel's core and 62.0% of the top's cross at the floorplan; 66.2% and 71.4% placed and routed | 62.1% of the channel's core and 62.0% of the top's cross at the floorplan; 66.2% and 71.9% placed and routed |
+| Pins | each interface on its edge, in its order | release 1.3's, with the channels' arm-side pins stretched from 60-600 to 60-975 um below the inner corner | release 1.3's |
+| Size | about 136,000 cells, 20 SRAMs | 115,504 cells at synthesis (4 x 26,580 + 9,184), 140,136 (4 x 30,984 + 16,200) placed without fill, 20 SRAMs | 115,504 cells at synthesis (4 x 26,580 + 9,184), 140,720 (4 x 31,043 + 16,548) placed without fill, 20 SRAMs |
+| Cell area | the top at most 1% above release 1.5's 405,388 um2 | channel 522,368 um2, top 402,296 um2 (-0.76%) | channel 522,908 um2 (release 1.5's layout), top 406,433 um2 (+0.26%) |
 | Latency, envelope word to DDS word | at most 9 core cycles | 8 | 8 |
 | Corrected word and table update per tone | every 32 core cycles | 32 and 32 | 32 and 32 |
-| Core insertion delay | at most 5.1 ns | 3.207 ns (flat) | 3.211 ns (flat) |
-| Core skew across the block | at most 0.7 ns, gated registers included | 0.365 ns (flat) | 0.400 ns (flat) |
-| Arrivals at the four channel clock ports | within 0.3 ns | 0.062 ns apart (flat) | 0.072 ns apart (flat) |
-| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.283 ns, `seq` 3.166 ns, `hclk` 3.240 ns; skew across all 21,139 registers 0.365 ns (0.227 typical, 0.157 fast) | mean core 3.294 ns, `seq` 3.332 ns, `hclk` 3.251 ns; skew across all 21,130 registers 0.399 ns (0.262 typical, 0.179 fast) |
-| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.521 ns; shift and capture: at least +37.069 ns; hold at least +0.763 ns in each | func: setup at least +3.410 ns; shift and capture: at least +36.959 ns; hold at least +0.790 ns in each |
-| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.045 ns at `core_trunk_1`, against 0.039 to 0.057 ns | 0.041 ns at `core_trunk_1`, against 0.039 to 0.056 ns |
-| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.21%, top 0.43% | channel 0.21%, top 0.49% |
-| Global route of the final layouts | no overflow | channel 0; top open (`signoff/pending`): 15 Metal4 gcell edges over by the router's count, 5 gcells of the congestion report, in the south arm's bank stretch (density 0.55); detailed routing clean | 0 at both levels, congestion report and router's count (the top at density 0.55) |
-| The top's global route at densities 0.45 / 0.50 / 0.55 / 0.60 (`make route-densities`) | no overflow at any of them | open (`signoff/pending`): router 87 / 8 / 15 / 5 gcell edges over, report 37 / 3 / 5 / 0 gcells, in the vertical arms | open (`signoff/pending`): router 0 / 5 / 0 / 4 gcell edges over, report 0 / 2 / 0 / 0 gcells, all in the vertical arms; the east arm within capacity at all four |
-| Busiest gcell edge of the east arm at the kept density, by layer (estimate, usage / capacity) | recorded | Metal2 10/11, Metal3 14/14, Metal4 11/11, Metal5 13/12, TopMetal1 2/4, TopMetal2 1/1 | Metal2 10/11, Metal3 14/13, Metal4 11/11, Metal5 15/15, TopMetal1 1/2, TopMetal2 1/1 |
+| Core insertion delay | at most 5.1 ns | 3.199 ns (flat) | 3.207 ns (flat) |
+| Core skew across the block | at most 0.7 ns, gated registers included | 0.300 ns (flat) | 0.365 ns (flat) |
+| Arrivals at the four channel clock ports | within 0.3 ns | 0.030 ns apart (flat) | 0.062 ns apart (flat) |
+| Arrival on `scan_clk` in capture, by domain (flat, slow) | recorded | mean core 3.284 ns, `seq` 3.295 ns, `hclk` 3.288 ns; skew across all 21,139 registers 0.300 ns (0.196 typical, 0.145 fast) | mean core 3.283 ns, `seq` 3.166 ns, `hclk` 3.240 ns; skew across all 21,139 registers 0.365 ns (0.227 typical, 0.157 fast) |
+| Regional gate enables | setup and hold met, no exception, three corners | func: setup at least +3.566 ns; shift and capture: at least +37.114 ns; hold at least +0.779 ns in each | func: setup at least +3.521 ns; shift and capture: at least +37.069 ns; hold at least +0.763 ns in each |
+| First leg of the core trunk | slew no higher than the later trunk buffers' | 0.043 ns at `core_trunk_1`, against 0.039 to 0.049 ns | 0.045 ns at `core_trunk_1`, against 0.039 to 0.057 ns |
+| Static IR drop | 2% per rail in a channel, 1% at the top | channel 0.19%, top 0.45% | channel 0.21%, top 0.43% |
+| Global route of the final layouts | no overflow | 0 at both levels, congestion report and router's count (the top at density 0.55) | channel 0; top open (`signoff/pending`): 15 Metal4 gcell edges over by the router's count, 5 gcells of the congestion report, in the south arm's bank stretch (density 0.55); detailed routing clean |
+| The top's global route at densities 0.45 / 0.50 / 0.55 / 0.60 (`make route-densities`) | no overflow at any of them | router 0 / 0 / 0 / 0 gcell edges over, report 0 / 0 / 0 / 0 gcells, none on the closer upper-layer tracks | open (`signoff/pending`): router 87 / 8 / 15 / 5 gcell edges over, report 37 / 3 / 5 / 0 gcells, in the vertical arms |
+| Busiest gcell edge of the east arm at the kept density, by layer (estimate, usage / capacity) | recorded | Metal2 11/12, Metal3 14/13, Metal4 10/11, Metal5 15/15, TopMetal1 2/4, TopMetal2 1/2 | Metal2 10/11, Metal3 14/14, Metal4 11/11, Metal5 13/12, TopMetal1 2/4, TopMetal2 1/1 |
 | Coverage | 90% of lines and branches | channel 99.7% / 99.6%, top 99.4% / 98.8% | channel 99.7% / 99.6%, top 99.4% / 98.8% |
-| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 19 of 20 | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 18 of 20 |
-| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,639 to 2,642 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | 8 chains of 523 to 524 in the channel and 2,637 to 2,640 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists |
-| The project's RTL tests (`make bench-resets`, `make bench-bounds`) | pass; each seen to fail on a bad input | 5 and 14 runs pass; they fail on release 1.6's RTL, on the FIFO of 3648c04 and on copies with a bound broken (run 30) | not run (new in 1.7) |
+| Mutants | at least 85% (all) and 70% (control) | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 19 of 20 | channel 29 of 30 and 18 of 20; top 23 of 30 and 18 of 20 (open, `tool:`: the prover cannot model the top); stand-in on a copy with vector memories, 28 of 30 and 19 of 20 |
+| Scan chains, scan shift, four-state runs | 8 chains a level, lengths as planned; pass | 8 chains of 523 to 524 in the channel and 2,639 to 2,642 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists | 8 chains of 523 to 524 in the channel and 2,639 to 2,642 at the top, every chain shifts; four-state runs pass on the RTL and the routed netlists |
+| The project's RTL tests (`make bench-resets`, `make bench-bounds`) | pass; each seen to fail on a bad input | 5 and 14 runs pass | 5 and 14 runs pass; they fail on release 1.6's RTL, on the FIFO of 3648c04 and on copies with a bound broken (run 30) |
 | Router DRC, DRC deck, LVS | clean | 0, clean, clean at both levels | 0, clean, clean at both levels |
 | Sign-off | SIGNOFF PASS | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) | channel PASS with `--release`, top SIGNOFF OPEN (mutants, `tool:`) |
-| Continuous integration | `.ci/run` passes | 14 passed, 0 failed, the top's two global-route steps open as listed, on a clean checkout of ba28680 with an empty `HOME` (1,158 s) | 13 passed, 0 failed, `route-densities` open as listed, on a clean checkout of ea7765c with an empty `HOME` (1,928 s) |
+| Continuous integration | `.ci/run` passes | 16 passed, 0 failed, none open, on a clean checkout of e9c7d08 with an empty `HOME` (1,022 s) | 14 passed, 0 failed, the top's two global-route steps open as listed, on a clean checkout of ba28680 with an empty `HOME` (1,158 s) |
 
 The sign-off figures also stand in `runs/signoff.csv`, the power by level,
 group, unit and bank against release 1.2 in `doc/power_table.rst` (release
@@ -169,6 +165,23 @@ power table by group predates the scan-enable trees, and run 26 gives
 release 1.5's channel by kind of cell.
 
 ## Closed and open
+
+Closed in release 1.8:
+
+- The top's final global route at the kept density (15 Metal4 edges over
+  in release 1.7) and at the four densities of `make route-densities` (87,
+  8, 15 and 5): none is over capacity by the router's count or the
+  congestion report (run 32). The cause was the room beside the channels'
+  configuration pins, which could not hold the two banks of an arm, so
+  their shadow words stood below the pins and crossed the pins' foot: 279
+  such wires before, 43 now. The channels' arm-side pins are spread over the
+  side by `scripts/pin_move.py` (implementation plan, Floorplan).
+- The channel's shift constraints gave `scan_in` 8.0 ns, while the top's
+  lockup latches drive it at about 21.3 ns; it has the capture mode's
+  24.0 ns now (design review R27).
+- The interface specification gives the wait states of a core access in
+  capture mode (11) beside those of `func` (7), and the bound of a stop no
+  longer gives a reason that the design does not follow.
 
 Closed in release 1.7:
 
@@ -269,30 +282,12 @@ hold for flat timing, and the testbench cases for the top's mutant draw
 
 Open:
 
-- The top's final global route at the kept density (`signoff/pending`,
-  `global-route-aegirine_cal`): release 1.7's netlist leaves 15 Metal4
-  gcell edges over capacity by the router's count (5 gcells of the
-  congestion report) in the south arm's configuration-bank stretch, where
-  release 1.6's layout had none. Detailed routing leaves no violation there,
-  and sign-off's routing, DRC and LVS pass (run 30).
-- The top's global route at four placement densities (`signoff/pending`,
-  `route-densities`): 87, 8, 15 and 5 edges over at 0.45, 0.50, 0.55 and
-  0.60 (release 1.6: 0, 5, 0 and 4), all in the vertical arms' bank
-  stretches. Across the south arm at the pins' foot 634 nets ask for 743
-  vertical tracks, 353 of them the wires from the gated banks' shadow
-  registers, which settle below the pins, to their active registers, which
-  global placement holds beside the channels' 237 configuration pins on
-  that side. Holding the shadows beside them too (376 edges) or leaving the
-  actives free (52) was worse (run 30), as were three floorplans and guide
-  boxes for the banks (run 28). A wider arm, the channels' pins spread
-  further or smaller banks would remove it; this release holds the outline,
-  the channel's layout and the banks.
 - The top's mutant draw (`signoff/pending`, a `tool:` row): 23 of 30 against
   a bar of 26. The seven survivors show at no port (run 18 gives each
   reason), and the sign-off's prover cannot model the envelope FIFO's words
   and the dispatcher's held words, which have clock gates of their own, so
-  it tried none of them (tried again in runs 20 and 30, signoff 1.6d, with
-  the same result). The stand-in, `make mutants-stand-in` (in `make signoff` and CI),
+  it tried none of them (tried again in runs 20, 30 and 32, signoff 1.6d,
+  with the same result). The stand-in, `make mutants-stand-in` (in `make signoff` and CI),
   proves a copy of the RTL with those memories written as vectors equal to
   the routed top and takes the same draw on it: the prover then proves five
   survivors equivalent and the copy catches 28 of 30. The design is not
@@ -300,7 +295,7 @@ Open:
   until the sign-off's prover maps memories whose words have clock gates of
   their own.
 - `signoff run --release` on the top, which the open mutant row prevents;
-  the release run gave it to the channel, which passed (run 31).
+  the release run gave it to the channel, which passed (run 33).
 - No scan test patterns exist, so the fault coverage of the chains and of
   capture mode is not known.
 - The repair's power recovery sized down a few hundred gates at the top and
@@ -327,12 +322,11 @@ Open:
 - The core skew across the block grew from 0.379 ns (run 15) to 0.508 ns
   (run 16) with the routability-driven placement, and is 0.415 ns on release
   1.3's smaller cross (run 21), within the 0.7 ns target.
-- Where the vertical arms' last edges over capacity fall follows the
-  placement's draw: two versions of release 1.6's floorplan that differed
-  by 18 via pads gave 3, 1, 0 and 0 edges and 0, 5, 0 and 4 at the four
-  densities (run 28), and the three netlists of release 1.7's RTL changes
-  gave 11, 9 and 15 at the kept density (run 30). Release 1.6's closed
-  global route at 0.55 was one such draw.
+- Until release 1.7, where the vertical arms' last edges over capacity
+  fell followed the placement's draw (runs 28 and 30). Release 1.8 closes at
+  all four densities, but its margin is not measured by the router: the
+  estimate of `scripts/route_usage.py` puts the busiest Metal4 edge of the
+  south arm at 13 of 13 tracks at every density (run 32).
 - A sequencer reset stops the write side's pointers in step with
   `seq_clk`, up to three edges after the port falls, while `seq_ready` falls
   at once: a word offered in those edges is written and then emptied by the
@@ -365,6 +359,10 @@ Open:
 - The rails at the entry of the strip over the east capture SRAMs (the
   first 122 um) draw from TopMetal1 straps 302 um apart instead of 151.2 um;
   the top's static drop grew from 0.42% to 0.49% of its 1% share (run 28).
+  Release 1.8 does the same for the `VSS` rails of the west strip's entry,
+  and the drop is 0.45% (run 32). The west entry's rule was added for the
+  first stretch of the channels' pins; whether the kept pins still need it
+  was not run.
 - The capacities of `scripts/route_usage.py` are an estimate: its totals
   come within 0.4 to 1.5% of the router's on Metal2 to Metal5 and 66% over
   on TopMetal1, and it puts an edge of the strip at 14 against 13 where the
@@ -372,15 +370,28 @@ Open:
 - Clock-tree power follows small changes of placement: the trees' leaf
   buffers among the channel's registers added 61 clock buffers and 0.5 mW a
   channel (run 25), and pricing power took 0.4 mW of it back (run 26). The
-  block keeps 1.03 mW of its goal (run 31).
-- The flow's own timing of the channel's func setup is +0.254 ns on release
-  1.5's layout, where sign-off reads +0.327 ns (run 27); the flow stays the
+  block keeps 0.70 mW of its goal (run 33).
+- The flow's own timing of the channel's func setup is +0.360 ns on release
+  1.8's layout, where sign-off reads +0.429 ns (run 32); the flow stays the
   more pessimistic of the two.
-- The top's routed layout fills 71.9% of its cross (run 30), against the
+- The top's routed layout fills 71.4% of its cross (run 32), against the
   floorplan check's ceiling of 72% for a placed layout.
-- The bank registers' shadow words stand up to 300 um from their active
-  words; the top's worst hold path (+0.070 ns, shift mode, fast corner, bank
-  1's `shadow_frequency` to its active word) is one of them (run 30).
+- The top's worst hold path (+0.084 ns, shift mode, fast corner) runs from
+  a `shadow_frequency` word of bank 2 to its active word 43 um away, 0.045
+  ns over the bar (run 32).
+- The test-mode path from `core_rst_n` to the channels' `rst_n` muxes
+  depends on where placement puts the first gate after the port: on release
+  1.8's layout that gate stands beside the port, so the reset tree built no
+  repeaters (four before) and the repair strung 18 buffers along the wire
+  instead. Flat shift setup, whose worst path this is, went from +1.485 to
+  +0.298 ns, 0.098 ns over its bar (run 32).
+- The channels' scan pins moved with the arm-side pins to the far end of
+  the side, some 900 um from the lockup latches at the centre: the top's
+  worst func setup (+0.290 ns in sign-off, +0.263 ns flat) is the path from
+  a lockup latch to `u_ch3`'s `scan_in`, and the latest `scan_en` endpoint
+  moved from 3.127 to 3.320 ns after the port (run 32). The arrivals at the
+  channels' `rst_n` and `scan_in` in capture were not measured alone again;
+  flat timing covers those paths end to end.
 - Flat timing of the whole block reads the top's input ports about 0.054 ns
   earlier at the fast corner than the top's own sign-off, since the port
   budgets count from the mean register arrival and the channels' registers
@@ -436,7 +447,7 @@ sets one when it is missing.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants at both levels, the project's reset, tone-count and bound tests, the flow at full size through GDS, the route and global-route checks, the top's global route at four densities, the scan-shift and floorplan checks, the early constraint check, equivalence and the mutant stand-in |
 | `make synth` | synthesis of both levels |
-| `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`), power grid, scan, placement, clock trees, routing, the four rounds on the routed layout (ECO, shift-mode hold, scan capture, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
+| `make route gds views` | floorplan (the frozen pins of release 1.3, moved in order from release 1.2's by `scripts/pin_move.py`, which also spread the channel's arm-side pins in release 1.8), power grid, scan, placement, clock trees, routing, the four rounds on the routed layout (ECO, shift-mode hold, scan capture, power recovery) and GDS of both levels, and the channel's abstract and timing views from its routed layout |
 | `make eco eco_shift eco_capture recover` | the rounds on each routed layout, on extracted wires at the slow and fast corners, each with only its touched nets routed again; their logs (`FLOW eco:`, `FLOW eco_shift:`, `FLOW eco_capture:`, `FLOW recover:` lines) list what changed |
 | `make modes` | every mode (`func`, `shift`, `capture`) timed on each final layout, one session a mode, stopping where one misses; `make signoff` and CI run it first |
 | `make equiv` | equivalence of each level's routed netlist with the RTL |
