@@ -285,50 +285,6 @@ proc reset_tree_ties {root_net driver name} {
         $name [llength $loads] [llength $buffers] $index]
 }
 
-# A port whose reset passes an inverter before it fans out: the inverter goes beside its own loads,
-# and the buffers that the load repair strung behind it go, so that the port's repeaters carry the
-# reset the whole way. Placed beside the port, the core reset's inverter had left 1.7 mm of wire to
-# the repair, whose 13 buffers took the reset to the bypass muxes 3.9 ns after the port (run 34).
-proc reset_tree_follow {port_net name} {
-    set boxes [reset_tree_blocked]
-    lassign [reset_tree_walk $port_net] loads buffers
-    foreach load $loads {
-        set inst [$load getInst]
-        if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set output [[$inst getFirstOutput] getNet]
-        lassign [reset_tree_walk $output] far chain
-        if {$far eq {}} {
-            continue
-        }
-        foreach buffer $chain {
-            set net [[$buffer getFirstOutput] getNet]
-            foreach iterm [list {*}[$buffer getITerms]] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                    $iterm disconnect
-                }
-            }
-            odb::dbInst_destroy $buffer
-            if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-                odb::dbNet_destroy $net
-            }
-        }
-        set nodes {}
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $output
-            lappend nodes [list {*}[reset_tree_point $iterm] $iterm]
-        }
-        lassign [reset_tree_spot $nodes $boxes] x y
-        set master [$inst getMaster]
-        $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-        $inst setPlacementStatus PLACED
-        puts [format "FLOW place: reset tree %s, inverter %s moved beside its %d loads, %d buffers removed" \
-            $name [$inst getName] [llength $far] [llength $chain]]
-    }
-}
-
 proc build_reset_trees {} {
     global reset_tree_min_loads reset_tree_ports
     set block [ord::get_db_block]
@@ -338,7 +294,6 @@ proc build_reset_trees {} {
         if {$bterm eq "NULL"} {
             error "reset tree: no port $port"
         }
-        reset_tree_follow [$bterm getNet] reset_tree_$port
         reset_tree_build [$bterm getNet] {} reset_tree_$port
         lappend built [[$bterm getNet] getName]
     }
