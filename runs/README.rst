@@ -463,3 +463,14 @@ core area.
      - 0 router violations, DRC deck clean
      - 1,088,531 and 840,793 (cross)
      - 66.2% and 71.4% final (cells 522,368 and 402,296 um2)
+   * - `34 <34-reset-path-trial.rst>`_
+     - 873decf
+     - aegirine_cal
+     - trial: the core reset's first inverter placed beside its loads before the port's tree (six repeaters); flat shift setup +1.362 ns, but the shift-mode round added 766 hold cells, the top's cell area +2.4% and 72.5% of the cross, over the floorplan check's 72%; taken back (b9583cc). The west strip's entry rule left out with the kept pins: global route closes at all four densities
+     - 0 (sign-off +0.232)
+     - 0
+     - +0.086 (fast, sign-off)
+     - 0 at the kept density and at all four densities
+     - 0 router violations, DRC deck clean
+     - 840,793 (cross)
+     - 72.5% final, over the 72% ceiling (cells 411,816 um2)

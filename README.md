@@ -361,8 +361,8 @@ Open:
   the top's static drop grew from 0.42% to 0.49% of its 1% share (run 28).
   Release 1.8 does the same for the `VSS` rails of the west strip's entry,
   and the drop is 0.45% (run 32). The west entry's rule was added for the
-  first stretch of the channels' pins; whether the kept pins still need it
-  was not run.
+  first stretch of the channels' pins; with the kept pins the global route
+  also closes at all four densities without it (run 34).
 - The capacities of `scripts/route_usage.py` are an estimate: its totals
   come within 0.4 to 1.5% of the router's on Metal2 to Metal5 and 66% over
   on TopMetal1, and it puts an edge of the strip at 14 against 13 where the
@@ -384,7 +384,10 @@ Open:
   1.8's layout that gate stands beside the port, so the reset tree built no
   repeaters (four before) and the repair strung 18 buffers along the wire
   instead. Flat shift setup, whose worst path this is, went from +1.485 to
-  +0.298 ns, 0.098 ns over its bar (run 32).
+  +0.298 ns, 0.098 ns over its bar (run 32). Placing that inverter beside
+  its loads gave +1.362 ns, but on the new placement the shift-mode round
+  padded 766 hold cells and the top filled 72.5% of its cross, over the
+  72% ceiling, so it was taken back (run 34).
 - The channels' scan pins moved with the arm-side pins to the far end of
   the side, some 900 um from the lockup latches at the centre: the top's
   worst func setup (+0.290 ns in sign-off, +0.263 ns flat) is the path from
