@@ -623,7 +623,9 @@ The kept changes, with the top's other settings:
   rails now draw from the ``VSS`` straps at x 622.2 and 924.6 um, 302 um
   apart, and the ``VDD`` straps at x 697.8 and 849.0 um keep their stacks.
   The top's static drop on release 1.8's layout is 0.45% of its 1% share
-  (run 32).
+  (run 32). With the kept pins the global route also closes at all four
+  densities without this rule (run 34); it stays for the tracks it leaves
+  at the entry.
 
 What they cost, on the final layout of run 28 against release 1.5 (run 26's
 record of the same layout as run 27): power 154.69 mW (154.62), the top's
